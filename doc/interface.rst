@@ -1,0 +1,407 @@
+Catskill-TGA interface
+======================
+
+This is what is seen at the ports and registers of ``tga_top`` and at the
+pins of the partition ``tga_port``. The function behind it is in the
+specification (``doc/spec.rst``).
+
+Top ports
+---------
+
+N is the port number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     -
+     - core clock, 7.5 ns
+   * - ``pclk``
+     - in
+     -
+     -
+     - APB clock, 20 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - async
+     -
+     - core reset, active low
+   * - ``presetn``
+     - in
+     - async
+     -
+     - APB reset, active low
+   * - ``txN_tdata[31:0]``, ``txN_tkeep[3:0]``, ``txN_tlast``, ``txN_tvalid``
+     - out
+     - ``clk``
+     - 3.0 ns
+     - transmit stream to MAC N
+   * - ``txN_tready``
+     - in
+     - ``clk``
+     - 3.0 ns
+     - MAC N accepts a word
+   * - ``rxN_tdata[31:0]``, ``rxN_tkeep[3:0]``, ``rxN_tlast``, ``rxN_tuser``, ``rxN_tvalid``
+     - in
+     - ``clk``
+     - 3.0 ns
+     - receive stream from MAC N, ``tuser`` flags a bad frame with ``tlast``
+   * - ``rxN_tready``
+     - out
+     - ``clk``
+     - 3.0 ns
+     - the engine accepts a word
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[15:0]``, ``pwdata[31:0]``
+     - in
+     - ``pclk``
+     - 10 ns
+     - APB request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - ``pclk``
+     - 10 ns
+     - APB response
+   * - ``irq``
+     - out
+     - ``pclk``
+     - 10 ns
+     - interrupt, active high, level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     -
+     - scan shift enable, test mode
+   * - ``scan_in[3:0]``
+     - in
+     - shift
+     - 10 ns
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - shift
+     - 10 ns
+     - scan chain outputs
+
+The streams follow AXI4-Stream. A word moves in each cycle in which
+``tvalid`` and ``tready`` are both high, and a frame ends with ``tlast``.
+While ``txN_tvalid`` is high and ``txN_tready`` low, the transmit data, keep
+and last signals hold their values. The MAC may hold ``txN_tready`` low for
+any number of cycles, also in the middle of a frame. ``rxN_tuser`` is read
+only with ``rxN_tlast``.
+
+In core reset ``txN_tvalid`` and ``rxN_tready`` are 0, so no stream transfer
+takes place while the logic behind it is in reset.
+
+The APB slave follows APB3 with wait states. ``paddr[1:0]`` are ignored and
+every register is 32 bits wide. An access to an unmapped address, a write to a
+read-only location, and any access while the bridge sees the core in reset,
+complete with ``pslverr`` high (read data 0). Every other access completes with
+``pslverr`` low.
+
+Partition pins
+--------------
+
+The partition has the top's stream ports without the port number
+(``tx_tdata``, ``rx_tready``, ...), the clock, reset and scan pins, and the
+trial interface below. Every trial interface pin is registered inside the
+partition and driven from, or sampled by, a register at the top. The stream
+pins are not, see the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Meaning
+   * - ``trial_run``
+     - in
+     - trial in progress, launches allowed
+   * - ``trial_frame_bytes[10:0]``
+     - in
+     - frame length in bytes (60 to 1514), stable while ``trial_run`` is high
+   * - ``cal_wr_en``, ``cal_wr_addr[7:0]``, ``cal_wr_data[15:0]``
+     - in
+     - calendar write
+   * - ``tpl_wr_en``, ``tpl_wr_addr[7:0]``, ``tpl_wr_data[31:0]``
+     - in
+     - template and trial parameter load
+   * - ``cnt_rd_en``, ``cnt_rd_addr[7:0]``
+     - in
+     - counter read of both arrays at one address
+   * - ``cnt_rd_clear``
+     - in
+     - one-cycle pulse, starts the zero sweep of both counter arrays
+   * - ``cnt_rd_valid``, ``cnt_tx_data[31:0]``, ``cnt_rx_data[31:0]``
+     - out
+     - counter read data
+   * - ``port_idle``
+     - out
+     - no sweep, no frame in progress on transmit, no launch waiting
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock, synchronized core reset from the top
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     - scan
+   * - ``scan_out[3:0]``
+     - out
+     - scan
+
+Timing at the pins, with t the cycle in which a request is high at the pin:
+
+* A calendar write at t is presented to the calendar SRAM in cycle t+1 and
+  written at the edge that ends it. Calendar writes, which the top issues only
+  while no trial runs, take precedence over the shaper's reads.
+* A counter read at t returns ``cnt_rd_valid`` with both words in cycle t+3.
+  A counter read takes precedence over the update queue, so this latency holds
+  in every state but a sweep.
+* A template load at t takes effect at the edge that ends cycle t+1.
+* ``cnt_rd_clear`` at t starts the sweep, and ``port_idle`` is low from cycle
+  t+2 until the sweep ends 256 cycles later.
+
+Template load addresses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tpl_wr_addr``
+     - Data
+   * - ``0sssss00``
+     - stream s, template word 0, bits 31:0
+   * - ``0sssss01``
+     - stream s, template word 0, bits 63:32
+   * - ``0sssss10``
+     - stream s, template word 1, bits 31:0
+   * - ``0sssss11``
+     - stream s, template word 1, bits 63:32
+   * - ``0x80``
+     - port number in bits 1:0
+   * - ``0x81``
+     - source address bits 31:0
+   * - ``0x82``
+     - source address bits 47:32 in bits 15:0
+   * - ``0x83``
+     - slot time in 1/16 cycle, bits 15:0
+
+Loads to a stream at or above ``STREAMS`` and to other addresses are ignored.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Access
+   * - ``0x0000`` to ``0x00FF``
+     - global registers
+     - see below
+   * - ``0x0100 + 0x100 N``
+     - port N registers
+     - see below
+   * - ``0x1000`` to ``0x17FF``
+     - template store, entry e at ``0x1000 + 8e`` (bits 31:0) and ``+4`` (bits 63:32)
+     - read and write
+   * - ``0x2000`` to ``0x23FF``
+     - trial log, record i at ``0x2000 + 4i``
+     - read only
+   * - ``0x8000 + 0x800 N``
+     - port N transmit counters, address a at ``+4a``
+     - read only
+   * - ``0x8400 + 0x800 N``
+     - port N receive counters, address a at ``+4a``
+     - read only
+
+Template store entry e is port e[7:6], stream e[5:1] and word e[0]. Entries
+of streams at or above ``STREAMS`` exist and can be written and read, but are
+never loaded. Software must write both halves of every entry it uses. The
+store and the log have no reset.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x5447_41xx``
+     - 7:0 ``STREAMS``, 31:8 ``0x544741``
+   * - ``0x04``
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 3:0 search done of port N, 7:4 port N holding
+   * - ``0x08``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - 7:0 enables for ``IRQ_STATUS``
+   * - ``0x0C``
+     - ``LOG_COUNT``
+     - RO
+     - 0
+     - 15:0 records written since reset, modulo 2^16
+
+``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set,
+seen in ``pclk`` through a two-flop synchronizer. Record i of the log is
+written at index i mod 256, so the newest record is at ``LOG_COUNT - 1`` mod
+256 and older ones are overwritten after 256 records.
+
+Port registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x00``
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``START`` (write 1, reads 0), 2 ``HOLD``, 3 ``RELEASE`` (write 1, reads 0)
+   * - ``0x04``
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 busy, 1 holding, 2 done, 3 trial running, 10:8 size index, 24:16 rate
+   * - ``0x08``
+     - ``TRIAL_CYCLES``
+     - RW
+     - 0
+     - 31:0 trial length in cycles
+   * - ``0x0C``
+     - ``DRAIN_CYCLES``
+     - RW
+     - 0
+     - 15:0 wait after the trial
+   * - ``0x10``
+     - ``LOSS_THRESHOLD``
+     - RW
+     - 0
+     - 17:0 allowed loss in units of 2^-18
+   * - ``0x14``
+     - ``STREAMS_USED``
+     - RW
+     - 1
+     - 5:0 streams in the calendar, 1 to ``STREAMS``
+   * - ``0x18``
+     - ``SIZE_COUNT``
+     - RW
+     - 1
+     - 3:0 frame sizes in the search, 1 to 8
+   * - ``0x1C``
+     - ``SRC_ADDR_LO``
+     - RW
+     - 0
+     - 31:0 source address bits 31:0
+   * - ``0x20``
+     - ``SRC_ADDR_HI``
+     - RW
+     - 0
+     - 15:0 source address bits 47:32
+   * - ``0x24``
+     - ``RATE_LATENCY``
+     - RO
+     - 0
+     - 7:0 cycles from the final counter read to the first calendar write
+   * - ``0x28``
+     - ``LAST_SENT``
+     - RO
+     - 0
+     - 31:0 frames sent in the latest trial (T)
+   * - ``0x2C``
+     - ``LAST_GOOD``
+     - RO
+     - 0
+     - 31:0 good frames in the latest trial (G)
+   * - ``0x40 + 4i``
+     - ``SIZE_i``, i = 0 to 7
+     - RW
+     - 0
+     - 10:0 frame bytes, 31:16 slot time in 1/16 cycle
+
+Register fields that are not listed read 0 and ignore writes. ``STATUS``
+busy is high from ``START`` until the search ends, and done is set when it
+ends and cleared by the next ``START``. The rate field is the current trial's
+rate (1 to 256).
+
+A search reads ``STREAMS_USED``, ``TRIAL_CYCLES``, ``DRAIN_CYCLES``,
+``LOSS_THRESHOLD``, the source address and ``SIZE_i`` at each trial start.
+``STREAMS_USED`` of 0 counts as 1 and values above ``STREAMS`` as ``STREAMS``.
+``SIZE_COUNT`` of 0 counts as 1 and values above 8 as 8. A frame size outside
+60 to 1514 is clamped into that range. A slot time below 16 counts as 16 (one
+cycle).
+
+Trial log record
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - port
+   * - 29:27
+     - size index
+   * - 26:19
+     - rate minus 1
+   * - 18
+     - pass
+   * - 17:0
+     - loss fraction, min(floor(L x 2^18 / T), 2^18 - 1), 0 where T is 0
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB write of ``IRQ_STATUS`` in the cycle that the controller sets the same bit
+     - the bit stays set
+   * - ``START`` while the port is busy, ``RELEASE`` while it is not holding
+     - ignored
+   * - APB write to a port register during a search
+     - takes effect at the next trial start, ``CONTROL`` at once
+   * - APB read of a counter while updates run
+     - the read goes ahead of the update queue. It returns the value after every update that had entered the read-modify-write pipeline, none of those still queued
+   * - APB read of a counter during a sweep
+     - the order is free: the old value or zero
+   * - APB access to the template store during a template load
+     - the access waits (``pready`` low) until no load runs, then completes normally
+   * - template load requested during an APB access to the store
+     - the load waits for that one access
+   * - APB read of the trial log while a record is written
+     - the write goes first and the read follows in the next cycle, so a read of the same index returns the new record
+   * - two ports reach a verdict or a template load in one cycle
+     - the lower port number goes first
+   * - read and write of one address of a two-port counter array in one cycle
+     - never issued: the pipeline forwards the sum in flight and the SRAM read is not used
+   * - calendar write and shaper read in one cycle
+     - the write goes first, the read is repeated
+   * - APB access meeting a core reset
+     - normal completion only where the acknowledge reaches ``pclk`` before the reset flag, else ``pslverr`` (a write may have taken effect)
+   * - APB access in flight at an APB reset
+     - dropped on the APB side, finished in the core

@@ -1,0 +1,510 @@
+Catskill-TGA specification
+==========================
+
+Catskill-TGA runs throughput and frame-loss trials on four Ethernet ports.
+For each port and each programmed frame size it performs a binary search over
+the offered rate. Each trial sends test frames to the MAC at the trial's rate,
+checks the frames that return, and judges the trial against a loss threshold.
+The chip is built on IHP SG13G2 at 133 MHz. A sky130 build of the same RTL is
+kept as a synthesized reference at its original 83 MHz.
+
+The design has two levels. The partition ``tga_port`` is hardened once and
+placed four times (``u_port0`` at the west to ``u_port3`` at the east) along
+the south edge of the top, ``tga_top``. Ports, registers and the order of
+concurrent requests are given in the interface description
+(``doc/interface.rst``). This document gives the function, the sizes and the
+budgets.
+
+Build parameters
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``STREAMS``
+     - 16 (legal 8 to 32)
+     - streams per port, set in ``rtl/tga_pkg.sv``
+   * - ``KIT``
+     - ``ihp`` (default) or ``sky130``
+     - make variable, selects ``rtl/kit/<kit>/``
+
+Only the wrappers under ``rtl/kit/<kit>/`` differ between kits. Every memory,
+clock gate and kit cell is instantiated there.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - all partition logic, the top's core logic
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - APB slave only, asynchronous to ``clk``
+
+Setup uncertainty is 225 ps and hold uncertainty 50 ps in both modes, with 5%
+on-chip variation early and late. In ``shift`` the tester drives both clocks in
+phase at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain at the top. The partition receives the
+synchronized core reset on its ``rst_n`` and re-times it through its own
+two-flop synchronizer, so all four partitions leave reset on the same cycle.
+With ``test_mode`` at 1 every reset synchronizer is bypassed and the reset pins
+act directly.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 4 cycles of ``pclk`` (80 ns), which
+is at least 11 cycles of ``clk``. The core reset must be seen by the bridge's
+two-flop synchronizer in ``pclk`` (two edges plus one for the asynchronous
+phase), and within that time it passes the two synchronizers of the core path
+(four ``clk`` cycles). The APB reset must clear the bridge and its request
+flop, which takes one ``pclk`` edge after the asynchronous assertion. Four
+``pclk`` cycles cover both with one cycle of margin.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Core reset alone. Every search stops, the registers return to their reset
+  values, ``txN_tvalid`` and ``rxN_tready`` are 0, and no frame is counted. The
+  APB side stays up. While the bridge sees the core in reset, an access to any
+  core address completes at once with ``pslverr``. After the release both
+  counter arrays of every partition are swept to zero (256 cycles), and only
+  then does ``port_idle`` rise.
+* APB reset alone. An access in flight on the APB side is dropped. The core
+  finishes the access that it already holds (a write still takes effect) and
+  lowers its acknowledge once the request falls. The bridge starts no new
+  request until it sees that acknowledge low, holding ``pready`` low meanwhile,
+  so the first access after the reset completes normally with extra wait
+  states. Searches, frames and counters in the core are not disturbed.
+
+The outcome of an APB access that meets a core reset is decided in ``pclk``.
+The access completes normally, with its read data, only if the synchronized
+acknowledge reaches the bridge before the synchronized core-reset flag does.
+Otherwise it completes with ``pslverr``, and a write may or may not have taken
+effect. The core's read-data hold register has no reset, so data already
+acknowledged survives a core reset. The acknowledge itself is reset.
+
+Frame format
+------------
+
+A test frame is 60 to 1514 bytes (the MAC adds the FCS), which is 15 to 379
+stream words. Byte k of the frame is carried in word k/4 at lane k mod 4, and
+lane 0 is ``tdata[7:0]``. Multi-byte fields are in network order, most
+significant byte first. ``tkeep`` is ``4'b1111`` on every word but the last,
+whose lanes 0 up to ((B-1) mod 4) are kept. Lanes that are not kept carry zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Source
+   * - 0 to 5
+     - destination address
+     - template word 0, bits 63:16
+   * - 6 to 11
+     - source address
+     - port register ``SRC_ADDR``
+   * - 12 to 15
+     - VLAN tag (TPID and TCI)
+     - template word 1, bits 63:32
+   * - 16 to 17
+     - EtherType
+     - template word 0, bits 15:0
+   * - 18 to 19
+     - test signature ``0x7E57``
+     - constant
+   * - 20
+     - port number (0 to 3)
+     - loaded at trial start
+   * - 21
+     - stream number
+     - frame's stream
+   * - 22 to 23
+     - zero
+     -
+   * - 24 to 27
+     - sequence number
+     - stream's next number
+   * - 28 to end
+     - PRBS-31 payload
+     - see below
+
+The payload starts at word 7. Payload word j (j = 0 for word 7) is the 32-bit
+word P(j) of the stream's PRBS sequence, placed so that ``tdata`` equals P(j)
+(P bit 31 on ``tdata[31]``), with lanes beyond the frame's end zeroed.
+
+PRBS-31
+~~~~~~~
+
+The generator is x^31 + x^28 + 1 on a 31-bit state S. One step computes
+b = S[30] xor S[27] and shifts S left by one with b entering S[0]. A payload
+word is 32 steps, and its bit 31 is the first b produced, its bit 0 the last.
+After a word, S equals the word's bits 30:0. Each frame starts afresh from
+
+  S(0) = seed xor sequence[30:0], or 1 where that is zero,
+
+where the seed is bits 30:0 of the stream's template word 1. The generator and
+the checker both start every frame from this state, so one errored word in a
+frame counts only its own bit errors, and a zeroed payload counts errors.
+
+Example: seed ``0x0000_0001`` and sequence 0 give S(0) = 1 and
+P(0) = ``0x0000_0001`` shifted through 32 steps, which the reference model
+computes. The testbench's model is the reference for every payload value.
+
+Streams and templates
+---------------------
+
+Each stream has two 64-bit template words, loaded at trial start from the top's
+template store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:0
+   * - 0
+     - destination address 47:16
+     - destination address 15:0, EtherType
+   * - 1
+     - VLAN tag
+     - bit 31 zero, PRBS seed (bits 30:0)
+
+Word 0 thus holds the destination address in bits 63:16 and the EtherType in
+bits 15:0. The source address is a per-port register, so two words cover every
+stream at every legal ``STREAMS``: the store holds 4 ports x 32 streams x 2
+words = 256 entries at ``STREAMS`` = 32.
+
+Each partition also receives, at every trial start, its port number, its
+source address and the trial's slot time (see Template load in the interface
+description). These are loaded into the partition, not tied off, because the
+same hardened netlist serves all four ports.
+
+Transmit path
+-------------
+
+Calendar and shaper
+~~~~~~~~~~~~~~~~~~~
+
+The calendar is a 256-entry wheel. An entry holds an active bit (bit 15) and a
+stream number (bits 4:0). Bits 14:5 are zero.
+
+For a trial at rate r (1 to 256 active slots) with N streams in use, slot i is
+active when floor((i+1)r/256) differs from floor(ir/256), and the k-th active
+slot (k from 0, in slot order) carries stream k mod N. The offered rate is the
+share of active slots, r/256.
+
+The wheel advances by one slot every slot time, programmed for each frame size
+in units of 1/16 clock cycle. For a trial at line rate the slot time is the
+frame's time on the wire (frame, FCS, preamble and gap, (B + 24) x 8 bits at
+2.5 Gb/s, in 7.5 ns cycles). For the sustained workload it is the frame's word
+count, so that a full calendar sends back to back. The wheel advances on its
+own time whether or not ``txN_tready`` is high. An active slot queues a launch
+of its stream. Up to four launches wait, and while four wait the wheel holds
+its place, so the offered load never exceeds what the port can send. Slots are
+read two ahead so that frames follow each other without a gap.
+
+While ``trial_run`` is low no launch is made. A frame in progress always
+completes, and waiting launches are dropped when ``trial_run`` falls. When
+``trial_run`` rises, the wheel starts at slot 0 with the slot timer at zero.
+
+Frame generator
+~~~~~~~~~~~~~~~
+
+The generator keeps each stream's two template words and its next sequence
+number. Every stream's next sequence number is 0 when ``trial_run`` rises.
+While a frame streams, the generator selects the state of the next frame's
+stream. When the next frame is of the stream still being sent, it takes the
+running frame's sequence number plus one instead of the bank's value, since
+the bank is written only at the running frame's end. Sequence numbers are 32
+bits and wrap.
+
+The output register of a two-entry skid buffer drives ``tx_tdata``,
+``tx_tkeep``, ``tx_tlast`` and ``tx_tvalid``. ``tx_tready`` reaches that
+buffer directly from the pin. Data never changes while ``tx_tvalid`` is high
+and ``tx_tready`` low.
+
+Receive path
+------------
+
+The receive stream is registered once at the partition's edge.
+``rx_tready`` comes from a register and is 1 whenever the partition is out of
+reset. The checker finds the test tag, looks up the stream's sequence state,
+and classifies the frame.
+
+A frame is a test frame when its signature is ``0x7E57``, its port field
+equals the partition's port number and its stream field is below ``STREAMS``.
+Any other frame is foreign. A foreign frame counts at receive counter 7 of
+stream 0, flagged or not, and changes no sequence state.
+
+Sequence state
+~~~~~~~~~~~~~~
+
+Each stream holds an expected number E and a 32-bit history H, in which bit i
+set means that frame E-1-i has been received. When ``trial_run`` rises every
+stream has E = 0 and H all ones. For a test frame with sequence q, let
+d = q - E (32 bits, signed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Class
+     - Update at the frame's end
+   * - d = 0
+     - in order
+     - E = q + 1, H = (H << 1) | 1
+   * - 0 < d < 2^31
+     - after a gap of d frames
+     - E = q + 1, H = (H << (d + 1)) | 1 (1 where d >= 31)
+   * - d < 0, k = E-1-q < 32, H[k] = 0
+     - reordered
+     - set H[k]
+   * - d < 0, k < 32, H[k] = 1
+     - duplicate
+     - none
+   * - d < 0, k >= 32
+     - stale
+     - none
+
+The class is decided from the tag, but the state and every counter change only
+at ``tlast``. A frame with ``rx_tuser`` high at ``tlast`` is flagged: it counts
+only as flagged and changes no sequence state, so that a damaged tag cannot
+move E. Back-to-back frames of one stream see the previous frame's update
+through a bypass.
+
+PRBS check
+~~~~~~~~~~
+
+For a test frame, the checker starts from S(0) of the stream's seed and the
+frame's own sequence number and compares every payload word, the first one
+included, counting bit errors in kept lanes. The count is added to the
+stream's bit-error counter at the frame's end, for unflagged test frames of
+any class.
+
+Counters
+--------
+
+Each partition has a transmit and a receive array of 256 x 32 bits. Counter c
+of stream s is at address 8s + c, so 32 streams fill the array. Counters wrap
+modulo 2^32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - c
+     - Transmit
+     - Receive
+   * - 0
+     - frames sent
+     - good frames (in order, after a gap or reordered, not flagged)
+   * - 1
+     - bytes sent
+     - in order
+   * - 2
+     - zero
+     - after a gap
+   * - 3
+     - zero
+     - reordered
+   * - 4
+     - zero
+     - duplicates
+   * - 5
+     - zero
+     - flagged (``rx_tuser`` at ``tlast``)
+   * - 6
+     - zero
+     - PRBS bit errors
+   * - 7
+     - zero
+     - stale frames; at stream 0 also foreign frames
+
+A frame is sent when its last word is accepted (``tx_tvalid``, ``tx_tready``
+and ``tx_tlast`` high). Each counted event is one read-modify-write of one
+entry: an unflagged test frame updates up to three receive entries (good,
+class, bit errors when non-zero), a duplicate or stale frame one or two.
+
+The counter pipeline is the design's one loop. The read address is registered
+into the SRAM (cycle 0). The SRAM output, about 5.3 ns after the clock at the
+slow corner, is registered at the macro pins (cycle 1). The adder takes that
+word, or the sum still in flight to the same address, adds the increment and
+registers the write on port B (cycle 2). The forwarding mux and the adder form
+a one-cycle loop, and the SRAM read never sits in it. Updates wait in a short
+queue and enter at one a cycle. A counter read from the top takes precedence
+over the queue, so its latency is fixed.
+
+Both arrays have no reset. After every core reset, and whenever the top
+requests it at trial start, both are swept to zero through port B in 256
+cycles, and ``port_idle`` stays low until the sweep ends. Updates that arrive
+during a sweep are dropped.
+
+``port_idle`` is high when no sweep runs, no frame is in progress on the
+transmit stream and no launch waits.
+
+Trials and the search
+---------------------
+
+The top has one search slice per port and a shared sequencer for the
+template store. A search starts when software writes ``START`` in the port's
+``CONTROL`` register.
+
+#. The slice sets size index i = 0, lo = 0, hi = 256 and the rate r = 256.
+#. Trial start. The slice writes the 256 calendar entries for r, one a cycle.
+   Meanwhile the sequencer loads the port's templates and its port number,
+   source address and slot time, and the partition sweeps its counters.
+   ``trial_run`` rises when all three are done and ``port_idle`` is high.
+#. ``trial_run`` stays high for ``TRIAL_CYCLES`` cycles.
+#. The slice waits until ``port_idle`` is high and then ``DRAIN_CYCLES``
+   more, for frames in the loop to return.
+#. It reads transmit counter 0 and receive counter 0 of streams 0 to N-1 (one
+   read returns both) and adds them into the port's totals T (sent) and G
+   (good).
+#. Verdict. The loss is L = T - G, or 0 where G exceeds T. The trial passes
+   when L x 2^18 <= threshold x T, with the threshold an 18-bit fraction in
+   units of 2^-18 (0 allows no loss).
+#. Search step. A pass sets lo = r, a failure hi = r - 1. While lo < hi the
+   next rate is r = (lo + hi + 1) / 2 (rounded down), and the next trial
+   starts at once (step 2).
+#. When lo = hi the size is done, with lo as its result (0 where even one
+   slot failed). The next size starts at step 1's rates, or the search ends
+   after ``SIZE_COUNT`` sizes and sets the port's done status and interrupt.
+
+After every verdict the slice computes the loss fraction
+min(floor(L x 2^18 / T), 2^18 - 1) (0 where T is 0) and appends a record to the
+trial log. Records of different ports are appended in the order of their
+verdicts, ties in port order.
+
+With ``HOLD`` set in ``CONTROL``, the slice still writes the next calendar at
+once after a verdict, but the template load, the counter sweep and
+``trial_run`` wait until software writes ``RELEASE``. Software can read every
+counter in the meantime. The port's holding status and interrupt show the
+wait.
+
+Loss-decision budget
+~~~~~~~~~~~~~~~~~~~~
+
+From the final counter read to the first calendar write at the new rate takes
+at most 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Step
+   * - 0
+     - partition
+     - last counter address into the SRAM
+   * - 1
+     - partition
+     - SRAM data registered at the macro
+   * - 2
+     - top
+     - data registered at the top's input
+   * - 3
+     - top
+     - last stream added to the port's totals
+   * - 4 to 5
+     - top
+     - threshold compare, two stages
+   * - 6
+     - top
+     - binary search step, next rate registered
+   * - 7
+     - top
+     - calendar write registered at the top's output
+   * - 8
+     - partition
+     - calendar write registered at the partition's input
+   * - 9
+     - partition
+     - first write at the calendar SRAM
+
+That leaves one cycle against the bound of 10. The top counts the edges from
+the one that registers the final counter read at its output to the one that
+registers the first calendar write there, and reports the count as
+``RATE_LATENCY``. Both requests cross the same partition input register to
+their SRAMs, so the count equals the one at the SRAMs (9 by design). An assertion in
+the RTL holds the bound in every simulation. When the search ends no calendar
+write follows, and ``RATE_LATENCY`` keeps its last value.
+
+The template load and the counter sweep run during the 256 calendar writes, so
+they add nothing to the budget. Four ports loading at once need 4 x ``STREAMS``
+x 2 reads of the shared store (128 at ``STREAMS`` = 16, 256 at 32), which fit
+in the sweep only where ports start apart, so ``trial_run`` may rise some
+cycles after the calendar is written.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Level
+     - Size
+     - IHP macro
+     - sky130 reference
+   * - calendar
+     - partition
+     - 256 x 16, single port
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - sky130_sram_1kbyte_1rw1r_32x256_8, low half
+   * - transmit counters
+     - partition
+     - 256 x 32, two port
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+   * - receive counters
+     - partition
+     - 256 x 32, two port
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+   * - template store
+     - top
+     - 256 x 64, single port
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - two sky130_sram_1kbyte_1rw1r_32x256_8
+   * - trial log
+     - top
+     - 256 x 32, single port
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+
+Each memory sits behind a wrapper with a read latency of one cycle in both
+kits: data addressed at one rising edge is valid before the next. The sky130
+macros return read data after the falling edge, which meets that. The IHP
+wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs off. A two-port
+array is never read and written at one address in one cycle by the design,
+because the counter pipeline forwards the sum in flight instead.
+
+Clock gates and scan
+--------------------
+
+Clock gates stand behind a wrapper (``sg13g2_slgcp_1`` on IHP, ``sdlclkp`` on
+sky130) whose test enable is ``scan_en``. They gate the per-stream template and
+state banks in the partition and the register pages at the top.
+
+Scan is full scan with four balanced chains in each partition and four in the
+top's own logic. Chip chain k runs from ``scan_in[k]`` through top segment k
+and then chain k of ``u_port0`` to ``u_port3`` to ``scan_out[k]``. A chain that
+passes from ``pclk`` flops to ``clk`` flops does so through a lockup latch. In
+the RTL the scan outputs of the partition are tied low and the top passes the
+chain through the partitions, and scan is inserted by the flow.
