@@ -1,0 +1,27 @@
+// Trial log memory, 256 x 32, on port 0 of the sky130 1RW+1R macro.
+module tga_ram_1p_256x32 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] unused_read_port;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0(clk),
+    .csb0(~en),
+    .web0(~we),
+    .wmask0(4'b1111),
+    .addr0(addr),
+    .din0(wdata),
+    .dout0(rdata),
+    .clk1(clk),
+    .csb1(1'b1),
+    .addr1(8'd0),
+    .dout1(unused_read_port)
+  );
+
+endmodule
