@@ -1,0 +1,58 @@
+# TOOLS
+comma := ,
+empty :=
+space := $(empty) $(empty)
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,MACRO_LIBS,BLACKBOXES) writes $@ and its stages beside it.
+define synthesize
+	@mkdir -p $(@D)
+	rm -rf $(@D)/1_synth.stages
+	SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_MACRO_LIBS="$(3)" SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(CELL_LIB_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/1_synth.stages THREADS=$(THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(@D)/1_synth.log 2>&1 || { tail -30 $(@D)/1_synth.log; exit 1; }
+	@grep -E '^synth_|FLOW-040' $(@D)/1_synth.log
+endef
+
+# LAYOUT
+# $(call layout,SCRIPT,SETTINGS[,LOG]) runs one stage of the layout flow with its settings in the
+# environment.
+define layout
+	@mkdir -p $(@D)
+	$(2) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(or $(3),$(basename $@)).log $(1) \
+	    > /dev/null 2>&1 || { tail -30 $(or $(3),$(basename $@)).log; exit 1; }
+endef
+
+# EQUIVALENCE
+# $(call equivalence,TOP,FOLDER,CLOCKS,CONSTANTS,REMOVED_PORTS,MACRO_LIBS) proves FOLDER/in/net.v,
+# which the flow writes without the removed ports, against the RTL. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the resolved folder with its
+# inputs one level below.
+define equivalence
+	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(6),--lib $(lib)) \
+	    $(foreach port,$(5),--remove-port $(port)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(RTL_FILES) \
+	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	rm -rf $(2)/in/stages && cp -r $(BUILD)/$(1)/1_synth.stages $(2)/in/stages
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(6),'$(lib)'))]" \
+	    "mode: replace" "golden_x: free" "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
+	    "constants: {$(4)}" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
+	    "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $(realpath $(2)) && $(EQCHECK) --config job.yaml
+endef
+
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,SEED)
+define simulate
+	$(SIM) sim -f $(1) --top $(2) --seed $(3)
+endef
