@@ -1,0 +1,167 @@
+KIT ?= ihp
+THREADS ?= 8
+BUILD ?= build
+EQ_BUDGET_S ?= 1200
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME BUILD
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place port-synth port-floorplan port-place top-synth top-floorplan top-place \
+    sky130 ci-flow ci-checks eqcheck early check-floorplan check-floorplan-fails clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# RTL
+# The shared list comes first, then the kit's own wrappers.
+RTL_FILES := $(shell cat rtl/files.f rtl/kit/$(KIT)/files.f 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/tga_pkg.sv $(filter-out rtl/tga_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/kit/$(KIT)/*.sv)
+endif
+
+# KIT
+IHP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ifeq ($(KIT),ihp)
+TECH_LEF := $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+memory_lib = $(IHP_REFS)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp
+else
+SKY130_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+TECH_LEF := $(SKY130_HD)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(SKY130_HD)/lef/sky130_fd_sc_hd.lef
+CELL_LIB_SLOW := $(SKY130_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+memory_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(1)_TT_1p8V_25C.lib
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dl*
+endif
+
+# LEVELS
+PORT_MEMORIES := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+PORT := $(BUILD)/tga_port
+TOP := $(BUILD)/tga_top
+FLOW_COMMON := flow/libs.tcl flow/open.tcl flow/settings.tcl flow/tracks.tcl flow/memories.tcl flow/scan_cells.tcl
+
+# STAMPS
+# A stage is redone when the content of its inputs or settings changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# LEVEL RULES
+# $(1) level, $(2) memories, $(3) blocks
+define level_rules
+$(BUILD)/$(1)/env = LEVEL=$(1) MEMORIES="$(2)" BLOCKS="$(3)" SDC=constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/$(1).func.sdc FORCE
+	$$(call stamp,$(KIT) $(SYNTH_DONT_USE) $(2) $(3))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
+	$$(call synthesize,$(1),constraints/$(1).func.sdc,$(foreach memory,$(2),$(call memory_lib,$(memory))),$(3))
+
+$(BUILD)/$(1)/2_floorplan.inputs: flow/$(1)/floorplan.tcl flow/$(1)/config.tcl $(FLOW_COMMON) constraints/$(1).func.sdc FORCE
+	$$(call stamp,$(2) $(3))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/2_floorplan.inputs $(foreach block,$(3),$(BUILD)/$(block)/$(block).lef)
+	$$(call layout,flow/$(1)/floorplan.tcl,$$($(BUILD)/$(1)/env) NETLIST=$$< OUT_DB=$$@)
+	@grep -h '^outline:' $(BUILD)/$(1)/2_floorplan.log
+
+$(BUILD)/$(1)/3_scan.inputs: flow/scan_swap.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/3_scan.inputs
+	$$(call layout,flow/scan_swap.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/4_grid.inputs: flow/$(1)/grid.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/4_grid.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/4_grid.inputs
+	$$(call layout,flow/$(1)/grid.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/5_global_place.inputs: flow/global_place.tcl flow/scan_stitch.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/4_grid.odb $(BUILD)/$(1)/5_global_place.inputs
+	$$(call layout,flow/global_place.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@ OUT_NETLIST=$(BUILD)/$(1)/5_global_place.v)
+	@grep -h '^scan:\|^worst slack\|^tns' $(BUILD)/$(1)/5_global_place.log
+
+$(BUILD)/$(1)/6_repair.inputs: flow/repair.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/6_repair.odb: $(BUILD)/$(1)/5_global_place.odb $(BUILD)/$(1)/6_repair.inputs
+	$$(call layout,flow/repair.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/7_detail_place.inputs: flow/detail_place.tcl flow/report.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/7_detail_place.odb: $(BUILD)/$(1)/6_repair.odb $(BUILD)/$(1)/7_detail_place.inputs
+	$$(call layout,flow/detail_place.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@)
+	$$(call layout,flow/report.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$@ OUT_DEF=$(BUILD)/$(1)/7_detail_place.def \
+	    OUT_NETLIST=$(BUILD)/$(1)/7_detail_place.v,$(BUILD)/$(1)/7_report)
+	@grep -h '^worst slack\|^tns\|^Design area\|Total ' $(BUILD)/$(1)/7_report.log
+endef
+
+$(eval $(call level_rules,tga_port,$(PORT_MEMORIES),))
+$(eval $(call level_rules,tga_top,$(TOP_MEMORIES),tga_port))
+
+# PARTITION ABSTRACT
+# Each corner's timing view is written in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output.
+$(PORT)/abstract.inputs: flow/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+$(PORT)/tga_port.lef: $(PORT)/7_detail_place.odb $(PORT)/abstract.inputs
+	$(call layout,flow/abstract.tcl,$($(PORT)/env) IN_DB=$< OUT_LEF=$@ CORNER=slow OUT_LIB=$(PORT)/tga_port_slow.lib)
+
+# TARGETS
+port-synth: $(PORT)/1_synth.v
+port-floorplan: $(PORT)/2_floorplan.odb
+port-place: $(PORT)/7_detail_place.odb
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/7_detail_place.odb
+synth: port-synth top-synth
+floorplan: port-floorplan top-floorplan
+place: port-place top-place
+
+# SKY130 REFERENCE
+# The reference netlist of the whole chip at its original 12 ns.
+sky130:
+	$(MAKE) KIT=sky130 BUILD=$(BUILD)/sky130 $(BUILD)/sky130/tga_top/1_synth.v \
+	    TOP_MEMORIES="$(SKY130_MEMORIES)" SYNTH_SDC_TOP=constraints/sky130.sdc
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, held to its constraints, macros and supplies,
+# then proved equal to the RTL.
+ci-flow: ci-checks eqcheck
+
+ci-checks: $(PORT)/5_global_place.odb
+	$($(PORT)/env) IN_DB=$< $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(PORT)/ci_checks.log \
+	    flow/checks.tcl > /dev/null 2>&1 || { tail -30 $(PORT)/ci_checks.log; exit 1; }
+	@! grep -E 'STA-036[0-9]|STA-0471|not found' $(PORT)/ci_checks.log
+	@grep '^check:' $(PORT)/ci_checks.log
+
+$(PORT)/eq/in/net.v: $(PORT)/5_global_place.odb flow/without_scan_outputs.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ $(PNR) -exit -no_init -no_splash -log $(PORT)/eq/netlist.log flow/without_scan_outputs.tcl > /dev/null
+
+eqcheck: $(PORT)/eq/in/net.v
+	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
+
+early: $(PORT)/7_detail_place.odb $(TOP)/7_detail_place.odb
+	signoff run signoff/tga_port.toml --early $(PORT)/7_detail_place.def
+	signoff run signoff/tga_top.toml --early $(TOP)/7_detail_place.def
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(PORT)/7_detail_place.odb
+	LEVEL=tga_port IN_DB=$< MEMORIES="$(PORT_MEMORIES)" BLOCKS="" SDC=constraints/tga_port.func.sdc \
+	    $(PNR) -exit -no_init -no_splash -log $(PORT)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    status=$$?; grep '^floorplan' $(PORT)/check_floorplan.log; exit $$status
+
+# The same check on settings with known faults must fail.
+check-floorplan-fails: $(PORT)/7_detail_place.odb
+	! LEVEL=tga_port IN_DB=$< MEMORIES="$(PORT_MEMORIES)" BLOCKS="" SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	    $(PNR) -exit -no_init -no_splash -log $(PORT)/check_floorplan_fails.log scripts/check_floorplan.tcl > /dev/null 2>&1
+	@grep '^floorplan: FAIL' $(PORT)/check_floorplan_fails.log
+
+clean:
+	rm -rf $(PORT) $(TOP) $(BUILD)/sky130
+
+FORCE:

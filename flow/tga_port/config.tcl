@@ -1,0 +1,26 @@
+# FLOORPLAN
+set utilization 0.52
+set aspect_ratio 1.6
+set max_aspect_ratio 2.0
+set core_margin 10.0
+set macro_halo 10.0
+set memory_channel 40.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set supply_pin_layer TopMetal1
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains 4
+array set scan_tails {
+    0 {scan_out[0]}
+    1 {scan_out[1]}
+    2 {scan_out[2]}
+    3 {scan_out[3]}
+}
