@@ -1,0 +1,504 @@
+// Rate search of one port, with its trial sequence and the registers at its partition pins.
+module search_slice
+  import tga_pkg::*;
+#(
+  parameter logic [1:0] PORT = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // CONTROL
+  input  logic        search_start,
+  input  logic        search_release,
+  input  logic        search_hold,
+  input  logic [5:0]  streams_used,
+  input  logic [3:0]  size_count,
+  input  logic [31:0] trial_cycles,
+  input  logic [15:0] drain_cycles,
+  input  logic [17:0] loss_threshold,
+  input  logic [47:0] src_addr,
+  output logic [2:0]  size_index,
+  input  logic [10:0] frame_bytes,
+  input  logic [15:0] slot_time,
+
+  // STATUS
+  output logic        status_busy,
+  output logic        status_holding,
+  output logic        status_done,
+  output logic        status_running,
+  output logic [8:0]  status_rate,
+  output logic [7:0]  rate_latency,
+  output logic [31:0] last_sent,
+  output logic [31:0] last_good,
+  output logic        done_set,
+  output logic        holding_set,
+
+  // COUNTER ACCESS
+  input  logic        cnt_access_req,
+  input  logic [7:0]  cnt_access_addr,
+  input  logic        cnt_access_rx,
+  output logic        cnt_access_done,
+  output logic [31:0] cnt_access_data,
+
+  // TEMPLATE LOAD
+  output logic        load_req,
+  output logic [47:0] load_src_addr,
+  output logic [15:0] load_slot_time,
+  input  logic        load_done,
+  input  logic        load_bus_en,
+  input  logic [7:0]  load_bus_addr,
+  input  logic [31:0] load_bus_data,
+
+  // TRIAL LOG
+  output logic        record_valid,
+  output logic [31:0] record,
+  input  logic        record_taken,
+
+  // PARTITION PINS
+  output logic        trial_run,
+  output logic [10:0] trial_frame_bytes,
+  output logic        cal_wr_en,
+  output logic [7:0]  cal_wr_addr,
+  output logic [15:0] cal_wr_data,
+  output logic        tpl_wr_en,
+  output logic [7:0]  tpl_wr_addr,
+  output logic [31:0] tpl_wr_data,
+  output logic        cnt_rd_en,
+  output logic        cnt_rd_clear,
+  output logic [7:0]  cnt_rd_addr,
+  input  logic        cnt_rd_valid,
+  input  logic [31:0] cnt_tx_data,
+  input  logic [31:0] cnt_rx_data,
+  input  logic        port_idle
+);
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_PREPARE,
+    S_RUN,
+    S_DRAIN,
+    S_READ,
+    S_JUDGE
+  } slice_state_t;
+
+  slice_state_t state;
+
+  // search
+  logic [8:0]  rate;
+  logic [8:0]  low;
+  logic [8:0]  high;
+
+  // trial parameters, taken at each trial start
+  logic [5:0]  streams;
+  logic [17:0] threshold;
+  logic [31:0] run_remaining;
+  logic [15:0] drain_remaining;
+  logic [15:0] slot;
+  logic        size_latch;
+
+  // trial start
+  logic        fill_active;
+  logic [7:0]  fill_slot;
+  logic [7:0]  fill_phase;                // (slot x rate) mod 256
+  logic [4:0]  fill_stream;
+  logic [8:0]  fill_sum;
+  logic        fill_hit;
+  logic        prepared;
+  logic [2:0]  settle;                    // cycles since the last clear or trial_run
+  logic        idle_seen;
+
+  // counter reads and totals
+  logic [4:0]  read_stream;
+  logic [5:0]  received;
+  logic        own_valid;
+  logic [31:0] total_sent;
+  logic [31:0] total_good;
+  logic        apb_wait;
+  logic        apb_issue;
+  logic        drain_finish;
+
+  // top input registers
+  logic        cnt_valid_q;
+  logic [31:0] cnt_tx_q;
+  logic [31:0] cnt_rx_q;
+  logic        port_idle_q;
+
+  // verdict pipeline
+  logic        totals_ready;              // cycle 3
+  logic        product_ready;             // cycle 4
+  logic        verdict_ready;             // cycle 5
+  logic [31:0] loss;
+  logic [33:0] product_low;
+  logic [33:0] product_high;
+  logic [49:0] allowed;
+  logic        pass;
+
+  // search step
+  logic [8:0]  step_low;
+  logic [8:0]  step_high;
+  logic [8:0]  step_rate;
+  logic        step_continue;
+  logic        last_size;
+  logic        begin_trial;
+
+  // latency and log record
+  logic        latency_running;
+  logic [3:0]  latency_count;
+  logic [13:0] record_header;
+  logic        divide_done;
+  logic [17:0] fraction;
+
+  // TOP INPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_valid_q <= 1'b0;
+      port_idle_q <= 1'b0;
+    end else begin
+      cnt_valid_q <= cnt_rd_valid;
+      port_idle_q <= port_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cnt_tx_q <= cnt_tx_data;
+    cnt_rx_q <= cnt_rx_data;
+  end
+
+  // SEARCH STEP
+  assign step_low = pass ? rate : low;
+  assign step_high = pass ? high : rate - 9'd1;
+  assign step_rate = (step_low >> 1) + (step_high >> 1) + 9'(step_low[0] | step_high[0]);
+  assign step_continue = step_low < step_high;
+  assign last_size = (4'(size_index) + 4'd1) >= size_count;
+  assign begin_trial = (search_start && !status_busy) || (verdict_ready && (step_continue || !last_size));
+
+  // CALENDAR FILL
+  assign fill_sum = 9'(fill_phase) + rate;
+  assign fill_hit = fill_sum[8];
+
+  // COUNTER READ ARBITRATION
+  assign drain_finish = (state == S_DRAIN) && idle_seen && (drain_remaining == 16'd0) && !apb_wait;
+  assign apb_issue = cnt_access_req && !apb_wait && !cnt_access_done && (state != S_READ) && (state != S_JUDGE)
+                     && !drain_finish;
+  assign own_valid = cnt_valid_q && ((state == S_READ) || (state == S_JUDGE));
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      status_busy <= 1'b0;
+      status_done <= 1'b0;
+      status_holding <= 1'b0;
+      done_set <= 1'b0;
+      holding_set <= 1'b0;
+      size_index <= 3'd0;
+      rate <= 9'd256;
+      low <= 9'd0;
+      high <= 9'd256;
+      streams <= 6'd1;
+      threshold <= 18'b0;
+      run_remaining <= 32'b0;
+      drain_remaining <= 16'b0;
+      load_src_addr <= 48'b0;
+      slot <= 16'd16;
+      size_latch <= 1'b0;
+      trial_frame_bytes <= 11'd60;
+      fill_active <= 1'b0;
+      fill_slot <= 8'd0;
+      fill_phase <= 8'd0;
+      fill_stream <= 5'd0;
+      prepared <= 1'b0;
+      load_req <= 1'b0;
+      settle <= 3'd0;
+      idle_seen <= 1'b0;
+      read_stream <= 5'd0;
+      trial_run <= 1'b0;
+      cal_wr_en <= 1'b0;
+      cal_wr_addr <= 8'd0;
+      cal_wr_data <= 16'd0;
+      cnt_rd_en <= 1'b0;
+      cnt_rd_addr <= 8'd0;
+      cnt_rd_clear <= 1'b0;
+      latency_running <= 1'b0;
+      latency_count <= 4'd0;
+      rate_latency <= 8'd0;
+    end else begin
+      done_set <= 1'b0;
+      holding_set <= 1'b0;
+      cal_wr_en <= 1'b0;
+      cnt_rd_en <= 1'b0;
+      cnt_rd_clear <= 1'b0;
+
+      // trial start: parameters, rate and calendar position
+      if (begin_trial) begin
+        state <= S_PREPARE;
+        streams <= streams_used;
+        threshold <= loss_threshold;
+        run_remaining <= trial_cycles;
+        drain_remaining <= drain_cycles;
+        load_src_addr <= src_addr;
+        size_latch <= 1'b1;
+        fill_active <= 1'b1;
+        fill_slot <= 8'd0;
+        fill_phase <= 8'd0;
+        fill_stream <= 5'd0;
+        prepared <= 1'b0;
+      end
+
+      // START
+      if (search_start && !status_busy) begin
+        status_busy <= 1'b1;
+        status_done <= 1'b0;
+        status_holding <= 1'b0;
+        size_index <= 3'd0;
+        rate <= 9'd256;
+        low <= 9'd0;
+        high <= 9'd256;
+      end
+
+      // cycle 6: search step and next rate
+      if (verdict_ready) begin
+        if (step_continue) begin
+          rate <= step_rate;
+          low <= step_low;
+          high <= step_high;
+        end else if (!last_size) begin
+          size_index <= size_index + 3'd1;
+          rate <= 9'd256;
+          low <= 9'd0;
+          high <= 9'd256;
+        end else begin
+          state <= S_IDLE;
+          status_busy <= 1'b0;
+          status_done <= 1'b1;
+          done_set <= 1'b1;
+          latency_running <= 1'b0;
+        end
+        if (begin_trial && search_hold) begin
+          status_holding <= 1'b1;
+          holding_set <= 1'b1;
+        end
+      end
+
+      if (search_release && status_holding) begin
+        status_holding <= 1'b0;
+      end
+
+      // size parameters follow the size index one cycle later
+      if (size_latch) begin
+        size_latch <= 1'b0;
+        trial_frame_bytes <= frame_bytes;
+        slot <= slot_time;
+      end
+
+      // cycle 7: calendar write at the top output
+      if ((state == S_PREPARE) && fill_active) begin
+        cal_wr_en <= 1'b1;
+        cal_wr_addr <= fill_slot;
+        cal_wr_data <= {fill_hit, 10'b0, fill_hit ? fill_stream : 5'd0};
+        fill_phase <= fill_sum[7:0];
+        fill_slot <= fill_slot + 8'd1;
+        if (fill_slot == 8'd255) begin
+          fill_active <= 1'b0;
+        end
+        if (fill_hit) begin
+          if (6'(fill_stream) == streams - 6'd1) begin
+            fill_stream <= 5'd0;
+          end else begin
+            fill_stream <= fill_stream + 5'd1;
+          end
+        end
+      end
+
+      // template load and counter sweep, held back while holding
+      if ((state == S_PREPARE) && !begin_trial && !prepared && !status_holding) begin
+        prepared <= 1'b1;
+        load_req <= 1'b1;
+        cnt_rd_clear <= 1'b1;
+      end
+      if (load_done) begin
+        load_req <= 1'b0;
+      end
+
+      if (cnt_rd_clear || trial_run) begin
+        settle <= 3'd0;
+      end else if (!settle[2]) begin
+        settle <= settle + 3'd1;
+      end
+
+      if ((state == S_PREPARE) && !begin_trial && prepared && !fill_active && !load_req && settle[2] && port_idle_q) begin
+        state <= S_RUN;
+        trial_run <= (run_remaining != 32'b0);
+      end
+
+      // trial
+      if (state == S_RUN) begin
+        if (!trial_run || (run_remaining[31:1] == 31'b0)) begin
+          trial_run <= 1'b0;
+          idle_seen <= 1'b0;
+          state <= S_DRAIN;
+        end else begin
+          run_remaining <= run_remaining - 32'd1;
+        end
+      end
+
+      // drain
+      if (state == S_DRAIN) begin
+        if (!idle_seen) begin
+          idle_seen <= settle[2] && port_idle_q;
+        end else if (drain_remaining != 16'd0) begin
+          drain_remaining <= drain_remaining - 16'd1;
+        end
+      end
+      if (drain_finish) begin
+        state <= S_READ;
+        read_stream <= 5'd0;
+      end
+
+      // counter reads, then cycle 0 of the decision budget
+      if (state == S_READ) begin
+        cnt_rd_en <= 1'b1;
+        cnt_rd_addr <= {read_stream, 3'd0};
+        read_stream <= read_stream + 5'd1;
+        if (6'(read_stream) == streams - 6'd1) begin
+          state <= S_JUDGE;
+          latency_running <= 1'b1;
+          latency_count <= 4'd0;
+        end
+      end
+
+      if (apb_issue) begin
+        cnt_rd_en <= 1'b1;
+        cnt_rd_addr <= cnt_access_addr;
+      end
+
+      // calendar write latency, counted at the top output registers
+      if (latency_running && (state != S_READ)) begin
+        if ((state == S_PREPARE) && fill_active && (fill_slot == 8'd0)) begin
+          rate_latency <= 8'(latency_count) + 8'd1;
+          latency_running <= 1'b0;
+        end else if (latency_count != 4'hF) begin
+          latency_count <= latency_count + 4'd1;
+        end
+      end
+    end
+  end
+
+  // TEMPLATE LOAD PASS-THROUGH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_wr_en <= 1'b0;
+    end else begin
+      tpl_wr_en <= load_bus_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tpl_wr_addr <= load_bus_addr;
+    tpl_wr_data <= load_bus_data;
+  end
+
+  assign load_slot_time = slot;
+
+  // APB COUNTER READ
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_wait <= 1'b0;
+      cnt_access_done <= 1'b0;
+      cnt_access_data <= 32'b0;
+    end else begin
+      cnt_access_done <= apb_wait && cnt_valid_q;
+      if (apb_issue) begin
+        apb_wait <= 1'b1;
+      end else if (apb_wait && cnt_valid_q) begin
+        apb_wait <= 1'b0;
+        cnt_access_data <= cnt_access_rx ? cnt_rx_q : cnt_tx_q;
+      end
+    end
+  end
+
+  // TOTALS AND VERDICT
+  assign allowed = {product_high, 16'b0} + {16'b0, product_low};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received <= 6'd0;
+      total_sent <= 32'b0;
+      total_good <= 32'b0;
+      totals_ready <= 1'b0;
+      product_ready <= 1'b0;
+      verdict_ready <= 1'b0;
+      loss <= 32'b0;
+      product_low <= 34'b0;
+      product_high <= 34'b0;
+      last_sent <= 32'b0;
+      last_good <= 32'b0;
+      pass <= 1'b0;
+    end else begin
+      // cycle 3: last stream into the totals
+      if (drain_finish) begin
+        received <= 6'd0;
+        total_sent <= 32'b0;
+        total_good <= 32'b0;
+      end else if (own_valid) begin
+        received <= received + 6'd1;
+        total_sent <= total_sent + cnt_tx_q;
+        total_good <= total_good + cnt_rx_q;
+      end
+      totals_ready <= own_valid && (received == streams - 6'd1);
+
+      // cycle 4: loss and the two halves of threshold x sent
+      product_ready <= totals_ready;
+      if (totals_ready) begin
+        loss <= (total_good > total_sent) ? 32'b0 : total_sent - total_good;
+        product_low <= 34'(threshold) * 34'(total_sent[15:0]);
+        product_high <= 34'(threshold) * 34'(total_sent[31:16]);
+        last_sent <= total_sent;
+        last_good <= total_good;
+      end
+
+      // cycle 5: loss x 2^18 against threshold x sent
+      verdict_ready <= product_ready;
+      if (product_ready) begin
+        pass <= ({loss, 18'b0} <= allowed);
+      end
+    end
+  end
+
+  // TRIAL LOG RECORD
+  loss_divider u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (verdict_ready),
+    .loss     (loss),
+    .sent     (last_sent),
+    .done     (divide_done),
+    .fraction (fraction)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_header <= 14'b0;
+      record_valid <= 1'b0;
+      record <= 32'b0;
+    end else begin
+      if (verdict_ready) begin
+        record_header <= {PORT, size_index, 8'(rate - 9'd1), pass};
+      end
+      if (divide_done) begin
+        record_valid <= 1'b1;
+        record <= {record_header, fraction};
+      end else if (record_taken) begin
+        record_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign status_running = trial_run;
+  assign status_rate = rate;
+
+  // The loss decision must reach the calendar within ten cycles of the final
+  // counter read. The case equality keeps the check quiet before reset.
+  rate_latency_bound : assert property (@(posedge clk) !((latency_running === 1'b1) && (latency_count >= 4'd10)));
+
+endmodule
