@@ -1,4 +1,11 @@
 rtl/tga_pkg.sv
 rtl/tga_sync.sv
 rtl/tga_reset_sync.sv
+rtl/prbs31_word.sv
+rtl/template_bank.sv
+rtl/shaper.sv
+rtl/tx_skid_buffer.sv
+rtl/frame_gen.sv
+rtl/rx_checker.sv
+rtl/counter_rmw.sv
 rtl/tga_port.sv

@@ -52,6 +52,46 @@ module tga_port
 
   logic rst_n_port;
 
+  logic                   run;
+  logic                   run_before;
+  logic                   trial_start;
+  logic [10:0]            frame_bytes;
+  logic                   cal_en;
+  logic [7:0]             cal_addr;
+  logic [15:0]            cal_data;
+  logic                   tpl_en;
+  logic [7:0]             tpl_addr;
+  logic [31:0]            tpl_data;
+  logic                   read_en;
+  logic                   read_clear;
+  logic [7:0]             read_addr;
+
+  logic [STREAMS-1:0][47:0] dst_addr;
+  logic [STREAMS-1:0][15:0] ether_type;
+  logic [STREAMS-1:0][31:0] vlan_tag;
+  logic [STREAMS-1:0][30:0] seed;
+  logic [1:0]             port_number;
+  logic [47:0]            src_addr;
+  logic [15:0]            slot_time;
+
+  logic                   launch_valid;
+  logic [STREAM_BITS-1:0] launch_stream;
+  logic                   launch_pop;
+  logic                   tx_busy;
+
+  logic                   tx_upd_valid;
+  logic [7:0]             tx_upd_addr;
+  logic [INC_BITS-1:0]    tx_upd_inc;
+  logic                   rx_upd_valid;
+  logic [7:0]             rx_upd_addr;
+  logic [INC_BITS-1:0]    rx_upd_inc;
+  logic                   tx_sweep;
+  logic                   rx_sweep;
+  logic                   tx_read_valid;
+  logic                   rx_read_valid;
+  logic                   tx_queue_busy;
+  logic                   unused_rx_queue_busy;
+
   // RESET
   tga_reset_sync u_reset_sync (
     .clk(clk),
@@ -60,16 +100,169 @@ module tga_port
     .rst_n_sync(rst_n_port)
   );
 
+  // Scan chains are stitched by the flow.
   assign scan_out = 4'b0000;
 
-  assign tx_tdata = '0;
-  assign tx_tkeep = '0;
-  assign tx_tlast = 1'b0;
-  assign tx_tvalid = 1'b0;
-  assign rx_tready = 1'b0;
-  assign cnt_rd_valid = 1'b0;
-  assign cnt_tx_data = '0;
-  assign cnt_rx_data = '0;
-  assign port_idle = 1'b0;
+  // TRIAL INTERFACE INPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n_port) begin
+    if (!rst_n_port) begin
+      run <= 1'b0;
+      run_before <= 1'b0;
+      frame_bytes <= '0;
+      cal_en <= 1'b0;
+      cal_addr <= '0;
+      cal_data <= '0;
+      tpl_en <= 1'b0;
+      tpl_addr <= '0;
+      tpl_data <= '0;
+      read_en <= 1'b0;
+      read_clear <= 1'b0;
+      read_addr <= '0;
+    end else begin
+      run <= trial_run;
+      run_before <= run;
+      frame_bytes <= trial_frame_bytes;
+      cal_en <= cal_wr_en;
+      cal_addr <= cal_wr_addr;
+      cal_data <= cal_wr_data;
+      tpl_en <= tpl_wr_en;
+      tpl_addr <= tpl_wr_addr;
+      tpl_data <= tpl_wr_data;
+      read_en <= cnt_rd_en;
+      read_clear <= cnt_rd_clear;
+      read_addr <= cnt_rd_addr;
+    end
+  end
+
+  assign trial_start = run && !run_before;
+
+  // TEMPLATES
+  template_bank u_templates (
+    .clk(clk),
+    .rst_n(rst_n_port),
+    .scan_en(scan_en),
+    .load_en(tpl_en),
+    .load_addr(tpl_addr),
+    .load_data(tpl_data),
+    .dst_addr(dst_addr),
+    .ether_type(ether_type),
+    .vlan_tag(vlan_tag),
+    .seed(seed),
+    .port_number(port_number),
+    .src_addr(src_addr),
+    .slot_time(slot_time)
+  );
+
+  // TRANSMIT PATH
+  shaper u_shaper (
+    .clk(clk),
+    .rst_n(rst_n_port),
+    .trial_run(run),
+    .slot_time(slot_time),
+    .cal_wr_en(cal_en),
+    .cal_wr_addr(cal_addr),
+    .cal_wr_data(cal_data),
+    .launch_valid(launch_valid),
+    .launch_stream(launch_stream),
+    .launch_pop(launch_pop)
+  );
+
+  frame_gen u_frame_gen (
+    .clk(clk),
+    .rst_n(rst_n_port),
+    .scan_en(scan_en),
+    .trial_run(run),
+    .trial_start(trial_start),
+    .frame_bytes(frame_bytes),
+    .dst_addr(dst_addr),
+    .ether_type(ether_type),
+    .vlan_tag(vlan_tag),
+    .seed(seed),
+    .port_number(port_number),
+    .src_addr(src_addr),
+    .launch_valid(launch_valid),
+    .launch_stream(launch_stream),
+    .launch_pop(launch_pop),
+    .tx_tdata(tx_tdata),
+    .tx_tkeep(tx_tkeep),
+    .tx_tlast(tx_tlast),
+    .tx_tvalid(tx_tvalid),
+    .tx_tready(tx_tready),
+    .upd_valid(tx_upd_valid),
+    .upd_addr(tx_upd_addr),
+    .upd_inc(tx_upd_inc),
+    .busy(tx_busy)
+  );
+
+  // RECEIVE PATH
+  rx_checker u_rx_checker (
+    .clk(clk),
+    .rst_n(rst_n_port),
+    .scan_en(scan_en),
+    .trial_start(trial_start),
+    .port_number(port_number),
+    .seed(seed),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_tuser(rx_tuser),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready),
+    .upd_valid(rx_upd_valid),
+    .upd_addr(rx_upd_addr),
+    .upd_inc(rx_upd_inc)
+  );
+
+  // COUNTERS
+  counter_rmw #(
+    .QUEUE_DEPTH(4)
+  ) u_tx_counters (
+    .clk(clk),
+    .rst_n(rst_n_port),
+    .upd_valid(tx_upd_valid),
+    .upd_addr(tx_upd_addr),
+    .upd_inc(tx_upd_inc),
+    .rd_en(read_en),
+    .rd_addr(read_addr),
+    .rd_valid(tx_read_valid),
+    .rd_data(cnt_tx_data),
+    .clear(read_clear),
+    .sweep_busy(tx_sweep),
+    .queue_busy(tx_queue_busy)
+  );
+
+  counter_rmw #(
+    .QUEUE_DEPTH(8)
+  ) u_rx_counters (
+    .clk(clk),
+    .rst_n(rst_n_port),
+    .upd_valid(rx_upd_valid),
+    .upd_addr(rx_upd_addr),
+    .upd_inc(rx_upd_inc),
+    .rd_en(read_en),
+    .rd_addr(read_addr),
+    .rd_valid(rx_read_valid),
+    .rd_data(cnt_rx_data),
+    .clear(read_clear),
+    .sweep_busy(rx_sweep),
+    .queue_busy(unused_rx_queue_busy)
+  );
+
+  // Both arrays take every read together.
+  assign cnt_rd_valid = tx_read_valid;
+
+  // PORT IDLE
+  // The transmit counters must have taken the last frame before the port is
+  // reported idle, since the top reads them next.
+  always_ff @(posedge clk or negedge rst_n_port) begin
+    if (!rst_n_port) begin
+      port_idle <= 1'b0;
+    end else begin
+      port_idle <= !(tx_sweep || rx_sweep || tx_busy || launch_valid || tx_queue_busy);
+    end
+  end
+
+  // CHECKS
+  read_arrays_together : assert property (@(posedge clk) tx_read_valid == rx_read_valid);
 
 endmodule

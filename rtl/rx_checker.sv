@@ -1,0 +1,354 @@
+// Receive checker: test tag, sequence classification and PRBS bit errors per stream.
+module rx_checker
+  import tga_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         trial_start,
+  input  logic [1:0]                   port_number,
+  input  logic [STREAMS-1:0][30:0]     seed,
+
+  // RECEIVE STREAM
+  input  logic [31:0]                  rx_tdata,
+  input  logic [3:0]                   rx_tkeep,
+  input  logic                         rx_tlast,
+  input  logic                         rx_tuser,
+  input  logic                         rx_tvalid,
+  output logic                         rx_tready,
+
+  // COUNTER UPDATES
+  output logic                         upd_valid,
+  output logic [7:0]                   upd_addr,
+  output logic [INC_BITS-1:0]          upd_inc
+);
+
+  localparam int ERROR_BITS = INC_BITS;
+
+  // Class encoding, one bit each
+  localparam int IN_ORDER = 0;
+  localparam int GAP = 1;
+  localparam int REORDERED = 2;
+  localparam int DUPLICATE = 3;
+  localparam int STALE = 4;
+
+  logic [STREAMS-1:0][31:0] expected;
+  logic [STREAMS-1:0][31:0] history;
+
+  logic                   in_valid;
+  logic [31:0]            in_data;
+  logic [3:0]             in_keep;
+  logic                   in_last;
+  logic                   in_user;
+
+  logic [2:0]             word_index;
+  logic                   signature_ok;
+  logic                   port_ok;
+  logic                   stream_ok;
+  logic [STREAM_BITS-1:0] stream;
+  logic [31:0]            stream_expected;
+  logic [31:0]            stream_history;
+  logic [30:0]            stream_seed;
+  logic [31:0]            in_seq;
+  logic [31:0]            seq;
+  logic [31:0]            distance;
+  logic [30:0]            seed_xor_seq;
+
+  logic [4:0]             class_now;
+  logic [31:0]            expected_now;
+  logic [31:0]            history_now;
+  logic                   moves_state;
+  logic [4:0]             frame_class;
+  logic [31:0]            expected_next;
+  logic [31:0]            history_next;
+  logic                   state_update;
+  logic [4:0]             back_index;
+
+  logic [30:0]            prbs_state;
+  logic [31:0]            prbs_word;
+  logic [31:0]            lane_mask;
+  logic                   mismatch_valid;
+  logic                   mismatch_last;
+  logic [31:0]            mismatch;
+  logic                   count_valid;
+  logic                   count_last;
+  logic [5:0]             error_count;
+  logic [ERROR_BITS-1:0]  error_sum;
+  logic [ERROR_BITS-1:0]  error_total;
+  logic                   total_valid;
+
+  logic                   end_test;
+  logic                   end_flagged;
+  logic [STREAM_BITS-1:0] end_stream;
+  logic                   commit;
+  logic                   result_test;
+  logic                   result_flagged;
+  logic [STREAM_BITS-1:0] result_stream;
+  logic [4:0]             result_class;
+
+  logic [2:0]             due;
+  logic [STREAM_BITS-1:0] due_stream;
+  logic [2:0]             due_first;
+  logic [2:0]             due_class;
+  logic [ERROR_BITS-1:0]  due_errors;
+  logic [2:0]             class_counter;
+
+  // INPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_tready <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      rx_tready <= 1'b1;
+      in_valid <= rx_tvalid && rx_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_tvalid && rx_tready) begin
+      in_data <= rx_tdata;
+      in_keep <= rx_tkeep;
+      in_last <= rx_tlast;
+      in_user <= rx_tuser;
+    end
+  end
+
+  // TAG
+  // Words 0 to 6 carry the header and tag, word 7 onwards the payload.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else if (in_valid) begin
+      if (in_last) begin
+        word_index <= '0;
+      end else if (word_index != 3'd7) begin
+        word_index <= word_index + 1'b1;
+      end
+    end
+  end
+
+  assign in_seq = {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
+  assign seed_xor_seq = stream_seed ^ in_seq[30:0];
+
+  always_ff @(posedge clk) begin
+    if (in_valid && (word_index == 3'd4)) begin
+      signature_ok <= (in_data[31:16] == {TEST_SIGNATURE[7:0], TEST_SIGNATURE[15:8]});
+    end
+    if (in_valid && (word_index == 3'd5)) begin
+      port_ok <= (in_data[7:0] == 8'(port_number));
+      stream_ok <= (32'(in_data[15:8]) < STREAMS);
+      stream <= in_data[8 +: STREAM_BITS];
+      stream_expected <= expected[in_data[8 +: STREAM_BITS]];
+      stream_history <= history[in_data[8 +: STREAM_BITS]];
+      stream_seed <= seed[in_data[8 +: STREAM_BITS]];
+    end
+    if (in_valid && (word_index == 3'd6)) begin
+      seq <= in_seq;
+      distance <= in_seq - stream_expected;
+    end
+  end
+
+  // CLASSIFICATION
+  // With d = q - E, frame E-1-q sits at history bit ~d once d is negative.
+  assign back_index = ~distance[4:0];
+
+  always_comb begin
+    class_now = '0;
+    expected_now = stream_expected;
+    history_now = stream_history;
+    moves_state = 1'b0;
+    if (distance == '0) begin
+      class_now[IN_ORDER] = 1'b1;
+      expected_now = seq + 32'd1;
+      history_now = {stream_history[30:0], 1'b1};
+      moves_state = 1'b1;
+    end else if (!distance[31]) begin
+      class_now[GAP] = 1'b1;
+      expected_now = seq + 32'd1;
+      history_now = ((distance[31:5] != '0) || (distance[4:0] == 5'd31)) ? 32'd1 : (((stream_history << 1) << distance[4:0]) | 32'd1);
+      moves_state = 1'b1;
+    end else if (distance[31:5] != {27{1'b1}}) begin
+      class_now[STALE] = 1'b1;
+    end else if (stream_history[back_index]) begin
+      class_now[DUPLICATE] = 1'b1;
+    end else begin
+      class_now[REORDERED] = 1'b1;
+      history_now = stream_history | (32'd1 << back_index);
+      moves_state = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_class <= class_now;
+    expected_next <= expected_now;
+    history_next <= history_now;
+    state_update <= moves_state;
+  end
+
+  // PRBS CHECK
+  prbs31_word u_prbs (
+    .state(prbs_state),
+    .word(prbs_word)
+  );
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_mask[8*lane +: 8] = {8{in_keep[lane]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && (word_index == 3'd6)) begin
+      prbs_state <= (seed_xor_seq == '0) ? 31'd1 : seed_xor_seq;
+    end else if (in_valid && (word_index == 3'd7)) begin
+      prbs_state <= prbs_word[30:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_valid <= 1'b0;
+      count_valid <= 1'b0;
+      total_valid <= 1'b0;
+      error_sum <= '0;
+    end else begin
+      mismatch_valid <= in_valid;
+      count_valid <= mismatch_valid;
+      total_valid <= count_valid && count_last;
+      if (count_valid) begin
+        error_sum <= count_last ? '0 : error_sum + ERROR_BITS'(error_count);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      mismatch <= (word_index == 3'd7) ? ((in_data ^ prbs_word) & lane_mask) : 32'd0;
+      mismatch_last <= in_last;
+    end
+    if (mismatch_valid) begin
+      error_count <= 6'($countones(mismatch));
+      count_last <= mismatch_last;
+    end
+    if (count_valid && count_last) begin
+      error_total <= error_sum + ERROR_BITS'(error_count);
+    end
+  end
+
+  // FRAME END
+  // Only an unflagged test frame with at least one payload word moves the
+  // stream's state, one cycle after its last word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= in_valid && in_last && (word_index == 3'd7) && signature_ok && port_ok && stream_ok && !in_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_last) begin
+      end_test <= (word_index == 3'd7) && signature_ok && port_ok && stream_ok;
+      end_flagged <= in_user;
+      end_stream <= stream;
+    end
+    if (mismatch_valid && mismatch_last) begin
+      result_test <= end_test;
+      result_flagged <= end_flagged;
+      result_stream <= end_stream;
+      result_class <= frame_class;
+    end
+  end
+
+  // SEQUENCE BANK
+  for (genvar s = 0; s < STREAMS; s++) begin : g_state
+    logic write;
+    logic bank_clk;
+
+    assign write = trial_start || (commit && state_update && (stream == STREAM_BITS'(s)));
+
+    tga_clock_gate u_gate (
+      .clk(clk),
+      .enable(write),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    logic [31:0] number;
+    logic [31:0] window;
+
+    always_ff @(posedge bank_clk) begin
+      number <= trial_start ? 32'd0 : expected_next;
+      window <= trial_start ? {32{1'b1}} : history_next;
+    end
+
+    assign expected[s] = number;
+    assign history[s] = window;
+  end
+
+  // COUNTER UPDATES
+  // Up to three per frame, one a cycle: good or flagged or foreign, class, bit errors.
+  always_comb begin
+    case (1'b1)
+      result_class[GAP]: class_counter = CNT_RX_GAP;
+      result_class[REORDERED]: class_counter = CNT_RX_REORDERED;
+      result_class[DUPLICATE]: class_counter = CNT_RX_DUPLICATE;
+      result_class[STALE]: class_counter = CNT_RX_STALE;
+      default: class_counter = CNT_RX_IN_ORDER;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due <= '0;
+    end else if (total_valid) begin
+      if (!result_test) begin
+        due <= 3'b001;
+      end else if (result_flagged) begin
+        due <= 3'b001;
+      end else begin
+        due[0] <= result_class[IN_ORDER] || result_class[GAP] || result_class[REORDERED];
+        due[1] <= 1'b1;
+        due[2] <= (error_total != '0);
+      end
+    end else if (due[0]) begin
+      due[0] <= 1'b0;
+    end else if (due[1]) begin
+      due[1] <= 1'b0;
+    end else begin
+      due[2] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_valid) begin
+      due_stream <= result_test ? result_stream : '0;
+      due_errors <= error_total;
+      due_class <= class_counter;
+      if (!result_test) begin
+        due_first <= CNT_RX_STALE;
+      end else if (result_flagged) begin
+        due_first <= CNT_RX_FLAGGED;
+      end else begin
+        due_first <= CNT_RX_GOOD;
+      end
+    end
+  end
+
+  assign upd_valid = |due;
+
+  always_comb begin
+    if (due[0]) begin
+      upd_addr = {due_stream, due_first};
+      upd_inc = INC_BITS'(1);
+    end else if (due[1]) begin
+      upd_addr = {due_stream, due_class};
+      upd_inc = INC_BITS'(1);
+    end else begin
+      upd_addr = {due_stream, CNT_RX_BIT_ERRORS};
+      upd_inc = due_errors;
+    end
+  end
+
+endmodule
