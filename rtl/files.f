@@ -9,3 +9,11 @@ rtl/frame_gen.sv
 rtl/rx_checker.sv
 rtl/counter_rmw.sv
 rtl/tga_port.sv
+rtl/apb_bridge.sv
+rtl/csr.sv
+rtl/loss_divider.sv
+rtl/search_slice.sv
+rtl/template_loader.sv
+rtl/trial_ctrl.sv
+rtl/trial_log.sv
+rtl/tga_top.sv
