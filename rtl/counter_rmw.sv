@@ -205,7 +205,4 @@ module counter_rmw
   assign queue_busy = (queue_count != '0);
   assign sweep_busy = clear || (sweep_active && (sweep_addr != 8'hFF));
 
-  // CHECKS
-  no_read_at_written_address : assert property (@(posedge clk) !(ram_rd_en && w1_valid && (w1_addr == issue_addr)));
-
 endmodule

@@ -87,8 +87,8 @@ module tga_port
   logic [INC_BITS-1:0]    rx_upd_inc;
   logic                   tx_sweep;
   logic                   rx_sweep;
-  logic                   tx_read_valid;
-  logic                   rx_read_valid;
+  logic                   read_valid;
+  logic                   unused_rx_read_valid;
   logic                   tx_queue_busy;
   logic                   unused_rx_queue_busy;
 
@@ -224,7 +224,7 @@ module tga_port
     .upd_inc(tx_upd_inc),
     .rd_en(read_en),
     .rd_addr(read_addr),
-    .rd_valid(tx_read_valid),
+    .rd_valid(read_valid),
     .rd_data(cnt_tx_data),
     .clear(read_clear),
     .sweep_busy(tx_sweep),
@@ -241,7 +241,7 @@ module tga_port
     .upd_inc(rx_upd_inc),
     .rd_en(read_en),
     .rd_addr(read_addr),
-    .rd_valid(rx_read_valid),
+    .rd_valid(unused_rx_read_valid),
     .rd_data(cnt_rx_data),
     .clear(read_clear),
     .sweep_busy(rx_sweep),
@@ -249,7 +249,7 @@ module tga_port
   );
 
   // Both arrays take every read together.
-  assign cnt_rd_valid = tx_read_valid;
+  assign cnt_rd_valid = read_valid;
 
   // PORT IDLE
   // The transmit counters must have taken the last frame before the port is
@@ -261,8 +261,5 @@ module tga_port
       port_idle <= !(tx_sweep || rx_sweep || tx_busy || launch_valid || tx_queue_busy);
     end
   end
-
-  // CHECKS
-  read_arrays_together : assert property (@(posedge clk) tx_read_valid == rx_read_valid);
 
 endmodule

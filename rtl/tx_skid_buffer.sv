@@ -54,4 +54,8 @@ module tx_skid_buffer #(
     end
   end
 
+  // CHECKS
+  held_while_stalled : assert property (@(posedge clk)
+    out_valid && !out_ready |=> out_valid && (out_data == $past(out_data)));
+
 endmodule
