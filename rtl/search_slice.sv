@@ -16,10 +16,8 @@ module search_slice
   input  logic [31:0] trial_cycles,
   input  logic [15:0] drain_cycles,
   input  logic [17:0] loss_threshold,
-  input  logic [47:0] src_addr,
   output logic [2:0]  size_index,
   input  logic [10:0] frame_bytes,
-  input  logic [15:0] slot_time,
 
   // STATUS
   output logic        status_busy,
@@ -42,8 +40,6 @@ module search_slice
 
   // TEMPLATE LOAD
   output logic        load_req,
-  output logic [47:0] load_src_addr,
-  output logic [15:0] load_slot_time,
   input  logic        load_done,
   input  logic        load_bus_en,
   input  logic [7:0]  load_bus_addr,
@@ -93,7 +89,6 @@ module search_slice
   logic [17:0] threshold;
   logic [31:0] run_remaining;
   logic [15:0] drain_remaining;
-  logic [15:0] slot;
   logic        size_latch;
 
   // trial start
@@ -128,8 +123,10 @@ module search_slice
   logic        product_ready;             // cycle 4
   logic        verdict_ready;             // cycle 5
   logic [31:0] loss;
-  logic [33:0] product_low;
-  logic [33:0] product_high;
+  logic [49:0] partial_sum;
+  logic [49:0] partial_carry;
+  logic [49:0] product_sum;               // threshold x sent, carry-save
+  logic [49:0] product_carry;
   logic [49:0] allowed;
   logic        pass;
 
@@ -199,8 +196,6 @@ module search_slice
       threshold <= 18'b0;
       run_remaining <= 32'b0;
       drain_remaining <= 16'b0;
-      load_src_addr <= 48'b0;
-      slot <= 16'd16;
       size_latch <= 1'b0;
       trial_frame_bytes <= 11'd60;
       fill_active <= 1'b0;
@@ -236,7 +231,6 @@ module search_slice
         threshold <= loss_threshold;
         run_remaining <= trial_cycles;
         drain_remaining <= drain_cycles;
-        load_src_addr <= src_addr;
         size_latch <= 1'b1;
         fill_active <= 1'b1;
         fill_slot <= 8'd0;
@@ -284,11 +278,10 @@ module search_slice
         status_holding <= 1'b0;
       end
 
-      // size parameters follow the size index one cycle later
+      // the frame size follows the size index one cycle later
       if (size_latch) begin
         size_latch <= 1'b0;
         trial_frame_bytes <= frame_bytes;
-        slot <= slot_time;
       end
 
       // cycle 7: calendar write at the top output
@@ -398,27 +391,30 @@ module search_slice
     tpl_wr_data <= load_bus_data;
   end
 
-  assign load_slot_time = slot;
-
   // APB COUNTER READ
+  // The word is taken from the top input register in the cycle it arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apb_wait <= 1'b0;
-      cnt_access_done <= 1'b0;
-      cnt_access_data <= 32'b0;
-    end else begin
-      cnt_access_done <= apb_wait && cnt_valid_q;
-      if (apb_issue) begin
-        apb_wait <= 1'b1;
-      end else if (apb_wait && cnt_valid_q) begin
-        apb_wait <= 1'b0;
-        cnt_access_data <= cnt_access_rx ? cnt_rx_q : cnt_tx_q;
-      end
+    end else if (apb_issue) begin
+      apb_wait <= 1'b1;
+    end else if (cnt_valid_q) begin
+      apb_wait <= 1'b0;
     end
   end
 
+  assign cnt_access_done = apb_wait && cnt_valid_q;
+  assign cnt_access_data = cnt_access_rx ? cnt_rx_q : cnt_tx_q;
+
   // TOTALS AND VERDICT
-  assign allowed = {product_high, 16'b0} + {16'b0, product_low};
+  threshold_product u_product (
+    .threshold     (threshold),
+    .sent          (total_sent),
+    .product_sum   (partial_sum),
+    .product_carry (partial_carry)
+  );
+
+  assign allowed = product_sum + product_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,8 +425,8 @@ module search_slice
       product_ready <= 1'b0;
       verdict_ready <= 1'b0;
       loss <= 32'b0;
-      product_low <= 34'b0;
-      product_high <= 34'b0;
+      product_sum <= 50'b0;
+      product_carry <= 50'b0;
       last_sent <= 32'b0;
       last_good <= 32'b0;
       pass <= 1'b0;
@@ -447,12 +443,12 @@ module search_slice
       end
       totals_ready <= own_valid && (received == streams - 6'd1);
 
-      // cycle 4: loss and the two halves of threshold x sent
+      // cycle 4: loss, and threshold x sent up to its final addition
       product_ready <= totals_ready;
       if (totals_ready) begin
         loss <= (total_good > total_sent) ? 32'b0 : total_sent - total_good;
-        product_low <= 34'(threshold) * 34'(total_sent[15:0]);
-        product_high <= 34'(threshold) * 34'(total_sent[31:16]);
+        product_sum <= partial_sum;
+        product_carry <= partial_carry;
         last_sent <= total_sent;
         last_good <= total_good;
       end
@@ -480,19 +476,19 @@ module search_slice
     if (!rst_n) begin
       record_header <= 14'b0;
       record_valid <= 1'b0;
-      record <= 32'b0;
     end else begin
       if (verdict_ready) begin
         record_header <= {PORT, size_index, 8'(rate - 9'd1), pass};
       end
       if (divide_done) begin
         record_valid <= 1'b1;
-        record <= {record_header, fraction};
       end else if (record_taken) begin
         record_valid <= 1'b0;
       end
     end
   end
+
+  assign record = {record_header, fraction};
 
   assign status_running = trial_run;
   assign status_rate = rate;

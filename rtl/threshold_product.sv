@@ -1,0 +1,71 @@
+// Threshold times frames sent, reduced to a carry-save pair.
+module threshold_product (
+  input  logic [17:0] threshold,
+  input  logic [31:0] sent,
+  output logic [49:0] product_sum,
+  output logic [49:0] product_carry
+);
+
+  logic [49:0] rows0 [18];
+  logic [49:0] rows1 [12];
+  logic [49:0] rows2 [8];
+  logic [49:0] rows3 [6];
+  logic [49:0] rows4 [4];
+  logic [49:0] rows5 [3];
+
+  // The final addition is left to the next pipeline stage, so that this one
+  // holds only the partial products and six levels of full adders. Every
+  // carry stays below bit 50 because the whole product does.
+
+  // PARTIAL PRODUCTS
+  always_comb begin
+    for (int i = 0; i < 18; i++) begin
+      rows0[i] = threshold[i] ? (50'(sent) << i) : 50'b0;
+    end
+  end
+
+  // FULL ADDER LEVELS
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      rows1[2 * g] = rows0[3 * g] ^ rows0[3 * g + 1] ^ rows0[3 * g + 2];
+      rows1[2 * g + 1] = ((rows0[3 * g] & rows0[3 * g + 1]) | (rows0[3 * g] & rows0[3 * g + 2])
+                          | (rows0[3 * g + 1] & rows0[3 * g + 2])) << 1;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      rows2[2 * g] = rows1[3 * g] ^ rows1[3 * g + 1] ^ rows1[3 * g + 2];
+      rows2[2 * g + 1] = ((rows1[3 * g] & rows1[3 * g + 1]) | (rows1[3 * g] & rows1[3 * g + 2])
+                          | (rows1[3 * g + 1] & rows1[3 * g + 2])) << 1;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      rows3[2 * g] = rows2[3 * g] ^ rows2[3 * g + 1] ^ rows2[3 * g + 2];
+      rows3[2 * g + 1] = ((rows2[3 * g] & rows2[3 * g + 1]) | (rows2[3 * g] & rows2[3 * g + 2])
+                          | (rows2[3 * g + 1] & rows2[3 * g + 2])) << 1;
+    end
+    rows3[4] = rows2[6];
+    rows3[5] = rows2[7];
+  end
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      rows4[2 * g] = rows3[3 * g] ^ rows3[3 * g + 1] ^ rows3[3 * g + 2];
+      rows4[2 * g + 1] = ((rows3[3 * g] & rows3[3 * g + 1]) | (rows3[3 * g] & rows3[3 * g + 2])
+                          | (rows3[3 * g + 1] & rows3[3 * g + 2])) << 1;
+    end
+  end
+
+  always_comb begin
+    rows5[0] = rows4[0] ^ rows4[1] ^ rows4[2];
+    rows5[1] = ((rows4[0] & rows4[1]) | (rows4[0] & rows4[2]) | (rows4[1] & rows4[2])) << 1;
+    rows5[2] = rows4[3];
+  end
+
+  assign product_sum = rows5[0] ^ rows5[1] ^ rows5[2];
+  assign product_carry = ((rows5[0] & rows5[1]) | (rows5[0] & rows5[2]) | (rows5[1] & rows5[2])) << 1;
+
+endmodule
