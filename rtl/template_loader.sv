@@ -7,8 +7,8 @@ module template_loader
 
   // LOAD REQUESTS
   input  logic [3:0]       load_req,
-  input  logic [3:0][47:0] load_src_addr,
-  input  logic [3:0][15:0] load_slot_time,
+  input  logic [3:0][47:0] src_addr,
+  input  logic [3:0][15:0] slot_time,
   output logic [3:0]       load_done,
   output logic [3:0]       bus_en,
   output logic [7:0]       bus_addr,
@@ -26,7 +26,7 @@ module template_loader
 
   localparam int READS = 2 * STREAMS;     // store entries per port
   localparam int WORDS = 4 * STREAMS;     // template writes per port
-  localparam int LAST_STEP = WORDS + 8;   // four parameters, then two cycles to take effect
+  localparam int LAST_STEP = WORDS + 8;   // four parameters, then three cycles to take effect
 
   typedef enum logic [1:0] {
     L_IDLE,
@@ -87,7 +87,26 @@ module template_loader
     end
   end
 
+  // The slices register the bus at their partition pins, so it is decoded
+  // here straight from the step count and the macro-pin register.
   assign item = step - 8'd3;
+  assign bus_en = ((state == L_LOAD) && (step >= 8'd3) && (item < 8'(WORDS + 4))) ? (4'b0001 << port) : 4'b0000;
+  assign bus_addr = (item < 8'(WORDS)) ? {1'b0, item[6:0]} : {6'b100000, item[1:0]};
+
+  always_comb begin
+    if (item < 8'(WORDS)) begin
+      bus_data = item[0] ? rdata_q[63:32] : rdata_q[31:0];
+    end else begin
+      case (item[1:0])
+        2'd0: bus_data = {30'b0, port};
+        2'd1: bus_data = src_addr[port][31:0];
+        2'd2: bus_data = {16'b0, src_addr[port][47:32]};
+        default: bus_data = {16'b0, slot_time[port]};
+      endcase
+    end
+  end
+
+  assign access_rdata = access_half ? rdata_q[63:32] : rdata_q[31:0];
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,18 +116,13 @@ module template_loader
       step <= 8'd0;
       access_phase <= 2'd0;
       load_done <= 4'b0;
-      bus_en <= 4'b0;
-      bus_addr <= 8'd0;
-      bus_data <= 32'b0;
       access_done <= 1'b0;
-      access_rdata <= 32'b0;
       ram_en <= 1'b0;
       ram_we <= 2'b00;
       ram_addr <= 8'd0;
       ram_wdata <= 64'b0;
     end else begin
       load_done <= 4'b0;
-      bus_en <= 4'b0;
       access_done <= 1'b0;
       ram_en <= 1'b0;
       ram_we <= 2'b00;
@@ -134,20 +148,6 @@ module template_loader
             ram_en <= 1'b1;
             ram_addr <= {port, step[6:1]};
           end
-          if ((step >= 8'd3) && (item < 8'(WORDS + 4))) begin
-            bus_en <= 4'b0001 << port;
-            bus_addr <= (item < 8'(WORDS)) ? {1'b0, item[6:0]} : {6'b100000, item[1:0]};
-          end
-          if (item < 8'(WORDS)) begin
-            bus_data <= item[0] ? rdata_q[63:32] : rdata_q[31:0];
-          end else begin
-            case (item[1:0])
-              2'd0: bus_data <= {30'b0, port};
-              2'd1: bus_data <= load_src_addr[port][31:0];
-              2'd2: bus_data <= {16'b0, load_src_addr[port][47:32]};
-              default: bus_data <= {16'b0, load_slot_time[port]};
-            endcase
-          end
           if (step == 8'(LAST_STEP)) begin
             load_done <= 4'b0001 << port;
             state <= L_IDLE;
@@ -156,9 +156,10 @@ module template_loader
 
         L_ACCESS: begin
           access_phase <= access_phase + 2'd1;
-          if (access_phase == 2'd2) begin
+          if (access_phase == 2'd1) begin
             access_done <= 1'b1;
-            access_rdata <= access_half ? rdata_q[63:32] : rdata_q[31:0];
+          end
+          if (access_phase == 2'd2) begin
             state <= L_IDLE;
           end
         end

@@ -71,8 +71,6 @@ module trial_ctrl
 );
 
   logic [3:0]       load_req;
-  logic [3:0][47:0] load_src_addr;
-  logic [3:0][15:0] load_slot_time;
   logic [3:0]       load_done;
   logic [3:0]       load_bus_en;
   logic [7:0]       load_bus_addr;
@@ -83,8 +81,8 @@ module trial_ctrl
     .clk            (clk),
     .rst_n          (rst_n),
     .load_req       (load_req),
-    .load_src_addr  (load_src_addr),
-    .load_slot_time (load_slot_time),
+    .src_addr       (src_addr),
+    .slot_time      (slot_time),
     .load_done      (load_done),
     .bus_en         (load_bus_en),
     .bus_addr       (load_bus_addr),
@@ -113,10 +111,8 @@ module trial_ctrl
       .trial_cycles      (trial_cycles[p]),
       .drain_cycles      (drain_cycles[p]),
       .loss_threshold    (loss_threshold[p]),
-      .src_addr          (src_addr[p]),
       .size_index        (size_index[p]),
       .frame_bytes       (frame_bytes[p]),
-      .slot_time         (slot_time[p]),
       .status_busy       (status_busy[p]),
       .status_holding    (status_holding[p]),
       .status_done       (status_done[p]),
@@ -133,8 +129,6 @@ module trial_ctrl
       .cnt_access_done   (cnt_access_done[p]),
       .cnt_access_data   (cnt_access_data[p]),
       .load_req          (load_req[p]),
-      .load_src_addr     (load_src_addr[p]),
-      .load_slot_time    (load_slot_time[p]),
       .load_done         (load_done[p]),
       .load_bus_en       (load_bus_en[p]),
       .load_bus_addr     (load_bus_addr),
