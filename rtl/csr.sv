@@ -170,14 +170,10 @@ module csr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CSR_IDLE;
-      access_done <= 1'b0;
-      access_rdata <= 32'b0;
-      access_error <= 1'b0;
       tpl_access_req <= 1'b0;
       log_read_req <= 1'b0;
       cnt_access_req <= 4'b0;
     end else begin
-      access_done <= 1'b0;
       case (state)
         CSR_IDLE: begin
           if (access_start) begin
@@ -185,15 +181,7 @@ module csr
           end
         end
         CSR_DECODED: begin
-          if (decode_error) begin
-            access_done <= 1'b1;
-            access_error <= 1'b1;
-            access_rdata <= 32'b0;
-            state <= CSR_IDLE;
-          end else if (sel_global || sel_port) begin
-            access_done <= 1'b1;
-            access_error <= 1'b0;
-            access_rdata <= access_write ? 32'b0 : (sel_global ? global_rdata : port_rdata);
+          if (decode_error || sel_global || sel_port) begin
             state <= CSR_IDLE;
           end else begin
             tpl_access_req <= sel_template;
@@ -207,14 +195,29 @@ module csr
             tpl_access_req <= 1'b0;
             log_read_req <= 1'b0;
             cnt_access_req <= 4'b0;
-            access_done <= 1'b1;
-            access_error <= 1'b0;
-            access_rdata <= access_write ? 32'b0 : unit_rdata;
             state <= CSR_IDLE;
           end
         end
         default: state <= CSR_IDLE;
       endcase
+    end
+  end
+
+  // The bridge holds the result, so it is handed over unregistered.
+  assign access_done = ((state == CSR_DECODED) && (decode_error || sel_global || sel_port))
+                       || ((state == CSR_WAIT) && unit_done);
+  assign access_error = decode_error;
+
+  always_comb begin
+    access_rdata = 32'b0;
+    if (!access_write && !decode_error) begin
+      if (state == CSR_WAIT) begin
+        access_rdata = unit_rdata;
+      end else if (sel_global) begin
+        access_rdata = global_rdata;
+      end else begin
+        access_rdata = port_rdata;
+      end
     end
   end
 
@@ -256,7 +259,7 @@ module csr
   // PORT PAGES
   for (genvar p = 0; p < 4; p++) begin : g_page
     logic                  page_enable;
-    logic                  gated_clk;
+    logic [15:0]           word_clk;
     logic                  hold;
     logic [31:0]           cycles;
     logic [15:0]           drain;
@@ -276,43 +279,108 @@ module csr
 
     assign page_enable = page_write && (sel_index == 2'(p));
 
-    tga_clock_gate u_page_gate (
-      .clk         (clk),
-      .enable      (page_enable),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+    // One gate per register word, so that no register of a page needs a
+    // load multiplexer. Words 0 to 7 are at offsets 0x00 and 0x08 to 0x20,
+    // words 8 to 15 are SIZE_0 to SIZE_7.
+    for (genvar w = 0; w < 16; w++) begin : g_word
+      logic [5:0] word_offset;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (w == 0) begin : g_control
+        assign word_offset = 6'd0;
+      end else if (w < 8) begin : g_setting
+        assign word_offset = 6'(w + 1);
+      end else begin : g_size
+        assign word_offset = 6'(w + 8);
+      end
+
+      tga_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (page_enable && (offset == word_offset)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[w])
+      );
+    end
+
+    always_ff @(posedge word_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
         hold <= 1'b0;
-        cycles <= 32'b0;
-        drain <= 16'b0;
-        threshold <= 18'b0;
-        streams <= 6'd1;
-        sizes <= 4'd1;
-        src_low <= 32'b0;
-        src_high <= 16'b0;
-        bytes <= '0;
-        slot <= '0;
-      end else if (page_enable) begin
-        case (offset)
-          6'd0: hold <= access_wdata[2];
-          6'd2: cycles <= access_wdata;
-          6'd3: drain <= access_wdata[15:0];
-          6'd4: threshold <= access_wdata[17:0];
-          6'd5: streams <= access_wdata[5:0];
-          6'd6: sizes <= access_wdata[3:0];
-          6'd7: src_low <= access_wdata;
-          6'd8: src_high <= access_wdata[15:0];
-          default: begin
-            if (offset[5:3] == 3'b010) begin
-              bytes[offset[2:0]] <= access_wdata[10:0];
-              slot[offset[2:0]] <= access_wdata[31:16];
-            end
-          end
-        endcase
+      end else begin
+        hold <= access_wdata[2];
       end
+    end
+
+    always_ff @(posedge word_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        cycles <= 32'b0;
+      end else begin
+        cycles <= access_wdata;
+      end
+    end
+
+    always_ff @(posedge word_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        drain <= 16'b0;
+      end else begin
+        drain <= access_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        threshold <= 18'b0;
+      end else begin
+        threshold <= access_wdata[17:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        streams <= 6'd1;
+      end else begin
+        streams <= access_wdata[5:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[5] or negedge rst_n) begin
+      if (!rst_n) begin
+        sizes <= 4'd1;
+      end else begin
+        sizes <= access_wdata[3:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[6] or negedge rst_n) begin
+      if (!rst_n) begin
+        src_low <= 32'b0;
+      end else begin
+        src_low <= access_wdata;
+      end
+    end
+
+    always_ff @(posedge word_clk[7] or negedge rst_n) begin
+      if (!rst_n) begin
+        src_high <= 16'b0;
+      end else begin
+        src_high <= access_wdata[15:0];
+      end
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_size_word
+      logic [10:0] size_bytes;
+      logic [15:0] size_slot;
+
+      always_ff @(posedge word_clk[8 + i] or negedge rst_n) begin
+        if (!rst_n) begin
+          size_bytes <= 11'd0;
+          size_slot <= 16'd0;
+        end else begin
+          size_bytes <= access_wdata[10:0];
+          size_slot <= access_wdata[31:16];
+        end
+      end
+
+      assign bytes[i] = size_bytes;
+      assign slot[i] = size_slot;
     end
 
     // START and RELEASE pulses run on the free clock
