@@ -22,6 +22,7 @@ module frame_gen
   input  logic                         launch_valid,
   input  logic [STREAM_BITS-1:0]       launch_stream,
   output logic                         launch_pop,
+  output logic                         launch_held,
 
   // TRANSMIT STREAM
   output logic [31:0]                  tx_tdata,
@@ -90,6 +91,7 @@ module frame_gen
   // A launch waits here until the running frame ends. It is dropped with
   // the other waiting launches when the trial stops.
   assign launch_pop = trial_run && launch_valid && !pending_valid;
+  assign launch_held = pending_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

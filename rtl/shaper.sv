@@ -16,7 +16,8 @@ module shaper
   // LAUNCHES
   output logic                   launch_valid,
   output logic [STREAM_BITS-1:0] launch_stream,
-  input  logic                   launch_pop
+  input  logic                   launch_pop,
+  input  logic                   launch_held     // a launch picked up, its frame not yet started
 );
 
   localparam int DEPTH = 4;
@@ -39,14 +40,14 @@ module shaper
   logic [2:0]             credits;
 
   logic                   started;
-  logic [15:0]            timer;
-  logic [16:0]            timer_sum;
+  logic [15:0]            time_left;
   logic                   advance;
   logic                   slot_end;
   logic                   launch;
 
   logic [STREAM_BITS-1:0] launch_fifo [DEPTH];
   logic [2:0]             launch_count;
+  logic [2:0]             waiting;
 
   // CALENDAR READ
   // Slots are fetched ahead into a four-entry queue. A calendar write takes
@@ -125,27 +126,28 @@ module shaper
   end
 
   // WHEEL
-  // Slot 0 starts when its entry arrives. The timer counts sixteenths of a
-  // cycle and stands still while four launches wait.
-  assign advance = started && (slot_count != '0) && (launch_count != 3'(DEPTH));
-  assign timer_sum = {1'b0, timer} + 17'd16;
-  assign slot_end = advance && (timer_sum >= {1'b0, slot_time});
+  // Slot 0 starts when its entry arrives. The time left in the slot counts
+  // down in sixteenths of a cycle and stands still while four launches wait,
+  // counting the one that the generator holds ahead of the running frame.
+  assign waiting = launch_count + {2'b00, launch_held};
+  assign advance = started && (slot_count != '0) && (waiting < 3'(DEPTH));
+  assign slot_end = advance && ((time_left[15:4] == '0) || (time_left == 16'd16));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      timer <= '0;
+      time_left <= 16'd16;
     end else if (!trial_run) begin
       started <= 1'b0;
-      timer <= '0;
+      time_left <= slot_time;
     end else begin
       if (slot_count != '0) begin
         started <= 1'b1;
       end
       if (slot_end) begin
-        timer <= 16'(timer_sum - {1'b0, slot_time});
+        time_left <= time_left - 16'd16 + slot_time;
       end else if (advance) begin
-        timer <= timer_sum[15:0];
+        time_left <= time_left - 16'd16;
       end
     end
   end

@@ -77,6 +77,7 @@ module tga_port
   logic                   launch_valid;
   logic [STREAM_BITS-1:0] launch_stream;
   logic                   launch_pop;
+  logic                   launch_held;
   logic                   tx_busy;
 
   logic                   tx_upd_valid;
@@ -164,7 +165,8 @@ module tga_port
     .cal_wr_data(cal_data),
     .launch_valid(launch_valid),
     .launch_stream(launch_stream),
-    .launch_pop(launch_pop)
+    .launch_pop(launch_pop),
+    .launch_held(launch_held)
   );
 
   frame_gen u_frame_gen (
@@ -183,6 +185,7 @@ module tga_port
     .launch_valid(launch_valid),
     .launch_stream(launch_stream),
     .launch_pop(launch_pop),
+    .launch_held(launch_held),
     .tx_tdata(tx_tdata),
     .tx_tkeep(tx_tkeep),
     .tx_tlast(tx_tlast),
