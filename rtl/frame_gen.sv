@@ -68,6 +68,7 @@ module frame_gen
   logic                   frame_done;
   logic                   start;
   logic                   bypass;
+  logic                   known_stream;
   logic [10:0]            bytes_less_one;
   logic [31:0]            header_word;
   logic [31:0]            word_data;
@@ -119,7 +120,6 @@ module frame_gen
   // The bank takes the running frame's number only at its end, so a frame of
   // the same stream starting at that edge takes the number from the frame.
   assign bypass = cur_active && (pending_stream == cur_stream);
-  assign cur_seq_plus = cur_seq + 32'd1;
   assign bytes_less_one = frame_bytes - 11'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,17 +132,26 @@ module frame_gen
     end
   end
 
+  // The shaper launches only streams below STREAMS, and the guard keeps the
+  // bank reads defined for every netlist.
+  assign known_stream = (32'(pending_stream) < STREAMS);
+
   always_ff @(posedge clk) begin
     if (start) begin
       cur_stream <= pending_stream;
-      cur_dst_addr <= dst_addr[pending_stream];
-      cur_ether_type <= ether_type[pending_stream];
-      cur_vlan_tag <= vlan_tag[pending_stream];
-      cur_seed <= seed[pending_stream];
-      cur_seq <= bypass ? cur_seq_plus : next_seq[pending_stream];
+      cur_dst_addr <= known_stream ? dst_addr[pending_stream] : '0;
+      cur_ether_type <= known_stream ? ether_type[pending_stream] : '0;
+      cur_vlan_tag <= known_stream ? vlan_tag[pending_stream] : '0;
+      cur_seed <= known_stream ? seed[pending_stream] : '0;
+      cur_seq <= bypass ? cur_seq_plus : (known_stream ? next_seq[pending_stream] : '0);
       cur_last_word <= bytes_less_one[10:2];
       cur_last_lane <= bytes_less_one[1:0];
     end
+  end
+
+  // The next number is ready one cycle after the start, long before the end.
+  always_ff @(posedge clk) begin
+    cur_seq_plus <= cur_seq + 32'd1;
   end
 
   // SEQUENCE BANK

@@ -47,11 +47,13 @@ module rx_checker
   logic                   port_ok;
   logic                   stream_ok;
   logic [STREAM_BITS-1:0] stream;
+  logic                   known_stream;
   logic [31:0]            stream_expected;
   logic [31:0]            stream_history;
   logic [30:0]            stream_seed;
   logic [31:0]            in_seq;
   logic [31:0]            seq;
+  logic [31:0]            seq_next;
   logic [31:0]            distance;
   logic [30:0]            seed_xor_seq;
 
@@ -81,6 +83,7 @@ module rx_checker
   logic                   end_test;
   logic                   end_flagged;
   logic [STREAM_BITS-1:0] end_stream;
+  logic                   commit_due;
   logic                   commit;
   logic                   result_test;
   logic                   result_flagged;
@@ -128,6 +131,7 @@ module rx_checker
     end
   end
 
+  assign known_stream = (32'(in_data[8 +: STREAM_BITS]) < STREAMS);
   assign in_seq = {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
   assign seed_xor_seq = stream_seed ^ in_seq[30:0];
 
@@ -139,18 +143,23 @@ module rx_checker
       port_ok <= (in_data[7:0] == 8'(port_number));
       stream_ok <= (32'(in_data[15:8]) < STREAMS);
       stream <= in_data[8 +: STREAM_BITS];
-      stream_expected <= expected[in_data[8 +: STREAM_BITS]];
-      stream_history <= history[in_data[8 +: STREAM_BITS]];
-      stream_seed <= seed[in_data[8 +: STREAM_BITS]];
+      stream_expected <= known_stream ? expected[in_data[8 +: STREAM_BITS]] : '0;
+      stream_history <= known_stream ? history[in_data[8 +: STREAM_BITS]] : '0;
+      stream_seed <= known_stream ? seed[in_data[8 +: STREAM_BITS]] : '0;
     end
     if (in_valid && (word_index == 3'd6)) begin
       seq <= in_seq;
-      distance <= in_seq - stream_expected;
     end
   end
 
   // CLASSIFICATION
-  // With d = q - E, frame E-1-q sits at history bit ~d once d is negative.
+  // Two cycles after the sequence word: the difference, then the class. With
+  // d = q - E, frame E-1-q sits at history bit ~d once d is negative.
+  always_ff @(posedge clk) begin
+    seq_next <= seq + 32'd1;
+    distance <= seq - stream_expected;
+  end
+
   assign back_index = ~distance[4:0];
 
   always_comb begin
@@ -160,12 +169,12 @@ module rx_checker
     moves_state = 1'b0;
     if (distance == '0) begin
       class_now[IN_ORDER] = 1'b1;
-      expected_now = seq + 32'd1;
+      expected_now = seq_next;
       history_now = {stream_history[30:0], 1'b1};
       moves_state = 1'b1;
     end else if (!distance[31]) begin
       class_now[GAP] = 1'b1;
-      expected_now = seq + 32'd1;
+      expected_now = seq_next;
       history_now = ((distance[31:5] != '0) || (distance[4:0] == 5'd31)) ? 32'd1 : (((stream_history << 1) << distance[4:0]) | 32'd1);
       moves_state = 1'b1;
     end else if (distance[31:5] != {27{1'b1}}) begin
@@ -238,12 +247,15 @@ module rx_checker
 
   // FRAME END
   // Only an unflagged test frame with at least one payload word moves the
-  // stream's state, one cycle after its last word.
+  // stream's state, two cycles after its last word, so the next frame of the
+  // stream reads the new state at its word 5.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      commit_due <= 1'b0;
       commit <= 1'b0;
     end else begin
-      commit <= in_valid && in_last && (word_index == 3'd7) && signature_ok && port_ok && stream_ok && !in_user;
+      commit_due <= in_valid && in_last && (word_index == 3'd7) && signature_ok && port_ok && stream_ok && !in_user;
+      commit <= commit_due;
     end
   end
 
@@ -253,7 +265,7 @@ module rx_checker
       end_flagged <= in_user;
       end_stream <= stream;
     end
-    if (mismatch_valid && mismatch_last) begin
+    if (count_valid && count_last) begin
       result_test <= end_test;
       result_flagged <= end_flagged;
       result_stream <= end_stream;
