@@ -115,7 +115,7 @@ module frame_gen
   // FRAME START
   assign push = cur_active && skid_ready;
   assign frame_done = push && is_last;
-  assign start = pending_valid && (!cur_active || frame_done);
+  assign start = trial_run && pending_valid && (!cur_active || frame_done);
 
   // The bank takes the running frame's number only at its end, so a frame of
   // the same stream starting at that edge takes the number from the frame.

@@ -109,30 +109,27 @@ module tga_port
     if (!rst_n_port) begin
       run <= 1'b0;
       run_before <= 1'b0;
-      frame_bytes <= '0;
       cal_en <= 1'b0;
-      cal_addr <= '0;
-      cal_data <= '0;
       tpl_en <= 1'b0;
-      tpl_addr <= '0;
-      tpl_data <= '0;
       read_en <= 1'b0;
       read_clear <= 1'b0;
-      read_addr <= '0;
     end else begin
       run <= trial_run;
       run_before <= run;
-      frame_bytes <= trial_frame_bytes;
       cal_en <= cal_wr_en;
-      cal_addr <= cal_wr_addr;
-      cal_data <= cal_wr_data;
       tpl_en <= tpl_wr_en;
-      tpl_addr <= tpl_wr_addr;
-      tpl_data <= tpl_wr_data;
       read_en <= cnt_rd_en;
       read_clear <= cnt_rd_clear;
-      read_addr <= cnt_rd_addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_bytes <= trial_frame_bytes;
+    cal_addr <= cal_wr_addr;
+    cal_data <= cal_wr_data;
+    tpl_addr <= tpl_wr_addr;
+    tpl_data <= tpl_wr_data;
+    read_addr <= cnt_rd_addr;
   end
 
   assign trial_start = run && !run_before;
