@@ -15,7 +15,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid rx_tready}]
 set_load 0.020 [get_ports {cnt_* port_idle scan_out*}]
 

@@ -1,13 +1,16 @@
 # MEMORY QUERIES
-proc find_memory {pattern} {
+# A memory is found by its master and the name of its instance, never by a full path.
+proc find_memory {master_pattern name_pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $master_pattern [$master getName]] &&
+            [string match $name_pattern [$inst getName]]} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        error "[llength $found] memories match $pattern"
+        error "[llength $found] memories of $master_pattern match $name_pattern"
     }
     return [lindex $found 0]
 }

@@ -36,9 +36,9 @@ set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $si
 
 # The lower memory row sets the least width.
 source flow/memories.tcl
-set rx_counters [find_memory *rx_count*]
-set tx_counters [find_memory *tx_count*]
-set calendar [find_memory *calendar*]
+set rx_counters [find_memory RM_IHPSG13_2P_* *rx_count*]
+set tx_counters [find_memory RM_IHPSG13_2P_* *tx_count*]
+set calendar [find_memory RM_IHPSG13_1P_256x16* *calendar*]
 lassign [master_size $rx_counters] rx_width rx_height
 lassign [master_size $tx_counters] tx_width tx_height
 lassign [master_size $calendar] calendar_width calendar_height

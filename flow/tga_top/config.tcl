@@ -1,0 +1,28 @@
+# FLOORPLAN
+set utilization 0.0
+set band_utilization 0.45
+set core_margin 10.0
+set partition_channel 20.0
+set buffer_rows 25.0
+set pin_window 400.0
+set macro_halo 10.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# ROUTING
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
+set supply_pin_layer TopMetal2
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+# Chip chain k runs through the top's own segment k and then chain k of u_port0 to u_port3.
+set scan_chains 4
+array set scan_tails {
+    0 {u_port0/scan_in[0]}
+    1 {u_port0/scan_in[1]}
+    2 {u_port0/scan_in[2]}
+    3 {u_port0/scan_in[3]}
+}
