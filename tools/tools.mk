@@ -31,22 +31,22 @@ define layout
 endef
 
 # EQUIVALENCE
-# $(call equivalence,TOP,FOLDER,CLOCKS,CONSTANTS,REMOVED_PORTS,MACRO_LIBS) proves FOLDER/in/net.v,
+# $(call equivalence,TOP,FOLDER,CLOCKS,CONSTANTS,RESET,REMOVED_PORTS,MACRO_LIBS) proves FOLDER/in/net.v,
 # which the flow writes without the removed ports, against the RTL. The checker refuses paths
 # through links and inputs in its own folder, so it runs in the resolved folder with its
 # inputs one level below.
 define equivalence
-	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(6),--lib $(lib)) \
-	    $(foreach port,$(5),--remove-port $(port)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(RTL_FILES) \
+	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(7),--lib $(lib)) \
+	    $(foreach port,$(6),--remove-port $(port)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(RTL_FILES) \
 	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	rm -rf $(2)/in/stages && cp -r $(BUILD)/$(1)/1_synth.stages $(2)/in/stages
 	printf '%s\n' \
 	    "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(6),'$(lib)'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(7),'$(lib)'))]" \
 	    "mode: replace" "golden_x: free" "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
-	    "constants: {$(4)}" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
+	    "constants: {$(4)}" "reset: {$(5)}" "reset_cycles: 4" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
 	    "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
 	cd $(realpath $(2)) && $(EQCHECK) --config job.yaml
 endef
