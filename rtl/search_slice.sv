@@ -189,9 +189,9 @@ module search_slice
       done_set <= 1'b0;
       holding_set <= 1'b0;
       size_index <= 3'd0;
-      rate <= 9'd256;
+      rate <= 9'd0;
       low <= 9'd0;
-      high <= 9'd256;
+      high <= 9'd0;
       streams <= 6'd1;
       threshold <= 18'b0;
       run_remaining <= 32'b0;
