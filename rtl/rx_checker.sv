@@ -75,6 +75,7 @@ module rx_checker
   logic [31:0]            mismatch;
   logic                   count_valid;
   logic                   count_last;
+  logic [5:0]             mismatch_bits;
   logic [5:0]             error_count;
   logic [ERROR_BITS-1:0]  error_sum;
   logic [ERROR_BITS-1:0]  error_total;
@@ -231,13 +232,20 @@ module rx_checker
     end
   end
 
+  always_comb begin
+    mismatch_bits = '0;
+    for (int i = 0; i < 32; i++) begin
+      mismatch_bits = mismatch_bits + 6'(mismatch[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
       mismatch <= (word_index == 3'd7) ? ((in_data ^ prbs_word) & lane_mask) : 32'd0;
       mismatch_last <= in_last;
     end
     if (mismatch_valid) begin
-      error_count <= 6'($countones(mismatch));
+      error_count <= mismatch_bits;
       count_last <= mismatch_last;
     end
     if (count_valid && count_last) begin
