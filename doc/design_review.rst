@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults
+that they could show. The first review's findings (R1 to R12) were fixed in
+the plan before the RTL was written. The second review's cases (S1 to S6)
+came after the specification had been started and are settled in it. Each row
+names the bench run or check that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stream ports registered on both sides of the partition edge. The MAC
+       drops ``tready`` while word k is at the pin and the top has already
+       loaded word k+1, so the skid buffer hears of the stall two cycles late
+       and a word is lost per stall. A 2.5GbE MAC stalls about half the time.
+     - serious
+     - The streams are exempt from the both-sides rule. The skid buffer's
+       output register drives the transmit pins, ``tx_tready`` reaches it
+       through buffers only (4.3 ns available), and the receive stream is
+       registered once at the partition edge.
+     - bench ``test=paced``
+   * - R2
+     - Two frames of one stream back to back. The second frame's state is
+       read from the bank before the first frame writes it back, so both carry
+       the same sequence number and half the frames look duplicated.
+     - serious
+     - The generator takes the running frame's sequence number plus one when
+       the next frame is of the same stream.
+     - bench ``test=one_stream``
+   * - R3
+     - The counter arrays have no reset, so the first verdict after power-up
+       reads unknown data, and a core reset in mid-trial leaves frames in
+       the loop that show as losses in the next trial.
+     - serious
+     - Both arrays are swept to zero after reset and at every trial start,
+       and ``port_idle`` stays low until the sweep ends.
+     - bench ``test=reset_trial``, four-state reset check
+   * - R4
+     - The template load ran ahead of the calendar write, 66 to 130 cycles
+       after the final counter read against the bound of 10.
+     - serious
+     - The calendar write comes first. Templates load and counters clear
+       during the 256 calendar writes.
+     - RTL assertion in every run, ``FIGURE rate_update_cycles``
+   * - R5
+     - A verdict on the raw receive count passes a trial in which one frame
+       was dropped and another duplicated, and counts flagged frames as
+       received.
+     - serious
+     - The verdict uses good frames only. Duplicates and flagged frames have
+       counters of their own.
+     - bench ``test=loss``
+   * - R6
+     - At 32 streams a 112-bit header and a 31-bit seed do not fit two 64-bit
+       words per stream.
+     - serious
+     - The source address is a port register, so a stream's words hold the
+       destination address and EtherType, and the VLAN tag and the seed.
+     - bench ``test=templates``, memory map in the specification
+   * - R7
+     - The port-buffer rows under the partitions had only horizontal
+       TopMetal2 above their rails, and a 5.4 mm rail fed from its ends drops
+       about 2.6%.
+     - serious
+     - TopMetal1 straps also run over the south rows, joined to a TopMetal2
+       pair along them.
+     - sign-off grid and ir checks at the top
+   * - R8
+     - The area estimate used 8.2 um2 per logic cell, below a nand2, so the
+       drawn outline started at 55%, not 52%.
+     - serious
+     - 10 um2 per logic cell, and the first synthesis's measured area sets
+       the outline.
+     - utilization check on the floorplan
+   * - R9
+     - ``STREAMS`` chosen on the synthesized count overshoots the placed
+       total by about 8%, because tree buffers, ties and port buffers come
+       later.
+     - minor
+     - ``STREAMS`` is set on the placed count of a partition after repair.
+     - cell counts in the runs table
+   * - R10
+     - A core reset while a read acknowledge crosses to ``pclk`` clears the
+       read data, and the access completes without error and with wrong data.
+     - minor
+     - The read-data hold register has no reset. The outcome is settled by
+       S6.
+     - bench ``test=resets``
+   * - R11
+     - A log record had 9 bits for the loss, too few for a failing trial at
+       full rate.
+     - minor
+     - The record holds a frame-size index, the rate and the loss as an
+       18-bit fraction, computed after the verdict.
+     - bench ``test=templates`` (log against the model)
+   * - R12
+     - ``clk`` at the centre of the north edge fell on the top's memories,
+       which block Metal1 to Metal4.
+     - minor
+     - The memories sit west and east of a central pin window.
+     - pin-side check on the top floorplan
+   * - S1
+     - The offered rate was a share of the core clock, not of the line. A
+       60-byte frame takes 15 cycles on the stream but 35.8 on a 2.5GbE
+       wire, so every rate above 108 of 256 offered the same traffic, and a
+       device that fails only above 90% of line rate was logged at 37.5%.
+     - serious
+     - The wheel advances by a programmed slot time per frame size, in
+       1/16 cycle, whatever ``tready`` does. Active slots queue up to four
+       launches.
+     - bench ``test=line_rate``
+   * - S2
+     - A flagged frame with a damaged sequence number moved the expected
+       number far ahead, so every later frame of the stream looked stale and
+       the trial failed.
+     - serious
+     - Sequence state and counters change only at ``tlast``, and a flagged
+       frame changes no sequence state.
+     - bench ``test=loss``
+   * - S3
+     - The PRBS checker seeded from the first received payload word, so one
+       error there counted in every later word, and a zeroed payload counted
+       none.
+     - serious
+     - Each frame's PRBS starts from the stream's seed xor its sequence
+       number, in generator and checker, and every payload word is compared.
+     - bench ``test=prbs``
+   * - S4
+     - The counters were cleared at the next trial start, less than 2 us
+       after the verdict, so software could read the bit-error, duplicate and
+       reorder counts only of a search's last trial.
+     - serious
+     - With ``HOLD`` set, the next calendar is written at once, but the sweep
+       and ``trial_run`` wait for ``RELEASE``. Every counter is readable over
+       APB.
+     - bench ``test=hold``
+   * - S5
+     - The partition had no input for its port number or source address, so
+       the one hardened netlist would tag all four ports alike and a
+       misdelivered frame could count as good.
+     - serious
+     - Template-load addresses ``0x80`` to ``0x82`` carry the port number and
+       source address at every trial start.
+     - bench ``test=templates``
+   * - S6
+     - An acknowledge raised just before a core reset is cleared by it, so
+       the promised normal completion could not happen.
+     - minor
+     - The outcome is decided in ``pclk``: normal completion only where the
+       synchronized acknowledge arrives before the synchronized reset flag,
+       else ``pslverr``. The acknowledge keeps its reset.
+     - bench ``test=resets``
+
+Not taken: fixing ``STREAMS`` at 16 with a range of 8 to 21 was proposed for
+R6. The requirements accept 8 to 32, and R6's fix keeps the whole range.
