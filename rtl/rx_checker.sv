@@ -109,13 +109,13 @@ module rx_checker
     end
   end
 
+  // The word registers load in every cycle and in_valid marks a transfer, so
+  // the stream pins see no logic before their flops.
   always_ff @(posedge clk) begin
-    if (rx_tvalid && rx_tready) begin
-      in_data <= rx_tdata;
-      in_keep <= rx_tkeep;
-      in_last <= rx_tlast;
-      in_user <= rx_tuser;
-    end
+    in_data <= rx_tdata;
+    in_keep <= rx_tkeep;
+    in_last <= rx_tlast;
+    in_user <= rx_tuser;
   end
 
   // TAG
