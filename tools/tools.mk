@@ -46,7 +46,7 @@ define equivalence
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(7),'$(lib)'))]" \
 	    "mode: replace" "golden_x: free" "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
-	    "constants: {$(4)}" "reset: {$(5)}" "reset_cycles: 4" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
+	    "constants: {$(4)}" "reset: {$(5)}" "reset_cycles: 4" "control_rule: $(EQ_CONTROL_RULE)" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
 	    "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
 	cd $(realpath $(2)) && $(EQCHECK) --config job.yaml
 endef
