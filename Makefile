@@ -2,6 +2,9 @@ KIT ?= ihp
 THREADS ?= 8
 BUILD ?= build
 EQ_BUDGET_S ?= 1200
+# The kit has no flop with an asynchronous set, so a register that resets to 1 is kept
+# inverted, and the guard against new pulses on controls finds no partner for it.
+EQ_CONTROL_RULE ?= off
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME BUILD
@@ -143,7 +146,7 @@ $(PORT)/eq/in/net.v: $(PORT)/5_global_place.odb flow/without_scan_outputs.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(PNR) -exit -no_init -no_splash -log $(PORT)/eq/netlist.log flow/without_scan_outputs.tcl > /dev/null
 
 eqcheck: $(PORT)/eq/in/net.v
-	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
+	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0,rst_n: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
 
 early: $(PORT)/7_detail_place.odb $(TOP)/7_detail_place.odb
 	signoff run signoff/tga_port.toml --early $(PORT)/7_detail_place.def

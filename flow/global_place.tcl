@@ -1,7 +1,23 @@
 source flow/open.tcl
 
+# RESERVED ROWS
+# Rows kept for port buffers are closed to the logic while it is spread, and opened again
+# before the ports are buffered.
+set reserved {}
+if {[info exists reserved_rows]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set reserved [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+        [expr {[$core yMin] + round($reserved_rows * $dbu)}]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+if {$reserved ne ""} {
+    odb::dbBlockage_destroy $reserved
+}
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -16,6 +16,7 @@ set supply_pin_layer TopMetal2
 
 # PLACEMENT
 set place_density 0.55
+set reserved_rows [expr {$buffer_rows + 3 * 3.78}]
 
 # SCAN
 # Chip chain k runs through the top's own segment k and then chain k of u_port0 to u_port3.
