@@ -156,8 +156,9 @@ module frame_gen
 
   // SEQUENCE BANK
   for (genvar s = 0; s < STREAMS; s++) begin : g_seq
-    logic write;
-    logic bank_clk;
+    logic        write;
+    logic        bank_clk;
+    logic [31:0] number;
 
     assign write = trial_start || (frame_done && (cur_stream == STREAM_BITS'(s)));
 
@@ -167,8 +168,6 @@ module frame_gen
       .test_enable(scan_en),
       .gated_clk(bank_clk)
     );
-
-    logic [31:0] number;
 
     always_ff @(posedge bank_clk) begin
       number <= trial_start ? 32'd0 : cur_seq_plus;

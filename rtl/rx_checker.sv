@@ -283,8 +283,10 @@ module rx_checker
 
   // SEQUENCE BANK
   for (genvar s = 0; s < STREAMS; s++) begin : g_state
-    logic write;
-    logic bank_clk;
+    logic        write;
+    logic        bank_clk;
+    logic [31:0] number;
+    logic [31:0] window;
 
     assign write = trial_start || (commit && state_update && (stream == STREAM_BITS'(s)));
 
@@ -294,9 +296,6 @@ module rx_checker
       .test_enable(scan_en),
       .gated_clk(bank_clk)
     );
-
-    logic [31:0] number;
-    logic [31:0] window;
 
     always_ff @(posedge bank_clk) begin
       number <= trial_start ? 32'd0 : expected_next;

@@ -27,7 +27,11 @@ module template_bank
   // Each 32-bit half of a template has its own clock gate, so the bank needs
   // no hold muxes and no reset.
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    logic [3:0] half_clk;
+    logic [3:0]  half_clk;
+    logic [31:0] word0_low;
+    logic [31:0] word0_high;
+    logic [30:0] word1_low;
+    logic [31:0] word1_high;
 
     for (genvar h = 0; h < 4; h++) begin : g_half
       logic selected;
@@ -41,11 +45,6 @@ module template_bank
         .gated_clk(half_clk[h])
       );
     end
-
-    logic [31:0] word0_low;
-    logic [31:0] word0_high;
-    logic [30:0] word1_low;
-    logic [31:0] word1_high;
 
     always_ff @(posedge half_clk[0]) begin
       word0_low <= load_data;
