@@ -16,6 +16,11 @@ set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The timing views leave the clock undriven, since their arcs would otherwise carry the
+# driver's delay, which the top's tree replaces.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.010 [get_ports {tx_tdata* tx_tkeep* tx_tlast tx_tvalid rx_tready}]
 set_load 0.020 [get_ports {cnt_* port_idle scan_out*}]
 

@@ -53,7 +53,7 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # Both resets are asynchronous at the pin and enter a two-flop synchronizer of their
 # own domain. Their release is bounded at one core period and their hold is not timed.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# See above.
+# Reset assertion is asynchronous, so hold is not timed from the reset pins.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CROSSINGS
@@ -61,9 +61,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # while address and data are held stable. Each path is bounded at one core period so the
 # held word settles before the request is seen, and hold is not timed across them.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# See above.
+# Acknowledges and read data return to pclk under the same bound of one core period.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# See above.
+# The clocks are asynchronous, so hold is not timed from pclk into clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# See above.
+# The clocks are asynchronous, so hold is not timed from clk into pclk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

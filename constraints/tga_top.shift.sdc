@@ -52,5 +52,5 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # The reset pins act on the flops directly in this mode and are held inactive while
 # shifting. Their release is bounded at the core period and their hold is not timed.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# See above.
+# Reset assertion is asynchronous, so hold is not timed from the reset pins.
 set_false_path -hold -from [get_ports {rst_n presetn}]
