@@ -11,7 +11,7 @@ export PDK_ROOT FLOW_HOME BUILD
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place port-synth port-floorplan port-place top-synth top-floorplan top-place \
+.PHONY: all synth floorplan place views port-synth port-floorplan port-place top-synth top-floorplan top-place \
     sky130 ci-flow ci-checks eqcheck early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -25,12 +25,14 @@ RTL_FILES := rtl/tga_pkg.sv $(filter-out rtl/tga_pkg.sv,$(wildcard rtl/*.sv)) $(
 endif
 
 # KIT
+# The flow's platform copy of a view is taken where one exists, as sign-off does.
 IHP_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 ifeq ($(KIT),ihp)
-TECH_LEF := $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(IHP_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB_SLOW := $(IHP_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-memory_lib = $(IHP_REFS)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+memory_lib = $(firstword $(wildcard $(IHP_PLATFORM)/lib/$(1)_slow_1p08V_125C.lib) $(IHP_REFS)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib)
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp
 else
 SKY130_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -46,7 +48,7 @@ PORT_MEMORIES := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PORT := $(BUILD)/tga_port
 TOP := $(BUILD)/tga_top
-FLOW_COMMON := flow/libs.tcl flow/open.tcl flow/settings.tcl flow/tracks.tcl flow/memories.tcl flow/scan_cells.tcl
+FLOW_COMMON := flow/libs.tcl flow/lefs.tcl flow/open.tcl flow/settings.tcl flow/tracks.tcl flow/memories.tcl flow/scan_cells.tcl
 
 # STAMPS
 # A stage is redone when the content of its inputs or settings changes, not their dates.
@@ -68,7 +70,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
 
 $(BUILD)/$(1)/2_floorplan.inputs: flow/$(1)/floorplan.tcl flow/$(1)/config.tcl $(FLOW_COMMON) constraints/$(1).func.sdc FORCE
 	$$(call stamp,$(2) $(3))
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/2_floorplan.inputs $(foreach block,$(3),$(BUILD)/$(block)/$(block).lef)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/2_floorplan.inputs $(foreach block,$(3),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
 	$$(call layout,flow/$(1)/floorplan.tcl,$$($(BUILD)/$(1)/env) NETLIST=$$< OUT_DB=$$@)
 	@grep -h '^outline:' $(BUILD)/$(1)/2_floorplan.log
 
@@ -108,10 +110,13 @@ $(eval $(call level_rules,tga_top,$(TOP_MEMORIES),tga_port))
 # PARTITION ABSTRACT
 # Each corner's timing view is written in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output.
+PORT_VIEWS := $(PORT)/tga_port.lef $(foreach corner,slow typ fast,$(PORT)/tga_port_$(corner).lib)
 $(PORT)/abstract.inputs: flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
+$(PORT)/tga_port_%.lib: $(PORT)/7_detail_place.odb $(PORT)/abstract.inputs
+	$(call layout,flow/abstract.tcl,$($(PORT)/env) TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(PORT)/abstract_$*)
 $(PORT)/tga_port.lef: $(PORT)/7_detail_place.odb $(PORT)/abstract.inputs
-	$(call layout,flow/abstract.tcl,$($(PORT)/env) IN_DB=$< OUT_LEF=$@ CORNER=slow OUT_LIB=$(PORT)/tga_port_slow.lib)
+	$(call layout,flow/abstract.tcl,$($(PORT)/env) TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(PORT)/abstract_lef)
 
 # TARGETS
 port-synth: $(PORT)/1_synth.v
@@ -123,6 +128,7 @@ top-place: $(TOP)/7_detail_place.odb
 synth: port-synth top-synth
 floorplan: port-floorplan top-floorplan
 place: port-place top-place
+views: $(PORT_VIEWS)
 
 # SKY130 REFERENCE
 # The reference netlist of the whole chip at its original 12 ns.
@@ -148,9 +154,10 @@ $(PORT)/eq/in/net.v: $(PORT)/5_global_place.odb flow/without_scan_outputs.tcl
 eqcheck: $(PORT)/eq/in/net.v
 	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0,rst_n: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
 
-early: $(PORT)/7_detail_place.odb $(TOP)/7_detail_place.odb
+# The partition is judged as placed; the top, which CI does not place, on its netlist.
+early: $(PORT)/7_detail_place.odb $(TOP)/1_synth.v $(PORT_VIEWS)
 	signoff run signoff/tga_port.toml --early $(PORT)/7_detail_place.def
-	signoff run signoff/tga_top.toml --early $(TOP)/7_detail_place.def
+	signoff run signoff/tga_top.toml --early $(TOP)/1_synth.v
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(PORT)/7_detail_place.odb

@@ -1,10 +1,5 @@
 source flow/libs.tcl
-set kit_lefs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_lefs/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_lefs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach memory $::env(MEMORIES) {
-    read_lef $kit_lefs/sg13g2_sram/lef/$memory.lef
-}
+source flow/lefs.tcl
 read_verilog $::env(NETLIST)
 link_design tga_port
 source flow/tga_port/config.tcl
