@@ -6,6 +6,7 @@ module search_slice
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // CONTROL
   input  logic        search_start,
@@ -122,6 +123,8 @@ module search_slice
   logic        totals_ready;              // cycle 3
   logic        product_ready;             // cycle 4
   logic        verdict_ready;             // cycle 5
+  logic        totals_clk;
+  logic        verdict_clk;
   logic [31:0] loss;
   logic [49:0] partial_sum;
   logic [49:0] partial_carry;
@@ -416,45 +419,68 @@ module search_slice
 
   assign allowed = product_sum + product_carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The totals and the verdict words load a few times per trial, so they run
+  // on gated clocks instead of holding through load multiplexers.
+  tga_clock_gate u_totals_gate (
+    .clk         (clk),
+    .enable      (drain_finish || own_valid),
+    .test_enable (scan_en),
+    .gated_clk   (totals_clk)
+  );
+
+  tga_clock_gate u_verdict_gate (
+    .clk         (clk),
+    .enable      (totals_ready),
+    .test_enable (scan_en),
+    .gated_clk   (verdict_clk)
+  );
+
+  // cycle 3: last stream into the totals
+  always_ff @(posedge totals_clk or negedge rst_n) begin
     if (!rst_n) begin
       received <= 6'd0;
       total_sent <= 32'b0;
       total_good <= 32'b0;
-      totals_ready <= 1'b0;
-      product_ready <= 1'b0;
-      verdict_ready <= 1'b0;
+    end else if (drain_finish) begin
+      received <= 6'd0;
+      total_sent <= 32'b0;
+      total_good <= 32'b0;
+    end else begin
+      received <= received + 6'd1;
+      total_sent <= total_sent + cnt_tx_q;
+      total_good <= total_good + cnt_rx_q;
+    end
+  end
+
+  // cycle 4: loss, and threshold x sent up to its final addition
+  always_ff @(posedge verdict_clk or negedge rst_n) begin
+    if (!rst_n) begin
       loss <= 32'b0;
       product_sum <= 50'b0;
       product_carry <= 50'b0;
       last_sent <= 32'b0;
       last_good <= 32'b0;
+    end else begin
+      loss <= (total_good > total_sent) ? 32'b0 : total_sent - total_good;
+      product_sum <= partial_sum;
+      product_carry <= partial_carry;
+      last_sent <= total_sent;
+      last_good <= total_good;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      totals_ready <= 1'b0;
+      product_ready <= 1'b0;
+      verdict_ready <= 1'b0;
       pass <= 1'b0;
     end else begin
-      // cycle 3: last stream into the totals
-      if (drain_finish) begin
-        received <= 6'd0;
-        total_sent <= 32'b0;
-        total_good <= 32'b0;
-      end else if (own_valid) begin
-        received <= received + 6'd1;
-        total_sent <= total_sent + cnt_tx_q;
-        total_good <= total_good + cnt_rx_q;
-      end
       totals_ready <= own_valid && (received == streams - 6'd1);
-
-      // cycle 4: loss, and threshold x sent up to its final addition
       product_ready <= totals_ready;
-      if (totals_ready) begin
-        loss <= (total_good > total_sent) ? 32'b0 : total_sent - total_good;
-        product_sum <= partial_sum;
-        product_carry <= partial_carry;
-        last_sent <= total_sent;
-        last_good <= total_good;
-      end
+      verdict_ready <= product_ready;
 
       // cycle 5: loss x 2^18 against threshold x sent
-      verdict_ready <= product_ready;
       if (product_ready) begin
         pass <= ({loss, 18'b0} <= allowed);
       end
@@ -465,6 +491,7 @@ module search_slice
   loss_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (verdict_ready),
     .loss     (loss),
     .sent     (last_sent),

@@ -253,6 +253,7 @@ module tga_top
   trial_ctrl u_trial_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .search_start      (search_start),
     .search_release    (search_release),
     .search_hold       (search_hold),

@@ -4,6 +4,7 @@ module trial_ctrl
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // CONTROL
   input  logic [3:0]       search_start,
@@ -103,6 +104,7 @@ module trial_ctrl
     ) u_slice (
       .clk               (clk),
       .rst_n             (rst_n),
+      .scan_en           (scan_en),
       .search_start      (search_start[p]),
       .search_release    (search_release[p]),
       .search_hold       (search_hold[p]),
