@@ -160,10 +160,13 @@ early: $(PORT)/7_detail_place.odb $(TOP)/1_synth.v $(PORT_VIEWS)
 	signoff run signoff/tga_top.toml --early $(TOP)/1_synth.v
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(PORT)/7_detail_place.odb
-	LEVEL=tga_port IN_DB=$< MEMORIES="$(PORT_MEMORIES)" BLOCKS="" SDC=constraints/tga_port.func.sdc \
-	    $(PNR) -exit -no_init -no_splash -log $(PORT)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+check-floorplan: $(PORT)/7_detail_place.odb $(TOP)/7_detail_place.odb
+	$($(PORT)/env) IN_DB=$(PORT)/7_detail_place.odb $(PNR) -exit -no_init -no_splash \
+	    -log $(PORT)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	    status=$$?; grep '^floorplan' $(PORT)/check_floorplan.log; exit $$status
+	$($(TOP)/env) IN_DB=$(TOP)/7_detail_place.odb $(PNR) -exit -no_init -no_splash \
+	    -log $(TOP)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    status=$$?; grep '^floorplan' $(TOP)/check_floorplan.log; exit $$status
 
 # The same check on settings with known faults must fail.
 check-floorplan-fails: $(PORT)/7_detail_place.odb

@@ -11,8 +11,8 @@ source $settings
 
 # TARGETS
 set targets {
-    tga_port {utilization 0.52 top_layer Metal5 supply_layer TopMetal1 chains 4}
-    tga_top {utilization 0.0 top_layer TopMetal1 supply_layer TopMetal2 chains 4}
+    tga_port {utilization 0.52 aspect 2.0 top_layer Metal5 supply_layer TopMetal1 chains 4}
+    tga_top {utilization 0.0 channel 30.0 top_layer TopMetal1 supply_layer TopMetal2 chains 4}
 }
 set target [dict get $targets $::env(LEVEL)]
 set tolerance 0.06
@@ -51,7 +51,10 @@ verdict [expr {$scan_chains == [dict get $target chains]}] \
 set width [um [$core dx]]
 set height [um [$core dy]]
 set aspect [expr {max($width, $height) / min($width, $height)}]
-verdict [expr {$aspect <= 2.0}] [format "core %.1f x %.1f um, aspect %.2f, at most 2" $width $height $aspect]
+if {[dict exists $target aspect]} {
+    verdict [expr {$aspect <= [dict get $target aspect]}] \
+        [format "core %.1f x %.1f um, aspect %.2f, at most %.1f" $width $height $aspect [dict get $target aspect]]
+}
 
 set cell_area 0.0
 set macro_area 0.0
@@ -77,11 +80,15 @@ if {[dict get $target utilization] > 0} {
 }
 
 # MACROS
-# Orientation R0 or MY, pins on the south edge of the outline, and no cell inside the halo.
+# Orientation R0 or MY, memory pins on the south edge of the outline, and no cell inside
+# the halo.
 foreach macro $macros {
     set name [$macro getName]
     set box [$macro getBBox]
     verdict [expr {[$macro getOrient] in {R0 MY}}] "$name stands in [$macro getOrient]"
+    if {![string match RM_* [[$macro getMaster] getName]]} {
+        continue
+    }
     set pin_y {}
     foreach iterm [$macro getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
@@ -108,6 +115,25 @@ foreach macro $macros {
         }
     }
     verdict [expr {$intruders == 0}] "$name keeps a $macro_halo um halo clear ($intruders cells inside)"
+}
+
+# CHANNELS
+# Partitions stand in a row on the south edge with plain channels between them.
+if {[dict exists $target channel]} {
+    set row {}
+    foreach macro $macros {
+        if {![string match RM_* [[$macro getMaster] getName]]} {
+            lappend row [list [[$macro getBBox] xMin] $macro]
+        }
+    }
+    set row [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
+    for {set index 1} {$index < [llength $row]} {incr index} {
+        set west [[lindex $row [expr {$index - 1}]] getBBox]
+        set east [[lindex $row $index] getBBox]
+        set channel [um [expr {[$east xMin] - [$west xMax]}]]
+        verdict [expr {$channel <= [dict get $target channel] && [$east yMin] == [$west yMin]}] \
+            [format "channel of %.1f um west of %s, at most %.0f" $channel [[lindex $row $index] getName] [dict get $target channel]]
+    }
 }
 
 # PINS
@@ -200,7 +226,7 @@ verdict [expr {[llength $high] == 0}] "signal pins up to [dict get $target top_l
 # SCAN CHAINS
 # Each chain is traced from scan_in[k] through buffers, scan flops and lockup latches to
 # scan_out[k].
-# A breadth-first search from a net through buffers finds the next scan input, the
+# A breadth-first search from a net through buffers and inverters finds the next scan input, the
 # chain's output port, or a block's scan input, whose output it continues from.
 proc next_in_chain {net chain} {
     set queue [list $net]
@@ -229,7 +255,7 @@ proc next_in_chain {net chain} {
             if {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$chain\]"} {
                 return [list block [[$inst findITerm "scan_out\[$chain\]"] getNet]]
             }
-            if {[regexp {^sg13g2_(buf|dlygate|dllrq)} [[$inst getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate|dllrq)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
