@@ -40,7 +40,7 @@ TECH_LEF := $(SKY130_HD)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(SKY130_HD)/lef/sky130_fd_sc_hd.lef
 CELL_LIB_SLOW := $(SKY130_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 memory_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(1)_TT_1p8V_25C.lib
-SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dl*
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dl* sky130_fd_sc_hd__dlclkp*
 endif
 
 # LEVELS
@@ -131,10 +131,16 @@ place: port-place top-place
 views: $(PORT_VIEWS)
 
 # SKY130 REFERENCE
-# The reference netlist of the whole chip at its original 12 ns.
+# The whole chip, partitions included, synthesized for sky130 at its original 12 ns.
+SKY130_MEMORIES := sky130_sram_1kbyte_1rw1r_32x256_8
+REFERENCE := $(BUILD)/sky130/tga_top
 sky130:
-	$(MAKE) KIT=sky130 BUILD=$(BUILD)/sky130 $(BUILD)/sky130/tga_top/1_synth.v \
-	    TOP_MEMORIES="$(SKY130_MEMORIES)" SYNTH_SDC_TOP=constraints/sky130.sdc
+	$(MAKE) KIT=sky130 $(REFERENCE)/1_synth.v
+
+$(REFERENCE)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/tga_top.sky130.sdc FORCE
+	$(call stamp,$(KIT) $(SYNTH_DONT_USE))
+$(REFERENCE)/1_synth.v: $(REFERENCE)/1_synth.inputs
+	$(call synthesize,tga_top,constraints/tga_top.sky130.sdc,$(call memory_lib,$(SKY130_MEMORIES)),)
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and supplies,
