@@ -72,10 +72,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
+    # No chain may end on the first stage of a synchronizer, whose output would then
+    # leave through the chain's end unmasked by the scan multiplexers.
+    set order [concat $early $late]
+    if {[string match *.meta* [[lindex $order end] getName]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= [llength $early]} {incr index -1} {
+            if {![string match *.meta* [[lindex $order $index] getName]]} {
+                set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+                break
+            }
+        }
+    }
+
     set previous [net_of [$block findBTerm "scan_in\[$chain\]"]]
     set count 0
-    foreach inst [concat $early $late] {
-        if {[llength $early] && $inst eq [lindex $late 0]} {
+    foreach inst $order {
+        if {[llength $early] && $count == [llength $early]} {
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_$chain]
             $latch setLocation {*}[$inst getLocation]
             $latch setPlacementStatus PLACED
