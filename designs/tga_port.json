@@ -37,6 +37,7 @@
       "rtl/apb_bridge.sv",
       "rtl/csr.sv",
       "rtl/loss_divider.sv",
+      "rtl/threshold_product.sv",
       "rtl/search_slice.sv",
       "rtl/template_loader.sv",
       "rtl/trial_ctrl.sv",
