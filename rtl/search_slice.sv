@@ -88,6 +88,7 @@ module search_slice
   // trial parameters, taken at each trial start
   logic [5:0]  streams;
   logic [17:0] threshold;
+  logic [19:0] threshold_triple;
   logic [31:0] run_remaining;
   logic [15:0] drain_remaining;
   logic        size_latch;
@@ -197,6 +198,7 @@ module search_slice
       high <= 9'd0;
       streams <= 6'd1;
       threshold <= 18'b0;
+      threshold_triple <= 20'b0;
       run_remaining <= 32'b0;
       drain_remaining <= 16'b0;
       size_latch <= 1'b0;
@@ -232,6 +234,7 @@ module search_slice
         state <= S_PREPARE;
         streams <= streams_used;
         threshold <= loss_threshold;
+        threshold_triple <= 20'(loss_threshold) + {1'b0, loss_threshold, 1'b0};
         run_remaining <= trial_cycles;
         drain_remaining <= drain_cycles;
         size_latch <= 1'b1;
@@ -411,10 +414,11 @@ module search_slice
 
   // TOTALS AND VERDICT
   threshold_product u_product (
-    .threshold     (threshold),
-    .sent          (total_sent),
-    .product_sum   (partial_sum),
-    .product_carry (partial_carry)
+    .threshold        (threshold),
+    .threshold_triple (threshold_triple),
+    .sent             (total_sent),
+    .product_sum      (partial_sum),
+    .product_carry    (partial_carry)
   );
 
   assign allowed = product_sum + product_carry;
