@@ -12,16 +12,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set memory_area 0.0
+set flops 0
+set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[dict exists $scan_twins [$master getName]]} {
         set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        incr flops
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set memory_area [expr {$memory_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
+        incr cells
     }
 }
 set core_area [expr {($cell_area + $memory_area) / $utilization}]
@@ -40,11 +44,9 @@ lassign [master_size $calendar] calendar_width calendar_height
 set memory_row [expr {$tx_width + $calendar_width + 4 * $macro_halo}]
 set core_width [expr {max($core_width, $site_width * ceil($memory_row / $site_width))}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "outline: cells %.0f um2 with scan flops and ties, memories %.0f um2, at %.2f: core %.0f um2" \
-    $cell_area $memory_area $utilization $core_area]
-puts [format "outline: core %.2f x %.2f um, aspect %.2f, die %.2f x %.2f um" \
-    $core_width $core_height [expr {$core_width / $core_height}] \
-    [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+puts [format "outline: %d cells of %.0f um2 with %d scan flops and the ties, memories %.0f um2" \
+    $cells $cell_area $flops $memory_area]
+puts [format "outline: (%.0f + %.0f) / %.2f = core %.0f um2" $cell_area $memory_area $utilization $core_area]
 
 # DIE AND ROWS
 set core_left [expr {$site_width * ceil($core_margin / $site_width)}]
@@ -53,6 +55,8 @@ set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_right [expr {$core_right + $core_left}]
 set die_top [expr {$core_top + $core_bottom}]
+puts [format "outline: core %.2f x %.2f um, aspect %.2f, die %.2f x %.2f um" \
+    $core_width $core_height [expr {$core_width / $core_height}] $die_right $die_top]
 initialize_floorplan -die_area [list 0 0 $die_right $die_top] \
     -core_area [list $core_left $core_bottom $core_right $core_top] -site CoreSite
 source flow/tracks.tcl
