@@ -3,6 +3,7 @@ set utilization 0.0
 set band_utilization 0.45
 set core_margin 10.0
 set partition_channel 20.0
+set side_column 30.0
 set buffer_rows 25.0
 set pin_window 400.0
 set macro_halo 10.0

@@ -40,15 +40,15 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
+set row_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * $side_column}]
 set core_width [expr {$site_width * ceil($row_width / $site_width)}]
 set band_area [expr {$cell_area / $band_utilization + $memory_area}]
 set band_height [expr {max($band_area / $core_width, max($store_height, $log_height) + 2 * $macro_halo + 60.0)}]
 set core_height [expr {$row_height * ceil(($buffer_rows + $partition_height + $band_height) / $row_height)}]
 puts [format "outline: top cells %.0f um2 with scan flops and ties, memories %.0f um2, band at %.2f: %.0f um tall" \
     $cell_area $memory_area $band_utilization $band_height]
-puts [format "outline: four partitions of %.2f x %.2f um with %.0f um channels, core %.2f x %.2f um" \
-    $partition_width $partition_height $partition_channel $core_width $core_height]
+puts [format "outline: four partitions of %.2f x %.2f um with %.0f um channels and %.0f um end columns, core %.2f x %.2f um" \
+    $partition_width $partition_height $partition_channel $side_column $core_width $core_height]
 
 # DIE AND ROWS
 set core_left [expr {$site_width * ceil($core_margin / $site_width)}]
@@ -61,9 +61,10 @@ source flow/tracks.tcl
 source flow/settings.tcl
 
 # PARTITIONS
-# A row on the south edge, u_port0 at the west, with the buffer rows below them.
+# A row on the south edge, u_port0 at the west, with the buffer rows below them and a
+# column at each end that carries supply straps from the buffer rows up to the band.
 set partition_y [expr {$row_height * ceil(($core_bottom + $buffer_rows) / $row_height)}]
-set x $core_left
+set x [expr {$core_left + $side_column}]
 foreach partition $partitions {
     place_macro -macro_name [$partition getName] -location [list $x $partition_y] -orientation R0
     $partition setPlacementStatus FIRM

@@ -23,6 +23,14 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9
+
+# END COLUMNS
+# One pair of TopMetal1 straps in each end column joins the pair over the buffer rows
+# to the straps of the band.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set end_pitch [expr {[$core dx] / double($dbu) - 2 * 5.0 - 2 * 4.0 - 2.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $end_pitch -offset 5.0 -spacing 2.0 -number_of_straps 2
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.5 -pitch 60.0 -offset 4.0 -spacing 5.5
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -42,12 +50,10 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The pair over the buffer rows meets the rest of the grid only through the die's own
-# TopMetal2 pins, so the check takes parts with a port as fed.
 foreach cover $covers {
     odb::dbObstruction_destroy $cover
 }
-check_power_grid -net VDD -fed_at_ports
-check_power_grid -net VSS -fed_at_ports
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(OUT_DB)
