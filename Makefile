@@ -12,7 +12,7 @@ export PDK_ROOT FLOW_HOME BUILD
 include tools/tools.mk
 
 .PHONY: all synth floorplan place views port-synth port-floorplan port-place top-synth top-floorplan top-place \
-    sky130 ci-flow ci-checks eqcheck early check-floorplan check-floorplan-fails clean FORCE
+    sky130 ci-flow ci-checks ci-checks-fails eqcheck early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -152,6 +152,13 @@ ci-checks: $(PORT)/5_global_place.odb
 	    flow/checks.tcl > /dev/null 2>&1 || { tail -30 $(PORT)/ci_checks.log; exit 1; }
 	@! grep -E 'STA-036[0-9]|STA-0471|not found' $(PORT)/ci_checks.log
 	@grep '^check:' $(PORT)/ci_checks.log
+
+# The same checks on constraints with known faults must fail.
+ci-checks-fails: $(PORT)/5_global_place.odb
+	! LEVEL=tga_port MEMORIES="$(PORT_MEMORIES)" BLOCKS="" SDC=tests/cases/ci_checks_bad.sdc IN_DB=$< \
+	    $(PNR) -exit -no_init -no_splash -log $(PORT)/ci_checks_fails.log flow/checks.tcl > /dev/null 2>&1 \
+	    || grep -qE 'STA-036[0-9]|STA-0471|not found' $(PORT)/ci_checks_fails.log
+	@grep -E '^check: constraints|STA-036[0-9]|not found' $(PORT)/ci_checks_fails.log
 
 $(PORT)/eq/in/net.v: $(PORT)/5_global_place.odb flow/without_scan_outputs.tcl
 	@mkdir -p $(@D)
