@@ -1,6 +1,7 @@
 source flow/open.tcl
 
 # LEGAL PLACEMENT
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,7 +20,9 @@ if {$reserved ne ""} {
 }
 
 # SCAN CHAINS
+# The lockup latches are new cells and get their supplies here.
 source flow/scan_stitch.tcl
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
