@@ -12,8 +12,9 @@ export PDK_ROOT FLOW_HOME BUILD
 include tools/tools.mk
 
 .PHONY: all synth floorplan place views port-synth port-floorplan port-place top-synth top-floorplan top-place \
-    sky130 ci-flow ci-checks ci-checks-fails eqcheck early check-floorplan check-floorplan-fails clean FORCE
+    pictures sky130 ci-flow ci-checks ci-checks-fails eqcheck early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 
 all: place
 
@@ -129,6 +130,13 @@ synth: port-synth top-synth
 floorplan: port-floorplan top-floorplan
 place: port-place top-place
 views: $(PORT_VIEWS)
+
+# PICTURES
+OPENROAD ?= openroad
+pictures: $(PORT)/tga_port.png $(TOP)/tga_top.png
+$(BUILD)/%.png: $(BUILD)/$$(*D)/7_detail_place.odb flow/picture.tcl
+	$($(BUILD)/$(*D)/env) IN_DEF=$(BUILD)/$(*D)/7_detail_place.def OUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
 # SKY130 REFERENCE
 # The whole chip, partitions included, synthesized for sky130 at its original 12 ns.
