@@ -25,7 +25,7 @@ Build parameters
      - Value
      - Meaning
    * - ``STREAMS``
-     - 16 (legal 8 to 32)
+     - 11 (legal 8 to 32)
      - streams per port, set in ``rtl/tga_pkg.sv``
    * - ``KIT``
      - ``ihp`` (default) or ``sky130``
@@ -65,6 +65,9 @@ two-flop synchronizer, so all four partitions leave reset on the same cycle.
 With ``test_mode`` at 1 every reset synchronizer is bypassed and the reset pins
 act directly.
 
+The partition leaves reset two cycles after its ``rst_n`` pin rises, so the top
+sends no request to it in those two cycles. ``rx_tready`` rises one cycle later.
+
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -80,7 +83,8 @@ A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Core reset alone. Every search stops, the registers return to their reset
-  values, ``txN_tvalid`` and ``rxN_tready`` are 0, and no frame is counted. The
+  values, ``txN_tvalid`` and ``rxN_tready`` are 0, and no frame is counted. A
+  frame cut off by the reset is abandoned in mid-frame. The
   APB side stays up. While the bridge sees the core in reset, an access to any
   core address completes at once with ``pslverr``. After the release both
   counter arrays of every partition are swept to zero (256 cycles), and only
@@ -95,8 +99,14 @@ A reset of one domain alone
 The outcome of an APB access that meets a core reset is decided in ``pclk``.
 The access completes normally, with its read data, only if the synchronized
 acknowledge reaches the bridge before the synchronized core-reset flag does.
-Otherwise it completes with ``pslverr``, and a write may or may not have taken
-effect. The core's read-data hold register has no reset, so data already
+Otherwise it completes with ``pslverr`` and read data 0, and a write may or may
+not have taken effect. An acknowledge and a reset flag that arrive in the same
+``pclk`` cycle give ``pslverr``. Until the bridge has seen the core leave reset,
+two to three ``pclk`` cycles after the core's synchronizer releases, accesses
+still complete with ``pslverr``. After an APB reset the bridge waits two
+``pclk`` cycles for its synchronizers before it decides an access. The access
+that an APB reset cut off is finished by the core, which then raises no
+acknowledge, so it can never answer a later request. The core's read-data hold register has no reset, so data already
 acknowledged survives a core reset. The acknowledge itself is reset.
 
 Frame format
@@ -216,13 +226,22 @@ frame's time on the wire (frame, FCS, preamble and gap, (B + 24) x 8 bits at
 2.5 Gb/s, in 7.5 ns cycles). For the sustained workload it is the frame's word
 count, so that a full calendar sends back to back. The wheel advances on its
 own time whether or not ``txN_tready`` is high. An active slot queues a launch
-of its stream. Up to four launches wait, and while four wait the wheel holds
-its place, so the offered load never exceeds what the port can send. Slots are
+of its stream. Up to four launches wait, counting the one that the generator
+has already taken for the frame after the running one. While four wait the
+wheel holds its place, so the offered load never exceeds what the port can
+send. An entry that names a stream at or above ``STREAMS`` launches nothing. Slots are
 read two ahead so that frames follow each other without a gap.
 
 While ``trial_run`` is low no launch is made. A frame in progress always
-completes, and waiting launches are dropped when ``trial_run`` falls. When
-``trial_run`` rises, the wheel starts at slot 0 with the slot timer at zero.
+completes, and waiting launches are dropped when ``trial_run`` falls. When ``trial_run`` rises, the wheel starts at slot 0 with the slot timer at zero.
+With ``tx_tready`` high, the first word of the first frame is at the pins 8
+cycles after the first cycle in which ``trial_run`` is high at the partition
+pin.
+
+A slot time is a whole number of sixteenths, so software rounds the line-rate
+figure up (574 for 60-byte frames, whose 35.84 cycles are 573.44 sixteenths)
+to keep the offered rate at or below line rate. A slot time below 16 counts as
+16.
 
 Frame generator
 ~~~~~~~~~~~~~~~
@@ -248,8 +267,9 @@ The receive stream is registered once at the partition's edge.
 reset. The checker finds the test tag, looks up the stream's sequence state,
 and classifies the frame.
 
-A frame is a test frame when its signature is ``0x7E57``, its port field
-equals the partition's port number and its stream field is below ``STREAMS``.
+A frame is a test frame when it has at least one payload word (8 words), its
+signature is ``0x7E57``, its port field equals the partition's port number and
+its stream field is below ``STREAMS``.
 Any other frame is foreign. A foreign frame counts at receive counter 7 of
 stream 0, flagged or not, and changes no sequence state.
 
@@ -287,7 +307,9 @@ The class is decided from the tag, but the state and every counter change only
 at ``tlast``. A frame with ``rx_tuser`` high at ``tlast`` is flagged: it counts
 only as flagged and changes no sequence state, so that a damaged tag cannot
 move E. Back-to-back frames of one stream see the previous frame's update
-through a bypass.
+without delay. The state of a stream is written two cycles after the frame's
+last word is registered, and the next frame of that stream reads it at its
+word 5, at least five cycles later.
 
 PRBS check
 ~~~~~~~~~~
@@ -343,12 +365,26 @@ class, bit errors when non-zero), a duplicate or stale frame one or two.
 
 The counter pipeline is the design's one loop. The read address is registered
 into the SRAM (cycle 0). The SRAM output, about 5.3 ns after the clock at the
-slow corner, is registered at the macro pins (cycle 1). The adder takes that
-word, or the sum still in flight to the same address, adds the increment and
-registers the write on port B (cycle 2). The forwarding mux and the adder form
-a one-cycle loop, and the SRAM read never sits in it. Updates wait in a short
-queue and enter at one a cycle. A counter read from the top takes precedence
-over the queue, so its latency is fixed.
+slow corner, is registered at the macro pins (cycle 1). That register takes the
+SRAM word, or the sum for the same address that is still in the adder or in
+the write registers, through a 2:1 mux whose select is itself a register, so
+the late SRAM output passes one mux. The adder adds the increment and registers
+the write on port B (cycle 2). The register, the adder and the forwarding mux
+form a one-cycle loop, and the SRAM read never sits in it. Where the write
+register holds the address being read, the read is not made and the written
+value is forwarded.
+
+Updates wait in a queue (4 entries for transmit, 8 for receive) and enter the
+pipeline at one a cycle. A counter read from the top takes precedence over the
+queue, so its latency is fixed, and it returns the value after every update
+already issued to the pipeline. An update that finds the queue full is lost,
+which only a burst of more than about 30 back-to-back reads during
+minimum-size traffic could cause. The top reads only after the drain, and an
+APB read takes many ``clk`` cycles, so neither comes near that.
+
+Transmit counters of a frame are issued 1 and 2 cycles after its last word is
+accepted, and receive counters 4 to 6 cycles after the last word is registered.
+The bytes sent are counted from ``tx_tkeep`` of the accepted words.
 
 Both arrays have no reset. After every core reset, and whenever the top
 requests it at trial start, both are swept to zero through port B in 256
@@ -356,7 +392,8 @@ cycles, and ``port_idle`` stays low until the sweep ends. Updates that arrive
 during a sweep are dropped.
 
 ``port_idle`` is high when no sweep runs, no frame is in progress on the
-transmit stream and no launch waits.
+transmit stream, no launch waits and the last frame's transmit counter updates
+have left the queue. Receive updates are left to the drain time.
 
 Trials and the search
 ---------------------
@@ -393,9 +430,26 @@ verdicts, ties in port order.
 
 With ``HOLD`` set in ``CONTROL``, the slice still writes the next calendar at
 once after a verdict, but the template load, the counter sweep and
-``trial_run`` wait until software writes ``RELEASE``. Software can read every
-counter in the meantime. The port's holding status and interrupt show the
-wait.
+``trial_run`` wait until software writes ``RELEASE``. Software can read every counter in the meantime. The port's holding status
+shows the wait, and its interrupt bit is set when the wait begins. ``HOLD`` is
+sampled at each search step. It does not hold the first trial after ``START``,
+nor the end of a search, which has no next trial. Clearing ``HOLD`` does not
+release a waiting port.
+
+Details of the trial sequence:
+
+* A trial starts in the cycle in which the slice starts its calendar writes.
+  ``STREAMS_USED``, ``TRIAL_CYCLES``, ``DRAIN_CYCLES`` and ``LOSS_THRESHOLD``
+  are read then, and ``SIZE_i`` one cycle later. The source address and slot
+  time are read when the template load runs.
+* ``TRIAL_CYCLES`` of 0 raises no ``trial_run``. The trial reads zero counts
+  and passes.
+* The slice ignores ``port_idle`` for the first 4 cycles after ``trial_run``
+  falls and after its sweep request, the round trip to the partition.
+* A trial in which no frame is sent has T = G = 0 and passes with loss 0.
+* Several ports waiting for the template sequencer are served lowest port
+  first. An APB access to the store that meets a load request in one cycle
+  goes first.
 
 Loss-decision budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -437,13 +491,15 @@ at most 10 cycles.
      - partition
      - first write at the calendar SRAM
 
-That leaves one cycle against the bound of 10. The top counts the edges from
+That leaves one cycle against the bound of 10. A calendar entry of an
+inactive slot is all zero. The top counts the edges from
 the one that registers the final counter read at its output to the one that
 registers the first calendar write there, and reports the count as
 ``RATE_LATENCY``. Both requests cross the same partition input register to
 their SRAMs, so the count equals the one at the SRAMs (9 by design). An assertion in
 the RTL holds the bound in every simulation. When the search ends no calendar
-write follows, and ``RATE_LATENCY`` keeps its last value.
+write follows, and ``RATE_LATENCY`` keeps its last value. The first trial after
+``START`` follows no counter read and leaves it unchanged too.
 
 The template load and the counter sweep run during the 256 calendar writes, so
 they add nothing to the budget. Four ports loading at once need 4 x ``STREAMS``
