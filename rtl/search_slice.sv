@@ -127,11 +127,11 @@ module search_slice
   logic        totals_clk;
   logic        verdict_clk;
   logic [31:0] loss;
-  logic [49:0] partial_sum;
-  logic [49:0] partial_carry;
-  logic [49:0] product_sum;               // threshold x sent, carry-save
-  logic [49:0] product_carry;
-  logic [49:0] allowed;
+  logic [50:0] partial_sum;
+  logic [50:0] partial_carry;
+  logic [50:0] product_sum;               // threshold x sent + good x 2^18, carry-save
+  logic [50:0] product_carry;
+  logic [50:0] allowed;
   logic        pass;
 
   // search step
@@ -417,11 +417,16 @@ module search_slice
     .threshold        (threshold),
     .threshold_triple (threshold_triple),
     .sent             (total_sent),
+    .good             (total_good),
     .product_sum      (partial_sum),
     .product_carry    (partial_carry)
   );
 
+  // Loss x 2^18 <= threshold x sent is tested as sent x 2^18 <= threshold x
+  // sent + good x 2^18, which also passes where good exceeds sent (loss 0) and
+  // keeps the subtraction out of the budget.
   assign allowed = product_sum + product_carry;
+  assign loss = (last_good > last_sent) ? 32'b0 : last_sent - last_good;
 
   // The totals and the verdict words load a few times per trial, so they run
   // on gated clocks instead of holding through load multiplexers.
@@ -456,16 +461,14 @@ module search_slice
     end
   end
 
-  // cycle 4: loss, and threshold x sent up to its final addition
+  // cycle 4: threshold x sent + good x 2^18 up to its final addition
   always_ff @(posedge verdict_clk or negedge rst_n) begin
     if (!rst_n) begin
-      loss <= 32'b0;
-      product_sum <= 50'b0;
-      product_carry <= 50'b0;
+      product_sum <= 51'b0;
+      product_carry <= 51'b0;
       last_sent <= 32'b0;
       last_good <= 32'b0;
     end else begin
-      loss <= (total_good > total_sent) ? 32'b0 : total_sent - total_good;
       product_sum <= partial_sum;
       product_carry <= partial_carry;
       last_sent <= total_sent;
@@ -484,9 +487,9 @@ module search_slice
       product_ready <= totals_ready;
       verdict_ready <= product_ready;
 
-      // cycle 5: loss x 2^18 against threshold x sent
+      // cycle 5: sent x 2^18 against the carry-save sum
       if (product_ready) begin
-        pass <= ({loss, 18'b0} <= allowed);
+        pass <= ({1'b0, last_sent, 18'b0} <= allowed);
       end
     end
   end

@@ -1,33 +1,35 @@
-// Threshold times frames sent, reduced to a carry-save pair.
+// Threshold times frames sent plus good frames times 2^18, reduced to a carry-save pair.
 module threshold_product (
   input  logic [17:0] threshold,
   input  logic [19:0] threshold_triple,   // 3 x threshold, formed at trial start
   input  logic [31:0] sent,
-  output logic [49:0] product_sum,
-  output logic [49:0] product_carry
+  input  logic [31:0] good,
+  output logic [50:0] product_sum,
+  output logic [50:0] product_carry
 );
 
-  logic [49:0] rows0 [16];
-  logic [49:0] rows1 [11];
-  logic [49:0] rows2 [8];
-  logic [49:0] rows3 [6];
-  logic [49:0] rows4 [4];
-  logic [49:0] rows5 [3];
+  logic [50:0] rows0 [17];
+  logic [50:0] rows1 [12];
+  logic [50:0] rows2 [8];
+  logic [50:0] rows3 [6];
+  logic [50:0] rows4 [4];
+  logic [50:0] rows5 [3];
 
   // The final addition is left to the next pipeline stage, so that this one
-  // holds only the radix-4 partial products and six levels of full adders.
-  // Every carry stays below bit 50 because the whole product does.
+  // holds only the radix-4 partial products, the good-frame row and six
+  // levels of full adders. The whole sum is below 2^51, so no carry is lost.
 
   // PARTIAL PRODUCTS
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       case (sent[2 * k +: 2])
-        2'd0: rows0[k] = 50'b0;
-        2'd1: rows0[k] = 50'(threshold) << (2 * k);
-        2'd2: rows0[k] = 50'(threshold) << (2 * k + 1);
-        default: rows0[k] = 50'(threshold_triple) << (2 * k);
+        2'd0: rows0[k] = 51'b0;
+        2'd1: rows0[k] = 51'(threshold) << (2 * k);
+        2'd2: rows0[k] = 51'(threshold) << (2 * k + 1);
+        default: rows0[k] = 51'(threshold_triple) << (2 * k);
       endcase
     end
+    rows0[16] = 51'(good) << 18;
   end
 
   // FULL ADDER LEVELS
@@ -38,16 +40,15 @@ module threshold_product (
                           | (rows0[3 * g + 1] & rows0[3 * g + 2])) << 1;
     end
     rows1[10] = rows0[15];
+    rows1[11] = rows0[16];
   end
 
   always_comb begin
-    for (int g = 0; g < 3; g++) begin
+    for (int g = 0; g < 4; g++) begin
       rows2[2 * g] = rows1[3 * g] ^ rows1[3 * g + 1] ^ rows1[3 * g + 2];
       rows2[2 * g + 1] = ((rows1[3 * g] & rows1[3 * g + 1]) | (rows1[3 * g] & rows1[3 * g + 2])
                           | (rows1[3 * g + 1] & rows1[3 * g + 2])) << 1;
     end
-    rows2[6] = rows1[9];
-    rows2[7] = rows1[10];
   end
 
   always_comb begin
