@@ -19,6 +19,43 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# PORT BUDGETS
+# Derived from the top's in constraints/tga_port.func.sdc: the streams get the top's 3.0 ns plus
+# the 0.5 ns that the top keeps for its port buffers, the registered trial interface 2.5 ns.
+[[timing.port]]
+name = ["tx_*", "rx_*"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["trial_*", "cal_*", "tpl_*", "cnt_*", "port_idle", "rst_n"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tga_port.func.sdc"]
