@@ -199,3 +199,5 @@ clean:
 	rm -rf $(PORT) $(TOP) $(BUILD)/sky130
 
 FORCE:
+
+include ci.mk

@@ -1,0 +1,38 @@
+# CONTINUOUS INTEGRATION
+# Each step writes its verdict to build/ci/results, and the last line counts them.
+CI_STEPS := lock port-function top-function port-flow flow-checks-fail early floorplan floorplan-fail
+CI_RESULTS := $(BUILD)/ci/results
+
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	-@$(MAKE) --no-print-directory $(addprefix ci-step-,$(CI_STEPS))
+	@cat $(CI_RESULTS)
+	@passed=$$(grep -c ' pass$$' $(CI_RESULTS)); failed=$$(grep -vc ' pass$$' $(CI_RESULTS)); \
+	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# $(call ci_step,NAME,COMMAND)
+define ci_step
+	@echo "ci: $(1)"
+	@start=$$(date +%s); if $(2) > $(BUILD)/ci/$(1).log 2>&1; then verdict=pass; else verdict=fail; \
+	    tail -40 $(BUILD)/ci/$(1).log; fi; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s $$verdict" >> $(CI_RESULTS)
+endef
+
+ci-step-lock:
+	$(call ci_step,lock,signoff lock)
+ci-step-port-function:
+	$(call ci_step,port-function,signoff run signoff/tga_port.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/ci/signoff-tga_port)
+ci-step-top-function:
+	$(call ci_step,top-function,signoff run signoff/tga_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/ci/signoff-tga_top)
+ci-step-port-flow:
+	$(call ci_step,port-flow,$(MAKE) ci-flow)
+ci-step-flow-checks-fail:
+	$(call ci_step,flow-checks-fail,$(MAKE) ci-checks-fails)
+ci-step-early:
+	$(call ci_step,early,$(MAKE) early)
+ci-step-floorplan:
+	$(call ci_step,floorplan,$(MAKE) check-floorplan)
+ci-step-floorplan-fail:
+	$(call ci_step,floorplan-fail,$(MAKE) check-floorplan-fails)
