@@ -564,3 +564,66 @@ and then chain k of ``u_port0`` to ``u_port3`` to ``scan_out[k]``. A chain that
 passes from ``pclk`` flops to ``clk`` flops does so through a lockup latch. In
 the RTL the scan outputs of the partition are tied low and the top passes the
 chain through the partitions, and scan is inserted by the flow.
+
+Timing budgets
+--------------
+
+The core clock is 7.5 ns. With 225 ps of setup uncertainty and 5% derates,
+a register-to-register path has about 6.9 ns of logic and wire at the slow
+corner.
+
+* Counter loop. The IHP two-port SRAM gives read data about 5.3 ns after the
+  clock at the slow corner, so its output is registered at the macro pins and
+  never feeds the adder directly. The loop (register, forwarding mux, 32-bit
+  adder) holds about 2.5 ns of logic.
+* Streams. The MACs take 3.0 ns of the cycle at the die pins. The top keeps at
+  most 0.5 ns for its port buffers and the 25 um between die pin and partition
+  pin, so the partition's stream budget is 3.5 ns in and out. ``tx_tready``
+  has 7.5 - 3.5 - 0.225 = 3.8 ns from the partition pin to the skid buffer's
+  output register.
+* Trial interface. These pins have a register on both sides. The top keeps
+  2.5 ns for its clock-to-output or setup (0.6 ns) and the wire and buffers
+  across its band (up to 1.9 ns), which is the partition's budget of 2.5 ns in
+  and out and leaves the partition 4.8 ns.
+* APB. The host takes 10 ns of the 20 ns ``pclk`` cycle in each direction.
+  Every path between ``pclk`` and ``clk`` goes through a two-flop synchronizer
+  or is held stable by the four-phase handshake, and is bounded at 7.5 ns.
+* Scan shift runs at 40 ns with 10 ns at the scan pins.
+
+Floorplan
+---------
+
+Partition. The core area is the synthesized standard-cell area, with every
+flop counted at its scan twin's area, plus the 220,660 um2 of the three
+memories, over 0.52. At ``STREAMS`` = 11 that is (351,863 + 220,660) / 0.52 =
+1,101,006 um2, a core of 1,327 x 828 um (aspect 1.6) and a die of
+1,347 x 851 um. The receive counter array fills the north-west corner. The
+transmit counter array and the calendar sit below it across a 40 um channel
+that carries the upper array's pins. All three face their pins south and stand
+in R0 or MY, so their Metal4 supply pins run upright under the Metal5 straps.
+The stream pins take the south edge in the MAC's pin order, transmit in the
+west half and receive in the east half. The trial interface pins take the
+north edge east of the memories. The transmit logic settles under the west
+half and the receive logic under the east half.
+
+Top. The four partitions stand in a row on the south edge with 20 um
+channels, their south edges 25 um above the core edge. The rows below them
+hold the port buffers, and each stream pin of the die lies directly below its
+partition pin. A band 230 um tall above the partitions holds the search slices
+over their partitions and the bridge and registers at the centre, under the
+north pin window, which carries ``clk``, ``pclk``, the resets, APB and scan.
+The template store and the trial log stand on the north edge west and east of
+that window, pins facing south. A 30 um column at each end carries the power
+straps that join the south rows to the band. The die is 5,530 x 1,130 um.
+
+Power. The partition has Metal1 rails, Metal5 horizontal straps (over the
+memories too) and TopMetal1 vertical straps, which are its supply pins. The
+top has TopMetal1 straps over the band and the south rows, never over a
+partition, and TopMetal2 horizontal straps over the whole die joined to the
+partitions' TopMetal1. A TopMetal2 pair runs along the south rows. TopMetal2
+lines are under 5 um wide or 5 um apart. The IR-drop limit of 3% per rail is
+shared as 2.0% inside a partition and 1.0% at the top, because the drops add.
+
+Clock. ``clk`` enters at the north pin window. Each partition builds its own
+tree, and the top's tree balances its registers against the partitions'
+insertion delay from their timing views. ``pclk`` clocks only the APB bridge.
