@@ -32,6 +32,7 @@ module counter_rmw
   logic                queue_push;
   logic                queue_pop;
 
+  logic                sweep_done;          // low while the sweep runs
   logic                sweep_active;
   logic [7:0]          sweep_addr;
 
@@ -171,19 +172,21 @@ module counter_rmw
   assign s2_sum = s2_base + 32'(s2_inc);
 
   // WRITE AND SWEEP
+  assign sweep_active = !sweep_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_active <= 1'b1;
+      sweep_done <= 1'b0;
       sweep_addr <= '0;
       w1_valid <= 1'b0;
     end else begin
       if (clear) begin
-        sweep_active <= 1'b1;
+        sweep_done <= 1'b0;
         sweep_addr <= '0;
         w1_valid <= 1'b0;
       end else if (sweep_active) begin
         sweep_addr <= sweep_addr + 1'b1;
-        sweep_active <= (sweep_addr != 8'hFF);
+        sweep_done <= (sweep_addr == 8'hFF);
         w1_valid <= 1'b1;
       end else begin
         w1_valid <= s2_valid;

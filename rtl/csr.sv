@@ -265,7 +265,9 @@ module csr
     logic [15:0]           drain;
     logic [17:0]           threshold;
     logic [5:0]            streams;
+    logic [5:0]            streams_code;  // bit 0 inverted
     logic [3:0]            sizes;
+    logic [3:0]            sizes_code;    // bit 0 inverted
     logic [31:0]           src_low;
     logic [15:0]           src_high;
     logic [7:0][10:0]      bytes;
@@ -333,21 +335,26 @@ module csr
       end
     end
 
+    // The kit has no flop with an asynchronous set, so STREAMS_USED and
+    // SIZE_COUNT are kept with bit 0 inverted and read 1 from cleared registers.
     always_ff @(posedge word_clk[4] or negedge rst_n) begin
       if (!rst_n) begin
-        streams <= 6'd1;
+        streams_code <= 6'd0;
       end else begin
-        streams <= access_wdata[5:0];
+        streams_code <= access_wdata[5:0] ^ 6'd1;
       end
     end
 
     always_ff @(posedge word_clk[5] or negedge rst_n) begin
       if (!rst_n) begin
-        sizes <= 4'd1;
+        sizes_code <= 4'd0;
       end else begin
-        sizes <= access_wdata[3:0];
+        sizes_code <= access_wdata[3:0] ^ 4'd1;
       end
     end
+
+    assign streams = streams_code ^ 6'd1;
+    assign sizes = sizes_code ^ 4'd1;
 
     always_ff @(posedge word_clk[6] or negedge rst_n) begin
       if (!rst_n) begin

@@ -87,6 +87,8 @@ module search_slice
 
   // trial parameters, taken at each trial start
   logic [5:0]  streams;
+  logic [5:0]  streams_code;              // bit 0 inverted
+  logic [10:0] frame_bytes_code;          // bits 5:2 inverted
   logic [17:0] threshold;
   logic [19:0] threshold_triple;
   logic [31:0] run_remaining;
@@ -165,6 +167,12 @@ module search_slice
     cnt_rx_q <= cnt_rx_data;
   end
 
+  // RESET VALUES
+  // The kit has no flop with an asynchronous set, so registers that reset to
+  // ones are kept with those bits inverted.
+  assign streams = streams_code ^ 6'd1;
+  assign trial_frame_bytes = frame_bytes_code ^ 11'd60;
+
   // SEARCH STEP
   assign step_low = pass ? rate : low;
   assign step_high = pass ? high : rate - 9'd1;
@@ -196,13 +204,13 @@ module search_slice
       rate <= 9'd0;
       low <= 9'd0;
       high <= 9'd0;
-      streams <= 6'd1;
+      streams_code <= 6'd0;
       threshold <= 18'b0;
       threshold_triple <= 20'b0;
       run_remaining <= 32'b0;
       drain_remaining <= 16'b0;
       size_latch <= 1'b0;
-      trial_frame_bytes <= 11'd60;
+      frame_bytes_code <= 11'd0;
       fill_active <= 1'b0;
       fill_slot <= 8'd0;
       fill_phase <= 8'd0;
@@ -232,7 +240,7 @@ module search_slice
       // trial start: parameters, rate and calendar position
       if (begin_trial) begin
         state <= S_PREPARE;
-        streams <= streams_used;
+        streams_code <= streams_used ^ 6'd1;
         threshold <= loss_threshold;
         threshold_triple <= 20'(loss_threshold) + {1'b0, loss_threshold, 1'b0};
         run_remaining <= trial_cycles;
@@ -287,7 +295,7 @@ module search_slice
       // the frame size follows the size index one cycle later
       if (size_latch) begin
         size_latch <= 1'b0;
-        trial_frame_bytes <= frame_bytes;
+        frame_bytes_code <= frame_bytes ^ 11'd60;
       end
 
       // cycle 7: calendar write at the top output

@@ -129,6 +129,7 @@ module shaper
   // Slot 0 starts when its entry arrives. The time left in the slot counts
   // down in sixteenths of a cycle and stands still while four launches wait,
   // counting the one that the generator holds ahead of the running frame.
+  // It is loaded with the slot time while no trial runs, so it resets to zero.
   assign waiting = launch_count + {2'b00, launch_held};
   assign advance = started && (slot_count != '0) && (waiting < 3'(DEPTH));
   assign slot_end = advance && ((time_left[15:4] == '0) || (time_left == 16'd16));
@@ -136,7 +137,7 @@ module shaper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      time_left <= 16'd16;
+      time_left <= '0;
     end else if (!trial_run) begin
       started <= 1'b0;
       time_left <= slot_time;

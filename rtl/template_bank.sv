@@ -23,6 +23,10 @@ module template_bank
   output logic [15:0]                  slot_time
 );
 
+  localparam logic [15:0] SLOT_TIME_FLIP = 16'h0010;
+
+  logic [15:0] slot_code;
+
   // STREAM WORDS
   // Each 32-bit half of a template has its own clock gate, so the bank needs
   // no hold muxes and no reset.
@@ -69,11 +73,15 @@ module template_bank
   end
 
   // PORT FIELDS
+  // The kit has no flop with an asynchronous set, so the slot time is kept
+  // with bit 4 inverted and resets to 16 from a cleared register.
+  assign slot_time = slot_code ^ SLOT_TIME_FLIP;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_number <= '0;
       src_addr <= '0;
-      slot_time <= 16'd16;
+      slot_code <= '0;
     end else if (load_en) begin
       if (load_addr == TPL_PORT_NUMBER) begin
         port_number <= load_data[1:0];
@@ -86,7 +94,7 @@ module template_bank
       end
       // A slot shorter than one cycle would need two slots in one cycle.
       if (load_addr == TPL_SLOT_TIME) begin
-        slot_time <= (load_data[15:0] < 16'd16) ? 16'd16 : load_data[15:0];
+        slot_code <= ((load_data[15:0] < 16'd16) ? 16'd16 : load_data[15:0]) ^ SLOT_TIME_FLIP;
       end
     end
   end
