@@ -39,6 +39,19 @@ module search_slice
   output logic        cnt_access_done,
   output logic [31:0] cnt_access_data,
 
+  // SHARED VERDICT UNIT
+  output logic        verdict_req,
+  input  logic        verdict_grant,
+  output logic [17:0] threshold,
+  output logic        totals_clear,
+  output logic        totals_add,
+  output logic        totals_ready,       // cycle 3
+  output logic [31:0] count_sent,
+  output logic [31:0] count_good,
+  input  logic [31:0] total_sent,
+  input  logic [31:0] total_good,
+  input  logic        verdict_pass,       // cycle 4
+
   // TEMPLATE LOAD
   output logic        load_req,
   input  logic        load_done,
@@ -89,8 +102,6 @@ module search_slice
   logic [5:0]  streams;
   logic [5:0]  streams_code;              // bit 0 inverted
   logic [10:0] frame_bytes_code;          // bits 5:2 inverted
-  logic [17:0] threshold;
-  logic [19:0] threshold_triple;
   logic [31:0] run_remaining;
   logic [15:0] drain_remaining;
   logic        size_latch;
@@ -110,8 +121,6 @@ module search_slice
   logic [4:0]  read_stream;
   logic [5:0]  received;
   logic        own_valid;
-  logic [31:0] total_sent;
-  logic [31:0] total_good;
   logic        apb_wait;
   logic        apb_issue;
   logic        drain_finish;
@@ -123,17 +132,11 @@ module search_slice
   logic        port_idle_q;
 
   // verdict pipeline
-  logic        totals_ready;              // cycle 3
   logic        product_ready;             // cycle 4
   logic        verdict_ready;             // cycle 5
   logic        totals_clk;
   logic        verdict_clk;
   logic [31:0] loss;
-  logic [50:0] partial_sum;
-  logic [50:0] partial_carry;
-  logic [50:0] product_sum;               // threshold x sent + good x 2^18, carry-save
-  logic [50:0] product_carry;
-  logic [50:0] allowed;
   logic        pass;
 
   // search step
@@ -186,7 +189,10 @@ module search_slice
   assign fill_hit = fill_sum[8];
 
   // COUNTER READ ARBITRATION
-  assign drain_finish = (state == S_DRAIN) && idle_seen && (drain_remaining == 16'd0) && !apb_wait;
+  // The verdict unit is taken before the first counter read and kept until
+  // the product is registered, so the budget never waits for it.
+  assign verdict_req = (state == S_DRAIN) && idle_seen && (drain_remaining == 16'd0);
+  assign drain_finish = verdict_req && verdict_grant && !apb_wait;
   assign apb_issue = cnt_access_req && !apb_wait && !cnt_access_done && (state != S_READ) && (state != S_JUDGE)
                      && !drain_finish;
   assign own_valid = cnt_valid_q && ((state == S_READ) || (state == S_JUDGE));
@@ -206,7 +212,6 @@ module search_slice
       high <= 9'd0;
       streams_code <= 6'd0;
       threshold <= 18'b0;
-      threshold_triple <= 20'b0;
       run_remaining <= 32'b0;
       drain_remaining <= 16'b0;
       size_latch <= 1'b0;
@@ -242,7 +247,6 @@ module search_slice
         state <= S_PREPARE;
         streams_code <= streams_used ^ 6'd1;
         threshold <= loss_threshold;
-        threshold_triple <= 20'(loss_threshold) + {1'b0, loss_threshold, 1'b0};
         run_remaining <= trial_cycles;
         drain_remaining <= drain_cycles;
         size_latch <= 1'b1;
@@ -421,23 +425,16 @@ module search_slice
   assign cnt_access_data = cnt_access_rx ? cnt_rx_q : cnt_tx_q;
 
   // TOTALS AND VERDICT
-  threshold_product u_product (
-    .threshold        (threshold),
-    .threshold_triple (threshold_triple),
-    .sent             (total_sent),
-    .good             (total_good),
-    .product_sum      (partial_sum),
-    .product_carry    (partial_carry)
-  );
-
-  // Loss x 2^18 <= threshold x sent is tested as sent x 2^18 <= threshold x
-  // sent + good x 2^18, which also passes where good exceeds sent (loss 0) and
-  // keeps the subtraction out of the budget.
-  assign allowed = product_sum + product_carry;
+  // The totals and the product are in the shared verdict unit, which adds
+  // this slice's words while it holds the unit.
+  assign totals_clear = drain_finish;
+  assign totals_add = own_valid;
+  assign count_sent = cnt_tx_q;
+  assign count_good = cnt_rx_q;
   assign loss = (last_good > last_sent) ? 32'b0 : last_sent - last_good;
 
-  // The totals and the verdict words load a few times per trial, so they run
-  // on gated clocks instead of holding through load multiplexers.
+  // The stream count and the verdict words load a few times per trial, so
+  // they run on gated clocks instead of holding through load multiplexers.
   tga_clock_gate u_totals_gate (
     .clk         (clk),
     .enable      (drain_finish || own_valid),
@@ -456,29 +453,19 @@ module search_slice
   always_ff @(posedge totals_clk or negedge rst_n) begin
     if (!rst_n) begin
       received <= 6'd0;
-      total_sent <= 32'b0;
-      total_good <= 32'b0;
     end else if (drain_finish) begin
       received <= 6'd0;
-      total_sent <= 32'b0;
-      total_good <= 32'b0;
     end else begin
       received <= received + 6'd1;
-      total_sent <= total_sent + cnt_tx_q;
-      total_good <= total_good + cnt_rx_q;
     end
   end
 
-  // cycle 4: threshold x sent + good x 2^18 up to its final addition
+  // cycle 4: totals of the trial, product in the verdict unit
   always_ff @(posedge verdict_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_sum <= 51'b0;
-      product_carry <= 51'b0;
       last_sent <= 32'b0;
       last_good <= 32'b0;
     end else begin
-      product_sum <= partial_sum;
-      product_carry <= partial_carry;
       last_sent <= total_sent;
       last_good <= total_good;
     end
@@ -495,9 +482,9 @@ module search_slice
       product_ready <= totals_ready;
       verdict_ready <= product_ready;
 
-      // cycle 5: sent x 2^18 against the carry-save sum
+      // cycle 5: verdict from the unit's final comparison
       if (product_ready) begin
-        pass <= ({1'b0, last_sent, 18'b0} <= allowed);
+        pass <= verdict_pass;
       end
     end
   end

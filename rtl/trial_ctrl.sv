@@ -1,4 +1,4 @@
-// Trial controller: four search slices around the shared template sequencer.
+// Trial controller: four search slices around the shared template sequencer and verdict unit.
 module trial_ctrl
   import tga_pkg::*;
 (
@@ -77,6 +77,33 @@ module trial_ctrl
   logic [7:0]       load_bus_addr;
   logic [31:0]      load_bus_data;
 
+  logic [3:0]       verdict_req;
+  logic [3:0]       verdict_owner;        // one-hot, the slice that holds the unit
+  logic [3:0]       verdict_next;
+  logic [3:0][17:0] slice_threshold;
+  logic [3:0]       totals_clear;
+  logic [3:0]       totals_add;
+  logic [3:0]       totals_ready;
+  logic [3:0][31:0] count_sent;
+  logic [3:0][31:0] count_good;
+  logic             verdict_release;
+  logic             totals_enable;
+  logic             totals_clk;
+  logic             product_clk;
+  logic [17:0]      owner_threshold;
+  logic [31:0]      owner_sent;
+  logic [31:0]      owner_good;
+  logic [17:0]      threshold;
+  logic [19:0]      threshold_triple;
+  logic [31:0]      total_sent;
+  logic [31:0]      total_good;
+  logic [50:0]      partial_sum;
+  logic [50:0]      partial_carry;
+  logic [50:0]      product_sum;          // threshold x sent + good x 2^18, carry-save
+  logic [50:0]      product_carry;
+  logic [50:0]      allowed;
+  logic             verdict_pass;
+
   // TEMPLATE SEQUENCER
   template_loader u_loader (
     .clk            (clk),
@@ -96,6 +123,115 @@ module trial_ctrl
     .access_done    (tpl_access_done),
     .access_rdata   (tpl_access_rdata)
   );
+
+  // VERDICT UNIT GRANT
+  // A slice asks for the unit when it is ready to read its counters and keeps
+  // it until its product is registered. Waiting slices are served lowest port
+  // first.
+  assign verdict_release = |(totals_ready & verdict_owner);
+
+  always_comb begin
+    verdict_next = 4'b0000;
+    for (int p = 3; p >= 0; p--) begin
+      if (verdict_req[p]) begin
+        verdict_next = 4'b0001 << p;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_owner <= 4'b0000;
+    end else if ((verdict_owner == 4'b0000) || verdict_release) begin
+      verdict_owner <= verdict_next;
+    end
+  end
+
+  // OWNER SELECT
+  always_comb begin
+    owner_threshold = 18'b0;
+    owner_sent = 32'b0;
+    owner_good = 32'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (verdict_owner[p]) begin
+        owner_threshold = owner_threshold | slice_threshold[p];
+        owner_sent = owner_sent | count_sent[p];
+        owner_good = owner_good | count_good[p];
+      end
+    end
+  end
+
+  // The owner's threshold is copied while it holds the unit, at least four
+  // cycles before its product is formed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= 18'b0;
+      threshold_triple <= 20'b0;
+    end else begin
+      threshold <= owner_threshold;
+      threshold_triple <= 20'(owner_threshold) + {1'b0, owner_threshold, 1'b0};
+    end
+  end
+
+  // TOTALS
+  assign totals_enable = |((totals_clear | totals_add) & verdict_owner);
+
+  tga_clock_gate u_totals_gate (
+    .clk         (clk),
+    .enable      (totals_enable),
+    .test_enable (scan_en),
+    .gated_clk   (totals_clk)
+  );
+
+  // cycle 3: last stream into the totals
+  always_ff @(posedge totals_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_sent <= 32'b0;
+      total_good <= 32'b0;
+    end else if (|(totals_clear & verdict_owner)) begin
+      total_sent <= 32'b0;
+      total_good <= 32'b0;
+    end else begin
+      total_sent <= total_sent + owner_sent;
+      total_good <= total_good + owner_good;
+    end
+  end
+
+  // PRODUCT AND COMPARISON
+  threshold_product u_product (
+    .threshold        (threshold),
+    .threshold_triple (threshold_triple),
+    .sent             (total_sent),
+    .good             (total_good),
+    .product_sum      (partial_sum),
+    .product_carry    (partial_carry)
+  );
+
+  tga_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (verdict_release),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  // cycle 4: threshold x sent + good x 2^18 up to its final addition
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sum <= 51'b0;
+      product_carry <= 51'b0;
+    end else begin
+      product_sum <= partial_sum;
+      product_carry <= partial_carry;
+    end
+  end
+
+  // Loss x 2^18 <= threshold x sent is tested as sent x 2^18 <= threshold x
+  // sent + good x 2^18, which also passes where good exceeds sent (loss 0) and
+  // keeps the subtraction out of the budget. The totals still hold the
+  // releasing slice's sums in this cycle, because the next owner clears them
+  // one cycle later at the earliest.
+  assign allowed = product_sum + product_carry;
+  assign verdict_pass = ({1'b0, total_sent, 18'b0} <= allowed);
 
   // SEARCH SLICES
   for (genvar p = 0; p < 4; p++) begin : g_slice
@@ -130,6 +266,17 @@ module trial_ctrl
       .cnt_access_rx     (cnt_access_rx),
       .cnt_access_done   (cnt_access_done[p]),
       .cnt_access_data   (cnt_access_data[p]),
+      .verdict_req       (verdict_req[p]),
+      .verdict_grant     (verdict_owner[p]),
+      .threshold         (slice_threshold[p]),
+      .totals_clear      (totals_clear[p]),
+      .totals_add        (totals_add[p]),
+      .totals_ready      (totals_ready[p]),
+      .count_sent        (count_sent[p]),
+      .count_good        (count_good[p]),
+      .total_sent        (total_sent),
+      .total_good        (total_good),
+      .verdict_pass      (verdict_pass),
       .load_req          (load_req[p]),
       .load_done         (load_done[p]),
       .load_bus_en       (load_bus_en[p]),
