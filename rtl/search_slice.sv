@@ -51,6 +51,9 @@ module search_slice
   input  logic [31:0] total_sent,
   input  logic [31:0] total_good,
   input  logic        verdict_pass,       // cycle 4
+  output logic        verdict_ready,      // cycle 5
+  input  logic        divide_done,
+  input  logic [17:0] fraction,
 
   // TEMPLATE LOAD
   output logic        load_req,
@@ -133,10 +136,8 @@ module search_slice
 
   // verdict pipeline
   logic        product_ready;             // cycle 4
-  logic        verdict_ready;             // cycle 5
   logic        totals_clk;
   logic        verdict_clk;
-  logic [31:0] loss;
   logic        pass;
 
   // search step
@@ -151,8 +152,6 @@ module search_slice
   logic        latency_running;
   logic [3:0]  latency_count;
   logic [13:0] record_header;
-  logic        divide_done;
-  logic [17:0] fraction;
 
   // TOP INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,7 +189,7 @@ module search_slice
 
   // COUNTER READ ARBITRATION
   // The verdict unit is taken before the first counter read and kept until
-  // the product is registered, so the budget never waits for it.
+  // the trial log has the record, so the budget never waits for it.
   assign verdict_req = (state == S_DRAIN) && idle_seen && (drain_remaining == 16'd0);
   assign drain_finish = verdict_req && verdict_grant && !apb_wait;
   assign apb_issue = cnt_access_req && !apb_wait && !cnt_access_done && (state != S_READ) && (state != S_JUDGE)
@@ -431,7 +430,6 @@ module search_slice
   assign totals_add = own_valid;
   assign count_sent = cnt_tx_q;
   assign count_good = cnt_rx_q;
-  assign loss = (last_good > last_sent) ? 32'b0 : last_sent - last_good;
 
   // The stream count and the verdict words load a few times per trial, so
   // they run on gated clocks instead of holding through load multiplexers.
@@ -490,17 +488,8 @@ module search_slice
   end
 
   // TRIAL LOG RECORD
-  loss_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .start    (verdict_ready),
-    .loss     (loss),
-    .sent     (last_sent),
-    .done     (divide_done),
-    .fraction (fraction)
-  );
-
+  // The loss fraction comes from the verdict unit's divider, which this slice
+  // holds until the trial log has taken the record.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_header <= 14'b0;
@@ -509,7 +498,7 @@ module search_slice
       if (verdict_ready) begin
         record_header <= {PORT, size_index, 8'(rate - 9'd1), pass};
       end
-      if (divide_done) begin
+      if (divide_done && verdict_grant) begin
         record_valid <= 1'b1;
       end else if (record_taken) begin
         record_valid <= 1'b0;

@@ -103,6 +103,12 @@ module trial_ctrl
   logic [50:0]      product_carry;
   logic [50:0]      allowed;
   logic             verdict_pass;
+  logic [3:0]       verdict_ready;
+  logic             product_enable;
+  logic [31:0]      loss;
+  logic             divide_start;
+  logic             divide_done;
+  logic [17:0]      fraction;
 
   // TEMPLATE SEQUENCER
   template_loader u_loader (
@@ -126,9 +132,9 @@ module trial_ctrl
 
   // VERDICT UNIT GRANT
   // A slice asks for the unit when it is ready to read its counters and keeps
-  // it until its product is registered. Waiting slices are served lowest port
-  // first.
-  assign verdict_release = |(totals_ready & verdict_owner);
+  // it until the trial log has taken its record. Waiting slices are served
+  // lowest port first.
+  assign verdict_release = |(record_taken & verdict_owner);
 
   always_comb begin
     verdict_next = 4'b0000;
@@ -207,9 +213,11 @@ module trial_ctrl
     .product_carry    (partial_carry)
   );
 
+  assign product_enable = |(totals_ready & verdict_owner);
+
   tga_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (verdict_release),
+    .enable      (product_enable),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -227,11 +235,26 @@ module trial_ctrl
 
   // Loss x 2^18 <= threshold x sent is tested as sent x 2^18 <= threshold x
   // sent + good x 2^18, which also passes where good exceeds sent (loss 0) and
-  // keeps the subtraction out of the budget. The totals still hold the
-  // releasing slice's sums in this cycle, because the next owner clears them
-  // one cycle later at the earliest.
+  // keeps the subtraction out of the budget.
   assign allowed = product_sum + product_carry;
   assign verdict_pass = ({1'b0, total_sent, 18'b0} <= allowed);
+
+  // LOSS FRACTION
+  // The totals hold until the next owner clears them, so they serve as the
+  // divider's operands from start to done.
+  assign loss = (total_good > total_sent) ? 32'b0 : total_sent - total_good;
+  assign divide_start = |(verdict_ready & verdict_owner);
+
+  loss_divider u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .start    (divide_start),
+    .loss     (loss),
+    .sent     (total_sent),
+    .done     (divide_done),
+    .fraction (fraction)
+  );
 
   // SEARCH SLICES
   for (genvar p = 0; p < 4; p++) begin : g_slice
@@ -277,6 +300,9 @@ module trial_ctrl
       .total_sent        (total_sent),
       .total_good        (total_good),
       .verdict_pass      (verdict_pass),
+      .verdict_ready     (verdict_ready[p]),
+      .divide_done       (divide_done),
+      .fraction          (fraction),
       .load_req          (load_req[p]),
       .load_done         (load_done[p]),
       .load_bus_en       (load_bus_en[p]),
