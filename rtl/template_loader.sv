@@ -45,18 +45,19 @@ module template_loader
   logic          ram_en;
   logic [1:0]    ram_we;
   logic [7:0]    ram_addr;
-  logic [63:0]   ram_wdata;
   logic [63:0]   ram_rdata;
   logic          read_issued;
   logic [63:0]   rdata_q;
 
   // STORE
+  // The bridge holds the write data from the start of an access to its end,
+  // so the store takes it without a register of its own.
   tga_ram_1p_256x64 u_store (
     .clk   (clk),
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (ram_wdata),
+    .wdata ({access_wdata, access_wdata}),
     .rdata (ram_rdata)
   );
 
@@ -120,7 +121,6 @@ module template_loader
       ram_en <= 1'b0;
       ram_we <= 2'b00;
       ram_addr <= 8'd0;
-      ram_wdata <= 64'b0;
     end else begin
       load_done <= 4'b0;
       access_done <= 1'b0;
@@ -134,7 +134,6 @@ module template_loader
             ram_en <= 1'b1;
             ram_we <= access_write ? {access_half, !access_half} : 2'b00;
             ram_addr <= access_entry;
-            ram_wdata <= {access_wdata, access_wdata};
           end else if (waiting != 4'b0) begin
             state <= L_LOAD;
             port <= first_waiting;
