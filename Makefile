@@ -12,6 +12,7 @@ export PDK_ROOT FLOW_HOME BUILD
 include tools/tools.mk
 
 .PHONY: all synth floorplan place views port-synth port-floorplan port-place top-synth top-floorplan top-place \
+    port-route port-gds top-route top-gds route gds signoff \
     pictures sky130 ci-flow ci-checks ci-checks-fails eqcheck early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -103,21 +104,72 @@ $(BUILD)/$(1)/7_detail_place.odb: $(BUILD)/$(1)/6_repair.odb $(BUILD)/$(1)/7_det
 	$$(call layout,flow/report.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$@ OUT_DEF=$(BUILD)/$(1)/7_detail_place.def \
 	    OUT_NETLIST=$(BUILD)/$(1)/7_detail_place.v,$(BUILD)/$(1)/7_report)
 	@grep -h '^worst slack\|^tns\|^Design area\|Total ' $(BUILD)/$(1)/7_report.log
+
+# Behind the tree, repair sees both corners, and the port budgets follow the tree.
+$(BUILD)/$(1)/routed_env = $$($(BUILD)/$(1)/env) CLOCK_TREE_BUILT=1 CORNERS="slow fast"
+$(BUILD)/$(1)/views = $(foreach block,$(3),$(foreach corner,slow fast typ,$(BUILD)/$(block)/$(block)_$(corner).lib))
+
+$(BUILD)/$(1)/8_clock_tree.inputs: flow/clock_tree.tcl flow/$(1)/config.tcl $(FLOW_COMMON) constraints/$(1).func.sdc FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/8_clock_tree.odb: $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/8_clock_tree.inputs $$($(BUILD)/$(1)/views)
+	$$(call layout,flow/clock_tree.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DB=$$@)
+	@grep -h 'CTS-0901\|^worst slack\|^tns' $(BUILD)/$(1)/8_clock_tree.log
+
+$(BUILD)/$(1)/9_scan_hold.inputs: flow/scan_hold.tcl flow/$(1)/config.tcl $(FLOW_COMMON) constraints/$(1).shift.sdc FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/9_scan_hold.odb: $(BUILD)/$(1)/8_clock_tree.odb $(BUILD)/$(1)/9_scan_hold.inputs
+	$$(call layout,flow/scan_hold.tcl,$$($(BUILD)/$(1)/routed_env) SDC=constraints/$(1).shift.sdc IN_DB=$$< OUT_DB=$$@)
+	@grep -h '^worst slack\|^tns' $(BUILD)/$(1)/9_scan_hold.log
+
+$(BUILD)/$(1)/10_global_route.inputs: flow/global_route.tcl flow/block_antennas.tcl flow/$(1)/config.tcl $(FLOW_COMMON) constraints/$(1).func.sdc FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/9_scan_hold.odb $(BUILD)/$(1)/10_global_route.inputs
+	$$(call layout,flow/global_route.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DB=$$@)
+	@grep -h 'GRT-90[01][0-9]\|^worst slack\|^tns\|ANT-000' $(BUILD)/$(1)/10_global_route.log
+
+$(BUILD)/$(1)/11_detail_route.inputs: flow/detail_route.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/10_global_route.odb $(BUILD)/$(1)/11_detail_route.inputs
+	$$(call layout,flow/detail_route.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DB=$$@)
+	@grep -h 'DRT-0199\|DRT-9910\|ANT-000\|DRT-9905' $(BUILD)/$(1)/11_detail_route.log | tail -4
+
+# The sign-off checks read the DEF, and the netlist goes to the equivalence check.
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/11_detail_route.odb flow/final.tcl
+	$$(call layout,flow/final.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DEF=$$@ OUT_NETLIST=$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/final)
+
+# Timing on extracted wires, one session for each corner and mode.
+$(BUILD)/$(1)/final_%.rpt: $(BUILD)/$(1)/11_detail_route.odb flow/final_timing.tcl flow/extract.tcl
+	$$(call layout,flow/final_timing.tcl,$$($(BUILD)/$(1)/env) CLOCK_TREE_BUILT=1 CORNER=$$(lastword $$(subst _, ,$$*)) \
+	    SDC=constraints/$(1).$$(firstword $$(subst _, ,$$*)).sdc IN_DB=$$< OUT_REPORT=$$@,$(BUILD)/$(1)/final_$$*)
+	@grep -h '^final:' $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py $(foreach block,$(3),$(BUILD)/$(block)/final.gds)
+	QT_QPA_PLATFORM=offscreen klayout -b -r flow/merge_gds.py -rd def=$$< -rd gds=$$@ -rd top=$(1) \
+	    -rd lefs="$$(call kit_lefs,$(2),$(3))" -rd cells="$$(call kit_gds,$(2),$(3))" > $(BUILD)/$(1)/final_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/final_gds.log; exit 1; }
+	@grep -h '^gds:' $(BUILD)/$(1)/final_gds.log
 endef
+
+# GDS MERGE
+# The layout's own LEF views and the kit's GDS for every cell and memory.
+kit_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach memory,$(1),$(firstword $(wildcard $(IHP_PLATFORM)/lef/$(memory).lef) $(IHP_REFS)/sg13g2_sram/lef/$(memory).lef)) \
+    $(foreach block,$(2),$(BUILD)/$(block)/$(block).lef)
+kit_gds = $(IHP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach memory,$(1),$(firstword $(wildcard $(IHP_PLATFORM)/gds/$(memory).gds) $(IHP_REFS)/sg13g2_sram/gds/$(memory).gds)) \
+    $(foreach block,$(2),$(BUILD)/$(block)/final.gds)
 
 $(eval $(call level_rules,tga_port,$(PORT_MEMORIES),))
 $(eval $(call level_rules,tga_top,$(TOP_MEMORIES),tga_port))
 
 # PARTITION ABSTRACT
-# Each corner's timing view is written in a session of its own, since a session with
-# several corners gives every view the slow clock-to-output.
+# Each corner's timing view is written from the routed partition in a session of its own,
+# since a session with several corners gives every view the slow clock-to-output.
 PORT_VIEWS := $(PORT)/tga_port.lef $(foreach corner,slow typ fast,$(PORT)/tga_port_$(corner).lib)
-$(PORT)/abstract.inputs: flow/abstract.tcl $(FLOW_COMMON) FORCE
+$(PORT)/abstract.inputs: flow/abstract.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
-$(PORT)/tga_port_%.lib: $(PORT)/7_detail_place.odb $(PORT)/abstract.inputs
-	$(call layout,flow/abstract.tcl,$($(PORT)/env) TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(PORT)/abstract_$*)
-$(PORT)/tga_port.lef: $(PORT)/7_detail_place.odb $(PORT)/abstract.inputs
-	$(call layout,flow/abstract.tcl,$($(PORT)/env) TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(PORT)/abstract_lef)
+$(PORT)/tga_port_%.lib: $(PORT)/11_detail_route.odb $(PORT)/abstract.inputs
+	$(call layout,flow/abstract.tcl,$($(PORT)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(PORT)/abstract_$*)
+$(PORT)/tga_port.lef: $(PORT)/11_detail_route.odb $(PORT)/abstract.inputs
+	$(call layout,flow/abstract.tcl,$($(PORT)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(PORT)/abstract_lef)
 
 # TARGETS
 port-synth: $(PORT)/1_synth.v
@@ -130,13 +182,32 @@ synth: port-synth top-synth
 floorplan: port-floorplan top-floorplan
 place: port-place top-place
 views: $(PORT_VIEWS)
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/$(1)/final_$(mode)_$(corner).rpt))
+port-route: $(PORT)/11_detail_route.odb $(PORT)/final.def $(call FINAL_REPORTS,tga_port)
+port-gds: $(PORT)/final.gds
+top-route: $(TOP)/11_detail_route.odb $(TOP)/final.def $(call FINAL_REPORTS,tga_top)
+top-gds: $(TOP)/final.gds
+route: port-route top-route
+gds: port-gds top-gds
+
+# SIGN-OFF
+# Every level is rebuilt to GDS first, the partition ahead of the top.
+signoff: port-gds port-route views top-gds top-route
+	signoff run signoff/tga_port.toml
+	signoff run signoff/tga_top.toml
 
 # PICTURES
 OPENROAD ?= openroad
+# The routed levels are drawn from their DEF, and the copies in doc/ are made from these
+# with a 64-colour palette to keep them small.
 pictures: $(PORT)/tga_port.png $(TOP)/tga_top.png
-$(BUILD)/%.png: $(BUILD)/$$(*D)/7_detail_place.odb flow/picture.tcl
-	$($(BUILD)/$(*D)/env) IN_DEF=$(BUILD)/$(*D)/7_detail_place.def OUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/%.png: $(BUILD)/$$(*D)/final.def flow/picture.tcl
+	$($(BUILD)/$(*D)/env) IN_DEF=$< OUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+doc/tga_port_routed.png: $(PORT)/tga_port.png
+	convert $< -colors 64 PNG8:$@
+doc/tga_top_routed.png: $(TOP)/tga_top.png
+	convert $< -colors 64 PNG8:$@
 
 # SKY130 REFERENCE
 # The whole chip, partitions included, synthesized for sky130 at its original 12 ns.

@@ -2,8 +2,13 @@ source flow/open.tcl
 
 # TIMING VIEW
 # One corner is loaded in this session, so the view carries that corner's delays alone.
-estimate_parasitics -placement
+# The wires are extracted, and the constraints are read again behind the extraction so
+# that the port budgets count from the extracted clock arrival.
 if {[info exists ::env(OUT_LIB)]} {
+    set spef_file [file rootname $::env(OUT_LIB)].spef
+    source flow/extract.tcl
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
     write_timing_model -library_name tga_port_$corner $::env(OUT_LIB)
 }
 

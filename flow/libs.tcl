@@ -13,17 +13,31 @@ proc kit_view {kind name} {
 }
 
 # LIBERTY
-# One corner a session: CORNER is slow, typ or fast.
+# One corner a session (CORNER: slow, typ or fast), or several for repair (CORNERS).
 set corner slow
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty [kit_view lib sg13g2_stdcell_$cell_corner.lib]
-foreach memory $::env(MEMORIES) {
-    read_liberty [kit_view lib ${memory}_$memory_corner.lib]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+proc read_corner {corner args} {
+    global cell_corners memory_corners
+    read_liberty {*}$args [kit_view lib sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+    foreach memory $::env(MEMORIES) {
+        read_liberty {*}$args [kit_view lib ${memory}_[dict get $memory_corners $corner].lib]
+    }
+    foreach block $::env(BLOCKS) {
+        read_liberty {*}$args $::env(BUILD)/$block/${block}_$corner.lib
+    }
 }
-foreach block $::env(BLOCKS) {
-    read_liberty $::env(BUILD)/$block/${block}_$corner.lib
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        read_corner $corner -corner $corner
+    }
+    set corner [lindex $::env(CORNERS) 0]
+    set corners_loaded $::env(CORNERS)
+} else {
+    read_corner $corner
+    set corners_loaded [list $corner]
 }

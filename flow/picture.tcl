@@ -3,4 +3,4 @@
 source flow/libs.tcl
 source flow/lefs.tcl
 read_def $::env(IN_DEF)
-save_image -width 1600 $::env(OUT_IMAGE)
+save_image -width 700 $::env(OUT_IMAGE)

@@ -16,6 +16,12 @@ set supply_pin_layer TopMetal1
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+set clock_skew 0.15
+set hold_margin 0.1
+# The global routes read about 0.2 ns better than the extracted layout.
+set route_setup_margin 0.2
+
 # SCAN
 set scan_chains 4
 array set scan_tails {

@@ -15,10 +15,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Horizontal Metal5 straps every eight rows, each centred on a rail of its own net, so
 # that the stacked vias of the rails below never meet a strap of the other net. They are
 # a grid of their own because the rails, parallel to them, would otherwise count as
-# unconnected.
+# unconnected. Their TopVia1 cuts are kept to one row, which falls exactly on the cuts of
+# the rail's via stack below: two rows stood 0.26 um from those, under the cut spacing.
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 30.24 -offset 6.46 -spacing 9.14
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1} -max_rows 1
 
 # MEMORY GRIDS
 # The arrays bring their supplies up on Metal4 columns, which the Metal5 straps cross.

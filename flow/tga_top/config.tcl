@@ -19,6 +19,12 @@ set supply_pin_layer TopMetal2
 set place_density 0.55
 set reserved_rows [expr {$buffer_rows + 3 * 3.78}]
 
+# CLOCK TREE
+set clock_skew 0.15
+set hold_margin 0.1
+# The global routes read about 0.2 ns better than the extracted layout.
+set route_setup_margin 0.2
+
 # SCAN
 # Chip chain k runs through the top's own segment k and then chain k of u_port0 to u_port3.
 set scan_chains 4

@@ -1,0 +1,21 @@
+source flow/open.tcl
+
+# HOLD IN SHIFT
+# Read with the shift constraints: the chains pass Q to SCD at the tester's clock, and
+# the lockup latches and reset bypass are timed only here.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach scene $corners_loaded {
+    puts "timing at $scene"
+    report_checks -path_delay min -scenes $scene -format end -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+write_db $::env(OUT_DB)
