@@ -1,9 +1,7 @@
 // Rate search of one port, with its trial sequence and the registers at its partition pins.
 module search_slice
   import tga_pkg::*;
-#(
-  parameter logic [1:0] PORT = 2'd0
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -52,8 +50,7 @@ module search_slice
   input  logic [31:0] total_good,
   input  logic        verdict_pass,       // cycle 4
   output logic        verdict_ready,      // cycle 5
-  input  logic        divide_done,
-  input  logic [17:0] fraction,
+  output logic        pass,
 
   // TEMPLATE LOAD
   output logic        load_req,
@@ -61,11 +58,6 @@ module search_slice
   input  logic        load_bus_en,
   input  logic [7:0]  load_bus_addr,
   input  logic [31:0] load_bus_data,
-
-  // TRIAL LOG
-  output logic        record_valid,
-  output logic [31:0] record,
-  input  logic        record_taken,
 
   // PARTITION PINS
   output logic        trial_run,
@@ -138,7 +130,6 @@ module search_slice
   logic        product_ready;             // cycle 4
   logic        totals_clk;
   logic        verdict_clk;
-  logic        pass;
 
   // search step
   logic [8:0]  step_low;
@@ -148,10 +139,9 @@ module search_slice
   logic        last_size;
   logic        begin_trial;
 
-  // latency and log record
+  // latency
   logic        latency_running;
   logic [3:0]  latency_count;
-  logic [13:0] record_header;
 
   // TOP INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -486,27 +476,6 @@ module search_slice
       end
     end
   end
-
-  // TRIAL LOG RECORD
-  // The loss fraction comes from the verdict unit's divider, which this slice
-  // holds until the trial log has taken the record.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_header <= 14'b0;
-      record_valid <= 1'b0;
-    end else begin
-      if (verdict_ready) begin
-        record_header <= {PORT, size_index, 8'(rate - 9'd1), pass};
-      end
-      if (divide_done && verdict_grant) begin
-        record_valid <= 1'b1;
-      end else if (record_taken) begin
-        record_valid <= 1'b0;
-      end
-    end
-  end
-
-  assign record = {record_header, fraction};
 
   assign status_running = trial_run;
   assign status_rate = rate;

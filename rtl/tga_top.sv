@@ -127,9 +127,9 @@ module tga_top
   logic             log_read_done;
   logic [31:0]      log_read_data;
   logic [15:0]      log_count;
-  logic [3:0]       record_valid;
-  logic [3:0][31:0] record;
-  logic [3:0]       record_taken;
+  logic             record_valid;
+  logic [31:0]      record;
+  logic             record_taken;
 
   logic [3:0]       cnt_access_req;
   logic [7:0]       cnt_access_addr;

@@ -49,9 +49,9 @@ module trial_ctrl
   output logic [31:0]      tpl_access_rdata,
 
   // TRIAL LOG
-  output logic [3:0]       record_valid,
-  output logic [3:0][31:0] record,
-  input  logic [3:0]       record_taken,
+  output logic             record_valid,
+  output logic [31:0]      record,
+  input  logic             record_taken,
 
   // PARTITION PINS
   output logic [3:0]       trial_run,
@@ -104,6 +104,12 @@ module trial_ctrl
   logic [50:0]      allowed;
   logic             verdict_pass;
   logic [3:0]       verdict_ready;
+  logic [3:0]       slice_pass;
+  logic [1:0]       owner_port;
+  logic [2:0]       owner_size;
+  logic [8:0]       owner_rate;
+  logic             owner_pass;
+  logic [13:0]      record_header;
   logic             product_enable;
   logic [31:0]      loss;
   logic             divide_start;
@@ -134,7 +140,7 @@ module trial_ctrl
   // A slice asks for the unit when it is ready to read its counters and keeps
   // it until the trial log has taken its record. Waiting slices are served
   // lowest port first.
-  assign verdict_release = |(record_taken & verdict_owner);
+  assign verdict_release = record_taken;
 
   always_comb begin
     verdict_next = 4'b0000;
@@ -158,14 +164,22 @@ module trial_ctrl
     owner_threshold = 18'b0;
     owner_sent = 32'b0;
     owner_good = 32'b0;
+    owner_size = 3'd0;
+    owner_rate = 9'd0;
+    owner_pass = 1'b0;
     for (int p = 0; p < 4; p++) begin
       if (verdict_owner[p]) begin
         owner_threshold = owner_threshold | slice_threshold[p];
         owner_sent = owner_sent | count_sent[p];
         owner_good = owner_good | count_good[p];
+        owner_size = owner_size | size_index[p];
+        owner_rate = owner_rate | status_rate[p];
+        owner_pass = owner_pass | slice_pass[p];
       end
     end
   end
+
+  assign owner_port = {verdict_owner[3] || verdict_owner[2], verdict_owner[3] || verdict_owner[1]};
 
   // The owner's threshold is copied while it holds the unit, at least four
   // cycles before its product is formed.
@@ -256,11 +270,29 @@ module trial_ctrl
     .fraction (fraction)
   );
 
+  // TRIAL LOG RECORD
+  // The header is taken with the verdict, before the slice steps its rate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_header <= 14'b0;
+      record_valid <= 1'b0;
+    end else begin
+      if (divide_start) begin
+        record_header <= {owner_port, owner_size, 8'(owner_rate - 9'd1), owner_pass};
+      end
+      if (divide_done) begin
+        record_valid <= 1'b1;
+      end else if (record_taken) begin
+        record_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign record = {record_header, fraction};
+
   // SEARCH SLICES
   for (genvar p = 0; p < 4; p++) begin : g_slice
-    search_slice #(
-      .PORT (2'(p))
-    ) u_slice (
+    search_slice u_slice (
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (scan_en),
@@ -301,16 +333,12 @@ module trial_ctrl
       .total_good        (total_good),
       .verdict_pass      (verdict_pass),
       .verdict_ready     (verdict_ready[p]),
-      .divide_done       (divide_done),
-      .fraction          (fraction),
+      .pass              (slice_pass[p]),
       .load_req          (load_req[p]),
       .load_done         (load_done[p]),
       .load_bus_en       (load_bus_en[p]),
       .load_bus_addr     (load_bus_addr),
       .load_bus_data     (load_bus_data),
-      .record_valid      (record_valid[p]),
-      .record            (record[p]),
-      .record_taken      (record_taken[p]),
       .trial_run         (trial_run[p]),
       .trial_frame_bytes (trial_frame_bytes[p]),
       .cal_wr_en         (cal_wr_en[p]),

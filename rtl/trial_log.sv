@@ -4,9 +4,9 @@ module trial_log (
   input  logic             rst_n,
 
   // RECORDS
-  input  logic [3:0]       record_valid,
-  input  logic [3:0][31:0] record,
-  output logic [3:0]       record_taken,
+  input  logic             record_valid,
+  input  logic [31:0]      record,
+  output logic             record_taken,
   output logic [15:0]      log_count,
 
   // APB READ
@@ -16,9 +16,6 @@ module trial_log (
   output logic [31:0]      read_data
 );
 
-  logic [3:0]  batch;                     // records of one verdict cycle, written in port order
-  logic [3:0]  pending;
-  logic [1:0]  pick;
   logic        write_now;
   logic        read_now;
   logic        read_busy;
@@ -39,27 +36,15 @@ module trial_log (
     .rdata (ram_rdata)
   );
 
-  // BATCH ORDER
-  // A new batch is taken only when the last one is written, so a record that
-  // arrives later never passes one of an earlier verdict on a higher port.
-  assign pending = record_valid & ~record_taken;
-
-  always_comb begin
-    pick = 2'd3;
-    for (int p = 3; p >= 0; p--) begin
-      if (batch[p]) begin
-        pick = 2'(p);
-      end
-    end
-  end
-
-  assign write_now = (batch != 4'b0);
+  // ORDER
+  // Records come from the one verdict unit, so they arrive in verdict order.
+  // A write goes ahead of a read.
+  assign write_now = record_valid && !record_taken;
   assign read_now = read_req && !read_busy && !read_done && !write_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      batch <= 4'b0;
-      record_taken <= 4'b0;
+      record_taken <= 1'b0;
       log_count <= 16'b0;
       read_busy <= 1'b0;
       read_issued <= 1'b0;
@@ -70,21 +55,18 @@ module trial_log (
       ram_addr <= 8'd0;
       ram_wdata <= 32'b0;
     end else begin
-      record_taken <= 4'b0;
+      record_taken <= 1'b0;
       read_done <= 1'b0;
       ram_en <= 1'b0;
       ram_we <= 1'b0;
       read_issued <= ram_en && !ram_we;
 
-      if (!write_now) begin
-        batch <= pending;
-      end else begin
-        batch[pick] <= 1'b0;
-        record_taken[pick] <= 1'b1;
+      if (write_now) begin
+        record_taken <= 1'b1;
         ram_en <= 1'b1;
         ram_we <= 1'b1;
         ram_addr <= log_count[7:0];
-        ram_wdata <= record[pick];
+        ram_wdata <= record;
         log_count <= log_count + 16'd1;
       end
 
