@@ -48,9 +48,8 @@ module search_slice
   output logic [31:0] count_good,
   input  logic [31:0] total_sent,
   input  logic [31:0] total_good,
-  input  logic        verdict_pass,       // cycle 4
+  input  logic        verdict_pass,       // cycle 5
   output logic        verdict_ready,      // cycle 5
-  output logic        pass,
 
   // TEMPLATE LOAD
   output logic        load_req,
@@ -166,8 +165,8 @@ module search_slice
   assign trial_frame_bytes = frame_bytes_code ^ 11'd60;
 
   // SEARCH STEP
-  assign step_low = pass ? rate : low;
-  assign step_high = pass ? high : rate - 9'd1;
+  assign step_low = verdict_pass ? rate : low;
+  assign step_high = verdict_pass ? high : rate - 9'd1;
   assign step_rate = (step_low >> 1) + (step_high >> 1) + 9'(step_low[0] | step_high[0]);
   assign step_continue = step_low < step_high;
   assign last_size = (4'(size_index) + 4'd1) >= size_count;
@@ -464,16 +463,10 @@ module search_slice
       totals_ready <= 1'b0;
       product_ready <= 1'b0;
       verdict_ready <= 1'b0;
-      pass <= 1'b0;
     end else begin
       totals_ready <= own_valid && (received == streams - 6'd1);
       product_ready <= totals_ready;
       verdict_ready <= product_ready;
-
-      // cycle 5: verdict from the unit's final comparison
-      if (product_ready) begin
-        pass <= verdict_pass;
-      end
     end
   end
 

@@ -104,11 +104,10 @@ module trial_ctrl
   logic [50:0]      allowed;
   logic             verdict_pass;
   logic [3:0]       verdict_ready;
-  logic [3:0]       slice_pass;
   logic [1:0]       owner_port;
   logic [2:0]       owner_size;
   logic [8:0]       owner_rate;
-  logic             owner_pass;
+  logic             product_valid;
   logic [13:0]      record_header;
   logic             product_enable;
   logic [31:0]      loss;
@@ -166,7 +165,6 @@ module trial_ctrl
     owner_good = 32'b0;
     owner_size = 3'd0;
     owner_rate = 9'd0;
-    owner_pass = 1'b0;
     for (int p = 0; p < 4; p++) begin
       if (verdict_owner[p]) begin
         owner_threshold = owner_threshold | slice_threshold[p];
@@ -174,22 +172,21 @@ module trial_ctrl
         owner_good = owner_good | count_good[p];
         owner_size = owner_size | size_index[p];
         owner_rate = owner_rate | status_rate[p];
-        owner_pass = owner_pass | slice_pass[p];
       end
     end
   end
 
   assign owner_port = {verdict_owner[3] || verdict_owner[2], verdict_owner[3] || verdict_owner[1]};
 
-  // The owner's threshold is copied while it holds the unit, at least four
-  // cycles before its product is formed.
+  // The owner's threshold and its triple follow in the two cycles after the
+  // grant, at least five cycles before its product is formed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 18'b0;
       threshold_triple <= 20'b0;
     end else begin
       threshold <= owner_threshold;
-      threshold_triple <= 20'(owner_threshold) + {1'b0, owner_threshold, 1'b0};
+      threshold_triple <= 20'(threshold) + {1'b0, threshold, 1'b0};
     end
   end
 
@@ -251,7 +248,19 @@ module trial_ctrl
   // sent + good x 2^18, which also passes where good exceeds sent (loss 0) and
   // keeps the subtraction out of the budget.
   assign allowed = product_sum + product_carry;
-  assign verdict_pass = ({1'b0, total_sent, 18'b0} <= allowed);
+
+  // cycle 5: the verdict, held for the owner's search step and record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      verdict_pass <= 1'b0;
+    end else begin
+      product_valid <= product_enable;
+      if (product_valid) begin
+        verdict_pass <= ({1'b0, total_sent, 18'b0} <= allowed);
+      end
+    end
+  end
 
   // LOSS FRACTION
   // The totals hold until the next owner clears them, so they serve as the
@@ -278,7 +287,7 @@ module trial_ctrl
       record_valid <= 1'b0;
     end else begin
       if (divide_start) begin
-        record_header <= {owner_port, owner_size, 8'(owner_rate - 9'd1), owner_pass};
+        record_header <= {owner_port, owner_size, 8'(owner_rate - 9'd1), verdict_pass};
       end
       if (divide_done) begin
         record_valid <= 1'b1;
@@ -333,7 +342,6 @@ module trial_ctrl
       .total_good        (total_good),
       .verdict_pass      (verdict_pass),
       .verdict_ready     (verdict_ready[p]),
-      .pass              (slice_pass[p]),
       .load_req          (load_req[p]),
       .load_done         (load_done[p]),
       .load_bus_en       (load_bus_en[p]),
