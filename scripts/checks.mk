@@ -1,0 +1,242 @@
+# PROJECT CHECKS
+# The measurements that sign-off leaves to the project. Each target prints one PASS or
+# FAIL line per check and fails on FAIL, and each has a -fails twin that passes only
+# when the check rejects a known bad input from tests/cases.
+include tools/checks.mk
+
+.PHONY: checks checks-fails check-kit-cells check-kit-cells-fails check-reset-x check-reset-x-fails \
+    check-scan-shift check-scan-shift-fails check-flat-timing check-flat-timing-fails \
+    check-trace check-trace-fails check-tm2-spacing check-tm2-spacing-fails
+
+CHECKS := $(BUILD)/checks
+
+checks: check-kit-cells check-reset-x check-scan-shift check-flat-timing check-trace check-tm2-spacing
+checks-fails: check-kit-cells-fails check-reset-x-fails check-scan-shift-fails check-flat-timing-fails \
+    check-trace-fails check-tm2-spacing-fails
+
+# $(call run_check,NAME,LOG,COMMAND) passes only when the command exits 0 within the time
+# limit and its log has a PASS line; it sets failed=1 otherwise.
+define run_check
+timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; status=$$?; \
+if [ $$status -eq 0 ] && grep -q ': PASS' $(2) && ! grep -q ': FAIL' $(2); then \
+    echo "$(1): pass ($(2))"; \
+else \
+    echo "$(1): FAIL (exit $$status, $(2))"; grep -m 8 -E 'FAIL|ERROR|error|assertion' $(2); failed=1; \
+fi
+endef
+
+# $(call reject,NAME,LOG,PATTERN) follows a command that must fail: it passes only when
+# that command failed and its log shows the expected fault.
+define reject
+status=$$?; \
+if [ $$status -ne 0 ] && grep -q -E '$(3)' $(2); then \
+    echo "$(1): rejected as expected ($(2))"; grep -m 3 -E '$(3)' $(2); \
+else \
+    echo "$(1): FAIL: the bad case was not rejected (exit $$status, $(2))"; exit 1; \
+fi
+endef
+
+# MODELS AND FILES
+IHP_RTL_FILES := $(shell cat rtl/files.f rtl/kit/ihp/files.f)
+IHP_MODELS := +define+FUNCTIONAL \
+    $(IHP_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(IHP_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(IHP_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(foreach memory,$(PORT_MEMORIES) $(TOP_MEMORIES),$(IHP_REFS)/sg13g2_sram/verilog/$(memory).v)
+SKY130_REFS := $(PDK_ROOT)/sky130A/libs.ref
+SKY130_MODELS := +define+FUNCTIONAL +define+UNIT_DELAY= \
+    $(SKY130_REFS)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130_REFS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(SKY130_REFS)/sky130_sram_macros/verilog/$(SKY130_MEMORIES).v
+BENCH_FILES := $(addprefix tb/,tga_frame.sv tga_trial.sv tga_model.sv apb_driver.sv mac_device.sv tga_tb.sv)
+
+# KIT CELLS
+# Both kits' netlists hold only library cells and blocks, and the RTL names kit cells and
+# memories only in its kit folders.
+IHP_CHECK_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach memory,$(PORT_MEMORIES) $(TOP_MEMORIES),$(firstword $(wildcard $(IHP_PLATFORM)/lib/$(memory)_slow_1p08V_125C.lib) \
+    $(IHP_REFS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib))
+SKY130_CHECK_LIBS := $(SKY130_REFS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(SKY130_REFS)/sky130_sram_macros/lib/$(SKY130_MEMORIES)_TT_1p8V_25C.lib
+KIT_CELL_NETLISTS ?= $(PORT)/1_synth.v $(TOP)/1_synth.v
+REFERENCE_NETLIST ?= $(REFERENCE)/1_synth.v
+
+check-kit-cells: $(KIT_CELL_NETLISTS) sky130
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call run_check,kit-cells ihp,$(CHECKS)/kit_cells_ihp.log,tclsh scripts/check_kit_cells.tcl -kit ihp \
+	    -libs "$(IHP_CHECK_LIBS)" -blocks tga_port -netlists "$(KIT_CELL_NETLISTS)"); \
+	$(call run_check,kit-cells sky130,$(CHECKS)/kit_cells_sky130.log,tclsh scripts/check_kit_cells.tcl -kit sky130 \
+	    -libs "$(SKY130_CHECK_LIBS)" -netlists "$(REFERENCE_NETLIST)"); \
+	$(call run_check,kit-cells rtl,$(CHECKS)/kit_cells_rtl.log,tclsh scripts/check_kit_cells.tcl -rtl rtl); \
+	exit $$failed
+
+check-kit-cells-fails:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/check_kit_cells.tcl -kit ihp -libs "$(IHP_CHECK_LIBS)" -netlists tests/cases/kit_cells_bad_netlist.v \
+	    > $(CHECKS)/kit_cells_bad_netlist.log 2>&1; \
+	$(call reject,kit-cells on an unmapped netlist,$(CHECKS)/kit_cells_bad_netlist.log,FAIL \(2\))
+	@tclsh scripts/check_kit_cells.tcl -rtl tests/cases/kit_cells_bad_rtl > $(CHECKS)/kit_cells_bad_rtl.log 2>&1; \
+	$(call reject,kit-cells on RTL with kit cells,$(CHECKS)/kit_cells_bad_rtl.log,tx_skid_buffer.sv names sg13g2_dfrbpq_1)
+
+# RESET IN FOUR STATES
+# Both resets at their minimum length and then each alone, on the RTL and on the placed
+# netlists from an unknown start, and on the RTL from random starts.
+RESET_X_NETLISTS ?= $(PORT)/7_detail_place.v $(TOP)/7_detail_place.v
+RESET_X_SEEDS ?= 1 2 3
+
+check-reset-x: $(RESET_X_NETLISTS)
+	@mkdir -p $(CHECKS)/reset_x
+	@printf '%s\n' $(IHP_MODELS) $(IHP_RTL_FILES) tests/reset_x_tb.sv > $(CHECKS)/reset_x/rtl.f
+	@printf '%s\n' $(IHP_MODELS) $(RESET_X_NETLISTS) tests/reset_x_tb.sv > $(CHECKS)/reset_x/netlist.f
+	@failed=0; \
+	$(call run_check,reset-x rtl,$(CHECKS)/reset_x/rtl.log,$(call check_simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,1)); \
+	$(call run_check,reset-x netlist,$(CHECKS)/reset_x/netlist.log,$(call check_simulate,$(CHECKS)/reset_x/netlist.f,reset_x_tb,1)); \
+	$(foreach seed,$(RESET_X_SEEDS),$(call run_check,reset-x rtl from random start $(seed),$(CHECKS)/reset_x/random_$(seed).log,\
+	    $(call check_simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,$(seed),$(call random_start,$(seed),tga_top))); ) \
+	exit $$failed
+
+# The output register of the transmit stream loses its reset value.
+check-reset-x-fails:
+	@mkdir -p $(CHECKS)/reset_x/bad
+	@sed -f tests/cases/reset_x_bad.sed rtl/tx_skid_buffer.sv > $(CHECKS)/reset_x/bad/tx_skid_buffer.sv
+	@! cmp -s rtl/tx_skid_buffer.sv $(CHECKS)/reset_x/bad/tx_skid_buffer.sv || { echo "reset-x: FAIL: the bad case no longer applies"; exit 1; }
+	@printf '%s\n' $(IHP_MODELS) $(patsubst rtl/tx_skid_buffer.sv,$(CHECKS)/reset_x/bad/tx_skid_buffer.sv,$(IHP_RTL_FILES)) \
+	    tests/reset_x_tb.sv > $(CHECKS)/reset_x/bad/rtl.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulate,$(CHECKS)/reset_x/bad/rtl.f,reset_x_tb,1) > $(CHECKS)/reset_x/bad.log 2>&1; \
+	grep -q '^reset-x: PASS' $(CHECKS)/reset_x/bad.log; \
+	$(call reject,reset-x on a transmit register without reset,$(CHECKS)/reset_x/bad.log,tx0_tvalid is x)
+
+# SCAN SHIFT
+# Chains are traced in the netlists, and a random pattern is shifted through all four of
+# a level at once.
+SCAN_STAGE ?= 7_detail_place
+SCAN_PORT_NETLIST ?= $(PORT)/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST ?= $(TOP)/$(SCAN_STAGE).v
+
+check-scan-shift: $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST)
+	@mkdir -p $(CHECKS)/scan
+	@failed=0; \
+	tclsh scripts/scan_chains.tcl $(CHECKS)/scan/tga_port.args tga_port $(SCAN_PORT_NETLIST) || failed=1; \
+	tclsh scripts/scan_chains.tcl $(CHECKS)/scan/tga_top.args tga_top $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST) || failed=1; \
+	[ $$failed -eq 0 ] || exit 1; \
+	printf '%s\n' $(IHP_MODELS) $(SCAN_PORT_NETLIST) tests/scan_shift_tb.sv > $(CHECKS)/scan/tga_port.f; \
+	printf '%s\n' $(IHP_MODELS) +define+TOP_LEVEL $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_shift_tb.sv \
+	    > $(CHECKS)/scan/tga_top.f; \
+	$(call run_check,scan-shift tga_port,$(CHECKS)/scan/tga_port.log,\
+	    $(call check_simulate,$(CHECKS)/scan/tga_port.f,scan_shift_tb,1,-f $(CHECKS)/scan/tga_port.args)); \
+	$(call run_check,scan-shift tga_top,$(CHECKS)/scan/tga_top.log,\
+	    $(call check_simulate,$(CHECKS)/scan/tga_top.f,scan_shift_tb,1,-f $(CHECKS)/scan/tga_top.args)); \
+	exit $$failed
+
+# A partition whose chain 3 holds a flop with its scan enable tied low.
+check-scan-shift-fails:
+	@mkdir -p $(CHECKS)/scan/bad
+	@tclsh scripts/scan_chains.tcl $(CHECKS)/scan/bad/tga_port.args tga_port tests/cases/scan_shift_bad_port.v
+	@printf '%s\n' $(IHP_MODELS) tests/cases/scan_shift_bad_port.v tests/scan_shift_tb.sv > $(CHECKS)/scan/bad/tga_port.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulate,$(CHECKS)/scan/bad/tga_port.f,scan_shift_tb,1,-f $(CHECKS)/scan/bad/tga_port.args) \
+	    > $(CHECKS)/scan/bad.log 2>&1; \
+	grep -q '^scan-shift: PASS' $(CHECKS)/scan/bad.log; \
+	$(call reject,scan-shift on a chain with a flop out of shift,$(CHECKS)/scan/bad.log,^chain 3 cycle)
+
+# FLAT TIMING
+# The top with every partition copy as its own netlist and parasitics, in both modes at
+# the slow and fast corners. Placed levels are timed on estimated wires and ideal clocks,
+# routed ones (FLAT_STAGE=routed) on the flow's extracted parasitics of each corner.
+FLAT_STAGE ?= placed
+ifeq ($(FLAT_STAGE),routed)
+FLAT_PORT_NETLIST ?= $(PORT)/final.v
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+flat_spef = $(BUILD)/$(1)/final_func_$(2).spef
+FLAT_SETTINGS = CLOCK_TREE_BUILT=1 PARASITICS="extracted"
+else
+FLAT_PORT_NETLIST ?= $(PORT)/7_detail_place.v
+FLAT_TOP_NETLIST ?= $(TOP)/7_detail_place.v
+flat_spef = $(CHECKS)/flat/$(1).spef
+FLAT_SETTINGS = CLOCK_TREE_BUILT=0 PARASITICS="estimated from placement with ideal clocks"
+endif
+FLAT_SPEFS := $(foreach corner,slow fast,$(call flat_spef,tga_port,$(corner)) $(call flat_spef,tga_top,$(corner)))
+FLAT_SDC ?= constraints/tga_top.$(1).sdc
+
+$(CHECKS)/flat/%.spef: $(BUILD)/%/7_detail_place.odb scripts/flat_parasitics.tcl
+	@mkdir -p $(@D)
+	@$(call check_layout,scripts/flat_parasitics.tcl,$($(BUILD)/$*/env) IN_DB=$< OUT_SPEF=$@,$(CHECKS)/flat/$*_parasitics.log) \
+	    || { tail -20 $(CHECKS)/flat/$*_parasitics.log; exit 1; }
+
+flat_settings = PORT_MEMORIES="$(PORT_MEMORIES)" TOP_MEMORIES="$(TOP_MEMORIES)" PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_SPEF=$(call flat_spef,tga_port,$(2)) TOP_SPEF=$(call flat_spef,tga_top,$(2)) \
+    MODE=$(1) CORNER=$(2) SDC=$(call FLAT_SDC,$(1)) $(FLAT_SETTINGS)
+
+check-flat-timing: $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	    $(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,$(mode),$(corner)),$(CHECKS)/flat/$(mode)_$(corner).log) \
+	    || failed=1; \
+	    grep -h '^flat-timing' $(CHECKS)/flat/$(mode)_$(corner).log || echo "flat-timing: FAIL: $(mode) $(corner) gave no result"; )) \
+	if [ $$failed -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
+	exit $$failed
+
+# The functional constraints with 5 ns of setup uncertainty on the core clock.
+check-flat-timing-fails: $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
+	@$(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,func,slow) \
+	    SDC=tests/cases/flat_timing_bad.sdc,$(CHECKS)/flat/bad.log); \
+	$(call reject,flat-timing with 5 ns of clock uncertainty,$(CHECKS)/flat/bad.log,^flat-timing: FAIL: func slow setup WNS -)
+
+# TRACE COMPARISON
+# The workload on the sky130 reference netlist and on the IHP netlists, each with its
+# kit's cell and memory models, and the ports compared in every core cycle.
+TRACE_IHP_NETLISTS ?= $(PORT)/1_synth.v $(TOP)/1_synth.v
+TRACE_REFERENCE_NETLIST ?= $(REFERENCE)/1_synth.v
+TRACE_PLUSARGS ?= +test=workload +seed=1 +period_ns=7.5
+
+# $(call trace_run,KIT,FILE_LIST,TRACE) runs the workload on one kit's netlist and keeps the
+# log without the reference memory's access lines.
+define trace_run
+rm -f $(3); \
+timeout $(CHECK_TIMEOUT) $(call check_simulate,$(2),trace_tb,1,$(TRACE_PLUSARGS) +trace=$(3)) 2>&1 \
+    | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > $(basename $(3)).log; \
+echo "trace: $(1) run: $$(grep -h -E 'BENCH (PASS|FAIL)' $(basename $(3)).log | tail -1)"
+endef
+
+check-trace: $(TRACE_IHP_NETLISTS) sky130
+	@mkdir -p $(CHECKS)/trace
+	@printf '%s\n' $(SKY130_MODELS) $(TRACE_REFERENCE_NETLIST) $(BENCH_FILES) tests/trace_tb.sv > $(CHECKS)/trace/sky130.f
+	@printf '%s\n' $(IHP_MODELS) $(TRACE_IHP_NETLISTS) $(BENCH_FILES) tests/trace_tb.sv > $(CHECKS)/trace/ihp.f
+	@$(call trace_run,sky130,$(CHECKS)/trace/sky130.f,$(CHECKS)/trace/sky130.txt)
+	@$(call trace_run,ihp,$(CHECKS)/trace/ihp.f,$(CHECKS)/trace/ihp.txt)
+	@tclsh scripts/compare_traces.tcl $(CHECKS)/trace/sky130.txt $(CHECKS)/trace/ihp.txt
+
+# Two transmit data bits of port 0 crossed in the IHP top netlist, against the reference
+# trace of the last check-trace, or a new one.
+check-trace-fails: $(TRACE_IHP_NETLISTS) sky130
+	@mkdir -p $(CHECKS)/trace/bad
+	@sed -f tests/cases/trace_bad.sed $(lastword $(TRACE_IHP_NETLISTS)) > $(CHECKS)/trace/bad/tga_top.v
+	@! cmp -s $(lastword $(TRACE_IHP_NETLISTS)) $(CHECKS)/trace/bad/tga_top.v || { echo "trace: FAIL: the bad case no longer applies"; exit 1; }
+	@printf '%s\n' $(IHP_MODELS) $(filter-out $(lastword $(TRACE_IHP_NETLISTS)),$(TRACE_IHP_NETLISTS)) \
+	    $(CHECKS)/trace/bad/tga_top.v $(BENCH_FILES) tests/trace_tb.sv > $(CHECKS)/trace/bad/ihp.f
+	@if ! grep -q '^# end' $(CHECKS)/trace/sky130.txt 2>/dev/null; then \
+	    printf '%s\n' $(SKY130_MODELS) $(TRACE_REFERENCE_NETLIST) $(BENCH_FILES) tests/trace_tb.sv > $(CHECKS)/trace/sky130.f; \
+	    $(call trace_run,sky130,$(CHECKS)/trace/sky130.f,$(CHECKS)/trace/sky130.txt); \
+	fi
+	@$(call trace_run,ihp with crossed bits,$(CHECKS)/trace/bad/ihp.f,$(CHECKS)/trace/bad/ihp.txt)
+	@tclsh scripts/compare_traces.tcl $(CHECKS)/trace/sky130.txt $(CHECKS)/trace/bad/ihp.txt > $(CHECKS)/trace/bad.log 2>&1; \
+	$(call reject,trace with crossed data bits,$(CHECKS)/trace/bad.log,first difference at cycle [0-9]+: tx0)
+
+# TOPMETAL2 SPACING
+# The kit's rule TM2.bR on the top, for straps and rings too. A DEF is read with the
+# platform's layer map; the final GDS (TM2_LAYOUT=$(TOP)/final.gds) needs neither.
+TM2_LAYOUT ?= $(TOP)/7_detail_place.def
+TM2_OPTIONS = --map $(IHP_PLATFORM)/sg13g2.map --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+
+check-tm2-spacing: $(TM2_LAYOUT)
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call run_check,tm2-spacing,$(CHECKS)/tm2_spacing.log,$(PYTHON_EXE) scripts/check_tm2_spacing.py $< $(TM2_OPTIONS)); \
+	grep -h '^tm2-spacing' $(CHECKS)/tm2_spacing.log; \
+	exit $$failed
+
+# Two 6 um lines 4 um apart over 100 um, beside legal pairs; the DEF is written by
+# tests/cases/make_tm2_spacing_bad.py.
+check-tm2-spacing-fails:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON_EXE) scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def $(TM2_OPTIONS) > $(CHECKS)/tm2_spacing_bad.log 2>&1; \
+	$(call reject,tm2-spacing on two wide lines too close,$(CHECKS)/tm2_spacing_bad.log,FAIL: .* at 1 place$$)
