@@ -1,6 +1,9 @@
 # FLOORPLAN
 set utilization 0.0
 set band_utilization 0.45
+# Over 1,100 nets pass under the template store; 60 um there left global routing
+# overflowing by up to 380%.
+set under_memories 200.0
 set core_margin 10.0
 set partition_channel 20.0
 set side_column 30.0

@@ -22,7 +22,8 @@ lassign [master_size $trial_log] log_width log_height
 # OUTLINE
 # The partitions set the width. The band above them holds the top's own cells at
 # band_utilization beside the two memories, and is at least tall enough for the
-# memories, their halo and a few rows under them.
+# memories, their halo and the rows under them (under_memories), through which the
+# wires between the slices and the registers pass.
 source flow/scan_cells.tcl
 set cell_area 0.0
 set memory_area 0.0
@@ -43,7 +44,7 @@ set row_height 3.78
 set row_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * $side_column}]
 set core_width [expr {$site_width * ceil($row_width / $site_width)}]
 set band_area [expr {$cell_area / $band_utilization + $memory_area}]
-set band_height [expr {max($band_area / $core_width, max($store_height, $log_height) + 2 * $macro_halo + 60.0)}]
+set band_height [expr {max($band_area / $core_width, max($store_height, $log_height) + 2 * $macro_halo + $under_memories)}]
 set core_height [expr {$row_height * ceil(($buffer_rows + $partition_height + $band_height) / $row_height)}]
 puts [format "outline: top cells %.0f um2 with scan flops and ties, memories %.0f um2, band at %.2f: %.0f um tall" \
     $cell_area $memory_area $band_utilization $band_height]
