@@ -99,6 +99,8 @@ module search_slice
   logic [31:0] run_remaining;
   logic [15:0] drain_remaining;
   logic        size_latch;
+  logic        start_clk;
+  logic        size_clk;
 
   // trial start
   logic        fill_active;
@@ -198,12 +200,9 @@ module search_slice
       rate <= 9'd0;
       low <= 9'd0;
       high <= 9'd0;
-      streams_code <= 6'd0;
-      threshold <= 18'b0;
       run_remaining <= 32'b0;
       drain_remaining <= 16'b0;
       size_latch <= 1'b0;
-      frame_bytes_code <= 11'd0;
       fill_active <= 1'b0;
       fill_slot <= 8'd0;
       fill_phase <= 8'd0;
@@ -233,8 +232,6 @@ module search_slice
       // trial start: parameters, rate and calendar position
       if (begin_trial) begin
         state <= S_PREPARE;
-        streams_code <= streams_used ^ 6'd1;
-        threshold <= loss_threshold;
         run_remaining <= trial_cycles;
         drain_remaining <= drain_cycles;
         size_latch <= 1'b1;
@@ -284,10 +281,8 @@ module search_slice
         status_holding <= 1'b0;
       end
 
-      // the frame size follows the size index one cycle later
       if (size_latch) begin
         size_latch <= 1'b0;
-        frame_bytes_code <= frame_bytes ^ 11'd60;
       end
 
       // cycle 7: calendar write at the top output
@@ -380,6 +375,42 @@ module search_slice
           latency_count <= latency_count + 4'd1;
         end
       end
+    end
+  end
+
+  // TRIAL PARAMETERS
+  // Taken once per trial, so they run on gated clocks instead of holding
+  // through load multiplexers.
+  tga_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (begin_trial),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  tga_clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (size_latch),
+    .test_enable (scan_en),
+    .gated_clk   (size_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      streams_code <= 6'd0;
+      threshold <= 18'b0;
+    end else begin
+      streams_code <= streams_used ^ 6'd1;
+      threshold <= loss_threshold;
+    end
+  end
+
+  // the frame size follows the size index one cycle later
+  always_ff @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_bytes_code <= 11'd0;
+    end else begin
+      frame_bytes_code <= frame_bytes ^ 11'd60;
     end
   end
 
