@@ -196,10 +196,6 @@ module search_slice
       status_holding <= 1'b0;
       done_set <= 1'b0;
       holding_set <= 1'b0;
-      size_index <= 3'd0;
-      rate <= 9'd0;
-      low <= 9'd0;
-      high <= 9'd0;
       run_remaining <= 32'b0;
       drain_remaining <= 16'b0;
       size_latch <= 1'b0;
@@ -247,24 +243,11 @@ module search_slice
         status_busy <= 1'b1;
         status_done <= 1'b0;
         status_holding <= 1'b0;
-        size_index <= 3'd0;
-        rate <= 9'd256;
-        low <= 9'd0;
-        high <= 9'd256;
       end
 
-      // cycle 6: search step and next rate
+      // search end
       if (verdict_ready) begin
-        if (step_continue) begin
-          rate <= step_rate;
-          low <= step_low;
-          high <= step_high;
-        end else if (!last_size) begin
-          size_index <= size_index + 3'd1;
-          rate <= 9'd256;
-          low <= 9'd0;
-          high <= 9'd256;
-        end else begin
+        if (!step_continue && last_size) begin
           state <= S_IDLE;
           status_busy <= 1'b0;
           status_done <= 1'b1;
@@ -402,6 +385,30 @@ module search_slice
     end else begin
       streams_code <= streams_used ^ 6'd1;
       threshold <= loss_threshold;
+    end
+  end
+
+  // cycle 6: search step and next rate, or the first trial after START
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_index <= 3'd0;
+      rate <= 9'd0;
+      low <= 9'd0;
+      high <= 9'd0;
+    end else if (!status_busy) begin
+      size_index <= 3'd0;
+      rate <= 9'd256;
+      low <= 9'd0;
+      high <= 9'd256;
+    end else if (step_continue) begin
+      rate <= step_rate;
+      low <= step_low;
+      high <= step_high;
+    end else begin
+      size_index <= size_index + 3'd1;
+      rate <= 9'd256;
+      low <= 9'd0;
+      high <= 9'd256;
     end
   end
 
