@@ -109,6 +109,9 @@ module search_slice
   logic [4:0]  fill_stream;
   logic [8:0]  fill_sum;
   logic        fill_hit;
+  logic        fill_write;
+  logic        fill_clk;
+  logic        write_clk;
   logic        prepared;
   logic [2:0]  settle;                    // cycles since the last clear or trial_run
   logic        idle_seen;
@@ -175,6 +178,7 @@ module search_slice
   assign begin_trial = (search_start && !status_busy) || (verdict_ready && (step_continue || !last_size));
 
   // CALENDAR FILL
+  assign fill_write = (state == S_PREPARE) && fill_active;
   assign fill_sum = 9'(fill_phase) + rate;
   assign fill_hit = fill_sum[8];
 
@@ -200,9 +204,6 @@ module search_slice
       drain_remaining <= 16'b0;
       size_latch <= 1'b0;
       fill_active <= 1'b0;
-      fill_slot <= 8'd0;
-      fill_phase <= 8'd0;
-      fill_stream <= 5'd0;
       prepared <= 1'b0;
       load_req <= 1'b0;
       settle <= 3'd0;
@@ -210,8 +211,6 @@ module search_slice
       read_stream <= 5'd0;
       trial_run <= 1'b0;
       cal_wr_en <= 1'b0;
-      cal_wr_addr <= 8'd0;
-      cal_wr_data <= 16'd0;
       cnt_rd_en <= 1'b0;
       cnt_rd_addr <= 8'd0;
       cnt_rd_clear <= 1'b0;
@@ -232,9 +231,6 @@ module search_slice
         drain_remaining <= drain_cycles;
         size_latch <= 1'b1;
         fill_active <= 1'b1;
-        fill_slot <= 8'd0;
-        fill_phase <= 8'd0;
-        fill_stream <= 5'd0;
         prepared <= 1'b0;
       end
 
@@ -269,21 +265,10 @@ module search_slice
       end
 
       // cycle 7: calendar write at the top output
-      if ((state == S_PREPARE) && fill_active) begin
+      if (fill_write) begin
         cal_wr_en <= 1'b1;
-        cal_wr_addr <= fill_slot;
-        cal_wr_data <= {fill_hit, 10'b0, fill_hit ? fill_stream : 5'd0};
-        fill_phase <= fill_sum[7:0];
-        fill_slot <= fill_slot + 8'd1;
         if (fill_slot == 8'd255) begin
           fill_active <= 1'b0;
-        end
-        if (fill_hit) begin
-          if (6'(fill_stream) == streams - 6'd1) begin
-            fill_stream <= 5'd0;
-          end else begin
-            fill_stream <= fill_stream + 5'd1;
-          end
         end
       end
 
@@ -418,6 +403,54 @@ module search_slice
       frame_bytes_code <= 11'd0;
     end else begin
       frame_bytes_code <= frame_bytes ^ 11'd60;
+    end
+  end
+
+  // CALENDAR FILL REGISTERS
+  tga_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (begin_trial || fill_write),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  tga_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fill_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_slot <= 8'd0;
+      fill_phase <= 8'd0;
+      fill_stream <= 5'd0;
+    end else if (begin_trial) begin
+      fill_slot <= 8'd0;
+      fill_phase <= 8'd0;
+      fill_stream <= 5'd0;
+    end else begin
+      fill_phase <= fill_sum[7:0];
+      fill_slot <= fill_slot + 8'd1;
+      if (fill_hit) begin
+        if (6'(fill_stream) == streams - 6'd1) begin
+          fill_stream <= 5'd0;
+        end else begin
+          fill_stream <= fill_stream + 5'd1;
+        end
+      end
+    end
+  end
+
+  // cycle 7: calendar write at the top output
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_wr_addr <= 8'd0;
+      cal_wr_data <= 16'd0;
+    end else begin
+      cal_wr_addr <= fill_slot;
+      cal_wr_data <= {fill_hit, 10'b0, fill_hit ? fill_stream : 5'd0};
     end
   end
 
