@@ -4,6 +4,7 @@ module template_loader
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // LOAD REQUESTS
   input  logic [3:0]       load_req,
@@ -48,6 +49,7 @@ module template_loader
   logic [63:0]   ram_rdata;
   logic          read_issued;
   logic [63:0]   rdata_q;
+  logic          read_clk;
 
   // STORE
   // The bridge holds the write data from the start of an access to its end,
@@ -70,10 +72,15 @@ module template_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rdata_q <= ram_rdata;
-    end
+  tga_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_q <= ram_rdata;
   end
 
   // ARBITRATION

@@ -312,6 +312,7 @@ module tga_top
   trial_log u_trial_log (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .record       (record),
     .record_taken (record_taken),

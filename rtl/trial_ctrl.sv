@@ -119,6 +119,7 @@ module trial_ctrl
   template_loader u_loader (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .load_req       (load_req),
     .src_addr       (src_addr),
     .slot_time      (slot_time),

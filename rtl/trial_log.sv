@@ -2,6 +2,7 @@
 module trial_log (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // RECORDS
   input  logic             record_valid,
@@ -24,15 +25,17 @@ module trial_log (
   logic        ram_en;
   logic        ram_we;
   logic [7:0]  ram_addr;
-  logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
+  logic        read_clk;
 
+  // The verdict unit holds the record until the cycle after it is taken, so
+  // the log writes it without a register of its own.
   tga_ram_1p_256x32 u_log (
     .clk   (clk),
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (ram_wdata),
+    .wdata (record),
     .rdata (ram_rdata)
   );
 
@@ -49,11 +52,9 @@ module trial_log (
       read_busy <= 1'b0;
       read_issued <= 1'b0;
       read_done <= 1'b0;
-      read_data <= 32'b0;
       ram_en <= 1'b0;
       ram_we <= 1'b0;
       ram_addr <= 8'd0;
-      ram_wdata <= 32'b0;
     end else begin
       record_taken <= 1'b0;
       read_done <= 1'b0;
@@ -66,7 +67,6 @@ module trial_log (
         ram_en <= 1'b1;
         ram_we <= 1'b1;
         ram_addr <= log_count[7:0];
-        ram_wdata <= record;
         log_count <= log_count + 16'd1;
       end
 
@@ -76,12 +76,27 @@ module trial_log (
         ram_addr <= read_index;
       end
 
-      // read data registered at the macro pins
       if (read_issued) begin
         read_busy <= 1'b0;
         read_done <= 1'b1;
-        read_data <= ram_rdata;
       end
+    end
+  end
+
+  // READ DATA
+  // registered at the macro pins
+  tga_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 32'b0;
+    end else begin
+      read_data <= ram_rdata;
     end
   end
 
