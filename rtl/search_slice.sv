@@ -99,6 +99,10 @@ module search_slice
   logic [31:0] run_remaining;
   logic [15:0] drain_remaining;
   logic        size_latch;
+  logic        run_step;
+  logic        drain_step;
+  logic        run_clk;
+  logic        drain_clk;
   logic        start_clk;
   logic        size_clk;
 
@@ -200,8 +204,6 @@ module search_slice
       status_holding <= 1'b0;
       done_set <= 1'b0;
       holding_set <= 1'b0;
-      run_remaining <= 32'b0;
-      drain_remaining <= 16'b0;
       size_latch <= 1'b0;
       fill_active <= 1'b0;
       prepared <= 1'b0;
@@ -227,8 +229,6 @@ module search_slice
       // trial start: parameters, rate and calendar position
       if (begin_trial) begin
         state <= S_PREPARE;
-        run_remaining <= trial_cycles;
-        drain_remaining <= drain_cycles;
         size_latch <= 1'b1;
         fill_active <= 1'b1;
         prepared <= 1'b0;
@@ -294,23 +294,15 @@ module search_slice
       end
 
       // trial
-      if (state == S_RUN) begin
-        if (!trial_run || (run_remaining[31:1] == 31'b0)) begin
-          trial_run <= 1'b0;
-          idle_seen <= 1'b0;
-          state <= S_DRAIN;
-        end else begin
-          run_remaining <= run_remaining - 32'd1;
-        end
+      if ((state == S_RUN) && !run_step) begin
+        trial_run <= 1'b0;
+        idle_seen <= 1'b0;
+        state <= S_DRAIN;
       end
 
       // drain
-      if (state == S_DRAIN) begin
-        if (!idle_seen) begin
-          idle_seen <= settle[2] && port_idle_q;
-        end else if (drain_remaining != 16'd0) begin
-          drain_remaining <= drain_remaining - 16'd1;
-        end
+      if ((state == S_DRAIN) && !idle_seen) begin
+        idle_seen <= settle[2] && port_idle_q;
       end
       if (drain_finish) begin
         state <= S_READ;
@@ -451,6 +443,44 @@ module search_slice
     end else begin
       cal_wr_addr <= fill_slot;
       cal_wr_data <= {fill_hit, 10'b0, fill_hit ? fill_stream : 5'd0};
+    end
+  end
+
+  // TRIAL AND DRAIN COUNTERS
+  assign run_step = (state == S_RUN) && trial_run && (run_remaining[31:1] != 31'b0);
+  assign drain_step = (state == S_DRAIN) && idle_seen && (drain_remaining != 16'd0);
+
+  tga_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (begin_trial || run_step),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  tga_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (begin_trial || drain_step),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_remaining <= 32'b0;
+    end else if (begin_trial) begin
+      run_remaining <= trial_cycles;
+    end else begin
+      run_remaining <= run_remaining - 32'd1;
+    end
+  end
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_remaining <= 16'b0;
+    end else if (begin_trial) begin
+      drain_remaining <= drain_cycles;
+    end else begin
+      drain_remaining <= drain_remaining - 16'd1;
     end
   end
 
