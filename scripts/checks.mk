@@ -36,6 +36,30 @@ else \
 fi
 endef
 
+# STAGE
+# The checks read the routed levels, or the placed ones with CHECK_STAGE=placed. Each check
+# first brings what it reads up to date; with CHECK_BUILD=0 it reads the build as it stands.
+CHECK_STAGE ?= final
+CHECK_BUILD ?= 1
+made = $(if $(filter 0,$(CHECK_BUILD)),,$(1))
+ifeq ($(CHECK_STAGE),placed)
+stage_netlist = $(BUILD)/$(1)/7_detail_place.v
+stage_made = $(BUILD)/$(1)/7_detail_place.odb
+flat_spef = $(CHECKS)/flat/$(1).spef
+flat_spef_made = $(flat_spef)
+FLAT_SETTINGS = CLOCK_TREE_BUILT=0 PARASITICS="estimated from placement with ideal clocks"
+TM2_LAYOUT ?= $(TOP)/7_detail_place.def
+else
+stage_netlist = $(BUILD)/$(1)/final.v
+stage_made = $(BUILD)/$(1)/final.def
+flat_spef = $(BUILD)/$(1)/final_func_$(2).spef
+flat_spef_made = $(call made,$(BUILD)/$(1)/final_func_$(2).rpt)
+FLAT_SETTINGS = CLOCK_TREE_BUILT=1 PARASITICS="extracted"
+TM2_LAYOUT ?= $(TOP)/final.gds
+endif
+STAGE_NETLISTS := $(call stage_netlist,tga_port) $(call stage_netlist,tga_top)
+STAGE_MADE := $(call made,$(call stage_made,tga_port) $(call stage_made,tga_top))
+
 # MODELS AND FILES
 IHP_RTL_FILES := $(shell cat rtl/files.f rtl/kit/ihp/files.f)
 IHP_MODELS := +define+FUNCTIONAL \
@@ -60,7 +84,7 @@ SKY130_CHECK_LIBS := $(SKY130_REFS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 KIT_CELL_NETLISTS ?= $(PORT)/1_synth.v $(TOP)/1_synth.v
 REFERENCE_NETLIST ?= $(REFERENCE)/1_synth.v
 
-check-kit-cells: $(KIT_CELL_NETLISTS) sky130
+check-kit-cells: $(call made,$(KIT_CELL_NETLISTS) sky130)
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	$(call run_check,kit-cells ihp,$(CHECKS)/kit_cells_ihp.log,tclsh scripts/check_kit_cells.tcl -kit ihp \
@@ -79,12 +103,12 @@ check-kit-cells-fails:
 	$(call reject,kit-cells on RTL with kit cells,$(CHECKS)/kit_cells_bad_rtl.log,tx_skid_buffer.sv names sg13g2_dfrbpq_1)
 
 # RESET IN FOUR STATES
-# Both resets at their minimum length and then each alone, on the RTL and on the placed
-# netlists from an unknown start, and on the RTL from random starts.
-RESET_X_NETLISTS ?= $(PORT)/7_detail_place.v $(TOP)/7_detail_place.v
+# Both resets at their minimum length and then each alone, on the RTL and on the netlists
+# from an unknown start, and on the RTL from random starts.
+RESET_X_NETLISTS ?= $(STAGE_NETLISTS)
 RESET_X_SEEDS ?= 1 2 3
 
-check-reset-x: $(RESET_X_NETLISTS)
+check-reset-x: $(STAGE_MADE)
 	@mkdir -p $(CHECKS)/reset_x
 	@printf '%s\n' $(IHP_MODELS) $(IHP_RTL_FILES) tests/reset_x_tb.sv > $(CHECKS)/reset_x/rtl.f
 	@printf '%s\n' $(IHP_MODELS) $(RESET_X_NETLISTS) tests/reset_x_tb.sv > $(CHECKS)/reset_x/netlist.f
@@ -109,11 +133,10 @@ check-reset-x-fails:
 # SCAN SHIFT
 # Chains are traced in the netlists, and a random pattern is shifted through all four of
 # a level at once.
-SCAN_STAGE ?= 7_detail_place
-SCAN_PORT_NETLIST ?= $(PORT)/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST ?= $(TOP)/$(SCAN_STAGE).v
+SCAN_PORT_NETLIST ?= $(call stage_netlist,tga_port)
+SCAN_TOP_NETLIST ?= $(call stage_netlist,tga_top)
 
-check-scan-shift: $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST)
+check-scan-shift: $(STAGE_MADE)
 	@mkdir -p $(CHECKS)/scan
 	@failed=0; \
 	tclsh scripts/scan_chains.tcl $(CHECKS)/scan/tga_port.args tga_port $(SCAN_PORT_NETLIST) || failed=1; \
@@ -140,33 +163,23 @@ check-scan-shift-fails:
 
 # FLAT TIMING
 # The top with every partition copy as its own netlist and parasitics, in both modes at
-# the slow and fast corners. Placed levels are timed on estimated wires and ideal clocks,
-# routed ones (FLAT_STAGE=routed) on the flow's extracted parasitics of each corner.
-FLAT_STAGE ?= placed
-ifeq ($(FLAT_STAGE),routed)
-FLAT_PORT_NETLIST ?= $(PORT)/final.v
-FLAT_TOP_NETLIST ?= $(TOP)/final.v
-flat_spef = $(BUILD)/$(1)/final_func_$(2).spef
-FLAT_SETTINGS = CLOCK_TREE_BUILT=1 PARASITICS="extracted"
-else
-FLAT_PORT_NETLIST ?= $(PORT)/7_detail_place.v
-FLAT_TOP_NETLIST ?= $(TOP)/7_detail_place.v
-flat_spef = $(CHECKS)/flat/$(1).spef
-FLAT_SETTINGS = CLOCK_TREE_BUILT=0 PARASITICS="estimated from placement with ideal clocks"
-endif
-FLAT_SPEFS := $(foreach corner,slow fast,$(call flat_spef,tga_port,$(corner)) $(call flat_spef,tga_top,$(corner)))
+# the slow and fast corners: on the flow's extracted parasitics of each corner once routed,
+# before that on wires estimated from the placement with ideal clocks.
+FLAT_PORT_NETLIST ?= $(call stage_netlist,tga_port)
+FLAT_TOP_NETLIST ?= $(call stage_netlist,tga_top)
+FLAT_SPEFS := $(foreach corner,slow fast,$(call flat_spef_made,tga_port,$(corner)) $(call flat_spef_made,tga_top,$(corner)))
 FLAT_SDC ?= constraints/tga_top.$(1).sdc
 
-$(CHECKS)/flat/%.spef: $(BUILD)/%/7_detail_place.odb scripts/flat_parasitics.tcl
+$(CHECKS)/flat/%.spef: $(if $(filter 0,$(CHECK_BUILD)),FORCE,$(BUILD)/%/7_detail_place.odb) scripts/flat_parasitics.tcl
 	@mkdir -p $(@D)
-	@$(call check_layout,scripts/flat_parasitics.tcl,$($(BUILD)/$*/env) IN_DB=$< OUT_SPEF=$@,$(CHECKS)/flat/$*_parasitics.log) \
-	    || { tail -20 $(CHECKS)/flat/$*_parasitics.log; exit 1; }
+	@$(call check_layout,scripts/flat_parasitics.tcl,$($(BUILD)/$*/env) IN_DB=$(BUILD)/$*/7_detail_place.odb OUT_SPEF=$@,\
+	    $(CHECKS)/flat/$*_parasitics.log) || { tail -20 $(CHECKS)/flat/$*_parasitics.log; exit 1; }
 
 flat_settings = PORT_MEMORIES="$(PORT_MEMORIES)" TOP_MEMORIES="$(TOP_MEMORIES)" PORT_NETLIST=$(FLAT_PORT_NETLIST) \
     TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_SPEF=$(call flat_spef,tga_port,$(2)) TOP_SPEF=$(call flat_spef,tga_top,$(2)) \
     MODE=$(1) CORNER=$(2) SDC=$(call FLAT_SDC,$(1)) $(FLAT_SETTINGS)
 
-check-flat-timing: $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
+check-flat-timing: $(STAGE_MADE) $(FLAT_SPEFS)
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	    $(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,$(mode),$(corner)),$(CHECKS)/flat/$(mode)_$(corner).log) \
@@ -176,7 +189,7 @@ check-flat-timing: $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
 	exit $$failed
 
 # The functional constraints with 5 ns of setup uncertainty on the core clock.
-check-flat-timing-fails: $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
+check-flat-timing-fails: $(STAGE_MADE) $(FLAT_SPEFS)
 	@$(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,func,slow) \
 	    SDC=tests/cases/flat_timing_bad.sdc,$(CHECKS)/flat/bad.log); \
 	$(call reject,flat-timing with 5 ns of clock uncertainty,$(CHECKS)/flat/bad.log,^flat-timing: FAIL: func slow setup WNS -)
@@ -184,7 +197,7 @@ check-flat-timing-fails: $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEFS)
 # TRACE COMPARISON
 # The workload on the sky130 reference netlist and on the IHP netlists, each with its
 # kit's cell and memory models, and the ports compared in every core cycle.
-TRACE_IHP_NETLISTS ?= $(PORT)/1_synth.v $(TOP)/1_synth.v
+TRACE_IHP_NETLISTS ?= $(STAGE_NETLISTS)
 TRACE_REFERENCE_NETLIST ?= $(REFERENCE)/1_synth.v
 TRACE_PLUSARGS ?= +test=workload +seed=1 +period_ns=7.5
 
@@ -197,8 +210,16 @@ timeout $(CHECK_TIMEOUT) $(call check_simulate,$(2),trace_tb,1,$(TRACE_PLUSARGS)
 echo "trace: $(1) run: $$(grep -h -E 'BENCH (PASS|FAIL)' $(basename $(3)).log | tail -1)"
 endef
 
-check-trace: $(TRACE_IHP_NETLISTS) sky130
+# Both kits' netlists must come from the same RTL, which their synthesis stamps tell.
+rtl_hashes = sed -n -E 's|^([0-9a-f]+) +(.*/)?(rtl/[a-z0-9_]+\.sv)$$|\1 \3|p' $(1) | sort -u
+
+check-trace: $(STAGE_MADE) $(call made,sky130)
 	@mkdir -p $(CHECKS)/trace
+	@$(call rtl_hashes,$(PORT)/1_synth.inputs $(TOP)/1_synth.inputs) > $(CHECKS)/trace/ihp_rtl.txt
+	@$(call rtl_hashes,$(REFERENCE)/1_synth.inputs) > $(CHECKS)/trace/sky130_rtl.txt
+	@test -s $(CHECKS)/trace/ihp_rtl.txt && cmp -s $(CHECKS)/trace/ihp_rtl.txt $(CHECKS)/trace/sky130_rtl.txt \
+	    || { echo "trace: FAIL: the netlists were synthesized from different RTL"; \
+	         diff $(CHECKS)/trace/sky130_rtl.txt $(CHECKS)/trace/ihp_rtl.txt | grep '^[<>]' | head -6; exit 1; }
 	@printf '%s\n' $(SKY130_MODELS) $(TRACE_REFERENCE_NETLIST) $(BENCH_FILES) tests/trace_tb.sv > $(CHECKS)/trace/sky130.f
 	@printf '%s\n' $(IHP_MODELS) $(TRACE_IHP_NETLISTS) $(BENCH_FILES) tests/trace_tb.sv > $(CHECKS)/trace/ihp.f
 	@$(call trace_run,sky130,$(CHECKS)/trace/sky130.f,$(CHECKS)/trace/sky130.txt)
@@ -207,7 +228,7 @@ check-trace: $(TRACE_IHP_NETLISTS) sky130
 
 # Two transmit data bits of port 0 crossed in the IHP top netlist, against the reference
 # trace of the last check-trace, or a new one.
-check-trace-fails: $(TRACE_IHP_NETLISTS) sky130
+check-trace-fails: $(STAGE_MADE) $(call made,sky130)
 	@mkdir -p $(CHECKS)/trace/bad
 	@sed -f tests/cases/trace_bad.sed $(lastword $(TRACE_IHP_NETLISTS)) > $(CHECKS)/trace/bad/tga_top.v
 	@! cmp -s $(lastword $(TRACE_IHP_NETLISTS)) $(CHECKS)/trace/bad/tga_top.v || { echo "trace: FAIL: the bad case no longer applies"; exit 1; }
@@ -222,15 +243,14 @@ check-trace-fails: $(TRACE_IHP_NETLISTS) sky130
 	$(call reject,trace with crossed data bits,$(CHECKS)/trace/bad.log,first difference at cycle [0-9]+: tx0)
 
 # TOPMETAL2 SPACING
-# The kit's rule TM2.bR on the top, for straps and rings too. A DEF is read with the
-# platform's layer map; the final GDS (TM2_LAYOUT=$(TOP)/final.gds) needs neither.
-TM2_LAYOUT ?= $(TOP)/7_detail_place.def
+# The kit's rule TM2.bR on the top, for straps and rings too. A placed DEF is read with
+# the platform's layer map.
 TM2_OPTIONS = --map $(IHP_PLATFORM)/sg13g2.map --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 
-check-tm2-spacing: $(TM2_LAYOUT)
+check-tm2-spacing: $(call made,$(TM2_LAYOUT))
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	$(call run_check,tm2-spacing,$(CHECKS)/tm2_spacing.log,$(PYTHON_EXE) scripts/check_tm2_spacing.py $< $(TM2_OPTIONS)); \
+	$(call run_check,tm2-spacing,$(CHECKS)/tm2_spacing.log,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_LAYOUT) $(TM2_OPTIONS)); \
 	grep -h '^tm2-spacing' $(CHECKS)/tm2_spacing.log; \
 	exit $$failed
 
