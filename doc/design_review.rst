@@ -159,6 +159,27 @@ names the bench run or check that shows the case.
        synchronized acknowledge arrives before the synchronized reset flag,
        else ``pslverr``. The acknowledge keeps its reset.
      - bench ``test=resets``
+   * - R13
+     - The first synthesis put the top at twice its estimate, and one verdict
+       unit shared by the four slices was proposed to cut it. Ports 0 and 2
+       end their drains in one cycle. Arbitrated at the product, port 2 would
+       wait between its final counter read and its calendar write and miss
+       the 10-cycle bound. A second verdict started while the divider still
+       ran for port 0 would overwrite its operands and log a wrong loss
+       fraction. A holder whose record is never written would stall every
+       other search.
+     - serious
+     - A slice asks for the unit when its drain ends and reads its counters
+       only once it holds it, so every wait falls before the reads. It keeps
+       the unit until the log has taken its record, so one divide runs at a
+       time. The log writes ahead of APB reads, so the unit is always
+       released. Waiting slices are served lowest port first, and a port
+       waits at most three holds.
+     - bench ``test=workload`` (four ports meet at the unit in every round),
+       the RTL assertion, every log record against the model
+
+R13 came from a later review of the change that shares the verdict unit, held
+to the same rules as the first two.
 
 Not taken: fixing ``STREAMS`` at 16 with a range of 8 to 21 was proposed for
 R6. The requirements accept 8 to 32, and R6's fix keeps the whole range.

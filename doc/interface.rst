@@ -395,7 +395,9 @@ Requests that meet
      - the load waits for that one access
    * - APB read of the trial log while a record is written
      - the write goes first and the read follows in the next cycle, so a read of the same index returns the new record
-   * - two ports reach a verdict or a template load in one cycle
+   * - two ports end their drains in one cycle, or while another port holds the verdict unit
+     - the lower port number takes the unit first. The other reads its counters after the first port's record is written
+   * - two ports request a template load in one cycle
      - the lower port number goes first
    * - read and write of one address of a two-port counter array in one cycle
      - never issued: the pipeline forwards the sum in flight and the SRAM read is not used

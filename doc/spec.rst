@@ -398,8 +398,10 @@ have left the queue. Receive updates are left to the drain time.
 Trials and the search
 ---------------------
 
-The top has one search slice per port and a shared sequencer for the
-template store. A search starts when software writes ``START`` in the port's
+The top has one search slice per port, a shared sequencer for the template
+store and a shared verdict unit. The verdict unit holds the totals T and G,
+the threshold product, the comparison and the divider of the loss fraction,
+and serves one slice at a time. A search starts when software writes ``START`` in the port's
 ``CONTROL`` register.
 
 #. The slice sets size index i = 0, lo = 0, hi = 256 and the rate r = 256.
@@ -409,7 +411,8 @@ template store. A search starts when software writes ``START`` in the port's
    ``trial_run`` rises when all three are done and ``port_idle`` is high.
 #. ``trial_run`` stays high for ``TRIAL_CYCLES`` cycles.
 #. The slice waits until ``port_idle`` is high and then ``DRAIN_CYCLES``
-   more, for frames in the loop to return.
+   more, for frames in the loop to return. It then asks for the verdict
+   unit and waits until it holds it.
 #. It reads transmit counter 0 and receive counter 0 of streams 0 to N-1 (one
    read returns both) and adds them into the port's totals T (sent) and G
    (good).
@@ -425,8 +428,9 @@ template store. A search starts when software writes ``START`` in the port's
 
 After every verdict the slice computes the loss fraction
 min(floor(L x 2^18 / T), 2^18 - 1) (0 where T is 0) and appends a record to the
-trial log. Records of different ports are appended in the order of their
-verdicts, ties in port order.
+trial log. Records of different ports are appended in the order of their verdicts.
+Verdicts of two ports never fall in one cycle, because they share one
+verdict unit.
 
 With ``HOLD`` set in ``CONTROL``, the slice still writes the next calendar at
 once after a verdict, but the template load, the counter sweep and
@@ -450,6 +454,26 @@ Details of the trial sequence:
 * Several ports waiting for the template sequencer are served lowest port
   first. An APB access to the store that meets a load request in one cycle
   goes first.
+
+Shared verdict unit
+~~~~~~~~~~~~~~~~~~~
+
+A slice asks for the verdict unit when its drain has ended and reads its
+counters only once the unit is granted, one cycle after the request at the
+earliest. It keeps the unit through the reads, the verdict and the divide,
+until the trial log has taken its record. Slices that are waiting when the
+unit is released, or that ask in the same cycle, are served lowest port
+first. The wait falls before the counter reads, so it adds nothing to the
+loss-decision budget, and ``RATE_LATENCY`` stays 9.
+
+A hold lasts ``STREAMS_USED`` + 30 cycles from the grant to the next grant:
+``STREAMS_USED`` + 8 cycles to the verdict, 19 for the divide and 3 until
+the record is written and the unit passes on. Where an APB counter read of
+the granted port is in flight, the reads start when it completes, at most 5
+cycles later. A port therefore waits at most three holds, 3 x
+(``STREAMS_USED`` + 35) cycles, between the end of its drain and its first
+counter read (138 cycles with every port at ``STREAMS_USED`` = 11, 201 at
+32). APB counter reads of a waiting port are served as during the drain.
 
 Loss-decision budget
 ~~~~~~~~~~~~~~~~~~~~
