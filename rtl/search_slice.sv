@@ -521,7 +521,7 @@ module search_slice
   assign count_sent = cnt_tx_q;
   assign count_good = cnt_rx_q;
 
-  // The stream count and the verdict words load a few times per trial, so
+  // The stream count and the trial's totals load a few times per trial, so
   // they run on gated clocks instead of holding through load multiplexers.
   tga_clock_gate u_totals_gate (
     .clk         (clk),
