@@ -103,8 +103,8 @@ check-kit-cells-fails:
 	$(call reject,kit-cells on RTL with kit cells,$(CHECKS)/kit_cells_bad_rtl.log,tx_skid_buffer.sv names sg13g2_dfrbpq_1)
 
 # RESET IN FOUR STATES
-# Both resets at their minimum length and then each alone, on the RTL and on the netlists
-# from an unknown start, and on the RTL from random starts.
+# Both resets at their minimum length and then each alone, on the RTL and on the netlists,
+# from an unknown start and from random starts.
 RESET_X_NETLISTS ?= $(STAGE_NETLISTS)
 RESET_X_SEEDS ?= 1 2 3
 
@@ -115,8 +115,8 @@ check-reset-x: $(STAGE_MADE)
 	@failed=0; \
 	$(call run_check,reset-x rtl,$(CHECKS)/reset_x/rtl.log,$(call check_simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,1)); \
 	$(call run_check,reset-x netlist,$(CHECKS)/reset_x/netlist.log,$(call check_simulate,$(CHECKS)/reset_x/netlist.f,reset_x_tb,1)); \
-	$(foreach seed,$(RESET_X_SEEDS),$(call run_check,reset-x rtl from random start $(seed),$(CHECKS)/reset_x/random_$(seed).log,\
-	    $(call check_simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,$(seed),$(call random_start,$(seed),tga_top))); ) \
+	$(foreach seed,$(RESET_X_SEEDS),$(foreach view,rtl netlist,\
+	    $(call run_check,reset-x $(view) from random start $(seed),$(CHECKS)/reset_x/$(view)_random_$(seed).log,$(call check_simulate,$(CHECKS)/reset_x/$(view).f,reset_x_tb,$(seed),$(call random_start,$(seed),tga_top))); )) \
 	exit $$failed
 
 # The output register of the transmit stream loses its reset value.
