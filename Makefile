@@ -272,3 +272,4 @@ clean:
 FORCE:
 
 include ci.mk
+include scripts/checks.mk
