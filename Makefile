@@ -2,9 +2,7 @@ KIT ?= ihp
 THREADS ?= 8
 BUILD ?= build
 EQ_BUDGET_S ?= 1200
-# The kit has no flop with an asynchronous set, so a register that resets to 1 is kept
-# inverted, and the guard against new pulses on controls finds no partner for it.
-EQ_CONTROL_RULE ?= off
+EQ_CONTROL_RULE ?= on
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME BUILD
@@ -244,7 +242,7 @@ $(PORT)/eq/in/net.v: $(PORT)/5_global_place.odb flow/without_scan_outputs.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(PNR) -exit -no_init -no_splash -log $(PORT)/eq/netlist.log flow/without_scan_outputs.tcl > /dev/null
 
 eqcheck: $(PORT)/eq/in/net.v
-	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0,rst_n: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
+	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
 
 # The partition is judged as placed; the top, which CI does not place, on its netlist.
 early: $(PORT)/7_detail_place.odb $(TOP)/1_synth.v $(PORT_VIEWS)
