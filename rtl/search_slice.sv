@@ -575,7 +575,8 @@ module search_slice
   assign status_rate = rate;
 
   // The loss decision must reach the calendar within ten cycles of the final
-  // counter read. The case equality keeps the check quiet before reset.
-  rate_latency_bound : assert property (@(posedge clk) !((latency_running === 1'b1) && (latency_count >= 4'd10)));
+  // counter read. The check is off in reset, since a random start state can
+  // hold a count before the reset has cleared it.
+  rate_latency_bound : assert property (@(posedge clk) disable iff (!rst_n) !((latency_running === 1'b1) && (latency_count >= 4'd10)));
 
 endmodule

@@ -55,7 +55,7 @@ module tx_skid_buffer #(
   end
 
   // CHECKS
-  held_while_stalled : assert property (@(posedge clk)
+  held_while_stalled : assert property (@(posedge clk) disable iff (!rst_n)
     out_valid && !out_ready |=> out_valid && (out_data == $past(out_data)));
 
 endmodule
