@@ -22,6 +22,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "tga_port"
 lef = "build/tga_port/tga_port.lef"
+gds = "build/tga_port/final.gds"
 lib = { slow = "build/tga_port/tga_port_slow.lib", typical = "build/tga_port/tga_port_typ.lib", fast = "build/tga_port/tga_port_fast.lib" }
 
 # PORTS IN THEIR OTHER MODE
