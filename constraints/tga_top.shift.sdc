@@ -49,8 +49,11 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # RESETS
-# The reset pins act on the flops directly in this mode and are held inactive while
-# shifting. Their release is bounded at the core period and their hold is not timed.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Reset assertion is asynchronous, so hold is not timed from the reset pins.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# With test_mode at 1 the reset pins reach the flops directly, across the whole die and
+# into the partitions. The tester drives them like the scan pins, so they are timed
+# against the shift clocks with the same budget. A bound at the core period would hold
+# a 40 ns mode to the 7.5 ns one, and flat timing shows the path at about 9.4 ns.
+set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -max 10.0 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports presetn]
