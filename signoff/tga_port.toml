@@ -56,6 +56,13 @@ load_ff = 20
 name = ["clk"]
 driver = "sg13g2_buf_4"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tga_port.func.sdc"]

@@ -56,6 +56,13 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32 bits wide and word aligned, so the byte address bits are not decoded"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tga_top.func.sdc"]
