@@ -65,7 +65,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set early {}
     set late {}
     foreach inst $order {
-        if {[$inst getName] in $slow_flops} {
+        # The database escapes the brackets in a name, and the timer does not.
+        if {[string map {\\ ""} [$inst getName]] in $slow_flops} {
             lappend early $inst
         } else {
             lappend late $inst
