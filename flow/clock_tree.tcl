@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 # Setup first, then hold with a margin at both corners. The memory inputs need about
 # 0.9 ns of hold, which only buffers give.
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_nets
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -17,6 +17,16 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_skew >> $report
+
+# TEST NETS
+# Sign-off holds every net to the slew limit, also those that the mode holds constant.
+unset_case_analysis [get_ports {scan_en test_mode}]
+with_output_to_variable test_slews {report_check_types -max_slew -violators}
+read_sdc $::env(SDC)
+set handle [open $report a]
+puts $handle "slew with the test pins free:"
+puts $handle $test_slews
+close $handle
 with_output_to_variable setup {report_worst_slack -max -digits 3}
 with_output_to_variable setup_total {report_tns -max -digits 3}
 with_output_to_variable hold {report_worst_slack -min -digits 3}

@@ -12,6 +12,12 @@ if {[info exists reserved_rows]} {
         [expr {[$core yMin] + round($reserved_rows * $dbu)}]]
 }
 
+# TIE CELLS
+# Every load gets a tie cell of its own before placement, which would otherwise buffer
+# shared tie nets. Those are constant, so no later step sees their slew.
+repair_tie_fanout -separation 1.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 1.0 [get_lib_pins */sg13g2_tielo/L_LO]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 

@@ -28,7 +28,7 @@ report_worst_slack -min -digits 3
 
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
-repair_design
+repair_design_with_test_nets
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,3 +16,13 @@ set_max_transition 1.0 [current_design]
 # Repair must never add clock gates, bus holders, diodes, fill or decap: gates come only
 # from the RTL wrapper and the others from steps of their own.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# DESIGN REPAIR
+# The constraints hold scan_en and test_mode constant in each mode, so the timer gives
+# their nets no slew and their buffer trees would keep edges over the library's limit.
+# Design repair runs with both free, and the constraints are read again behind it.
+proc repair_design_with_test_nets {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    read_sdc $::env(SDC)
+}

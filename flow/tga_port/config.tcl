@@ -18,7 +18,8 @@ set place_density 0.62
 
 # CLOCK TREE
 set clock_skew 0.15
-set hold_margin 0.1
+# Extraction takes up to 0.08 ns of hold from the estimate at memory inputs.
+set hold_margin 0.15
 # The global routes read about 0.2 ns better than the extracted layout.
 set route_setup_margin 0.2
 
