@@ -56,3 +56,7 @@ endef
 define simulate
 	$(SIM) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# RANDOM START
+# The testbench from random two-state start states of the design, seed appended by the caller.
+SIM_RANDOM := $(SIM) sim --timescale 1ns/1ps -nospecify --two-state-module tga_top --two-state=random:
