@@ -36,3 +36,8 @@ ci-step-floorplan:
 	$(call ci_step,floorplan,$(MAKE) check-floorplan)
 ci-step-floorplan-fail:
 	$(call ci_step,floorplan-fail,$(MAKE) check-floorplan-fails)
+
+# RANDOM START
+# The testbench's reset cases from random start states of the design.
+random-start:
+	SIM_RANDOM="$(SIM_RANDOM)" tests/run_random_start.sh

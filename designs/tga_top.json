@@ -76,7 +76,8 @@
       "+test=prbs",
       "+test=hold",
       "+test=line_rate"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/tga_model.sv",

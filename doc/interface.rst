@@ -94,7 +94,10 @@ The streams follow AXI4-Stream. A word moves in each cycle in which
 While ``txN_tvalid`` is high and ``txN_tready`` low, the transmit data, keep
 and last signals hold their values. The MAC may hold ``txN_tready`` low for
 any number of cycles, also in the middle of a frame. ``rxN_tuser`` is read
-only with ``rxN_tlast``.
+only with ``rxN_tlast``. The MAC delivers frames of 15 to 379 words. A shorter
+frame is outside this interface: the checker counts it as foreign, but a run of
+back-to-back frames of one or two words can fill the receive update queue, and
+counts are then lost.
 
 In core reset ``txN_tvalid`` and ``rxN_tready`` are 0, so no stream transfer
 takes place while the logic behind it is in reset.
