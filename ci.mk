@@ -23,9 +23,9 @@ endef
 ci-step-lock:
 	$(call ci_step,lock,signoff lock)
 ci-step-port-function:
-	$(call ci_step,port-function,signoff run signoff/tga_port.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/ci/signoff-tga_port)
+	$(call ci_step,port-function,signoff run signoff/tga_port.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 8 --out $(BUILD)/ci/signoff-tga_port)
 ci-step-top-function:
-	$(call ci_step,top-function,signoff run signoff/tga_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/ci/signoff-tga_top)
+	$(call ci_step,top-function,signoff run signoff/tga_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 8 --out $(BUILD)/ci/signoff-tga_top)
 ci-step-port-flow:
 	$(call ci_step,port-flow,$(MAKE) ci-flow)
 ci-step-flow-checks-fail:
