@@ -8,6 +8,7 @@ SIM := poppy
 EQCHECK := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT_HOOKS := tools/layout.tcl
 
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,MACRO_LIBS,BLACKBOXES) writes $@ and its stages beside it.
@@ -23,10 +24,10 @@ endef
 
 # LAYOUT
 # $(call layout,SCRIPT,SETTINGS[,LOG]) runs one stage of the layout flow with its settings in the
-# environment.
+# environment, and the tool's own steps from layout.tcl.
 define layout
 	@mkdir -p $(@D)
-	$(2) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(or $(3),$(basename $@)).log $(1) \
+	$(2) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(or $(3),$(basename $@)).log $(1) \
 	    > /dev/null 2>&1 || { tail -30 $(or $(3),$(basename $@)).log; exit 1; }
 endef
 
