@@ -48,7 +48,7 @@ PORT_MEMORIES := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PORT := $(BUILD)/tga_port
 TOP := $(BUILD)/tga_top
-FLOW_COMMON := flow/libs.tcl flow/lefs.tcl flow/open.tcl flow/settings.tcl flow/tracks.tcl flow/memories.tcl flow/scan_cells.tcl
+FLOW_COMMON := $(LAYOUT_HOOKS) flow/libs.tcl flow/lefs.tcl flow/open.tcl flow/settings.tcl flow/tracks.tcl flow/memories.tcl flow/scan_cells.tcl
 
 # STAMPS
 # A stage is redone when the content of its inputs or settings changes, not their dates.

@@ -3,7 +3,7 @@ source flow/open.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives at most
 # eight sinks. Skew is bounded, or the tree builder spends it on data paths.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_skew
+clock_tree_synthesis -sink_clustering_size 8 {*}[clock_tree_skew_options $clock_skew]
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS BEHIND THE TREE

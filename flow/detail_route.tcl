@@ -10,8 +10,7 @@ check_placement -verbose
 # DETAILED ROUTE
 detailed_route -output_drc [file rootname $::env(OUT_DB)].drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $top_signal_layer -verbose 1
-# Rings of wire left by the router are opened, and markers that remain are mended.
-finish_route
+mend_routing
 check_antennas
 check_wiring
 

@@ -1,3 +1,14 @@
+# TOOL HOOKS
+# Steps that only the layout tool's own commands serve come from its hook file, and do
+# nothing without it.
+proc clock_tree_skew_options {limit} {
+    return {}
+}
+proc mend_routing {} {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # OPEN THE PREVIOUS STAGE
 source flow/libs.tcl
 read_db $::env(IN_DB)
