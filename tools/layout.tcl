@@ -7,7 +7,9 @@ proc clock_tree_skew_options {limit} {
     return [list -max_skew $limit]
 }
 
-# Rings of wire that the router leaves are opened, and leftover markers mended.
+# Rings of wire that the router leaves are opened, and leftover markers mended. The
+# wiring is then traced for opens, dead ends and rings.
 proc mend_routing {} {
     finish_route
+    check_wiring
 }
