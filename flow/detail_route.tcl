@@ -12,6 +12,5 @@ detailed_route -output_drc [file rootname $::env(OUT_DB)].drc.rpt -bottom_routin
     -top_routing_layer $top_signal_layer -verbose 1
 mend_routing
 check_antennas
-check_wiring
 
 write_db $::env(OUT_DB)
