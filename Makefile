@@ -84,11 +84,11 @@ $(BUILD)/$(1)/4_grid.inputs: flow/$(1)/grid.tcl flow/$(1)/config.tcl $(FLOW_COMM
 $(BUILD)/$(1)/4_grid.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/4_grid.inputs
 	$$(call layout,flow/$(1)/grid.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@)
 
-$(BUILD)/$(1)/5_global_place.inputs: flow/global_place.tcl flow/scan_stitch.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/5_global_place.inputs: flow/global_place.tcl flow/share_ties.tcl flow/scan_stitch.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,)
 $(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/4_grid.odb $(BUILD)/$(1)/5_global_place.inputs
 	$$(call layout,flow/global_place.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@ OUT_NETLIST=$(BUILD)/$(1)/5_global_place.v)
-	@grep -h '^scan:\|^worst slack\|^tns' $(BUILD)/$(1)/5_global_place.log
+	@grep -h '^scan:\|^ties:\|^worst slack\|^tns' $(BUILD)/$(1)/5_global_place.log
 
 $(BUILD)/$(1)/6_repair.inputs: flow/repair.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,)

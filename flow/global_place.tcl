@@ -25,6 +25,8 @@ if {$reserved ne ""} {
     odb::dbBlockage_destroy $reserved
 }
 
+source flow/share_ties.tcl
+
 # SCAN CHAINS
 # The lockup latches are new cells and get their supplies here.
 source flow/scan_stitch.tcl
