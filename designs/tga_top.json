@@ -75,7 +75,9 @@
       "+test=resets",
       "+test=prbs",
       "+test=hold",
-      "+test=line_rate"
+      "+test=line_rate",
+      "+test=short_trials",
+      "+test=long_trial"
     ],
     "timescale": "1ns/1ps"
   },
