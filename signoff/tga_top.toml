@@ -51,15 +51,63 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[timing.port]]
+name = ["rst_n", "presetn"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain passes from pclk flops to clk flops"
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32 bits wide and word aligned, so the byte address bits are not decoded"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_csr.irq"]
+reason = "APB request to clk, its acknowledge and the interrupt to pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+modes = ["func"]
+reason = "core reset pin into its two-flop synchronizer, asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.held", "u_apb_reset.meta"]
+modes = ["func"]
+reason = "APB reset pin into its two-flop synchronizer, asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.core_up"]
+reason = "the core-out-of-reset flag, which follows the synchronized core reset, into a two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_write", "u_bridge.request_addr", "u_bridge.request_wdata"]
+to = ["u_bridge.access_write", "u_bridge.access_addr", "u_bridge.access_wdata"]
+reason = "held stable by the four-phase handshake and loaded in clk only when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_hold", "u_bridge.error_hold"]
+to = ["u_bridge.prdata", "u_bridge.pslverr"]
+reason = "held until the request falls and loaded in pclk only when the synchronized acknowledge arrives"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement"
 
