@@ -9,6 +9,8 @@ export PDK_ROOT FLOW_HOME BUILD
 
 include tools/tools.mk
 
+
+.PHONY: handoff
 .PHONY: all synth floorplan place views port-synth port-floorplan port-place top-synth top-floorplan top-place \
     port-route port-gds top-route top-gds route gds signoff \
     pictures sky130 ci-flow ci-checks ci-checks-fails eqcheck early check-floorplan check-floorplan-fails clean FORCE
@@ -193,6 +195,30 @@ gds: port-gds top-gds
 signoff: port-gds port-route views top-gds top-route
 	signoff run signoff/tga_port.toml
 	signoff run signoff/tga_top.toml
+	$(MAKE) checks
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, extracted parasitics and constraints of both
+# levels, gathered in one folder for chip integration.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(TOP)/tga_top.lef $(foreach corner,slow typ fast,$(TOP)/tga_top_$(corner).lib)
+$(TOP)/abstract.inputs: flow/abstract.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+$(TOP)/tga_top_%.lib: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
+	$(call layout,flow/abstract.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(TOP)/abstract_$*)
+$(TOP)/tga_top.lef: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
+	$(call layout,flow/abstract.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(TOP)/abstract_lef)
+
+handoff: port-gds top-gds $(PORT_VIEWS) $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tga_port $(HANDOFF)/tga_top
+	cp $(PORT)/final.gds $(PORT)/final.v $(PORT_VIEWS) $(HANDOFF)/tga_port/
+	cp $(PORT)/final_func_slow.spef $(PORT)/final_func_fast.spef $(HANDOFF)/tga_port/
+	cp constraints/tga_port.func.sdc constraints/tga_port.shift.sdc $(HANDOFF)/tga_port/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_VIEWS) $(HANDOFF)/tga_top/
+	cp $(TOP)/final_func_slow.spef $(TOP)/final_func_fast.spef $(HANDOFF)/tga_top/
+	cp constraints/tga_top.func.sdc constraints/tga_top.shift.sdc $(HANDOFF)/tga_top/
+	@ls -l $(HANDOFF)/tga_port $(HANDOFF)/tga_top
 
 # PICTURES
 OPENROAD ?= openroad

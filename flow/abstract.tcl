@@ -9,7 +9,7 @@ if {[info exists ::env(OUT_LIB)]} {
     source flow/extract.tcl
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name tga_port_$corner $::env(OUT_LIB)
+    write_timing_model -library_name $::env(LEVEL)_$corner $::env(OUT_LIB)
 }
 
 # LAYOUT VIEW
