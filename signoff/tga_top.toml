@@ -106,10 +106,10 @@ reason = "held until the request falls and loaded in pclk only when the synchron
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement"
+reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement; at the top each partition's scan inputs then come from the chain instead of the scan pins, and they act only in shift"
 
 [[mode]]
 name = "func"
