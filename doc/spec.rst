@@ -25,7 +25,7 @@ Build parameters
      - Value
      - Meaning
    * - ``STREAMS``
-     - 11 (legal 8 to 32)
+     - 10 (legal 8 to 32)
      - streams per port, set in ``rtl/tga_pkg.sv``
    * - ``KIT``
      - ``ihp`` (default) or ``sky130``

@@ -2,7 +2,7 @@
 package tga_pkg;
 
   // SIZES
-  localparam int STREAMS = 11;         // streams per port, legal 8 to 32
+  localparam int STREAMS = 10;         // streams per port, legal 8 to 32
   localparam int STREAM_BITS = 5;      // stream field of calendar entries and counter addresses
   localparam int INC_BITS = 14;        // largest increment is 379 words of 32 bit errors
 

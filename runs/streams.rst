@@ -49,5 +49,31 @@ for slew and fanout, mostly on the template bank's wide enables. That share
 moves with the flow's settings, so the choice is checked again on each new
 placement of the partition.
 
+Second choice
+-------------
+
+The flow then changed (tie cells shared by neighbours, a larger hold margin,
+repair with the scan controls free), and at commit f890090 eleven streams
+placed at 16,549 cells. Ten streams, placed with the same flow from the same
+commit with only ``STREAMS`` changed, came to 15,918 cells, 0.5% under the
+target against 3.4% over, so ``STREAMS`` is now 10. The testbench passed all
+twelve runs at ten streams before the change was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STREAMS``
+     - Commit
+     - Placed cells
+     - Worst setup slack (ideal clock)
+   * - 10
+     - f890090 with ``STREAMS`` = 10
+     - 15,918
+     - +0.710 ns
+   * - 11
+     - f890090
+     - 16,549
+     - +1.113 ns (top), +0.722 ns (partition)
+
 Not run: ten streams (interpolated), and the count after clock tree synthesis,
 which adds the tree's buffers on top.
