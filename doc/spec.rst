@@ -619,9 +619,9 @@ Floorplan
 
 Partition. The core area is the synthesized standard-cell area, with every
 flop counted at its scan twin's area, plus the 220,660 um2 of the three
-memories, over 0.52. At ``STREAMS`` = 11 that is (351,863 + 220,660) / 0.52 =
-1,101,006 um2, a core of 1,327 x 828 um (aspect 1.6) and a die of
-1,347 x 851 um. The receive counter array fills the north-west corner. The
+memories, over 0.52. At ``STREAMS`` = 10 that is (336,012 + 220,660) / 0.52 =
+1,070,524 um2, a core of 1,309 x 816 um (aspect 1.6) and a die of
+1,329 x 839 um. The receive counter array fills the north-west corner. The
 transmit counter array and the calendar sit below it across a 40 um channel
 that carries the upper array's pins. All three face their pins south and stand
 in R0 or MY, so their Metal4 supply pins run upright under the Metal5 straps.
@@ -633,12 +633,14 @@ half and the receive logic under the east half.
 Top. The four partitions stand in a row on the south edge with 20 um
 channels, their south edges 25 um above the core edge. The rows below them
 hold the port buffers, and each stream pin of the die lies directly below its
-partition pin. A band 230 um tall above the partitions holds the search slices
+partition pin. A band 339 um tall above the partitions holds the search slices
 over their partitions and the bridge and registers at the centre, under the
 north pin window, which carries ``clk``, ``pclk``, the resets, APB and scan.
 The template store and the trial log stand on the north edge west and east of
-that window, pins facing south. A 30 um column at each end carries the power
-straps that join the south rows to the band. The die is 5,530 x 1,130 um.
+that window, pins facing south. The rows under the memories are 200 um tall,
+because the wires between the slices, the registers and the partitions' north
+pins pass under them. A 30 um column at each end carries the power straps that
+join the south rows to the band. The die is 5,457 x 1,229 um.
 
 Power. The partition has Metal1 rails, Metal5 horizontal straps (over the
 memories too) and TopMetal1 vertical straps, which are its supply pins. The

@@ -73,7 +73,7 @@ twelve runs at ten streams before the change was committed.
    * - 11
      - f890090
      - 16,549
-     - +1.113 ns (top), +0.722 ns (partition)
+     - +0.722 ns
 
 Not run: ten streams (interpolated), and the count after clock tree synthesis,
 which adds the tree's buffers on top.
