@@ -61,3 +61,9 @@ endef
 # RANDOM START
 # The testbench from random two-state start states of the design, seed appended by the caller.
 SIM_RANDOM := $(SIM) sim --timescale 1ns/1ps -nospecify --two-state-module tga_top --two-state=random:
+
+# PRESENCE
+# Fails when one of the installed tools that the build calls is missing.
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; done
