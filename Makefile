@@ -13,7 +13,7 @@ include tools/tools.mk
 .PHONY: handoff
 .PHONY: all synth floorplan place views port-synth port-floorplan port-place top-synth top-floorplan top-place \
     port-route port-gds top-route top-gds route gds signoff \
-    pictures sky130 ci-flow ci-checks ci-checks-fails eqcheck early check-floorplan check-floorplan-fails clean FORCE
+    pictures sky130 ci-flow ci-checks ci-checks-fails equivalence-check early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -248,7 +248,7 @@ $(REFERENCE)/1_synth.v: $(REFERENCE)/1_synth.inputs
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and supplies,
 # then proved equal to the RTL.
-ci-flow: ci-checks eqcheck
+ci-flow: ci-checks equivalence-check
 
 ci-checks: $(PORT)/5_global_place.odb
 	$($(PORT)/env) IN_DB=$< $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(PORT)/ci_checks.log \
@@ -267,7 +267,7 @@ $(PORT)/eq/in/net.v: $(PORT)/5_global_place.odb flow/without_scan_outputs.tcl
 	@mkdir -p $(@D)
 	IN_DB=$< OUT_NETLIST=$@ $(PNR) -exit -no_init -no_splash -log $(PORT)/eq/netlist.log flow/without_scan_outputs.tcl > /dev/null
 
-eqcheck: $(PORT)/eq/in/net.v
+equivalence-check: $(PORT)/eq/in/net.v
 	$(call equivalence,tga_port,$(PORT)/eq,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,scan_out,$(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory))))
 
 # The partition is judged as placed; the top, which CI does not place, on its netlist.
