@@ -7,6 +7,8 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME BUILD
 
+all: place
+
 include tools/tools.mk
 
 
@@ -17,7 +19,6 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-all: place
 
 # RTL
 # The shared list comes first, then the kit's own wrappers.
