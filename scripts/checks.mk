@@ -180,6 +180,7 @@ flat_settings = PORT_MEMORIES="$(PORT_MEMORIES)" TOP_MEMORIES="$(TOP_MEMORIES)" 
     MODE=$(1) CORNER=$(2) SDC=$(call FLAT_SDC,$(1)) $(FLAT_SETTINGS)
 
 check-flat-timing: $(STAGE_MADE) $(FLAT_SPEFS)
+	@mkdir -p $(CHECKS)/flat
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	    $(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,$(mode),$(corner)),$(CHECKS)/flat/$(mode)_$(corner).log) \
@@ -190,6 +191,7 @@ check-flat-timing: $(STAGE_MADE) $(FLAT_SPEFS)
 
 # The functional constraints with 5 ns of setup uncertainty on the core clock.
 check-flat-timing-fails: $(STAGE_MADE) $(FLAT_SPEFS)
+	@mkdir -p $(CHECKS)/flat
 	@$(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,func,slow) \
 	    SDC=tests/cases/flat_timing_bad.sdc,$(CHECKS)/flat/bad.log); \
 	$(call reject,flat-timing with 5 ns of clock uncertainty,$(CHECKS)/flat/bad.log,^flat-timing: FAIL: func slow setup WNS -)
