@@ -1,0 +1,82 @@
+The project's own checks
+========================
+
+``make checks`` ran on the build of commit 960c600 (the one that passed the
+whole sign-off at both levels), at 8 threads. Each check has a twin
+``make check-NAME-fails`` that passes only when the check rejects a bad case
+kept under tests/cases/, and each twin was seen to pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Result
+     - Bad case rejected
+   * - ``check-kit-cells``
+     - both kits' netlists hold only library cells and blocks, and the RTL names
+       kit cells only under its own ``rtl/kit/<kit>/``
+     - pass (IHP, sky130, RTL)
+     - a generic gate and an ``assign`` in a netlist, a kit cell outside the wrappers
+   * - ``check-reset-x``
+     - both resets at the minimum length, then each alone, on RTL and routed
+       netlists, from X and from three random starts: no control output unknown
+     - pass (8 runs)
+     - transmit valid without its reset
+   * - ``check-scan-shift``
+     - a random pattern shifted through the four traced chains of each level
+     - pass (partition and top)
+     - a flop whose scan enable is tied low
+   * - ``check-flat-timing``
+     - the top with all four partition copies and their own parasitics, both
+       modes, slow and fast corners
+     - pass, see below
+     - 5 ns of setup uncertainty
+   * - ``check-trace``
+     - the workload on the sky130 reference netlist and the routed IHP
+       netlists, every port compared in every core cycle
+     - pass, 52,982 cycles identical
+     - two transmit data bits crossed
+   * - ``check-tm2-spacing``
+     - TopMetal2 lines over 5 um wide keep 5 um where they run side by side over 50 um
+     - pass (no line is over 5 um wide, straps are 4.5 um)
+     - a generated DEF with one close wide pair
+
+Flat timing on the final netlists with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func, slow
+     - +0.528 ns
+     - +0.264 ns
+   * - func, fast
+     - +3.047 ns
+     - +0.079 ns
+   * - shift, slow
+     - +18.849 ns
+     - +0.264 ns
+   * - shift, fast
+     - +19.423 ns
+     - +0.079 ns
+
+Flat timing first failed in shift (slow setup -2.076 ns) on the direct reset
+path: with ``test_mode`` at 1 the reset pins reach every flop across the die
+and into the partitions, about 9.4 ns, and the shift constraints bounded them
+at the core period. The reset pins are now timed as tester inputs against the
+40 ns shift clocks, which first showed removal misses (-0.327 ns) until the
+flow repaired hold with the new constraints. The first final run also failed
+because the check's log folder was not made when the parasitics come from the
+flow, which was fixed in the check's make rules.
+
+The four-state check first failed from random starts 2 and 3, on the RTL
+assertion of the 10-cycle bound, which sampled a random count before the
+reset acted. The assertions are now off in reset.
+
+Not covered: the trace comparison uses only the workload run and leaves out
+``scan_out``, since the sky130 reference has no scan. The scan and trace runs
+use zero-delay cell models. The clock-path slew check is not written, because
+the constraints set no clock-path slew limit.
