@@ -277,7 +277,11 @@ early: $(PORT)/7_detail_place.odb $(TOP)/1_synth.v $(PORT_VIEWS)
 	signoff run signoff/tga_top.toml --early $(TOP)/1_synth.v
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(PORT)/7_detail_place.odb $(TOP)/7_detail_place.odb
+# The partition's starting utilization is read before placement, on the scan netlist.
+check-floorplan: $(PORT)/3_scan.odb $(PORT)/7_detail_place.odb $(TOP)/7_detail_place.odb
+	$($(PORT)/env) IN_DB=$(PORT)/3_scan.odb START=1 $(PNR) -exit -no_init -no_splash \
+	    -log $(PORT)/check_floorplan_start.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    status=$$?; grep '^floorplan' $(PORT)/check_floorplan_start.log; exit $$status
 	$($(PORT)/env) IN_DB=$(PORT)/7_detail_place.odb $(PNR) -exit -no_init -no_splash \
 	    -log $(PORT)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	    status=$$?; grep '^floorplan' $(PORT)/check_floorplan.log; exit $$status

@@ -11,8 +11,7 @@ kept as a synthesized reference at its original 83 MHz.
 The design has two levels. The partition ``tga_port`` is hardened once and
 placed four times (``u_port0`` at the west to ``u_port3`` at the east) along
 the south edge of the top, ``tga_top``. Ports, registers and the order of
-concurrent requests are given in the interface description
-(``doc/interface.rst``). This document gives the function, the sizes and the
+concurrent requests are given in the interface description. This document gives the function, the sizes and the
 budgets.
 
 Build parameters
@@ -618,10 +617,16 @@ Floorplan
 ---------
 
 Partition. The core area is the synthesized standard-cell area, with every
-flop counted at its scan twin's area, plus the 220,660 um2 of the three
-memories, over 0.52. At ``STREAMS`` = 10 that is (336,012 + 220,660) / 0.52 =
-1,070,524 um2, a core of 1,309 x 816 um (aspect 1.6) and a die of
-1,329 x 839 um. The receive counter array fills the north-west corner. The
+flop counted at its scan twin's area and the tie cells included, plus the
+220,660 um2 of the three memories, over 0.52, at an aspect of 1.6. At
+``STREAMS`` = 10 and the RTL freeze that is (336,012 + 220,660) / 0.52 =
+1,070,524 um2, a core of 1,308.96 x 816.48 um and a die of 1,329.12 x
+839.16 um (1,115,344 um2). This outline is frozen in the partition's floorplan
+settings, because the top and its outline are built around it, and a later RTL
+change must not move it. The floorplan check reports the starting utilization
+that the frozen core gives (0.521 at the freeze) and fails outside 0.52 +- 0.06.
+The die areas of both levels are also goals of sign-off: at most 1,116,000 um2
+for the partition and 6,710,000 um2 for the top. The receive counter array fills the north-west corner. The
 transmit counter array and the calendar sit below it across a 40 um channel
 that carries the upper array's pins. All three face their pins south and stand
 in R0 or MY, so their Metal4 supply pins run upright under the Metal5 straps.
@@ -641,6 +646,12 @@ that window, pins facing south. The rows under the memories are 200 um tall,
 because the wires between the slices, the registers and the partitions' north
 pins pass under them. A 30 um column at each end carries the power straps that
 join the south rows to the band. The die is 5,457 x 1,229 um.
+
+Size. The plan estimates about 16,000 placed cells for the partition and
+14,000 for the top, about 78,000 for the chip. The sign-off limits hold a
+ceiling on cells at each level of twice that estimate (32,000 and 28,000),
+because synthesis settings alone move the count by half. The ceiling is not
+the estimate, and a count between the two is not a miss.
 
 Power. The partition has Metal1 rails, Metal5 horizontal straps (over the
 memories too) and TopMetal1 vertical straps, which are its supply pins. The

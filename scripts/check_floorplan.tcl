@@ -39,7 +39,7 @@ proc um {value} {
 
 # SETTINGS
 verdict [expr {abs($utilization - [dict get $target utilization]) < 1e-6}] \
-    "starting utilization $utilization, target [dict get $target utilization]"
+    "planned utilization $utilization in the settings, target [dict get $target utilization]"
 verdict [expr {[lindex [split $signal_layers -] end] eq [dict get $target top_layer]}] \
     "signal layers $signal_layers end on [dict get $target top_layer]"
 verdict [expr {$supply_pin_layer eq [dict get $target supply_layer]}] \
@@ -73,10 +73,26 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {$width * $height}]
+if {[info exists core_size]} {
+    lassign $core_size frozen_width frozen_height
+    verdict [expr {abs($width - $frozen_width) < 1e-3 && abs($height - $frozen_height) < 1e-3}] \
+        [format "core %.2f x %.2f um, frozen at %.2f x %.2f" $width $height $frozen_width $frozen_height]
+}
+
+# A database from before placement gives the starting utilization of the frozen core,
+# and the placed one what repair and the tree added.
 if {[dict get $target utilization] > 0} {
-    set placed [expr {($cell_area + $macro_area) / $core_area}]
-    verdict [expr {abs($placed - $utilization) <= $tolerance}] \
-        [format "placed utilization %.3f within %.2f of %.2f" $placed $tolerance $utilization]
+    set used [expr {($cell_area + $macro_area) / $core_area}]
+    if {[info exists ::env(START)]} {
+        verdict [expr {abs($used - $utilization) <= $tolerance}] \
+            [format "starting utilization %.3f within %.2f of %.2f" $used $tolerance $utilization]
+        if {$failures} {
+            error "floorplan: $failures checks failed"
+        }
+        exit
+    }
+    verdict [expr {abs($used - $utilization) <= $tolerance}] \
+        [format "placed utilization %.3f within %.2f of %.2f" $used $tolerance $utilization]
 }
 
 # MACROS

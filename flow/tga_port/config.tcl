@@ -1,6 +1,8 @@
 # FLOORPLAN
+# The core is frozen at the size that 52% starting utilization and aspect 1.6 gave the
+# RTL-freeze build, since the top and its outline are built around it.
+set core_size {1308.96 816.48}
 set utilization 0.52
-set aspect_ratio 1.6
 set max_aspect_ratio 2.0
 set core_margin 10.0
 set macro_halo 10.0

@@ -28,12 +28,16 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
-set core_area [expr {($cell_area + $memory_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+lassign $core_size core_width core_height
+set starting_utilization [expr {($cell_area + $memory_area) / ($core_width * $core_height)}]
+puts [format "outline: %d cells of %.0f um2 with %d scan flops and the ties, memories %.0f um2" \
+    $cells $cell_area $flops $memory_area]
+puts [format "outline: (%.0f + %.0f) / (%.2f x %.2f) = starting utilization %.3f, planned %.2f" \
+    $cell_area $memory_area $core_width $core_height $starting_utilization $utilization]
 
-# The lower memory row sets the least width.
+# The lower memory row must fit across the frozen core.
 source flow/memories.tcl
 set rx_counters [find_memory RM_IHPSG13_2P_* *rx_count*]
 set tx_counters [find_memory RM_IHPSG13_2P_* *tx_count*]
@@ -42,11 +46,9 @@ lassign [master_size $rx_counters] rx_width rx_height
 lassign [master_size $tx_counters] tx_width tx_height
 lassign [master_size $calendar] calendar_width calendar_height
 set memory_row [expr {$tx_width + $calendar_width + 4 * $macro_halo}]
-set core_width [expr {max($core_width, $site_width * ceil($memory_row / $site_width))}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "outline: %d cells of %.0f um2 with %d scan flops and the ties, memories %.0f um2" \
-    $cells $cell_area $flops $memory_area]
-puts [format "outline: (%.0f + %.0f) / %.2f = core %.0f um2" $cell_area $memory_area $utilization $core_area]
+if {$memory_row > $core_width} {
+    error [format "the memory row needs %.2f um, the frozen core is %.2f um wide" $memory_row $core_width]
+}
 
 # DIE AND ROWS
 set core_left [expr {$site_width * ceil($core_margin / $site_width)}]

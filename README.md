@@ -65,8 +65,6 @@ Open (each with its figure in signoff/pending):
 - The top is larger than its estimate of 14,000 cells: 14,751 synthesized and
   19,840 placed, so the chip places at about 83,500 cells against 78,000
   (row `top-size`).
-- The locked planned sizes are twice the statement of work's estimates (row
-  `limits-cells`).
 - IR drop is fed over every top strap, as the sign-off command does by
   default, so it is optimistic until the chip's bump or pad positions are
   known.
