@@ -19,7 +19,11 @@ set top_signal_layer TopMetal1
 set supply_pin_layer TopMetal2
 
 # PLACEMENT
-set place_density 0.55
+# The band is about a quarter full, so the target density alone decides how far its
+# logic spreads. Each slice has five times as many nets to the pages, the read path and
+# the verdict unit as to its partition, so the logic is kept dense at the centre: at
+# 0.55 placement added 760 more buffers and the global routes were more crowded.
+set place_density 0.95
 set reserved_rows [expr {$buffer_rows + 3 * 3.78}]
 
 # CLOCK TREE
