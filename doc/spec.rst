@@ -638,14 +638,34 @@ half and the receive logic under the east half.
 Top. The four partitions stand in a row on the south edge with 20 um
 channels, their south edges 25 um above the core edge. The rows below them
 hold the port buffers, and each stream pin of the die lies directly below its
-partition pin. A band 339 um tall above the partitions holds the search slices
-over their partitions and the bridge and registers at the centre, under the
-north pin window, which carries ``clk``, ``pclk``, the resets, APB and scan.
-The template store and the trial log stand on the north edge west and east of
-that window, pins facing south. The rows under the memories are 200 um tall,
-because the wires between the slices, the registers and the partitions' north
-pins pass under them. A 30 um column at each end carries the power straps that
-join the south rows to the band. The die is 5,457 x 1,229 um.
+partition pin. A band 339 um tall above the partitions holds the top's own
+logic. The north pin window at its centre carries ``clk``, ``pclk``, the
+resets, APB and scan. The template store and the trial log stand on the north
+edge west and east of that window, pins facing south. The rows under the
+memories are 200 um tall, because the wires between the slices, the registers
+and the partitions' north pins pass under them. A 30 um column at each end
+carries the power straps that join the south rows to the band. The die is
+5,457 x 1,229 um.
+
+The band is about a quarter full, and its logic is placed without regions at
+a target density of 0.95, so it gathers within about 2 mm of the pin window.
+Each search slice has about 150 nets to its partition but about 650 to its
+register page, the register read path and the verdict unit. The slices
+therefore stand with the shared logic at the centre, and only their
+partition-side registers lie out over their partitions.
+
+Size. The top synthesizes to 14,751 cells, and its 3,573 flops are swapped
+for their scan twins in place. Placement adds 418 port buffers, 459 tie
+cells, 2 lockup latches, 4,108 repair buffers and 244 cells of rebuilt logic,
+and removes 906 cells, which gives 19,076. Of the repair buffers, 1,188 are on
+nets of over 64 loads, mostly the trees of ``scan_en`` and the core reset
+(1,137), for which the fanout limit of 8 alone sets 942. Another 333 are on
+nets to the partitions and 2,585 on the band's own nets. The clock tree adds
+893 buffers, and hold repair and the repairs at global routing add 1,688, so
+the routed top has 21,657 cells without fill and antenna diodes. With the
+partition placed at 15,918 cells, the chip places at 4 x 15,918 + 19,076 =
+82,748 cells (runs/band.rst, commit 9eb33e1), against the plan's estimates of
+16,000 for a partition and 14,000 for the top.
 
 Size. The plan estimates about 16,000 placed cells for the partition and
 14,000 for the top, about 78,000 for the chip. The sign-off limits hold a
