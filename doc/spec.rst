@@ -666,9 +666,9 @@ the routed top has 21,657 cells without fill and antenna diodes. With the
 partition placed at 15,918 cells, the chip places at 4 x 15,918 + 19,076 =
 82,748 cells (runs/band.rst, commit 9eb33e1), against the plan's estimates of
 16,000 for a partition and 14,000 for the top, about 78,000 for the chip. The
-top therefore needs about 19,000 placed cells, two thirds of its surplus in
-the buffer trees of ``scan_en`` and the core reset and in the band's long
-nets.
+top therefore needs about 19,000 placed cells. Of the 5,231 cells that
+placement adds, 3,722 are repair buffers in the trees of ``scan_en`` and the
+core reset and on the band's own nets.
 
 The sign-off limits hold a ceiling on cells at each level of twice the plan's
 estimate (32,000 and 28,000), because synthesis settings alone move the count
