@@ -1,4 +1,4 @@
-include = "signoff/tga_port.limits.toml"
+include = ["signoff/tga_port.limits.toml", "signoff/tga_port.feeds.toml"]
 design = "designs/tga_port.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/tga_top.limits.toml"
+include = ["signoff/tga_top.limits.toml", "signoff/tga_top.feeds.toml"]
 design = "designs/tga_top.json"
 
 [files]
