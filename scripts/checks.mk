@@ -6,13 +6,15 @@ include tools/checks.mk
 
 .PHONY: checks checks-fails check-kit-cells check-kit-cells-fails check-reset-x check-reset-x-fails \
     check-scan-shift check-scan-shift-fails check-flat-timing check-flat-timing-fails \
-    check-trace check-trace-fails check-tm2-spacing check-tm2-spacing-fails
+    check-trace check-trace-fails check-tm2-spacing check-tm2-spacing-fails \
+    check-supply-feeds check-supply-feeds-fails
 
 CHECKS := $(BUILD)/checks
 
-checks: check-kit-cells check-reset-x check-scan-shift check-flat-timing check-trace check-tm2-spacing
+checks: check-kit-cells check-reset-x check-scan-shift check-flat-timing check-trace check-tm2-spacing \
+    check-supply-feeds
 checks-fails: check-kit-cells-fails check-reset-x-fails check-scan-shift-fails check-flat-timing-fails \
-    check-trace-fails check-tm2-spacing-fails
+    check-trace-fails check-tm2-spacing-fails check-supply-feeds-fails
 
 # $(call run_check,NAME,LOG,COMMAND) passes only when the command exits 0 within the time
 # limit and its log has a PASS line; it sets failed=1 otherwise.
@@ -262,3 +264,21 @@ check-tm2-spacing-fails:
 	@mkdir -p $(CHECKS)
 	@$(PYTHON_EXE) scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def $(TM2_OPTIONS) > $(CHECKS)/tm2_spacing_bad.log 2>&1; \
 	$(call reject,tm2-spacing on two wide lines too close,$(CHECKS)/tm2_spacing_bad.log,FAIL: .* at 1 place$$)
+
+# SUPPLY FEEDS
+# The IR feed points of the sign-off configurations still lie where the routed layouts
+# have them. After a grid change, scripts/supply_feeds.py without --check writes them anew.
+check-supply-feeds: $(call made,$(PORT)/final.def $(TOP)/final.def)
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call run_check,supply-feeds,$(CHECKS)/supply_feeds.log,$(PYTHON_EXE) scripts/supply_feeds.py --check); \
+	grep -h '^supply-feeds' $(CHECKS)/supply_feeds.log; \
+	exit $$failed
+
+# The top's first feed point moved 28 um west of its strap's end.
+check-supply-feeds-fails: $(call made,$(PORT)/final.def $(TOP)/final.def)
+	@mkdir -p $(CHECKS)
+	@sed '0,/\["TopMetal2", /s/\["TopMetal2", [0-9.]*,/["TopMetal2", 40.330,/' signoff/tga_top.feeds.toml > $(CHECKS)/feeds_bad.toml
+	@! cmp -s signoff/tga_top.feeds.toml $(CHECKS)/feeds_bad.toml
+	@$(PYTHON_EXE) scripts/supply_feeds.py --check --top-out $(CHECKS)/feeds_bad.toml > $(CHECKS)/supply_feeds_bad.log 2>&1; \
+	$(call reject,supply-feeds on a moved feed point,$(CHECKS)/supply_feeds_bad.log,FAIL: .*differs from the feed points)
