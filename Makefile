@@ -199,27 +199,128 @@ signoff: port-gds port-route views top-gds top-route
 	$(MAKE) checks
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, netlist, extracted parasitics and constraints of both
-# levels, gathered in one folder for chip integration.
+# GDS, LEF, Liberty at each corner, netlist, parasitics at each extraction corner and
+# constraints by mode of both levels, with the sky130 reference netlist and the trace
+# comparison, gathered in one folder for chip integration, read back and listed in its MANIFEST.
 HANDOFF := $(BUILD)/handoff
-TOP_VIEWS := $(TOP)/tga_top.lef $(foreach corner,slow typ fast,$(TOP)/tga_top_$(corner).lib)
-$(TOP)/abstract.inputs: flow/abstract.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+READBACK := $(BUILD)/readback
+HANDOFF_CORNERS := slow typ fast
+TOP_VIEWS := $(TOP)/tga_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/tga_top_$(corner).lib)
+
+# The top's constraints drive its clock ports too. Its views are written through
+# scripts/block_views.tcl, which leaves the clocks undriven as the partition's constraints do.
+$(TOP)/abstract.inputs: flow/abstract.tcl flow/extract.tcl scripts/block_views.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(TOP)/tga_top_%.lib: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
-	$(call layout,flow/abstract.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(TOP)/abstract_$*)
+	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(TOP)/abstract_$*)
 $(TOP)/tga_top.lef: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
-	$(call layout,flow/abstract.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(TOP)/abstract_lef)
+	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(TOP)/abstract_lef)
 
-handoff: port-gds top-gds $(PORT_VIEWS) $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tga_port $(HANDOFF)/tga_top
-	cp $(PORT)/final.gds $(PORT)/final.v $(PORT_VIEWS) $(HANDOFF)/tga_port/
-	cp $(PORT)/final_func_slow.spef $(PORT)/final_func_fast.spef $(HANDOFF)/tga_port/
-	cp constraints/tga_port.func.sdc constraints/tga_port.shift.sdc $(HANDOFF)/tga_port/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_VIEWS) $(HANDOFF)/tga_top/
-	cp $(TOP)/final_func_slow.spef $(TOP)/final_func_fast.spef $(HANDOFF)/tga_top/
-	cp constraints/tga_top.func.sdc constraints/tga_top.shift.sdc $(HANDOFF)/tga_top/
-	@ls -l $(HANDOFF)/tga_port $(HANDOFF)/tga_top
+# $(call deliver,FILE,NAME,ORIGIN) copies a file into the hand-off folder and notes what made it.
+deliver = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF)/origins
+
+# Each corner's parasitics are those extracted in the session that wrote its timing view,
+# from the same routed database as the flow's own final timing.
+define deliver_level
+	@mkdir -p $(HANDOFF)/$(1)
+	@$(call deliver,$(BUILD)/$(1)/final.gds,$(1)/$(1).gds,routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py))
+	@$(call deliver,$(BUILD)/$(1)/$(1).lef,$(1)/$(1).lef,abstract of the routed database by the router ($(2)))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(BUILD)/$(1)/$(1)_$(corner).lib,$(1)/$(1)_$(corner).lib,timing model of the routed database at the $(corner) corner by the router ($(2))) && ) true
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(BUILD)/$(1)/$(1)_$(corner).spef,$(1)/$(1)_$(corner).spef,extraction of the routed database at the $(corner) corner by the router (flow/extract.tcl)) && ) true
+	@$(call deliver,$(BUILD)/$(1)/final.v,$(1)/$(1).v,netlist of the routed database by the router (flow/final.tcl))
+	@$(foreach mode,func shift,$(call deliver,constraints/$(1).$(mode).sdc,$(1)/$(1).$(mode).sdc,committed constraints of the $(mode) mode) && ) true
+endef
+
+HANDOFF_INPUTS := $(foreach level,tga_port tga_top,$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def \
+    $(foreach corner,slow fast,$(BUILD)/$(level)/final_func_$(corner).rpt)) $(PORT_VIEWS) $(TOP_VIEWS)
+
+handoff: $(HANDOFF_INPUTS) sky130
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sky130 $(HANDOFF)/checks
+	$(call deliver_level,tga_port,flow/abstract.tcl)
+	$(call deliver_level,tga_top,scripts/block_views.tcl)
+	@$(call deliver,$(REFERENCE)/1_synth.v,sky130/tga_top.v,sky130 reference netlist at 12 ns by synthesis (make sky130))
+	$(MAKE) --no-print-directory check-trace > $(HANDOFF)/checks/trace.log 2>&1 || { cat $(HANDOFF)/checks/trace.log; exit 1; }
+	@cat $(HANDOFF)/checks/trace.log
+	@printf '%s\t%s\n' 'checks/trace.log' 'trace comparison of the sky130 reference and the routed netlists (make check-trace)' >> $(HANDOFF)/origins
+	$(MAKE) --no-print-directory handoff-readback > $(HANDOFF)/checks/readback.log 2>&1 || { cat $(HANDOFF)/checks/readback.log; exit 1; }
+	@grep '^readback ' $(HANDOFF)/checks/readback.log
+	@printf '%s\t%s\n' 'checks/readback.log' 'read-back of every view by a tool that did not write it (make handoff-readback)' >> $(HANDOFF)/origins
+	python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST && rm $(HANDOFF)/origins
+	@cat $(HANDOFF)/MANIFEST
+
+# The south pin table of the integration notes, from the routed top.
+doc/south_pins.rst: $(TOP)/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< --commit $$(git rev-parse --short HEAD) > $@
+
+# READ-BACK
+# Every view is read once by a tool that did not write it: the GDS by KLayout against the
+# routed DEF and the LEF, the LEF and Liberty by OpenROAD's timer with the top's routed
+# netlist and parasitics, and the netlists by the equivalence check against the RTL.
+READBACK_LAYER_MAP := $(IHP_PLATFORM)/sg13g2.map
+readback_gds = env QT_QPA_PLATFORM=offscreen klayout -b -r scripts/readback_gds.py -rd gds=$(1) -rd def=$(BUILD)/$(2)/final.def \
+    -rd lef=$(3) -rd top=$(2) -rd map=$(READBACK_LAYER_MAP)
+readback_views = env HANDOFF=$(1) LEVEL=$(2) CORNER=$(3) WORK=$(READBACK) TOP_MEMORIES="$(TOP_MEMORIES)" \
+    $(if $(filter-out typ,$(3)),FLOW_REPORT=$(TOP)/final_func_$(3).rpt) openroad -exit -no_init -no_splash scripts/readback_views.tcl
+
+.PHONY: handoff-readback handoff-readback-fails readback-equivalence-tga_port readback-equivalence-tga_top
+
+handoff-readback:
+	@rm -rf $(READBACK) && mkdir -p $(READBACK)
+	@failed=0; \
+	$(foreach level,tga_port tga_top,\
+	    $(call run_check,readback gds $(level),$(READBACK)/gds_$(level).log,\
+	        $(call readback_gds,$(HANDOFF)/$(level)/$(level).gds,$(level),$(HANDOFF)/$(level)/$(level).lef)); \
+	    $(foreach corner,$(HANDOFF_CORNERS),\
+	        $(call run_check,readback views $(level) $(corner),$(READBACK)/views_$(level)_$(corner).log,\
+	            $(call readback_views,$(HANDOFF),$(level),$(corner))); ) \
+	    $(call run_check,readback netlist $(level),$(READBACK)/equivalence_$(level).log,\
+	        $(MAKE) --no-print-directory readback-equivalence-$(level)); ) \
+	grep -h 'readback-[a-z]*: \|Verdict' $(READBACK)/gds_*.log $(READBACK)/views_*.log $(READBACK)/equivalence_*.log; \
+	exit $$failed
+
+# Each routed netlist is proved against the RTL with scan held off, on a copy without the
+# scan outputs, which the reference leaves out too.
+$(READBACK)/eq_tga_port/in/net.v: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/equivalence_netlist.py $(HANDOFF)/tga_port/tga_port.v $@ --remove-port scan_out
+PORT_MEMORY_LIBS := $(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory)))
+readback-equivalence-tga_port: $(READBACK)/eq_tga_port/in/net.v
+	$(call equivalence,tga_port,$(READBACK)/eq_tga_port,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,scan_out,$(PORT_MEMORY_LIBS))
+	@echo "readback-equivalence: PASS: tga_port"
+
+$(READBACK)/eq_tga_top/in/net.v: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/equivalence_netlist.py $(HANDOFF)/tga_top/tga_top.v $@ --remove-port scan_out \
+	    --reconnect u_port0.scan_in=scan_in
+# The top has two clocks, so the guard against pulses is off and crossings are not judged.
+readback-equivalence-tga_top: EQ_CONTROL_RULE = off
+TOP_MEMORY_LIBS := $(foreach memory,$(TOP_MEMORIES),$(call memory_lib,$(memory)))
+readback-equivalence-tga_top: $(READBACK)/eq_tga_top/in/net.v
+	$(call equivalence,tga_top,$(READBACK)/eq_tga_top,clk pclk,scan_en: 0$(comma) test_mode: 0,rst_n: 0$(comma) presetn: 0,scan_out,$(TOP_MEMORY_LIBS),tga_port)
+	@echo "readback-equivalence: PASS: tga_top"
+
+# Each read-back must reject a bad copy of one view: a GDS and a LEF cut short, a Liberty
+# cut short and a partition netlist with two transmit data bits crossed.
+READBACK_FAILS := $(BUILD)/readback-fails
+BAD_HANDOFF := $(READBACK_FAILS)/handoff
+handoff-readback-fails:
+	@rm -rf $(READBACK_FAILS) && mkdir -p $(BAD_HANDOFF)
+	@cp -rs $(abspath $(HANDOFF))/. $(BAD_HANDOFF)/
+	@head -c 10000000 $(HANDOFF)/tga_port/tga_port.gds > $(READBACK_FAILS)/tga_port.gds
+	@$(call readback_gds,$(READBACK_FAILS)/tga_port.gds,tga_port,$(HANDOFF)/tga_port/tga_port.lef) > $(READBACK_FAILS)/gds.log 2>&1; \
+	$(call reject,readback gds on a GDS cut short,$(READBACK_FAILS)/gds.log,^readback-gds: FAIL: .* cannot be read)
+	@rm $(BAD_HANDOFF)/tga_port/tga_port.lef && head -n 2000 $(HANDOFF)/tga_port/tga_port.lef > $(BAD_HANDOFF)/tga_port/tga_port.lef
+	@$(call readback_views,$(BAD_HANDOFF),tga_port,slow) > $(READBACK_FAILS)/lef.log 2>&1; \
+	$(call reject,readback views on a LEF cut short,$(READBACK_FAILS)/lef.log,^readback-views: FAIL: tga_port slow: .*tga_port.lef)
+	@ln -sf $(abspath $(HANDOFF))/tga_port/tga_port.lef $(BAD_HANDOFF)/tga_port/tga_port.lef
+	@rm $(BAD_HANDOFF)/tga_port/tga_port_slow.lib && head -n 3000 $(HANDOFF)/tga_port/tga_port_slow.lib > $(BAD_HANDOFF)/tga_port/tga_port_slow.lib
+	@$(call readback_views,$(BAD_HANDOFF),tga_port,slow) > $(READBACK_FAILS)/liberty.log 2>&1; \
+	$(call reject,readback views on a Liberty cut short,$(READBACK_FAILS)/liberty.log,^readback-views: FAIL: tga_port slow: .*tga_port_slow.lib)
+	@rm $(BAD_HANDOFF)/tga_port/tga_port.v && sed -e 's/tx_tdata\[0\]/CROSSED_BIT/g' -e 's/tx_tdata\[1\]/tx_tdata[0]/g' \
+	    -e 's/CROSSED_BIT/tx_tdata[1]/g' $(HANDOFF)/tga_port/tga_port.v > $(BAD_HANDOFF)/tga_port/tga_port.v
+	@$(MAKE) --no-print-directory readback-equivalence-tga_port HANDOFF=$(BAD_HANDOFF) READBACK=$(READBACK_FAILS) \
+	    > $(READBACK_FAILS)/netlist.log 2>&1; \
+	$(call reject,readback netlist on crossed data bits,$(READBACK_FAILS)/netlist.log,Verdict: NOT-EQUIVALENT)
 
 # PICTURES
 OPENROAD ?= openroad
