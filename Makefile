@@ -255,12 +255,15 @@ doc/south_pins.rst: $(TOP)/final.def scripts/pin_table.py
 # READ-BACK
 # Every view is read once by a tool that did not write it: the GDS by KLayout against the
 # routed DEF and the LEF, the LEF and Liberty by OpenROAD's timer with the top's routed
-# netlist and parasitics, and the netlists by the equivalence check against the RTL.
+# netlist and parasitics, the partition's parasitics by the same timer with its own netlist,
+# and the netlists by the equivalence check against the RTL.
 READBACK_LAYER_MAP := $(IHP_PLATFORM)/sg13g2.map
 readback_gds = env QT_QPA_PLATFORM=offscreen klayout -b -r scripts/readback_gds.py -rd gds=$(1) -rd def=$(BUILD)/$(2)/final.def \
     -rd lef=$(3) -rd top=$(2) -rd map=$(READBACK_LAYER_MAP)
-readback_views = env HANDOFF=$(1) LEVEL=$(2) CORNER=$(3) WORK=$(READBACK) TOP_MEMORIES="$(TOP_MEMORIES)" \
-    $(if $(filter-out typ,$(3)),FLOW_REPORT=$(TOP)/final_func_$(3).rpt) openroad -exit -no_init -no_splash scripts/readback_views.tcl
+readback_views = env HANDOFF=$(1) LEVEL=$(2) CORNER=$(3) WORK=$(READBACK) PORT_MEMORIES="$(PORT_MEMORIES)" \
+    TOP_MEMORIES="$(TOP_MEMORIES)" $(4) openroad -exit -no_init -no_splash scripts/readback_views.tcl
+# The flow reports its own final timing at the slow and fast corners only.
+flow_report = $(if $(filter-out typ,$(2)),FLOW_REPORT=$(BUILD)/$(1)/final_func_$(2).rpt)
 
 .PHONY: handoff-readback handoff-readback-fails readback-equivalence-tga_port readback-equivalence-tga_top
 
@@ -269,13 +272,19 @@ handoff-readback:
 	@failed=0; \
 	$(foreach level,tga_port tga_top,\
 	    $(call run_check,readback gds $(level),$(READBACK)/gds_$(level).log,\
-	        $(call readback_gds,$(HANDOFF)/$(level)/$(level).gds,$(level),$(HANDOFF)/$(level)/$(level).lef)); \
-	    $(foreach corner,$(HANDOFF_CORNERS),\
-	        $(call run_check,readback views $(level) $(corner),$(READBACK)/views_$(level)_$(corner).log,\
-	            $(call readback_views,$(HANDOFF),$(level),$(corner))); ) \
+	        $(call readback_gds,$(HANDOFF)/$(level)/$(level).gds,$(level),$(HANDOFF)/$(level)/$(level).lef)); ) \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call run_check,readback views tga_port $(corner),$(READBACK)/views_tga_port_$(corner).log,\
+	        $(call readback_views,$(HANDOFF),tga_port,$(corner),$(call flow_report,tga_top,$(corner)))); \
+	    $(call run_check,readback parasitics tga_port $(corner),$(READBACK)/parasitics_tga_port_$(corner).log,\
+	        $(call readback_views,$(HANDOFF),tga_port,$(corner),ALONE=1 $(call flow_report,tga_port,$(corner)))); \
+	    $(call run_check,readback views tga_top $(corner),$(READBACK)/views_tga_top_$(corner).log,\
+	        $(call readback_views,$(HANDOFF),tga_top,$(corner))); ) \
+	$(foreach level,tga_port tga_top,\
 	    $(call run_check,readback netlist $(level),$(READBACK)/equivalence_$(level).log,\
 	        $(MAKE) --no-print-directory readback-equivalence-$(level)); ) \
-	grep -h 'readback-[a-z]*: \|Verdict' $(READBACK)/gds_*.log $(READBACK)/views_*.log $(READBACK)/equivalence_*.log; \
+	grep -h 'readback-[a-z]*: \|Verdict' $(READBACK)/gds_*.log $(READBACK)/views_*.log $(READBACK)/parasitics_*.log \
+	    $(READBACK)/equivalence_*.log; \
 	exit $$failed
 
 # Each routed netlist is proved against the RTL with scan held off, on a copy without the
@@ -299,8 +308,9 @@ readback-equivalence-tga_top: $(READBACK)/eq_tga_top/in/net.v
 	$(call equivalence,tga_top,$(READBACK)/eq_tga_top,clk pclk,scan_en: 0$(comma) test_mode: 0,rst_n: 0$(comma) presetn: 0,scan_out,$(TOP_MEMORY_LIBS),tga_port)
 	@echo "readback-equivalence: PASS: tga_top"
 
-# Each read-back must reject a bad copy of one view: a GDS and a LEF cut short, a Liberty
-# cut short and a partition netlist with two transmit data bits crossed.
+# Each read-back must reject a bad copy of one view: a GDS, a LEF and a Liberty cut short,
+# the fast corner's parasitics in place of the slow one's, and a partition netlist with two
+# transmit data bits crossed.
 READBACK_FAILS := $(BUILD)/readback-fails
 BAD_HANDOFF := $(READBACK_FAILS)/handoff
 handoff-readback-fails:
@@ -316,6 +326,10 @@ handoff-readback-fails:
 	@rm $(BAD_HANDOFF)/tga_port/tga_port_slow.lib && head -n 3000 $(HANDOFF)/tga_port/tga_port_slow.lib > $(BAD_HANDOFF)/tga_port/tga_port_slow.lib
 	@$(call readback_views,$(BAD_HANDOFF),tga_port,slow) > $(READBACK_FAILS)/liberty.log 2>&1; \
 	$(call reject,readback views on a Liberty cut short,$(READBACK_FAILS)/liberty.log,^readback-views: FAIL: tga_port slow: .*tga_port_slow.lib)
+	@ln -sf $(abspath $(HANDOFF))/tga_port/tga_port_slow.lib $(BAD_HANDOFF)/tga_port/tga_port_slow.lib
+	@ln -sf $(abspath $(HANDOFF))/tga_port/tga_port_fast.spef $(BAD_HANDOFF)/tga_port/tga_port_slow.spef
+	@$(call readback_views,$(BAD_HANDOFF),tga_port,slow,ALONE=1 $(call flow_report,tga_port,slow)) > $(READBACK_FAILS)/parasitics.log 2>&1; \
+	$(call reject,readback parasitics on the wrong corner's file,$(READBACK_FAILS)/parasitics.log,^readback-views: FAIL: tga_port slow: the read-back differs)
 	@rm $(BAD_HANDOFF)/tga_port/tga_port.v && sed -e 's/tx_tdata\[0\]/CROSSED_BIT/g' -e 's/tx_tdata\[1\]/tx_tdata[0]/g' \
 	    -e 's/CROSSED_BIT/tx_tdata[1]/g' $(HANDOFF)/tga_port/tga_port.v > $(BAD_HANDOFF)/tga_port/tga_port.v
 	@$(MAKE) --no-print-directory readback-equivalence-tga_port HANDOFF=$(BAD_HANDOFF) READBACK=$(READBACK_FAILS) \

@@ -1,5 +1,6 @@
 # Run as: openroad -exit -no_init -no_splash scripts/readback_views.tcl, with HANDOFF, LEVEL, CORNER,
-# TOP_MEMORIES, WORK and, where the flow timed the corner, FLOW_REPORT in the environment.
+# PORT_MEMORIES, TOP_MEMORIES, WORK, ALONE for the partition's own netlist and, where the flow
+# timed the corner, FLOW_REPORT in the environment.
 set corner $::env(CORNER)
 set level $::env(LEVEL)
 
@@ -139,9 +140,33 @@ proc view_insertion {path pin slew} {
     return $result
 }
 
+# Worst slack of the design as read, held to the flow's own timing where it was reported.
+proc check_slack {what} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
+        fail "no slack from $what ($setup, $hold)"
+    }
+    say [format "%s, func: setup WNS %.3f ns, hold WNS %.3f ns" $what $setup $hold]
+    if {![info exists ::env(FLOW_REPORT)]} {
+        return
+    }
+    if {[catch {exec grep -h {^final: func} $::env(FLOW_REPORT)} line] ||
+        ![regexp {setup (\S+) \(tns \S+\) hold (\S+) } $line -> flow_setup flow_hold]} {
+        fail "no final line in $::env(FLOW_REPORT)"
+    }
+    say [format "the flow's own timing of the routed layout: setup WNS %.3f ns, hold WNS %.3f ns" $flow_setup $flow_hold]
+    # The two timers may part by a few picoseconds. A view of another corner or layout
+    # moves the slack by far more.
+    if {abs($setup - $flow_setup) > 0.010 || abs($hold - $flow_hold) > 0.010} {
+        fail "the read-back differs from the flow's timing"
+    }
+}
+
 # KIT VIEWS
+set alone [info exists ::env(ALONE)]
 set ::env(BLOCKS) ""
-set ::env(MEMORIES) $::env(TOP_MEMORIES)
+set ::env(MEMORIES) [expr {$alone ? $::env(PORT_MEMORIES) : $::env(TOP_MEMORIES)}]
 source flow/libs.tcl
 source flow/lefs.tcl
 
@@ -153,7 +178,19 @@ if {$port_module ne "tga_port" || $top_module ne "tga_top"} {
     fail "the netlists hold $port_module and $top_module"
 }
 
-if {$level eq "tga_port"} {
+if {$level eq "tga_port" && $alone} {
+    # PARTITION ALONE
+    # The partition's own netlist with its parasitics and constraints.
+    read_verilog $port_views/tga_port.v
+    if {[catch {link_design tga_port} message]} {
+        fail "the partition's netlist does not link: $message"
+    }
+    read_view read_spef $port_views/tga_port_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $port_views/tga_port.func.sdc
+    set_propagated_clock [all_clocks]
+    check_slack "partition on its own parasitics"
+} elseif {$level eq "tga_port"} {
     # PARTITION VIEWS IN THE TOP
     # The partition's LEF and Liberty are linked with the top's routed netlist and its
     # parasitics, and the top is timed as the flow timed it.
@@ -174,25 +211,7 @@ if {$level eq "tga_port"} {
     read_sdc $top_views/tga_top.func.sdc
     set_propagated_clock [all_clocks]
 
-    # TIMING
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
-        fail "no slack from the views ($setup, $hold)"
-    }
-    say [format "top on the partition's view, func: setup WNS %.3f ns, hold WNS %.3f ns" $setup $hold]
-    if {[info exists ::env(FLOW_REPORT)]} {
-        if {[catch {exec grep -h {^final: func} $::env(FLOW_REPORT)} line] ||
-            ![regexp {setup (\S+) \(tns \S+\) hold (\S+) } $line -> flow_setup flow_hold]} {
-            fail "no final line in $::env(FLOW_REPORT)"
-        }
-        say [format "the flow's own timing of the routed top: setup WNS %.3f ns, hold WNS %.3f ns" $flow_setup $flow_hold]
-        # The two timers may part by a few picoseconds. A view of another corner or layout
-        # moves the slack by far more.
-        if {abs($setup - $flow_setup) > 0.010 || abs($hold - $flow_hold) > 0.010} {
-            fail "the read-back differs from the flow's timing"
-        }
-    }
+    check_slack "top on the partition's view"
 
     # CLOCKS
     # Rising arrival of each clock at the clock pins of the top's own registers, of its
@@ -250,13 +269,9 @@ if {$level eq "tga_port"} {
     read_sdc $top_views/tga_top.func.sdc
 
     # TIMING
-    # The view holds the arcs to and from the pins, so the slack is that of the port paths.
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
-        fail "no slack from the view ($setup, $hold)"
-    }
-    say [format "chip of one top on its view, func: setup WNS %.3f ns, hold WNS %.3f ns" $setup $hold]
+    # The view holds the arcs to and from the pins, so the slack is that of the port paths,
+    # with ideal clocks counted from the pins.
+    check_slack "chip of one top on its view"
     foreach clock {clk pclk} {
         set slew [get_property [get_pins u_block/$clock] slew_max_rise]
         lassign [view_insertion $top_views/tga_top_$corner.lib $clock $slew] low high
