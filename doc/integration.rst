@@ -5,6 +5,10 @@ Integration notes
 and the APB host to the north. These notes give what chip integration needs
 beyond the interface description.
 
+The measured figures below come from ``make handoff`` at commit 7757bf0, whose
+read-back log is quoted in ``runs/handoff.rst``. The layout is the routed top of
+that build, die 5,456.64 x 1,228.50 um, partitions 1,329.12 x 839.16 um.
+
 South edge pin order
 --------------------
 
@@ -31,13 +35,19 @@ the port-buffer row. The MAC must therefore present its pins in the same
 order. The partitions use the same order on their own south edges (transmit in
 the west half, receive in the east half).
 
+The coordinates below are read from the routed DEF by ``scripts/pin_table.py``,
+which also refuses a layout whose pins leave the MAC's order or the south edge
+(``make doc/south_pins.rst``).
+
+.. include:: south_pins.rst
+
 North edge
 ----------
 
 ``clk``, ``pclk``, ``rst_n``, ``presetn``, the APB pins, ``irq``, ``scan_en``,
 ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]`` sit in a window at the
 centre of the north edge, between the template store (west) and the trial log
-(east).
+(east). Like the stream pins they are Metal2 pins 0.20 um wide.
 
 Clocks and resets
 -----------------
@@ -50,6 +60,204 @@ Clocks and resets
 * ``test_mode`` must be 0 in functional operation, because it bypasses the
   reset synchronizers.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each partition builds its own tree from its ``clk`` pin, and the top's tree
+balances its own registers against the partitions' insertion taken from their
+timing views. Both trees were built with a skew bound of 0.15 ns
+(``clock_skew`` in ``flow/tga_port/config.tcl`` and ``flow/tga_top/config.tcl``),
+and the budgets of the specification (Timing budgets) keep 225 ps of setup and
+50 ps of hold uncertainty on top of it.
+
+The table gives the rising arrival of ``clk`` measured from the top's ``clk``
+pin. The arrival at the partitions' pins and at the top's own registers and
+memories comes from OpenROAD's timer on the routed top with its extracted
+parasitics and the partitions' views. The insertion inside a partition is read
+from the minimum and maximum clock tree paths of its Liberty view at the slew
+that its pin sees (0.023 to 0.056 ns). The routed figures carry the 0.95 early
+and 1.05 late derates of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - At the partitions' ``clk`` pins (ns)
+     - Inside a partition, from its view (ns)
+     - At the partitions' registers (ns)
+     - At the top's 3,480 flops (ns)
+     - At the top's two memories (ns)
+     - ``pclk`` at the top's 93 flops and 2 latches (ns)
+   * - slow
+     - 0.658 to 0.765
+     - 1.166 to 1.357
+     - 1.824 to 2.122
+     - 1.959 to 2.506
+     - 2.028 to 2.355
+     - 0.328 to 0.392
+   * - typ
+     - 0.415 to 0.494
+     - 0.745 to 0.860
+     - 1.160 to 1.354
+     - 1.247 to 1.593
+     - 1.289 to 1.477
+     - 0.208 to 0.254
+   * - fast
+     - 0.274 to 0.338
+     - 0.490 to 0.577
+     - 0.764 to 0.916
+     - 0.840 to 1.072
+     - 0.868 to 0.976
+     - 0.139 to 0.176
+
+A chip-level timer sees the top through its own views. Their clock tree paths,
+at the slew that an ``sg13g2_buf_4`` gives at the pin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion in ``tga_top_<corner>.lib`` (ns)
+     - ``pclk`` insertion in ``tga_top_<corner>.lib`` (ns)
+   * - slow
+     - 1.733 to 2.259
+     - 0.314 to 0.342
+   * - typ
+     - 1.106 to 1.441
+     - 0.198 to 0.222
+   * - fast
+     - 0.733 to 0.975
+     - 0.133 to 0.154
+
+Note that the view's latest ``clk`` insertion lies 0.25 ns below the latest
+register of the routed report at the slow corner. The view's arcs to and from
+the pins carry each path's own clock arrival, so only a chip tree that balances
+against the view's figure sees the difference.
+
+What the chip's tree must provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``clk``
+     - ``pclk``
+   * - Pin capacitance (slow view)
+     - 0.110 pF
+     - 0.028 pF
+   * - Edge at the pin that the timing assumes (the constraints' ``sg13g2_buf_4``), slow, typ, fast
+     - 0.188, 0.117, 0.073 ns
+     - 0.066, 0.043, 0.029 ns
+   * - Largest transition that the views accept
+     - 0.98 ns
+     - 0.99 ns
+   * - Source latency assumed outside the pin
+     - none
+     - none
+   * - Point from which the port budgets count (mean arrival at the top's registers), slow, typ, fast
+     - 2.181, 1.382, 0.925 ns
+     - 0.357, 0.225, 0.153 ns
+   * - Uncertainty, setup and hold
+     - 225 ps, 50 ps
+     - 225 ps, 50 ps
+
+The constraints put no source latency on either clock. The port budgets count
+from the mean arrival of each clock at the top's registers, so the MACs' flops
+must be clocked that much later than the block's ``clk`` pin, and the APB
+host's flops likewise for ``pclk``. The skew and jitter between the block and
+its neighbours must fit in the uncertainty. A slower edge than the one assumed
+is accepted by the views but lengthens the insertion along their tables. In
+shift the two clocks are timed as one at 40 ns, with their edges together at
+the pins.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Release
+     - Minimum low
+     - In shift
+   * - ``rst_n``
+     - core (``clk``), top and all four partitions
+     - two-flop synchronizer in ``clk`` at the top, and again inside each
+       partition, so all partitions leave reset on the same cycle
+     - 80 ns (4 ``pclk`` cycles, at least 11 ``clk`` cycles)
+     - held high, since with ``test_mode`` at 1 it reaches the flops directly
+   * - ``presetn``
+     - APB (``pclk``)
+     - two-flop synchronizer in ``pclk``
+     - 80 ns
+     - held high, as ``rst_n``
+
+Both resets are asserted asynchronously. The specification (Minimum reset
+length) derives the 80 ns, and gives what a reset of one domain alone does.
+
+Scan and test
+-------------
+
+Scan is full scan with four chains. Chip chain k runs from ``scan_in[k]``
+through the top's own segment k and then chain k of ``u_port0``, ``u_port1``,
+``u_port2`` and ``u_port3`` to ``scan_out[k]``. The lengths below were traced in
+the routed netlists of the hand-off by ``scripts/scan_chains.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top segment (flops)
+     - Each partition (flops)
+     - Whole chain (flops)
+     - Lockup latch
+   * - 0
+     - 894
+     - 993
+     - 4,866
+     - none
+   * - 1
+     - 894
+     - 993
+     - 4,866
+     - ``scan_lockup_1``
+   * - 2
+     - 894
+     - 993
+     - 4,866
+     - ``scan_lockup_2``
+   * - 3
+     - 891
+     - 990
+     - 4,851
+     - none
+
+The 93 ``pclk`` flops of the top come first on chains 1 and 2. Each of these
+chains then passes through a lockup latch (``sg13g2_dllrq_1``, transparent
+while ``pclk`` is low) into its ``clk`` flops, so no chain passes from ``clk``
+to ``pclk``. The latches are held in reset while ``test_mode`` is 0.
+
+Shift:
+
+* ``test_mode`` and ``scan_en`` at 1, both resets held high.
+* ``clk`` and ``pclk`` driven in phase at 25 MHz (40 ns). The scan pins have
+  10 ns of the cycle outside the block in each direction.
+* A load takes 4,866 shift cycles, the length of the longest chain.
+* The clock gates take ``scan_en`` as their test enable, so every gated flop
+  shifts.
+
+``test_mode`` bypasses every reset synchronizer, so the reset pins act
+directly on the flops, and it releases the lockup latches. It must be 0 in
+functional operation.
+
+Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not a mode of the
+constraints and is not timed here. Paths between ``pclk`` and ``clk`` flops have
+no hold check in any mode, and ``clk`` reaches the top's registers about 1.8 ns
+after ``pclk`` at the slow corner. A capture that pulses both clocks together
+must therefore mask those flops, or pulse one clock at a time.
+
 Stream interface timing
 -----------------------
 
@@ -57,6 +265,57 @@ The MACs are adjacent, so each stream pin has an external delay budget of
 3.0 ns of the 7.5 ns cycle. ``txN_tready`` goes straight from the pin to the
 transmit skid buffer through port buffers only. Every other stream pin is
 driven by, or sampled by, a register in the partition.
+
+The budgets hold for the drivers and loads of the constraints: every input is
+driven by an ``sg13g2_buf_4``, the stream outputs see 10 fF and the APB outputs
+and ``scan_out`` 20 fF. A MAC with a weaker driver or a larger load must be
+timed again with the block's views.
+
+Timing exceptions
+-----------------
+
+Every exception stands in the constraints with its reason in the comment above
+it. The table names them, and the constraint files hold the commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File, section
+     - Comment that gives the reason
+   * - ``constraints/tga_top.func.sdc``, MODE
+     - "Functional mode: the scan multiplexers and the reset bypasses are held
+       off."
+   * - ``constraints/tga_top.func.sdc``, RESETS
+     - "Both resets are asynchronous at the pin and enter a two-flop
+       synchronizer of their own domain. Their release is bounded at one core
+       period and their hold is not timed."
+   * - ``constraints/tga_top.func.sdc``, RESETS
+     - "Reset assertion is asynchronous, so hold is not timed from the reset
+       pins."
+   * - ``constraints/tga_top.func.sdc``, CROSSINGS
+     - "APB requests and acknowledges pass between pclk and clk through
+       two-flop synchronizers while address and data are held stable. Each path
+       is bounded at one core period so the held word settles before the
+       request is seen, and hold is not timed across them."
+   * - ``constraints/tga_top.func.sdc``, CROSSINGS
+     - "Acknowledges and read data return to pclk under the same bound of one
+       core period."
+   * - ``constraints/tga_top.func.sdc``, CROSSINGS
+     - "The clocks are asynchronous, so hold is not timed from pclk into clk."
+       and the same comment from ``clk`` into ``pclk``
+   * - ``constraints/tga_top.shift.sdc``, MODE
+     - "Scan shift: every flop takes its scan input and the reset synchronizers
+       are bypassed."
+   * - ``constraints/tga_port.func.sdc``, MODE
+     - "Functional mode: the scan multiplexers and the reset bypass are held
+       off."
+   * - ``constraints/tga_port.shift.sdc``, MODE
+     - "Scan shift: every flop takes its scan input and the reset synchronizer
+       is bypassed."
+
+The shift constraints of the top also time the reset pins as tester inputs
+against the 40 ns clocks (RESETS in ``constraints/tga_top.shift.sdc``). That is
+a budget, not an exception.
 
 Power
 -----
@@ -196,3 +455,93 @@ configurations of commit 8eba7d3, on the layouts of the whole sign-off runs at
 each partition and 72.5 mW for the top with its partitions. The run record is
 runs/ir.rst. The drop from the chip's supply to the die edge is not part of
 these figures, because the feed points are taken as ideal.
+
+What the block leaves to the chip
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At block level
+   * - Metal fill and the kit's density rules
+     - Not run. The rows hold filler cells, but no metal fill was inserted and
+       the density rules were not checked at either level. The chip fills and
+       checks density over the block.
+   * - Bumps, pads, ESD and seal ring
+     - None. The block has Metal2 signal pins on its edges and its supply pins
+       on TopMetal2 straps. Pads or bumps are the chip's.
+   * - IR-drop feed points
+     - Sign-off fed the top's TopMetal2 straps only at their die-edge ends and
+       each partition only where those straps cross it (see Power). The drop
+       from the chip's supply to those points is the chip's.
+   * - Port drivers and loads
+     - Taken from the constraints (``sg13g2_buf_4`` on every input, 10 fF on
+       the stream outputs, 20 fF on the APB outputs and ``scan_out``).
+   * - Switching activity for power
+     - Sign-off's power figure uses the activity of the testbench's workload run
+       (``+test=workload``). No activity of the chip was given.
+   * - Clock tree above the block
+     - The chip's, with the figures above.
+   * - Antenna on nets into the block
+     - The LEF views carry the pins' antenna areas for the chip's router to use.
+   * - Exceptions in the top's views
+     - The view writer leaves out exceptions that name ``-to`` or ``-through``,
+       which here are the bounds between ``pclk`` and ``clk``. Pin paths near
+       the crossings can read tighter in the views than in the block.
+   * - Capture timing in test mode
+     - Not constrained, see Scan and test.
+
+Hand-off files
+--------------
+
+``make handoff`` gathers the files below in ``build/handoff/``, reads each view
+back with a tool that did not write it (``make handoff-readback``), and lists
+every file with its size, SHA-256 and what made it in ``build/handoff/MANIFEST``.
+Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``tga_port/tga_port.gds``, ``tga_top/tga_top.gds``
+     - layout, with every cell, memory and (at the top) partition
+     - KLayout, streaming the routed DEF with the kit's and the partition's GDS
+       (``flow/merge_gds.py``)
+   * - ``tga_port/tga_port.lef``, ``tga_top/tga_top.lef``
+     - abstract, every used layer blocked over the block, pins with antenna
+       data
+     - the router from the routed database (``flow/abstract.tcl``, for the top
+       through ``scripts/block_views.tcl``)
+   * - ``<level>/<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing view of one corner each, written with the clock pins undriven
+     - the router, one session for each corner, after extraction
+       (``flow/abstract.tcl``)
+   * - ``<level>/<level>.v``
+     - routed netlist, fill cells included
+     - the router (``flow/final.tcl``)
+   * - ``<level>/<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics of each corner. The corner's spread of 1.12
+       (slow) or 0.88 (fast) stands in the ``*C_UNIT`` line
+     - the router's extraction with the kit's rules, in the session that wrote
+       the corner's view (``flow/extract.tcl``)
+   * - ``<level>/<level>.func.sdc``, ``<level>/<level>.shift.sdc``
+     - constraints of each mode, as committed. They source
+       ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the reader must
+       provide
+     - ``constraints/``
+   * - ``sky130/tga_top.v``
+     - sky130 reference netlist of the whole chip at 12 ns
+     - synthesis (``make sky130``)
+   * - ``checks/trace.log``
+     - the workload on the sky130 reference and the routed IHP netlists,
+       compared at every port in every cycle
+     - ``make check-trace``
+   * - ``checks/readback.log``
+     - the read-back of every view
+     - ``make handoff-readback``
+   * - ``MANIFEST``
+     - size, SHA-256 and maker of each file above
+     - ``scripts/handoff_manifest.py``

@@ -1,0 +1,224 @@
+Hand-off views
+==============
+
+``make handoff THREADS=4`` ran at commit 7757bf0 on the routed build of both
+levels, whose layout stages were reused because their inputs had not changed.
+The final DEF, GDS and timing of the partition and the top's views were written
+again, the sky130 reference was synthesized, and the trace comparison and the
+read-back ran. The whole target took 2 minutes 8 seconds and left 25 files and
+a MANIFEST in ``build/handoff/``. The only tracked files that differed from the
+commit were the two limits files copied from the lock.
+
+::
+
+    # Catskill-TGA hand-off from commit 7757bf0
+    # tracked files changed in the working tree: signoff/tga_port.limits.toml signoff/tga_top.limits.toml
+    # size in bytes, sha256, file, what made it
+      24507274  2ec45d13d8f7...  tga_port/tga_port.gds  routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py)
+        116977  0c53886fd617...  tga_port/tga_port.lef  abstract of the routed database by the router (flow/abstract.tcl)
+        625754  a0f0e1bb73ec...  tga_port/tga_port_slow.lib  timing model of the routed database at the slow corner by the router (flow/abstract.tcl)
+      26646527  da41f4cbddb9...  tga_port/tga_port_slow.spef  extraction of the routed database at the slow corner by the router (flow/extract.tcl)
+      63460966  7269f18ac426...  tga_top/tga_top.gds  routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py)
+        998486  ed370e74b8a8...  tga_top/tga_top_slow.lib  timing model of the routed database at the slow corner by the router (scripts/block_views.tcl)
+       9620392  b56903be77f4...  sky130/tga_top.v  sky130 reference netlist at 12 ns by synthesis (make sky130)
+           317  ab16d33a1816...  checks/trace.log  trace comparison of the sky130 reference and the routed netlists (make check-trace)
+
+The trace comparison passed on the routed netlists:
+
+::
+
+    trace: 52982 cycles in build/checks/trace/sky130.txt, 52982 in build/checks/trace/ihp.txt
+    trace: 0 cycles with an unknown port value in build/checks/trace/ihp.txt
+    trace: PASS: 52982 cycles identical at every port
+
+Read-back
+---------
+
+Each view was read once by a tool that did not write it (``make
+handoff-readback``, log in ``build/handoff/checks/readback.log``). All 13
+read-backs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - What was held
+     - Result
+   * - GDS of both levels
+     - KLayout
+     - one top cell of the level's name, a cell for each of the DEF's masters
+       and none empty, a drawn layer for each metal and cut that the DEF routes
+       on, outline equal to the DEF's die and the LEF's size
+     - partition 340 cells, 56 masters, Metal1 to TopMetal1, 1,329.12 x
+       839.16 um. Top 380 cells, 63 masters, Metal1 to TopMetal2, 5,456.64 x
+       1,228.50 um
+   * - partition LEF and Liberty, each corner
+     - OpenROAD
+     - LEF, Liberty and netlist with the same 245 signal pins, the top's routed
+       netlist linked with them and its parasitics, slack within 10 ps of the
+       flow's own final timing
+     - see below
+   * - partition parasitics, each corner
+     - OpenROAD
+     - read with the partition's own netlist, no node left unmatched, slack
+       within 10 ps of the flow's own final timing
+     - see below
+   * - top LEF and Liberty, each corner
+     - OpenROAD
+     - LEF, Liberty and netlist with the same 416 signal pins, linked in a chip
+       of one instance with the top's constraints
+     - see below
+   * - top parasitics, each corner
+     - OpenROAD
+     - read with the top's netlist in the partition's read-back above
+     - no node left unmatched
+   * - routed netlists
+     - the equivalence checker
+     - routed netlist against the RTL, scan held off, scan outputs taken off
+       both. At the top the partitions are boxes compared at their pins
+     - partition and top equivalent
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design as read back, func mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Flow's own final timing (ns)
+   * - top with the partition's view and the top's parasitics
+     - slow
+     - +0.529
+     - +0.264
+     - +0.527, +0.264
+   * -
+     - typ
+     - +2.309
+     - +0.151
+     - not reported
+   * -
+     - fast
+     - +3.000
+     - +0.079
+     - +3.000, +0.079
+   * - partition with its own parasitics
+     - slow
+     - +0.634
+     - +0.332
+     - +0.633, +0.331
+   * -
+     - typ
+     - +2.095
+     - +0.205
+     - not reported
+   * -
+     - fast
+     - +2.693
+     - +0.121
+     - +2.693, +0.121
+   * - chip of one top on the top's view, ideal clocks
+     - slow
+     - +1.432
+     - +0.457
+     - not comparable
+   * -
+     - typ
+     - +2.532
+     - +0.262
+     - not comparable
+   * -
+     - fast
+     - +3.171
+     - +0.156
+     - not comparable
+
+The two timers part by at most 2 ps. The equivalence checker gave:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, test_mode=0;
+      the run starts from a reset, 4 ticks of clk: rst_n=0; ... boxes, compared at their pins alone: 3
+    readback-equivalence: PASS: tga_port
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, test_mode=0;
+      the run starts from a reset, no tick of any clock counted: rst_n=0, presetn=0, all at once; ...
+      control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their
+      pins alone: 6; instances dropped: 0 in the golden, 106107 in the candidate; cells of the
+      candidate that only load a net let off: 976
+    readback-equivalence: PASS: tga_top
+
+The 106,107 instances dropped at the top are its fill cells, and the 976 cells let
+off are its antenna diodes. At the top the first partition's scan inputs were put
+back on the scan pins in the checked copy, as in the RTL (``tools/README.rst``).
+
+Bad inputs
+----------
+
+``make handoff-readback-fails`` gave each read-back one bad copy, and each was
+rejected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Message
+   * - partition GDS cut at 10 MB
+     - ``readback-gds: FAIL: ... tga_port.gds cannot be read: Unexpected end-of-file (position=9999996, ...)``
+   * - partition LEF cut at line 2,000
+     - ``[ERROR ODB-0292] LEF data from ... tga_port.lef is discarded due to errors``
+   * - partition slow Liberty cut at line 3,000
+     - ``[ERROR STA-0164] ... tga_port_slow.lib line 3001, syntax error``
+   * - fast parasitics given as the slow ones
+     - setup WNS +0.740 ns against the flow's +0.633 ns, ``the read-back differs from the flow's timing``
+   * - partition netlist with ``tx_tdata[0]`` and ``tx_tdata[1]`` crossed
+     - ``Found difference for PO: tx_tdata[0]``, ``Verdict: NOT-EQUIVALENT (exit 1)``
+
+With the hand-off folder missing, every read-back failed on its first file
+(exit 1 or 2). An early version of the target, whose command lines could not
+be started, failed every GDS and view read-back with exit 127.
+
+Found on the way
+----------------
+
+The copied build held top views written before the top was last routed, with
+an earlier die. The GDS read-back, first run by hand on the build as copied,
+stopped on them:
+
+::
+
+    readback-gds: outline GDS 0.000 0.000 5456.640 1228.500, DEF 0.000 0.000 5456.640 1228.500, LEF 0.000 0.000 5529.600 1239.840 um
+    readback-gds: FAIL: the GDS outline differs from the LEF size
+
+``make handoff`` then wrote the top's views, parasitics and final timing again
+from the routed database, and the read-back passed.
+
+The top's constraints drive ``clk`` and ``pclk`` with an ``sg13g2_buf_4``, so
+its views are now written through ``scripts/block_views.tcl``, which keeps that
+driver off the clock ports as the partition's constraints do when
+``TIMING_VIEW`` is set. The written constraints were seen without the clock
+drivers (219 driving-cell lines against 221). A slow view written with the
+drivers was byte for byte the same as one without, so the router's view writer
+does not count the driver into the arcs here.
+
+The view writer warns that it leaves out path exceptions with ``-through`` or
+``-to``, which in the top are the bounds between ``pclk`` and ``clk``. The
+integration notes list this.
+
+Not checked
+-----------
+
+* KLayout both streamed and read back the GDS. The read-back holds it to the
+  DEF and LEF as text, not to KLayout's own reading of the DEF. DRC and LVS
+  were not run on the hand-off GDS. The whole sign-off runs at 960c600 ran them
+  on a layout built from the same RTL, constraints and flow.
+* The views were timed in the ``func`` mode only. The ``shift`` constraints
+  were copied, not read back.
+* The top's views were timed only in a chip of one instance with ideal clocks,
+  so their slack is that of the port paths and cannot be compared with the
+  routed top.
+* The view's latest ``clk`` insertion at the slow corner (2.259 ns) lies
+  0.25 ns below the latest register of the routed report (2.506 ns). The cause
+  was not found.
+* The typical corner has no final timing of the flow, so its read-back is held
+  to nothing but a clean read and a slack.
+* The trace comparison leaves out ``scan_out``, as in ``runs/checks.rst``.
