@@ -283,7 +283,7 @@ handoff-readback:
 	$(foreach level,tga_port tga_top,\
 	    $(call run_check,readback netlist $(level),$(READBACK)/equivalence_$(level).log,\
 	        $(MAKE) --no-print-directory readback-equivalence-$(level)); ) \
-	grep -h 'readback-[a-z]*: \|Verdict' $(READBACK)/gds_*.log $(READBACK)/views_*.log $(READBACK)/parasitics_*.log \
+	grep -h '^readback-[a-z]*: ' $(READBACK)/gds_*.log $(READBACK)/views_*.log $(READBACK)/parasitics_*.log \
 	    $(READBACK)/equivalence_*.log; \
 	exit $$failed
 
@@ -294,7 +294,8 @@ $(READBACK)/eq_tga_port/in/net.v: FORCE
 	python3 scripts/equivalence_netlist.py $(HANDOFF)/tga_port/tga_port.v $@ --remove-port scan_out
 PORT_MEMORY_LIBS := $(foreach memory,$(PORT_MEMORIES),$(call memory_lib,$(memory)))
 readback-equivalence-tga_port: $(READBACK)/eq_tga_port/in/net.v
-	$(call equivalence,tga_port,$(READBACK)/eq_tga_port,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,scan_out,$(PORT_MEMORY_LIBS))
+	$(call equivalence,tga_port,$(READBACK)/eq_tga_port,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,scan_out,$(PORT_MEMORY_LIBS)) \
+	    || { echo "readback-equivalence: tga_port not proved, exit $$?"; exit 1; }
 	@echo "readback-equivalence: PASS: tga_port"
 
 $(READBACK)/eq_tga_top/in/net.v: FORCE
@@ -305,7 +306,8 @@ $(READBACK)/eq_tga_top/in/net.v: FORCE
 readback-equivalence-tga_top: EQ_CONTROL_RULE = off
 TOP_MEMORY_LIBS := $(foreach memory,$(TOP_MEMORIES),$(call memory_lib,$(memory)))
 readback-equivalence-tga_top: $(READBACK)/eq_tga_top/in/net.v
-	$(call equivalence,tga_top,$(READBACK)/eq_tga_top,clk pclk,scan_en: 0$(comma) test_mode: 0,rst_n: 0$(comma) presetn: 0,scan_out,$(TOP_MEMORY_LIBS),tga_port)
+	$(call equivalence,tga_top,$(READBACK)/eq_tga_top,clk pclk,scan_en: 0$(comma) test_mode: 0,rst_n: 0$(comma) presetn: 0,scan_out,$(TOP_MEMORY_LIBS),tga_port) \
+	    || { echo "readback-equivalence: tga_top not proved, exit $$?"; exit 1; }
 	@echo "readback-equivalence: PASS: tga_top"
 
 # Each read-back must reject a bad copy of one view: a GDS, a LEF and a Liberty cut short,
@@ -334,7 +336,7 @@ handoff-readback-fails:
 	    -e 's/CROSSED_BIT/tx_tdata[1]/g' $(HANDOFF)/tga_port/tga_port.v > $(BAD_HANDOFF)/tga_port/tga_port.v
 	@$(MAKE) --no-print-directory readback-equivalence-tga_port HANDOFF=$(BAD_HANDOFF) READBACK=$(READBACK_FAILS) \
 	    > $(READBACK_FAILS)/netlist.log 2>&1; \
-	$(call reject,readback netlist on crossed data bits,$(READBACK_FAILS)/netlist.log,Verdict: NOT-EQUIVALENT)
+	$(call reject,readback netlist on crossed data bits,$(READBACK_FAILS)/netlist.log,^readback-equivalence: tga_port not proved$(comma) exit 1$$)
 
 # PICTURES
 OPENROAD ?= openroad
