@@ -5,7 +5,7 @@ Integration notes
 and the APB host to the north. These notes give what chip integration needs
 beyond the interface description.
 
-The measured figures below come from ``make handoff`` at commit 7757bf0, whose
+The measured figures below come from ``make handoff`` at commit c2699f2, whose
 read-back log is quoted in ``runs/handoff.rst``. The layout is the routed top of
 that build, die 5,456.64 x 1,228.50 um, partitions 1,329.12 x 839.16 um.
 

@@ -1,17 +1,17 @@
 Hand-off views
 ==============
 
-``make handoff THREADS=4`` ran at commit 7757bf0 on the routed build of both
+``make handoff THREADS=4`` ran at commit c2699f2 on the routed build of both
 levels, whose layout stages were reused because their inputs had not changed.
 The final DEF, GDS and timing of the partition and the top's views were written
 again, the sky130 reference was synthesized, and the trace comparison and the
-read-back ran. The whole target took 2 minutes 8 seconds and left 25 files and
+read-back ran. The whole target took 2 minutes 17 seconds and left 25 files and
 a MANIFEST in ``build/handoff/``. The only tracked files that differed from the
 commit were the two limits files copied from the lock.
 
 ::
 
-    # Catskill-TGA hand-off from commit 7757bf0
+    # Catskill-TGA hand-off from commit c2699f2
     # tracked files changed in the working tree: signoff/tga_port.limits.toml signoff/tga_top.limits.toml
     # size in bytes, sha256, file, what made it
       24507274  2ec45d13d8f7...  tga_port/tga_port.gds  routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py)
@@ -133,23 +133,17 @@ read-backs passed.
      - +0.156
      - not comparable
 
-The two timers part by at most 2 ps. The equivalence checker gave:
+The two timers part by at most 2 ps.
 
-::
-
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, test_mode=0;
-      the run starts from a reset, 4 ticks of clk: rst_n=0; ... boxes, compared at their pins alone: 3
-    readback-equivalence: PASS: tga_port
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, test_mode=0;
-      the run starts from a reset, no tick of any clock counted: rst_n=0, presetn=0, all at once; ...
-      control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their
-      pins alone: 6; instances dropped: 0 in the golden, 106107 in the candidate; cells of the
-      candidate that only load a net let off: 976
-    readback-equivalence: PASS: tga_top
-
-The 106,107 instances dropped at the top are its fill cells, and the 976 cells let
-off are its antenna diodes. At the top the first partition's scan inputs were put
-back on the scan pins in the checked copy, as in the RTL (``tools/README.rst``).
+The equivalence checker proved both routed netlists equal to the RTL, with
+``scan_en`` and ``test_mode`` held at 0 and from a reset. The partition was run
+with ``rst_n`` held for four ``clk`` cycles and three boxes (its memories)
+compared at their pins, in 4 seconds. The top was run with both resets held,
+six boxes (four partitions and two memories) and the guard against pulses off,
+since it has two clocks, in 8 seconds. At the top the checker dropped the
+106,107 fill cells and let off the 976 antenna diodes, which only load a net.
+The first partition's scan inputs were put back on the scan pins in the checked
+copy, as in the RTL (``tools/README.rst``).
 
 Bad inputs
 ----------
@@ -171,7 +165,8 @@ rejected:
    * - fast parasitics given as the slow ones
      - setup WNS +0.740 ns against the flow's +0.633 ns, ``the read-back differs from the flow's timing``
    * - partition netlist with ``tx_tdata[0]`` and ``tx_tdata[1]`` crossed
-     - ``Found difference for PO: tx_tdata[0]``, ``Verdict: NOT-EQUIVALENT (exit 1)``
+     - ``readback-equivalence: FAIL: tga_port, exit 1``, the checker having found
+       ``tx_tdata[0]`` different
 
 With the hand-off folder missing, every read-back failed on its first file
 (exit 1 or 2). An early version of the target, whose command lines could not
