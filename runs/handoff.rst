@@ -1,13 +1,14 @@
 Hand-off views
 ==============
 
-``make handoff THREADS=4`` ran at commit c2699f2 on the routed build of both
-levels, whose layout stages were reused because their inputs had not changed.
-The final DEF, GDS and timing of the partition and the top's views were written
-again, the sky130 reference was synthesized, and the trace comparison and the
-read-back ran. The whole target took 2 minutes 17 seconds and left 25 files and
-a MANIFEST in ``build/handoff/``. The only tracked files that differed from the
-commit were the two limits files copied from the lock.
+``make handoff THREADS=4`` ran at commit c2699f2 on a copy of the routed build
+of both levels, whose layout stages were reused because their inputs had not
+changed. Earlier runs of the target on that copy had written the partition's
+final DEF, GDS and timing, the top's views, parasitics and timing, and the
+sky130 reference again, so the last run found them up to date and spent its
+time on the trace comparison and the read-back. It took 2 minutes 17 seconds
+and left 25 files and a MANIFEST in ``build/handoff/``. The only tracked files
+that differed from the commit were the two limits files copied from the lock.
 
 ::
 
