@@ -1,12 +1,14 @@
 # Cells that placement and repair add to a level, counted by class against the synthesized
 # netlist, and the nets whose buffer trees are largest. Run in the router's shell with
 # IN_DB (a placed or routed database), REFERENCE (the synthesized netlist) and optionally
-# TOP_NETS, the number of nets and groups listed.
+# BLOCKS, the hardened blocks placed in the level, and TOP_NETS, the number of nets and
+# groups listed.
 read_db $::env(IN_DB)
 source flow/scan_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set top_nets [expr {[info exists ::env(TOP_NETS)] ? $::env(TOP_NETS) : 25}]
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
 
 # REFERENCE NETLIST
 set channel [open $::env(REFERENCE)]
@@ -92,7 +94,7 @@ foreach inst [$block getInsts] {
 set removed 0
 foreach name [dict keys $reference] {
     if {![dict exists $present $name] && ![string match RM_* [dict get $reference $name]] &&
-        [dict get $reference $name] ne "tga_port"} {
+        [dict get $reference $name] ni $blocks} {
         incr removed
     }
 }
@@ -158,11 +160,25 @@ proc count {class} {
     global counts
     dict incr counts $class
 }
+# Ties are split by what they hold: flop pins, which share a tie, or memory and block
+# pins, which the repair gives a tie each.
+set tie_loads [dict create]
 set tree [dict create]
 foreach inst $added {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_tie* $master]} {
-        count ties
+        set output [output_of $inst]
+        set loads [expr {$output eq "" ? 0 : [llength [[$output getNet] getITerms]] - 1}]
+        set class "ties on cell pins"
+        if {$output ne ""} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set class "ties on memory and block pins"
+                }
+            }
+        }
+        count $class
+        dict incr tie_loads $class $loads
         continue
     }
     if {[string match sg13g2_dllrq* $master]} {
@@ -187,8 +203,8 @@ foreach inst $added {
 }
 
 # Trees are classed by what they join: more than wide_fanout loads make a wide net (scan
-# enable, resets), a partition pin at either end a net between the band and the
-# partitions, and a die pin one of the stream or north port nets.
+# enable, resets), a pin of a hardened block at either end a net to the blocks, and a
+# pin of the level a port net.
 set wide_fanout 64
 set net_rows {}
 dict for {root insts} $tree {
@@ -199,7 +215,7 @@ dict for {root insts} $tree {
         if {$inst eq "NULL"} {
             set inst [$block findInst [join [lrange [split $name /] 0 end-1] /]]
         }
-        if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "tga_port"} {
+        if {$inst ne "NULL" && [[$inst getMaster] getName] in $blocks} {
             lappend partition_pins $name
         }
     }
@@ -224,8 +240,11 @@ dict for {root insts} $tree {
         lappend ys [$box yCenter]
         if {$load_kind eq "port"} {
             set port_load 1
-        } elseif {$is_block && [string match u_port* $load_name]} {
-            lappend partition_pins $load_name
+        } elseif {$is_block} {
+            set load_inst [$block findInst [join [lrange [split $load_name /] 0 end-1] /]]
+            if {$load_inst ne "NULL" && [[$load_inst getMaster] getName] in $blocks} {
+                lappend partition_pins $load_name
+            }
         }
     }
     set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
@@ -234,14 +253,14 @@ dict for {root insts} $tree {
     if {[llength $xs] > $wide_fanout} {
         set class "repair on wide fanout nets"
     } elseif {[llength $partition_pins]} {
-        set class "repair on band to partition nets"
+        set class "repair on nets to blocks"
         if {$kind eq "net" || [regexp {^_[0-9]+_/} $name] || ![dict exists $reference [lindex [split $name /] 0]]} {
             set label [lindex [lsort $partition_pins] 0]
         }
     } elseif {$kind eq "port" || $port_load} {
         set class "repair on port nets"
     } else {
-        set class "repair on band nets"
+        set class "repair on own nets"
     }
     foreach inst $insts {
         count $class
@@ -253,9 +272,15 @@ dict for {root insts} $tree {
 set total [expr {[dict size $present] + [llength $added]}]
 puts [format "added: %d cells against %d in the reference, %d added, %d removed, %d resized, %d fill and antenna cells apart" \
     $total [expr {$total - [llength $added] + $removed}] [llength $added] $removed $resized $fill]
-foreach class {"port buffers" ties "lockup latches" "clock tree" "repair on wide fanout nets" \
-    "repair on band to partition nets" "repair on port nets" "repair on band nets" "restructured logic"} {
-    puts [format "added: %-34s %6d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
+foreach class {"port buffers" "ties on cell pins" "ties on memory and block pins" "lockup latches" \
+    "clock tree" "repair on wide fanout nets" "repair on nets to blocks" "repair on port nets" \
+    "repair on own nets" "restructured logic"} {
+    set number [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
+    if {[dict exists $tie_loads $class]} {
+        puts [format "added: %-34s %6d  holding %d pins" $class $number [dict get $tie_loads $class]]
+    } else {
+        puts [format "added: %-34s %6d" $class $number]
+    }
 }
 
 # Nets are grouped by their name with bit indices removed, so a bus shows as one line.
