@@ -16,7 +16,8 @@ set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 
 # PLACEMENT
-set place_density 0.62
+# Gathered well above the core's fill, the logic lets more flops share each reset tie.
+set place_density 0.90
 
 # CLOCK TREE
 set clock_skew 0.15
