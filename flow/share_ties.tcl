@@ -1,9 +1,9 @@
 # SHARED TIE CELLS
 # Placement has put a tie cell beside every load. Ties of one kind within the same
-# 30 um bin are merged, eight loads at most, so their wires stay short and their slew
+# 45 um bin are merged, eight loads at most, so their wires stay short and their slew
 # low while the partition does not carry a tie for every flop without a reset.
 set block [ord::get_db_block]
-set bin [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+set bin [expr {round(45.0 * [$block getDbUnitsPerMicron])}]
 set merged 0
 foreach {master_name pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set groups [dict create]
