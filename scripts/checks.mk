@@ -6,8 +6,8 @@ include tools/checks.mk
 
 .PHONY: checks checks-fails check-kit-cells check-kit-cells-fails check-reset-x check-reset-x-fails \
     check-scan-shift check-scan-shift-fails check-flat-timing check-flat-timing-fails \
-    check-trace check-trace-fails check-tm2-spacing check-tm2-spacing-fails \
-    check-supply-feeds check-supply-feeds-fails
+    check-trace check-trace-fails check-trace-sdf check-trace-sdf-slow check-trace-sdf-fast check-trace-sdf-fails \
+    check-tm2-spacing check-tm2-spacing-fails check-supply-feeds check-supply-feeds-fails
 
 CHECKS := $(BUILD)/checks
 
@@ -245,6 +245,88 @@ check-trace-fails: $(STAGE_MADE) $(call made,sky130)
 	@$(call trace_run,ihp with crossed bits,$(CHECKS)/trace/bad/ihp.f,$(CHECKS)/trace/bad/ihp.txt)
 	@tclsh scripts/compare_traces.tcl $(CHECKS)/trace/sky130.txt $(CHECKS)/trace/bad/ihp.txt > $(CHECKS)/trace/bad.log 2>&1; \
 	$(call reject,trace with crossed data bits,$(CHECKS)/trace/bad.log,first difference at cycle [0-9]+: tx0)
+
+# TRACE WITH DELAYS
+# The same workload on the routed IHP netlists with the delays and timing checks of one
+# corner, late values at slow and early ones at fast, against the sky130 trace. The chip
+# takes its clocks ahead of the bench by their mean arrival, which flow/write_sdf.tcl
+# writes beside the delays. The first TRACE_SDF_SETTLE_CYCLES cycles of the power-on reset
+# are left out of both traces and of the timing checks (see tests/trace_sdf_tb.sv). Each
+# corner passes only with the delays all put on, no violation after that, a passing bench
+# and an identical trace.
+TRACE_SDF := $(CHECKS)/trace_sdf
+TRACE_SDF_SETTLE_CYCLES := 2
+TRACE_SDF_PLUSARGS ?= +test=workload +seed=1 +period_ns=7.5
+IHP_TIMED_MODELS := $(filter-out +define+FUNCTIONAL,$(IHP_MODELS))
+trace_sdf_side = $(if $(filter fast,$(1)),min,max)
+
+$(TRACE_SDF)/tga_top_%.sdf: $(call made,$(PORT)/final.def $(TOP)/final.def $(PORT)/final_func_%.rpt $(TOP)/final_func_%.rpt) \
+    flow/write_sdf.tcl
+	@mkdir -p $(@D)
+	@$(call check_layout,flow/write_sdf.tcl,PORT_MEMORIES="$(PORT_MEMORIES)" TOP_MEMORIES="$(TOP_MEMORIES)" \
+	    PORT_NETLIST=$(PORT)/final.v TOP_NETLIST=$(TOP)/final.v PORT_SPEF=$(PORT)/final_func_$*.spef \
+	    TOP_SPEF=$(TOP)/final_func_$*.spef SDC=constraints/tga_top.func.sdc CORNER=$* OUT_SDF=$@,$(TRACE_SDF)/sdf_$*.log) \
+	    || { rm -f $@; tail -20 $(TRACE_SDF)/sdf_$*.log; exit 1; }
+	@grep -h '^sdf:' $(TRACE_SDF)/sdf_$*.log
+
+$(TRACE_SDF)/ihp.f: tb/tga_tb.sv tests/trace_sdf.sed FORCE
+	@mkdir -p $(@D)
+	@sed -f tests/trace_sdf.sed tb/tga_tb.sv > $(TRACE_SDF)/tga_tb.sv
+	@[ $$(grep -c 'trace_sdf_tb\.chip_p\?clk' $(TRACE_SDF)/tga_tb.sv) -eq 2 ] \
+	    || { echo "trace-sdf: FAIL: the bench no longer takes the chip clocks"; exit 1; }
+	@printf '%s\n' $(IHP_TIMED_MODELS) $(PORT)/final.v $(TOP)/final.v \
+	    $(patsubst tb/tga_tb.sv,$(TRACE_SDF)/tga_tb.sv,$(BENCH_FILES)) tests/trace_sdf_tb.sv > $@
+
+# $(call settled_trace,IN,OUT) keeps the trace lines after the settling cycles.
+define settled_trace
+awk -v skip=$(TRACE_SDF_SETTLE_CYCLES) '/^# end/ { print "# end after " lines " cycles"; next } \
+    /^#/ { print; next } $$1 > skip { print; lines++ }' $(1) > $(2)
+endef
+
+# $(call trace_sdf_run,CORNER,NAME,PLUSARGS) runs the workload on the annotated netlists
+# into NAME.txt and judges the annotation, the timing checks and the bench.
+define trace_sdf_run
+rm -f $(TRACE_SDF)/$(2).txt $(TRACE_SDF)/$(2)_checks.txt; \
+start=$$(date +%s); \
+leads=$$(awk '{ printf "+%s_lead_ns=%s ", $$1, $$2 }' $(TRACE_SDF)/tga_top_$(1).clocks); \
+timeout $(CHECK_TIMEOUT) $(call check_simulate_timed,$(TRACE_SDF)/ihp.f,trace_sdf_tb,1,$(TRACE_SDF)/tga_top_$(1).sdf,trace_sdf_tb.bench.dut,$(call trace_sdf_side,$(1)),$(TRACE_SDF)/$(2)_checks.txt,\
+    $(3) +settle_cycles=$(TRACE_SDF_SETTLE_CYCLES) $$leads +trace=$(TRACE_SDF)/$(2).txt) 2>&1 \
+    | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > $(TRACE_SDF)/$(2).log; \
+echo "trace-sdf: $(2): run took $$(( $$(date +%s) - start )) s"; \
+$(call timed_annotation,trace-sdf: $(2) annotation,$(TRACE_SDF)/$(2).log); \
+settled=$$(sed -n 's/^trace: settled at \([0-9]*\) ps$$/\1/p' $(TRACE_SDF)/$(2).log); \
+$(call timed_violations,trace-sdf: $(2) timing checks,$(TRACE_SDF)/$(2)_checks.txt,$$settled); \
+if grep -q '^BENCH PASS' $(TRACE_SDF)/$(2).log; then echo "trace-sdf: $(2) bench: PASS"; \
+else echo "trace-sdf: $(2) bench: FAIL"; grep -m 3 -E 'ERROR|error|BENCH' $(TRACE_SDF)/$(2).log; fi
+endef
+
+# $(call trace_sdf_check,CORNER) runs one corner against the sky130 trace that check-trace
+# has just written, and fails unless every verdict passes.
+define trace_sdf_check
+@mkdir -p $(TRACE_SDF)
+@{ $(call trace_sdf_run,$(1),$(1),$(TRACE_SDF_PLUSARGS)); } | tee $(TRACE_SDF)/$(1)_verdicts.log
+@$(call settled_trace,$(CHECKS)/trace/sky130.txt,$(TRACE_SDF)/sky130_settled.txt)
+@$(call settled_trace,$(TRACE_SDF)/$(1).txt,$(TRACE_SDF)/$(1)_settled.txt)
+@tclsh scripts/compare_traces.tcl $(TRACE_SDF)/sky130_settled.txt $(TRACE_SDF)/$(1)_settled.txt \
+    | sed 's/^trace:/trace-sdf: $(1) trace:/' | tee -a $(TRACE_SDF)/$(1)_verdicts.log
+@! grep -q ': FAIL' $(TRACE_SDF)/$(1)_verdicts.log
+endef
+
+check-trace-sdf: check-trace-sdf-slow check-trace-sdf-fast
+
+check-trace-sdf-slow: check-trace $(TRACE_SDF)/tga_top_slow.sdf $(TRACE_SDF)/ihp.f
+	$(call trace_sdf_check,slow)
+
+check-trace-sdf-fast: check-trace $(TRACE_SDF)/tga_top_fast.sdf $(TRACE_SDF)/ihp.f
+	$(call trace_sdf_check,fast)
+
+# The slow corner at a 6 ns clock, where paths of the ports' counters miss setup.
+check-trace-sdf-fails: $(TRACE_SDF)/tga_top_slow.sdf $(TRACE_SDF)/ihp.f
+	@mkdir -p $(TRACE_SDF)
+	@{ $(call trace_sdf_run,slow,bad,$(subst +period_ns=7.5,+period_ns=6.0,$(TRACE_SDF_PLUSARGS))); } \
+	    > $(TRACE_SDF)/bad_verdicts.log 2>&1; \
+	grep -q 'timing checks: PASS' $(TRACE_SDF)/bad_verdicts.log; \
+	$(call reject,trace-sdf at a 6 ns clock,$(TRACE_SDF)/bad_verdicts.log,timing checks: FAIL: [0-9]+ violations)
 
 # TOPMETAL2 SPACING
 # The kit's rule TM2.bR on the top, for straps and rings too. A placed DEF is read with
