@@ -21,7 +21,8 @@ module counter_rmw
   // SWEEP
   input  logic                clear,
   output logic                sweep_busy,
-  output logic                queue_busy
+  output logic                queue_busy,
+  output logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_room
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
@@ -206,6 +207,7 @@ module counter_rmw
   end
 
   assign queue_busy = (queue_count != '0);
+  assign queue_room = COUNT_BITS'(QUEUE_DEPTH) - queue_count;
   assign sweep_busy = clear || (sweep_active && (sweep_addr != 8'hFF));
 
 endmodule

@@ -21,10 +21,12 @@ module rx_checker
   // COUNTER UPDATES
   output logic                         upd_valid,
   output logic [7:0]                   upd_addr,
-  output logic [INC_BITS-1:0]          upd_inc
+  output logic [INC_BITS-1:0]          upd_inc,
+  input  logic [3:0]                   queue_room     // free entries of the update queue
 );
 
   localparam int ERROR_BITS = INC_BITS;
+  localparam int ROOM_KEPT = 4;        // queue entries beyond those owed: a frame end and a runt count
 
   // Class encoding, one bit each
   localparam int IN_ORDER = 0;
@@ -43,6 +45,8 @@ module rx_checker
   logic                   in_user;
 
   logic [2:0]             word_index;
+  logic                   runt_end;
+  logic                   frame_end;
   logic                   signature_ok;
   logic                   port_ok;
   logic                   stream_ok;
@@ -98,13 +102,19 @@ module rx_checker
   logic [ERROR_BITS-1:0]  due_errors;
   logic [2:0]             class_counter;
 
+  logic [1:0]             runt_count;
+  logic                   runt_issue;
+  logic [2:0]             frames_owed;
+  logic [3:0]             owed;
+  logic                   room;
+
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_tready <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      rx_tready <= 1'b1;
+      rx_tready <= room && ((runt_count == '0) || (due == '0));
       in_valid <= rx_tvalid && rx_tready;
     end
   end
@@ -131,6 +141,12 @@ module rx_checker
       end
     end
   end
+
+  // A frame of one or two words can end less than three cycles after the one
+  // before it, too soon for the result registers, so it bypasses them. Such a
+  // runt is always foreign.
+  assign runt_end = in_valid && in_last && (word_index < 3'd2);
+  assign frame_end = in_valid && in_last && !runt_end;
 
   assign known_stream = (32'(in_data[8 +: STREAM_BITS]) < STREAMS);
   assign in_seq = {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
@@ -242,7 +258,7 @@ module rx_checker
   always_ff @(posedge clk) begin
     if (in_valid) begin
       mismatch <= (word_index == 3'd7) ? ((in_data ^ prbs_word) & lane_mask) : 32'd0;
-      mismatch_last <= in_last;
+      mismatch_last <= frame_end;
     end
     if (mismatch_valid) begin
       error_count <= mismatch_bits;
@@ -268,7 +284,7 @@ module rx_checker
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_last) begin
+    if (frame_end) begin
       end_test <= (word_index == 3'd7) && signature_ok && port_ok && stream_ok;
       end_flagged <= in_user;
       end_stream <= stream;
@@ -355,7 +371,7 @@ module rx_checker
     end
   end
 
-  assign upd_valid = |due;
+  assign upd_valid = (due != '0) || runt_issue;
 
   always_comb begin
     if (due[0]) begin
@@ -364,9 +380,48 @@ module rx_checker
     end else if (due[1]) begin
       upd_addr = {due_stream, due_class};
       upd_inc = INC_BITS'(1);
-    end else begin
+    end else if (due[2]) begin
       upd_addr = {due_stream, CNT_RX_BIT_ERRORS};
       upd_inc = due_errors;
+    end else begin
+      upd_addr = {STREAM_BITS'(0), CNT_RX_STALE};
+      upd_inc = INC_BITS'(runt_count);
+    end
+  end
+
+  // RUNT COUNT
+  // Runts wait here and go out as one update in a cycle with no frame update
+  // due. The stream stops while they wait behind frame updates, so no more
+  // than three are ever held.
+  assign runt_issue = (runt_count != '0) && (due == '0) && room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      runt_count <= '0;
+    end else begin
+      runt_count <= (runt_issue ? 2'd0 : runt_count) + 2'(runt_end);
+    end
+  end
+
+  // FLOW CONTROL
+  // Every update of a frame already taken must find room in the queue, however
+  // long counter reads hold it up. A frame past the input register owes three
+  // at most, and the room kept covers a frame that ends in the next cycle,
+  // since frame ends are at least three cycles apart.
+  assign frames_owed = 3'(frame_end) + 3'(mismatch_valid && mismatch_last) + 3'(count_valid && count_last) +
+                       3'(total_valid);
+  assign owed = 4'(due[0]) + 4'(due[1]) + 4'(due[2]) + 4'(3 * frames_owed);
+  assign room = (5'(queue_room) >= (5'(owed) + 5'(ROOM_KEPT)));
+
+  // CHECKS
+  // An update never meets a full queue, and the queue stays empty through a
+  // sweep, so no update is dropped outside one. A frame result never
+  // overwrites updates still due, and the runt count never wraps.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      update_kept : assert (!(upd_valid && (queue_room == '0)));
+      due_kept : assert (!(total_valid && ($countones(due) > 1)));
+      runt_kept : assert (!(runt_end && !runt_issue && (runt_count == 2'd3)));
     end
   end
 

@@ -92,6 +92,8 @@ module tga_port
   logic                   unused_rx_read_valid;
   logic                   tx_queue_busy;
   logic                   unused_rx_queue_busy;
+  logic [2:0]             unused_tx_queue_room;
+  logic [3:0]             rx_queue_room;
 
   // RESET
   tga_reset_sync u_reset_sync (
@@ -210,7 +212,8 @@ module tga_port
     .rx_tready(rx_tready),
     .upd_valid(rx_upd_valid),
     .upd_addr(rx_upd_addr),
-    .upd_inc(rx_upd_inc)
+    .upd_inc(rx_upd_inc),
+    .queue_room(rx_queue_room)
   );
 
   // COUNTERS
@@ -228,7 +231,8 @@ module tga_port
     .rd_data(cnt_tx_data),
     .clear(read_clear),
     .sweep_busy(tx_sweep),
-    .queue_busy(tx_queue_busy)
+    .queue_busy(tx_queue_busy),
+    .queue_room(unused_tx_queue_room)
   );
 
   counter_rmw #(
@@ -245,7 +249,8 @@ module tga_port
     .rd_data(cnt_rx_data),
     .clear(read_clear),
     .sweep_busy(rx_sweep),
-    .queue_busy(unused_rx_queue_busy)
+    .queue_busy(unused_rx_queue_busy),
+    .queue_room(rx_queue_room)
   );
 
   // Both arrays take every read together.
