@@ -177,9 +177,25 @@ names the bench run or check that shows the case.
        waits at most three holds.
      - bench ``test=workload`` (four ports meet at the unit in every round),
        the RTL assertion, every log record against the model
+   * - R14
+     - Runts lose counts. A test frame is followed by back-to-back frames of
+       one word. The first ends one cycle after the test frame and overwrites
+       its flags before its result is formed, and the checker gives each
+       result three cycles for its updates. The test frame counts as foreign,
+       and its good, class and bit-error counts are lost. Updates that meet
+       the 8-entry receive queue full, while counter reads hold it up, are
+       dropped as well.
+     - serious
+     - Frames of one or two words bypass the result registers and are summed
+       into one update of receive counter 7 of stream 0. ``rx_tready`` falls
+       while the queue lacks room for the updates owed plus four, and while a
+       runt sum waits behind a longer frame's updates. Frames of eight words
+       or more see no change in throughput.
+     - bench ``test=runts``, RTL assertions in every run
 
 R13 came from a later review of the change that shares the verdict unit, held
-to the same rules as the first two.
+to the same rules as the first two. R14 was found in the receive checker after
+the RTL freeze, and its fix changed the RTL.
 
 Not taken: fixing ``STREAMS`` at 16 with a range of 8 to 21 was proposed for
 R6. The requirements accept 8 to 32, and R6's fix keeps the whole range.

@@ -95,12 +95,17 @@ While ``txN_tvalid`` is high and ``txN_tready`` low, the transmit data, keep
 and last signals hold their values. The MAC may hold ``txN_tready`` low for
 any number of cycles, also in the middle of a frame. ``rxN_tuser`` is read
 only with ``rxN_tlast``. The MAC delivers frames of 15 to 379 words. A shorter
-frame is outside this interface: the checker counts it as foreign, but a run of
-back-to-back frames of one or two words can fill the receive update queue, and
-counts are then lost.
+frame is outside this interface. It is still counted, as foreign where it has
+fewer than 8 words, and no count is lost whatever the lengths of the frames
+around it.
+``rxN_tready`` falls, between frames or within one, only while the receive
+counters could not yet take the updates of another frame (see Receive flow
+control in the specification). Without counter reads during traffic it stays
+high for frames of eight words or more.
 
 In core reset ``txN_tvalid`` and ``rxN_tready`` are 0, so no stream transfer
-takes place while the logic behind it is in reset.
+takes place while the logic behind it is in reset. ``rxN_tready`` rises one
+cycle after the partition leaves reset.
 
 The APB slave follows APB3 with wait states. ``paddr[1:0]`` are ignored and
 every register is 32 bits wide. An access to an unmapped address, a write to a

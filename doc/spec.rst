@@ -262,9 +262,10 @@ Receive path
 ------------
 
 The receive stream is registered once at the partition's edge.
-``rx_tready`` comes from a register and is 1 whenever the partition is out of
-reset. The checker finds the test tag, looks up the stream's sequence state,
-and classifies the frame.
+``rx_tready`` comes from a register. It is 0 in core reset and, out of reset,
+falls only for flow control (see Receive flow control below). The checker
+finds the test tag, looks up the stream's sequence state, and classifies the
+frame.
 
 A frame is a test frame when it has at least one payload word (8 words), its
 signature is ``0x7E57``, its port field equals the partition's port number and
@@ -319,6 +320,40 @@ included, counting bit errors in kept lanes. The count is added to the
 stream's bit-error counter at the frame's end, for unflagged test frames of
 any class.
 
+Receive flow control
+~~~~~~~~~~~~~~~~~~~~
+
+The checker never loses a counter update of a frame that it has accepted,
+whatever the frame lengths and however long counter reads hold up the update
+queue. The result registers hold the up to three updates of one frame, which
+leave one a cycle 4 to 6 cycles after its last word is registered, so the ends
+of two frames that pass through them must be at least three cycles apart.
+
+A frame of three words or more keeps that distance by itself. A frame of one or
+two words, a runt, can end sooner, so it bypasses the result registers. A runt
+is always foreign. Runts are summed, and the sum is added to receive counter 7
+of stream 0 as one update in a cycle in which no update of a longer frame is
+due and the queue has room.
+
+``rx_tready`` is low in the cycle after one in which either of these holds:
+
+* The receive update queue has fewer free entries than the updates owed plus
+  four. A frame owes three updates in the four cycles from the one in which its
+  last word is in the input register, and after that the updates of its result
+  not yet issued. The four cover a frame that ends in the next cycle (three)
+  and a runt sum (one).
+* A runt sum waits while updates of a longer frame are due. This keeps the sum
+  at three or below.
+
+Without counter reads the queue holds at most one update, so a stream of
+frames of eight words or more never sees ``rx_tready`` low, and neither does a
+stream of runts. A runt that ends while a longer frame's updates are due holds
+it low for a few cycles, and frames of three to seven words can see it low at
+times. Counter reads that hold up the queue stop the stream at the latest once
+five updates wait in it, and it resumes when the reads end. Assertions in the RTL check in
+every simulation that no update meets a full queue, that a result never
+overwrites updates still due, and that the runt sum never wraps.
+
 Counters
 --------
 
@@ -360,7 +395,8 @@ modulo 2^32.
 A frame is sent when its last word is accepted (``tx_tvalid``, ``tx_tready``
 and ``tx_tlast`` high). Each counted event is one read-modify-write of one
 entry: an unflagged test frame updates up to three receive entries (good,
-class, bit errors when non-zero), a duplicate or stale frame one or two.
+class, bit errors when non-zero), a duplicate or stale frame one or two, and a
+runt sum one for up to three runts.
 
 The counter pipeline is the design's one loop. The read address is registered
 into the SRAM (cycle 0). The SRAM output, about 5.3 ns after the clock at the
@@ -376,14 +412,18 @@ value is forwarded.
 Updates wait in a queue (4 entries for transmit, 8 for receive) and enter the
 pipeline at one a cycle. A counter read from the top takes precedence over the
 queue, so its latency is fixed, and it returns the value after every update
-already issued to the pipeline. An update that finds the queue full is lost,
-which only a burst of more than about 30 back-to-back reads during
-minimum-size traffic could cause. The top reads only after the drain, and an
-APB read takes many ``clk`` cycles, so neither comes near that.
+already issued to the pipeline. A receive update always finds room, because
+the checker stops the receive stream before the queue could fill (see Receive
+flow control). A transmit update that finds the queue full is lost, which only
+a burst of more than about 30 back-to-back reads during minimum-size traffic
+could cause. The top reads only after the drain, and an APB read takes many
+``clk`` cycles, so neither comes near that.
 
 Transmit counters of a frame are issued 1 and 2 cycles after its last word is
 accepted, and receive counters 4 to 6 cycles after the last word is registered.
-The bytes sent are counted from ``tx_tkeep`` of the accepted words.
+A runt sum is issued 1 cycle after the runt's last word is registered at the
+earliest, and later while frame updates are due or the queue lacks room. The
+bytes sent are counted from ``tx_tkeep`` of the accepted words.
 
 Both arrays have no reset. After every core reset, and whenever the top
 requests it at trial start, both are swept to zero through port B in 256
