@@ -67,17 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=paced",
+      "+test=paced,prbs",
       "+test=one_stream",
       "+test=reset_trial",
       "+test=loss",
       "+test=templates",
       "+test=resets",
-      "+test=prbs",
       "+test=hold",
       "+test=line_rate",
       "+test=short_trials",
-      "+test=long_trial"
+      "+test=long_trial",
+      "+test=runts"
     ],
     "timescale": "1ns/1ps"
   },
