@@ -206,16 +206,25 @@ flow's final timing, and no router violations.
 
 At 0.90 the chip comes to 81,960 placed cells, 60 over the 81,900 that is 5%
 above the plan's 78,000. The 45 um tie bins would bring the partition to
-15,602 and the chip to 81,484 before the top's own ties are counted, but they
-change a script that the top shares, and the top was not built with them.
+15,602 and the chip to 81,484 before the top's own ties are counted.
+
+The 45 um bins were then taken for both levels (commit 749177a), because a tie
+net of eight loads within 45 um is still short and its slew low. With the
+receive flow control of commit 443aec3 as well, the build of both levels
+places the partition at 15,556 cells and the top at 19,015, so the chip
+places at 4 x 15,556 + 19,015 = 81,239 cells, 4.2% above 78,000. The flow's
+final timing of that build::
+
+    tga_port  final: func slow setup 0.730 (tns 0.000) hold 0.343 (tns 0.000)
+    tga_port  final: func fast setup 2.916 (tns 0.000) hold 0.103 (tns 0.000)
+    tga_top   final: func slow setup 0.608 (tns 0.000) hold 0.202 (tns 0.000)
+    tga_top   final: func fast setup 3.221 (tns 0.000) hold 0.056 (tns 0.000)
 
 Not checked
 -----------
 
-The top was not rebuilt against the new partition views. The partition's LEF
-is unchanged but for its antenna figures, and its timing views moved with
-the clock tree (latency about 0.1 ns shorter), so the top's timing and the
-hand-off files need a new build. The whole sign-off, the kit's DRC and LVS
+In the trials themselves the top was not rebuilt against the new partition
+views. The whole sign-off, the kit's DRC and LVS
 decks, antenna, IR drop and equivalence were not run on the change. Its
 wire length (-12.5%) and cell area (-1.0%) will move the ``record`` check
 against ``runs/signoff.csv`` until that file is updated from a whole run.
