@@ -192,10 +192,12 @@ route: port-route top-route
 gds: port-gds top-gds
 
 # SIGN-OFF
-# Every level is rebuilt to GDS first, the partition ahead of the top.
+# Every level is rebuilt to GDS first, the partition ahead of the top. SIGNOFF_FLAGS
+# takes --record after a change that moves the recorded figures, or --release.
+SIGNOFF_FLAGS ?=
 signoff: port-gds port-route views top-gds top-route
-	signoff run signoff/tga_port.toml
-	signoff run signoff/tga_top.toml
+	signoff run signoff/tga_port.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tga_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # HAND-OFF VIEWS
