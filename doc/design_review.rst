@@ -72,22 +72,30 @@ names the bench run or check that shows the case.
        about 2.6%.
      - serious
      - TopMetal1 straps also run over the south rows, joined to a TopMetal2
-       pair along them.
-     - sign-off grid and ir checks at the top
+       pair along them. The drop is judged with the TopMetal2 straps fed only
+       at their die-edge ends, and each partition only where they cross it.
+     - sign-off grid and ir checks at both levels with those feed points
+       (runs/ir.rst), and ``make check-supply-feeds``
    * - R8
      - The area estimate used 8.2 um2 per logic cell, below a nand2, so the
        drawn outline started at 55%, not 52%.
      - serious
      - 10 um2 per logic cell, and the first synthesis's measured area sets
-       the outline.
-     - utilization check on the floorplan
+       the outline. The outline of the RTL-freeze build is frozen in the
+       floorplan settings, so a later RTL change cannot move it.
+     - floorplan check, which reports the frozen core's starting utilization
+       (0.521), and the die-area goals of sign-off
    * - R9
      - ``STREAMS`` chosen on the synthesized count overshoots the placed
        total by about 8%, because tree buffers, ties and port buffers come
        later.
      - minor
      - ``STREAMS`` is set on the placed count of a partition after repair.
-     - cell counts in the runs table
+       The band and the partition are placed at higher target densities and
+       ties are shared over 45 um, which brings the chip to about 81,200
+       placed cells.
+     - cell counts in the runs table, runs/band.rst and
+       runs/partition_density.rst
    * - R10
      - A core reset while a read acknowledge crosses to ``pclk`` clears the
        read data, and the access completes without error and with wrong data.
