@@ -5,7 +5,7 @@ Integration notes
 and the APB host to the north. These notes give what chip integration needs
 beyond the interface description.
 
-The measured figures below come from ``make handoff`` at commit c2699f2, whose
+The measured figures below come from ``make handoff`` at commit 91f6f07, whose
 read-back log is quoted in ``runs/handoff.rst``. The layout is the routed top of
 that build, die 5,456.64 x 1,228.50 um, partitions 1,329.12 x 839.16 um.
 
@@ -450,7 +450,7 @@ At the top the partitions' own supply node drops at most 4.07 mV on VDD and
 partition sees about 0.37% on VDD and 0.33% on VSS of the 3% per rail.
 
 The figures come from ``signoff run signoff/NAME.toml --only ir`` with the
-configurations of commit 8eba7d3, on the layouts of the whole sign-off runs at
+configurations of commit 9e3ad88, on the layouts of the whole sign-off runs at
 960c600, at the typical corner (1.2 V) with the workload's power: 15.51 mW in
 each partition and 72.5 mW for the top with its partitions. The run record is
 runs/ir.rst. The drop from the chip's supply to the die edge is not part of

@@ -704,7 +704,7 @@ nets to the partitions and 2,585 on the band's own nets. The clock tree adds
 893 buffers, and hold repair and the repairs at global routing add 1,688, so
 the routed top has 21,657 cells without fill and antenna diodes. With the
 partition placed at 15,918 cells, the chip places at 4 x 15,918 + 19,076 =
-82,748 cells (runs/band.rst, commit 9eb33e1), against the plan's estimates of
+82,748 cells (runs/band.rst, commit d99cd49), against the plan's estimates of
 16,000 for a partition and 14,000 for the top, about 78,000 for the chip. The
 top therefore needs about 19,000 placed cells. Of the 5,231 cells that
 placement adds, 3,722 are repair buffers in the trees of ``scan_en`` and the

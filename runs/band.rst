@@ -6,7 +6,7 @@ added about 5,100 cells net. We counted them by class with
 ``scripts/added_cells.tcl``, which compares a placed or routed database with
 the synthesized netlist and traces every new buffer back to the driver that
 synthesis made. The baseline is the build of commit a5b4a9d, whose top layout
-is the one signed off at 960c600. The change is commit 9eb33e1, built from
+is the one signed off at 960c600. The change is commit d99cd49, built from
 that baseline with 4 threads. The figures below come from the flow's reports
 unless marked sign-off.
 
@@ -27,7 +27,7 @@ to 44 to 70 register loads and needs at least 6.
 
    * - Added at placement
      - Density 0.55 (a5b4a9d)
-     - Density 0.95 (9eb33e1)
+     - Density 0.95 (d99cd49)
    * - Port buffers
      - 414
      - 418
@@ -199,7 +199,7 @@ Result
 
    * - Figure
      - Density 0.55 (a5b4a9d)
-     - Density 0.95 (9eb33e1)
+     - Density 0.95 (d99cd49)
    * - Synthesized cells
      - 14,751
      - 14,751
@@ -237,7 +237,7 @@ Result
 The sign-off figures of the baseline are those of the whole run at 960c600.
 Those of the change come from ``signoff run --only`` with placement,
 electrical, slack, clocks and routing (all passed; clock latency 2.02 ns, skew
-0.34 ns, port skew 0.17 ns), and power with IR, on the routed top of 9eb33e1.
+0.34 ns, port skew 0.17 ns), and power with IR, on the routed top of d99cd49.
 The detailed router's first pass met more violations at 0.95 (13,002 against
 9,573) but cleared them in the first optimization pass, where the baseline
 needed five. ``make

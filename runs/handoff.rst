@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make handoff THREADS=4`` ran at commit c2699f2 on a copy of the routed build
+``make handoff THREADS=4`` ran at commit 91f6f07 on a copy of the routed build
 of both levels, whose layout stages were reused because their inputs had not
 changed. Earlier runs of the target on that copy had written the partition's
 final DEF, GDS and timing, the top's views, parasitics and timing, and the
@@ -12,7 +12,7 @@ that differed from the commit were the two limits files copied from the lock.
 
 ::
 
-    # Catskill-TGA hand-off from commit c2699f2
+    # Catskill-TGA hand-off from commit 91f6f07
     # tracked files changed in the working tree: signoff/tga_port.limits.toml signoff/tga_top.limits.toml
     # size in bytes, sha256, file, what made it
       24507274  2ec45d13d8f7...  tga_port/tga_port.gds  routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py)

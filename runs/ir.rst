@@ -26,7 +26,7 @@ Runs
 
 All runs used the build of the whole sign-off runs at 960c600 (the same two
 DEFs), ``signoff run ... --only ir -v`` with its own ``--out`` under build/.
-Before means the configuration of a5e1f41, after means that of 8eba7d3. Power is
+Before means the configuration of a5e1f41, after means that of 9e3ad88. Power is
 the workload's at the typical corner, 15.51 mW for a partition and 72.5 mW for
 the top with its partitions.
 

@@ -9,7 +9,7 @@ names the hardened blocks of the top and is empty for the partition)::
     IN_DB=build/tga_port/7_detail_place.odb REFERENCE=build/tga_port/1_synth.v \
         laypnr -exit -no_init -no_splash scripts/added_cells.tcl
 
-Run on the top's placed database of 9eb33e1 with ``BLOCKS=tga_port``, the
+Run on the top's placed database of d99cd49 with ``BLOCKS=tga_port``, the
 script gives the figures of ``runs/band.rst`` again. The baseline is the build
 folder at commit 96f7811, placed at a target density of 0.62. Rebuilt from
 the floorplan, it gives the same 15,918 cells. Every trial was built from that

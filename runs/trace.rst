@@ -7,7 +7,7 @@ kit's cell and memory models, and compares every port in every core cycle. Both
 runs are zero-delay. We added a run of the routed IHP netlists with the delays and
 timing checks extracted at the slow and at the fast corner, at 7.5 ns (133 MHz),
 against the same sky130 trace. The runs below were made with the checks of commit
-0b19a82 on the routed build of c741b32, 4 threads.
+bedbe45 on the routed build of c741b32, 4 threads.
 
 The simulator reads SDF, puts cell delays, wire delays and timing checks on the
 kit's cell models and on the timed memory models, and reports how much of the file
