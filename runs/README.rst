@@ -117,3 +117,58 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 423,715
      - 23,973
+   * - band.rst
+     - ``tga_top``, band at density 0.95
+     - d99cd49
+     - GDS, sign-off checks by group
+     - +0.662 (sign-off)
+     - 0
+     - +0.126
+     - 0
+     - 0 (router)
+     - 409,046
+     - 21,657
+   * - partition_density.rst
+     - ``tga_port``, density 0.90
+     - bebc9d0
+     - GDS, sign-off checks by group
+     - +0.689 (sign-off)
+     - 0
+     - +0.121
+     - 0
+     - 0 (router)
+     - 380,570
+     - 17,366
+   * - ir.rst
+     - both levels, feed points at the die edge and the crossings
+     - 9e3ad88
+     - IR on the layouts of 960c600
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 384,261 / 423,715
+     - 17,851 / 23,973
+   * - handoff.rst
+     - both levels, hand-off views and their read-back
+     - 91f6f07
+     - views of the routed levels
+     - +0.529 (read-back, flat)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - trace.rst
+     - ``tga_top`` with its partitions, simulated with SDF at slow and fast
+     - bedbe45
+     - routed, simulated
+     - no setup check failed
+     - not measured
+     - no hold check failed
+     - not measured
+     - not run
+     - not measured
+     - not measured
