@@ -39,4 +39,20 @@ specification or the bench's 40 s budget.
    * - calendar data bit 9 stuck at 1
      - calendar bits 14:5 are zero by the specification and never read
 
+After the receive flow control (commit 443aec3) and the bench's ``runts`` run
+(commit 22767fe), the draws gave 86.7% and 85% at the partition and 96.7% and
+95% at the top again, in ``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels. The survivors are of the
+families above. One mutant of the new logic survived a draw on the RTL before
+the ``runts`` run existed: the checker's test that no frame update is due,
+stuck at 1, which drops the hold while a runt sum waits. The ``runts`` run
+sends runts right behind test frames with bit errors, which is the case that
+shows it, but that mutant was not drawn again, so the run was not seen to
+catch it.
+
+The depth claim for the update queue came from a monitor run before the
+``runts`` run, which reads counters while runts arrive. It was not measured
+again, so a queue depth of two or more may now be reachable and the
+queue-order survivors may have a test.
+
 Not run: a mutant draw with another seed.
