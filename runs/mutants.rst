@@ -46,9 +46,10 @@ lock,design,bench,coverage,mutants`` at both levels. The survivors are of the
 families above. One mutant of the new logic survived a draw on the RTL before
 the ``runts`` run existed: the checker's test that no frame update is due,
 stuck at 1, which drops the hold while a runt sum waits. The ``runts`` run
-sends runts right behind test frames with bit errors, which is the case that
-shows it, but that mutant was not drawn again, so the run was not seen to
-catch it.
+sends runts right behind test frames with bit errors. Made by hand in a copy
+of the RTL at commit 22767fe, that mutant fails the ``runts`` run (``rx_tready
+never fell on port 0 away from counter reads``), and the other eleven runs
+pass.
 
 The depth claim for the update queue came from a monitor run before the
 ``runts`` run, which reads counters while runts arrive. It was not measured
