@@ -5,9 +5,12 @@ Integration notes
 and the APB host to the north. These notes give what chip integration needs
 beyond the interface description.
 
-The measured figures below come from ``make handoff`` at commit 91f6f07, whose
-read-back log is quoted in ``runs/handoff.rst``. The layout is the routed top of
-that build, die 5,456.64 x 1,228.50 um, partitions 1,329.12 x 839.16 um.
+The measured figures below come from ``make handoff`` on the release build at
+commit 0d593bd, whose read-back log is quoted in ``runs/handoff.rst``. The
+layout is the routed top of that build, die 5,456.64 x 1,228.50 um, partitions
+1,329.12 x 839.16 um. The supply drop alone comes from other runs, the whole
+sign-off runs at commit 22767fe, whose routed DEFs are the same files as those
+of 0d593bd (see Power).
 
 South edge pin order
 --------------------
@@ -73,10 +76,12 @@ and the budgets of the specification (Timing budgets) keep 225 ps of setup and
 The table gives the rising arrival of ``clk`` measured from the top's ``clk``
 pin. The arrival at the partitions' pins and at the top's own registers and
 memories comes from OpenROAD's timer on the routed top with its extracted
-parasitics and the partitions' views. The insertion inside a partition is read
-from the minimum and maximum clock tree paths of its Liberty view at the slew
-that its pin sees (0.023 to 0.056 ns). The routed figures carry the 0.95 early
-and 1.05 late derates of the constraints.
+parasitics and the partitions' views, as the read-back of the hand-off at
+0d593bd reports it (``build/readback/views_tga_port_<corner>.log``). The
+insertion inside a partition is read from the minimum and maximum clock tree
+paths of its Liberty view at the slew that its pin sees (0.023 to 0.053 ns).
+The routed figures carry the 0.95 early and 1.05 late derates of the
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -89,29 +94,30 @@ and 1.05 late derates of the constraints.
      - At the top's two memories (ns)
      - ``pclk`` at the top's 93 flops and 2 latches (ns)
    * - slow
-     - 0.658 to 0.765
-     - 1.166 to 1.357
-     - 1.824 to 2.122
-     - 1.959 to 2.506
-     - 2.028 to 2.355
-     - 0.328 to 0.392
+     - 0.560 to 0.700
+     - 1.127 to 1.281
+     - 1.688 to 1.980
+     - 1.778 to 2.414
+     - 1.970 to 2.180
+     - 0.309 to 0.353
    * - typ
-     - 0.415 to 0.494
-     - 0.745 to 0.860
-     - 1.160 to 1.354
-     - 1.247 to 1.593
-     - 1.289 to 1.477
-     - 0.208 to 0.254
+     - 0.371 to 0.487
+     - 0.716 to 0.819
+     - 1.087 to 1.307
+     - 1.138 to 1.530
+     - 1.254 to 1.395
+     - 0.201 to 0.229
    * - fast
-     - 0.274 to 0.338
-     - 0.490 to 0.577
-     - 0.764 to 0.916
-     - 0.840 to 1.072
-     - 0.868 to 0.976
-     - 0.139 to 0.176
+     - 0.266 to 0.365
+     - 0.488 to 0.561
+     - 0.755 to 0.926
+     - 0.775 to 1.026
+     - 0.848 to 0.953
+     - 0.140 to 0.161
 
 A chip-level timer sees the top through its own views. Their clock tree paths,
-at the slew that an ``sg13g2_buf_4`` gives at the pin, are:
+at the slew that an ``sg13g2_buf_4`` gives at the pin in a chip of one top
+(``build/readback/views_tga_top_<corner>.log`` of the same hand-off), are:
 
 .. list-table::
    :header-rows: 1
@@ -120,19 +126,19 @@ at the slew that an ``sg13g2_buf_4`` gives at the pin, are:
      - ``clk`` insertion in ``tga_top_<corner>.lib`` (ns)
      - ``pclk`` insertion in ``tga_top_<corner>.lib`` (ns)
    * - slow
-     - 1.733 to 2.259
-     - 0.314 to 0.342
+     - 1.690 to 2.272
+     - 0.299 to 0.309
    * - typ
-     - 1.106 to 1.441
-     - 0.198 to 0.222
+     - 1.088 to 1.439
+     - 0.194 to 0.201
    * - fast
-     - 0.733 to 0.975
-     - 0.133 to 0.154
+     - 0.756 to 0.964
+     - 0.136 to 0.143
 
-Note that the view's latest ``clk`` insertion lies 0.25 ns below the latest
-register of the routed report at the slow corner. The view's arcs to and from
-the pins carry each path's own clock arrival, so only a chip tree that balances
-against the view's figure sees the difference.
+Note that the view's latest ``clk`` insertion lies 0.14 ns below the latest
+register of the routed report at the slow corner (2.272 against 2.414 ns). The
+view's arcs to and from the pins carry each path's own clock arrival, so only a
+chip tree that balances against the view's figure sees the difference.
 
 What the chip's tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,23 +150,28 @@ What the chip's tree must provide
      - ``clk``
      - ``pclk``
    * - Pin capacitance (slow view)
-     - 0.110 pF
-     - 0.028 pF
+     - 0.024 pF
+     - 0.024 pF
    * - Edge at the pin that the timing assumes (the constraints' ``sg13g2_buf_4``), slow, typ, fast
-     - 0.188, 0.117, 0.073 ns
-     - 0.066, 0.043, 0.029 ns
+     - 0.061, 0.040, 0.027 ns
+     - 0.061, 0.039, 0.026 ns
    * - Largest transition that the views accept
-     - 0.98 ns
-     - 0.99 ns
+     - 0.998 ns
+     - 0.995 ns
    * - Source latency assumed outside the pin
      - none
      - none
    * - Point from which the port budgets count (mean arrival at the top's registers), slow, typ, fast
-     - 2.181, 1.382, 0.925 ns
-     - 0.357, 0.225, 0.153 ns
+     - 2.090, 1.332, 0.903 ns
+     - 0.329, 0.213, 0.150 ns
    * - Uncertainty, setup and hold
      - 225 ps, 50 ps
      - 225 ps, 50 ps
+
+The capacitance and the largest transition are those of ``tga_top_slow.lib``
+in the hand-off at 0d593bd. The edges and the mean arrivals were measured at
+the top's clock ports by the same read-back, on the routed top with the
+partitions' views.
 
 The constraints put no source latency on either clock. The port budgets count
 from the mean arrival of each clock at the top's registers, so the MACs' flops
@@ -202,8 +213,9 @@ Scan and test
 
 Scan is full scan with four chains. Chip chain k runs from ``scan_in[k]``
 through the top's own segment k and then chain k of ``u_port0``, ``u_port1``,
-``u_port2`` and ``u_port3`` to ``scan_out[k]``. The lengths below were traced in
-the routed netlists of the hand-off by ``scripts/scan_chains.tcl``.
+``u_port2`` and ``u_port3`` to ``scan_out[k]``. The lengths below were traced by
+``scripts/scan_chains.tcl`` in the routed netlists of the hand-off at 0d593bd,
+and they match the ``scan:`` lines of both levels' global placement logs.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +242,8 @@ the routed netlists of the hand-off by ``scripts/scan_chains.tcl``.
      - ``scan_lockup_2``
    * - 3
      - 891
-     - 990
-     - 4,851
+     - 992
+     - 4,859
      - none
 
 The 93 ``pclk`` flops of the top come first on chains 1 and 2. Each of these
@@ -426,35 +438,42 @@ Drop at the assumed feeds
      - Worst node and place (um)
    * - ``tga_port``
      - VDD
-     - 0.032% (0.38 mV)
+     - 0.039% (0.47 mV)
      - 2.0%
-     - ``clkbuf_5_15__f_clk`` (263.76, 672.33)
+     - ``hold8893`` delay cell (37.24, 673.16)
    * - ``tga_port``
      - VSS
-     - 0.033% (0.40 mV)
+     - 0.037% (0.44 mV)
      - 2.0%
-     - ``u_rx_counters.rd_data[12]`` flop (738.66, 782.16)
+     - ``clkbuf_4_7_0_clk`` (740.40, 661.89)
    * - ``tga_top``
      - VDD
-     - 0.411% (4.94 mV)
+     - 0.423% (5.07 mV)
      - 1.0%
-     - ``clkbuf_leaf_7_clk`` (2,605.20, 989.85)
+     - ``clkbuf_leaf_167_clk`` (2,649.19, 1,134.28)
    * - ``tga_top``
      - VSS
-     - 0.355% (4.25 mV)
+     - 0.371% (4.45 mV)
      - 1.0%
-     - ``clkbuf_leaf_117_clk`` (2,577.48, 1,129.84)
+     - ``_21442_`` gate (2,555.77, 1,137.47)
 
-At the top the partitions' own supply node drops at most 4.07 mV on VDD and
-3.60 mV on VSS (``u_port1``). Added to a partition's own drop, a cell inside a
+At the top the partitions' own supply node drops at most 3.97 mV on VDD and
+3.52 mV on VSS (``u_port1``). Added to a partition's own drop, a cell inside a
 partition sees about 0.37% on VDD and 0.33% on VSS of the 3% per rail.
 
-The figures come from ``signoff run signoff/NAME.toml --only ir`` with the
-configurations of commit 9e3ad88, on the layouts of the whole sign-off runs at
-960c600, at the typical corner (1.2 V) with the workload's power: 15.51 mW in
-each partition and 72.5 mW for the top with its partitions. The run record is
-runs/ir.rst. The drop from the chip's supply to the die edge is not part of
-these figures, because the feed points are taken as ideal.
+The figures come from the IR check of the whole sign-off runs at commit
+22767fe, which fed both levels at the points above. The drops are those of each
+level's ``report.json``, and the worst node is the lowest VDD voltage and the
+highest VSS voltage in ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
+same runs, as is the partitions' own node at the top. Several cells of the
+worst row share that voltage to the microvolt, filler cells among them, and
+the table names the logic cell that the report names. The routed DEFs of those
+runs are byte for byte those of the build at 0d593bd. The runs are at the
+typical corner (1.2 V) with the workload's power: 15.16 mW in each partition
+and 70.8 mW for the top with its partitions. How the feed points were chosen
+is recorded in runs/ir.rst, on the earlier layouts at 960c600. The drop from
+the chip's supply to the die edge is not part of these figures, because the
+feed points are taken as ideal.
 
 What the block leaves to the chip
 ---------------------------------

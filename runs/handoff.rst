@@ -218,3 +218,126 @@ Not checked
 * The typical corner has no final timing of the flow, so its read-back is held
   to nothing but a clean read and a slack.
 * The trace comparison leaves out ``scan_out``, as in ``runs/checks.rst``.
+
+Release build at 0d593bd
+------------------------
+
+``make handoff THREADS=4`` ran again at commit 0d593bd, on a copy of the two
+routed levels of the release build. The stamps of every layout stage matched
+the copy, and the checkout's files were dated before it, so no stage and none
+of the final DEF, GDS or timing was redone. The run wrote the top's views and
+parasitics at the three corners and the sky130 reference, then ran the trace
+comparison and the read-back, in about 3 minutes. The MANIFEST lists 25 files:
+
+::
+
+    # Catskill-TGA hand-off from commit 0d593bd
+    # tracked files changed in the working tree: none
+    # size in bytes, sha256, file, what made it
+
+The trace comparison passed with 52,982 identical cycles and no unknown port
+value. All 13 read-backs passed:
+
+::
+
+    readback gds tga_port: pass (build/readback/gds_tga_port.log)
+    readback gds tga_top: pass (build/readback/gds_tga_top.log)
+    readback views tga_port slow: pass (build/readback/views_tga_port_slow.log)
+    readback parasitics tga_port slow: pass (build/readback/parasitics_tga_port_slow.log)
+    readback views tga_top slow: pass (build/readback/views_tga_top_slow.log)
+    readback views tga_port typ: pass (build/readback/views_tga_port_typ.log)
+    readback parasitics tga_port typ: pass (build/readback/parasitics_tga_port_typ.log)
+    readback views tga_top typ: pass (build/readback/views_tga_top_typ.log)
+    readback views tga_port fast: pass (build/readback/views_tga_port_fast.log)
+    readback parasitics tga_port fast: pass (build/readback/parasitics_tga_port_fast.log)
+    readback views tga_top fast: pass (build/readback/views_tga_top_fast.log)
+    readback netlist tga_port: pass (build/readback/equivalence_tga_port.log)
+    readback netlist tga_top: pass (build/readback/equivalence_tga_top.log)
+
+The GDS read-back found 340 cells and 55 masters in the partition and 380
+cells and 62 masters at the top, with the outlines of the earlier build. Both
+routed netlists were proved equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design as read back, func mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Flow's own final timing (ns)
+   * - top with the partition's view and the top's parasitics
+     - slow
+     - +0.609
+     - +0.202
+     - +0.608, +0.202
+   * -
+     - typ
+     - +2.637
+     - +0.110
+     - not reported
+   * -
+     - fast
+     - +3.221
+     - +0.056
+     - +3.221, +0.056
+   * - partition with its own parasitics
+     - slow
+     - +0.731
+     - +0.341
+     - +0.730, +0.343
+   * -
+     - typ
+     - +2.454
+     - +0.220
+     - not reported
+   * -
+     - fast
+     - +2.916
+     - +0.102
+     - +2.916, +0.103
+   * - chip of one top on the top's view, ideal clocks
+     - slow
+     - +2.048
+     - +0.429
+     - not comparable
+   * -
+     - typ
+     - +2.915
+     - +0.247
+     - not comparable
+   * -
+     - fast
+     - +3.393
+     - +0.148
+     - not comparable
+
+``make handoff-readback-fails THREADS=4`` rejected each of the five bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Message
+   * - partition GDS cut at 10 MB
+     - ``readback-gds: FAIL: ... tga_port.gds cannot be read: Unexpected end-of-file (position=9999996, ...)``
+   * - partition LEF cut at line 2,000
+     - ``readback-views: FAIL: tga_port slow: ... tga_port.lef: ODB-0292``
+   * - partition slow Liberty cut at line 3,000
+     - ``readback-views: FAIL: tga_port slow: ... tga_port_slow.lib: STA-0164``
+   * - fast parasitics given as the slow ones
+     - setup WNS +0.843 ns against the flow's +0.730 ns, ``the read-back differs from the flow's timing``
+   * - partition netlist with ``tx_tdata[0]`` and ``tx_tdata[1]`` crossed
+     - ``readback-equivalence: tga_port not proved, exit 1``, the checker having
+       found ``tx_tdata[0]`` different
+
+The top's ``clk`` pin now loads 0.024 pF in the slow view, against 0.110 pF at
+91f6f07, and the edge at the pin is 0.061 ns instead of 0.188 ns. The root
+inverter of the ``clk`` tree stands about 15 um below the pin in this layout,
+where it stood about 340 um below it before. The integration notes take their
+clock, tree and scan figures from this run.
+
+The points of the earlier Not checked list still hold. The view's latest
+``clk`` insertion at the slow corner is now 2.272 ns against 2.414 ns at the
+latest register of the routed report, 0.14 ns apart, and the cause was not
+found.
