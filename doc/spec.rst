@@ -708,7 +708,10 @@ partition placed at 15,918 cells, the chip places at 4 x 15,918 + 19,076 =
 16,000 for a partition and 14,000 for the top, about 78,000 for the chip. The
 top therefore needs about 19,000 placed cells. Of the 5,231 cells that
 placement adds, 3,722 are repair buffers in the trees of ``scan_en`` and the
-core reset and on the band's own nets.
+core reset and on the band's own nets. With the partition placed at a density
+of 0.90 and ties shared over 45 um at both levels, the release build places
+the partition at 15,556 cells and the top at 19,015, so the chip places at
+81,239 cells, 4.2% above the plan (runs/release.rst, commit 0d593bd).
 
 The sign-off limits hold a ceiling on cells at each level of twice the plan's
 estimate (32,000 and 28,000), because synthesis settings alone move the count

@@ -1,6 +1,24 @@
 The project's own checks
 ========================
 
+At release 1.0
+--------------
+
+``make checks`` ran as the last step of ``make signoff`` on the release build
+(commit 0d593bd, runs/release.rst), at 8 threads. Every check passed:
+
+@CHECKLINES@
+
+The IR feed-point check (``check-supply-feeds``) is new since the runs below.
+It compares the feed points in the sign-off configurations with the routed
+layouts, and rejects a point moved off its strap. The four-state reset check
+keeps the RTL's assertions off until the first reset (runs/release.rst). The
+trace comparison with extracted delays (``make check-trace-sdf``) is not part
+of ``make checks``, because it does not hold (runs/trace.rst).
+
+Earlier runs
+------------
+
 ``make checks`` ran on the build of commit 960c600 (the one that passed the
 whole sign-off at both levels), at 8 threads. Each check has a twin
 ``make check-NAME-fails`` that passes only when the check rejects a bad case
