@@ -172,3 +172,47 @@ the ``func`` mode unless the record says otherwise.
      - not run
      - not measured
      - not measured
+   * - release.rst
+     - ``tga_port``
+     - 22767fe
+     - whole sign-off, PASS; project checks stopped on reset-x
+     - +0.807
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 380,755
+     - 17,595
+   * - release.rst
+     - ``tga_top``
+     - 22767fe
+     - whole sign-off, PASS
+     - +0.675
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 405,317
+     - 22,561
+   * - release.rst
+     - ``tga_port``
+     - 0d593bd
+     - whole sign-off, PASS; every project check passed
+     - +0.807
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 380,755
+     - 17,595
+   * - release.rst
+     - ``tga_top``
+     - 0d593bd
+     - whole sign-off, PASS; every project check passed
+     - +0.675
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 405,317
+     - 22,561

@@ -7,7 +7,38 @@ At release 1.0
 ``make checks`` ran as the last step of ``make signoff`` on the release build
 (commit 0d593bd, runs/release.rst), at 8 threads. Every check passed:
 
-@CHECKLINES@
+::
+
+    kit-cells ihp: pass
+    kit-cells sky130: pass
+    kit-cells rtl: pass
+    reset-x rtl: pass
+    reset-x netlist: pass
+    reset-x rtl from random start 1, 2, 3: pass
+    reset-x netlist from random start 1, 2, 3: pass
+    scan-shift tga_port: pass (chains of 993, 993, 993 and 992 flops)
+    scan-shift tga_top: pass (chains of 4,866, 4,866, 4,866 and 4,859 flops)
+    flat-timing: pass: func slow setup WNS 0.608 ns, hold WNS 0.202 ns (extracted)
+    flat-timing: pass: func fast setup WNS 3.187 ns, hold WNS 0.056 ns (extracted)
+    flat-timing: pass: shift slow setup WNS 19.089 ns, hold WNS 0.149 ns (extracted)
+    flat-timing: pass: shift fast setup WNS 19.499 ns, hold WNS 0.056 ns (extracted)
+    trace: PASS: 52982 cycles identical at every port
+    tm2-spacing: pass
+    supply-feeds: pass (40 and 42 points at the top, 238 and 252 in each partition)
+
+The flat timing check notes 296 drivers without parasitics in each session.
+They were not traced to their nets in this run.
+
+``make -k checks-fails`` on the same build rejected every bad case::
+
+    kit-cells on an unmapped netlist: rejected as expected
+    kit-cells on RTL with kit cells: rejected as expected
+    reset-x on a transmit register without reset: rejected as expected
+    scan-shift on a chain with a flop out of shift: rejected as expected
+    flat-timing with 5 ns of clock uncertainty: rejected as expected
+    trace with crossed data bits: rejected as expected
+    tm2-spacing on two wide lines too close: rejected as expected
+    supply-feeds on a moved feed point: rejected as expected
 
 The IR feed-point check (``check-supply-feeds``) is new since the runs below.
 It compares the feed points in the sign-off configurations with the routed
