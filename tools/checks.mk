@@ -22,7 +22,7 @@ endef
 # the delays and timing checks of an SDF file (SIDE min or max) put on the design at SCOPE.
 # A violated check makes its register unknown and is written to REPORT, and the run stops
 # behind the report's TIMED_REPORT_LIMIT-th row.
-TIMED_REPORT_LIMIT ?= 1000
+TIMED_REPORT_LIMIT ?= 20000
 define check_simulate_timed
 $(SIM) sim -f $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(2) --seed $(3) \
     -sdf $(6):$(5)=$(4) -sdf_port_wires -tchk_xgen -tchk_report $(7) -tchk_report_limit $(TIMED_REPORT_LIMIT) $(8)
