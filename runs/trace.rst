@@ -197,3 +197,44 @@ Commands
 whose sky130 trace it reads. ``make checks`` does not run them, since both corners
 fail on the trace as described. The SDF, clock arrivals, logs, violation reports and
 traces are in ``build/checks/trace_sdf/``.
+
+Release build at 0d593bd
+------------------------
+
+Both corners ran again on the release build (runs/release.rst), with 3
+simulator threads. At the slow corner the first run stopped at 3.85 ns on the
+simulator's limit of 1,000 timing-check rows, all of them setup checks of the
+first cycle, before the settling time. The limit was raised to 20,000 (commit
+in tools/), and the run then finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Timing checks from 15 ns on
+     - Bench
+     - Trace against sky130
+     - Simulation time
+   * - slow
+     - none (1,073 before)
+     - PASS
+     - identical to cycle 2,867, then differs; 52,956 cycles against 52,980
+     - 141 s
+   * - fast
+     - none (155 before)
+     - PASS
+     - identical to cycle 2,867, then differs; 52,956 cycles against 52,980
+     - 115 s
+
+::
+
+    trace-sdf: slow annotation: PASS: 86759 cells, 341538 cell delays, 243264 of 243270 wires, 346886 timing checks
+    trace-sdf: slow timing checks: PASS: no violation from 15000 ps on (1073 before)
+    trace-sdf: slow trace: first difference at cycle 2868: tx1 f9000102_f_0_1_1 / 00000000_0_0_0_1
+    trace-sdf: slow trace: FAIL: the runs took different numbers of cycles (52980 and 52956)
+
+The first difference is the same as on the earlier build, so the request
+synchronizer's latency remains the cause as far as it was traced. The bench
+error of the earlier slow run (the reset reaching ``tx0_tvalid`` after the
+bench's sampling point) did not occur on this build. The check stays failing
+and outside ``make checks``.
