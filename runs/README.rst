@@ -216,3 +216,25 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 405,317
      - 22,561
+   * - release.rst
+     - ``tga_port``, ``--release``
+     - 0d593bd
+     - release, PASS
+     - +0.807
+     - 0
+     - +0.099
+     - 0
+     - 0 (main rules)
+     - 380,755
+     - 17,595
+   * - release.rst
+     - ``tga_top``, ``--release``
+     - 0d593bd
+     - release, PASS
+     - +0.675
+     - 0
+     - +0.070
+     - 0
+     - 0 (main rules)
+     - 405,317
+     - 22,561

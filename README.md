@@ -14,75 +14,100 @@ sky130 reference netlist at 83 MHz.
 
 The routed top, drawn from its DEF by `make doc/tga_top_routed.png`: the four
 partitions along the south edge, and the band to the north with the search
-slices, the registers, the template store and the trial log.
+logic at its centre, the template store and the trial log.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs at commit 960c600 (runs/signoff-port.rst,
-runs/signoff-top.rst), which gave SIGNOFF PASS at both levels, and from the
-project's own checks on the same build (runs/checks.rst). Later commits change
-only documents, the check rules and CI.
+Figures come from `make signoff` on a clean checkout of commit 0d593bd with an
+empty build folder (runs/release.rst): the whole sign-off of each level, which
+gave SIGNOFF PASS at both, and the project's own checks on the same build
+(runs/checks.rst). The release runs of the sign-off command on that build are
+in runs/release.rst as well.
 
 | Target | Limit | Partition | Top |
 | --- | --- | --- | --- |
-| Setup slack, func, slow corner (1.08 V, 125 C), 7.5 ns | >= 0 | +0.681 ns | +0.574 ns |
-| Hold slack, func, fast corner | >= 0 | +0.119 ns | +0.076 ns |
-| Shift mode, 40 ns, setup / hold | >= 0 | +28.14 / +0.119 ns | +18.86 / +0.076 ns |
-| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | setup +0.528 ns, hold +0.079 ns |
-| Static IR drop | 2.0% / 1.0% | 0.033% | 0.034% |
+| Setup slack, func, slow corner (1.08 V, 125 C), 7.5 ns | >= 0 | +0.807 ns | +0.675 ns |
+| Hold slack, func, fast corner | >= 0 | +0.099 ns | +0.070 ns |
+| Shift mode, 40 ns, setup / hold | >= 0 | +28.35 / +0.099 ns | +19.09 / +0.070 ns |
+| Flat timing across the hierarchy, both modes, slow and fast (own check) | >= 0 | | setup +0.608 ns, hold +0.056 ns |
+| Static IR drop, fed at the die-edge ends of the top's TopMetal2 straps and where they cross each partition | 2.0% / 1.0% | 0.039% | 0.423% |
 | DRC and LVS | clean | clean | clean |
+| Die area (goal) | 1,116,000 / 6,710,000 um2 | 1,115,344 um2 | 6,703,482 um2 |
 | Throughput at minimum frames, full rate | 100% | 100% (bench `test=workload`) | |
 | Final counter read to first calendar write | at most 10 cycles | 9 (bench, RTL assertion) | |
-| Trace of sky130 reference against routed IHP netlist | identical | 52,982 cycles identical | |
-| Kit cells only in wrappers, nothing unmapped | holds | holds in both kits and the RTL | |
-| Scan: four chains per level, flushed | holds | chains of 993, 993, 993 and 990 flops | chains of 4,866, 4,866, 4,866 and 4,851 flops, through the partitions |
-| Partition outline | aspect <= 2:1, 52% start | 1,309 x 816 um core, aspect 1.60, 56.6% after routing | die 5,457 x 1,229 um |
+| Receive runts counted, no count lost | holds | holds (bench `test=runts`, RTL assertions) | |
+| Trace of sky130 reference against routed IHP netlist, zero delay (own check) | identical | 52,982 cycles identical | |
+| Same trace with extracted delays, slow and fast (own check) | identical | **not met**: differs from cycle 2,868, no timing check violated after the first cycle (runs/trace.rst) | |
+| Kit cells only in wrappers, nothing unmapped (own check) | holds | holds in both kits and the RTL | |
+| Scan: four chains per level, flushed (own check) | holds | chains of 993, 993, 993 and 992 flops | chains of 4,866, 4,866, 4,866 and 4,859 flops, through the partitions |
+| Partition outline | aspect <= 2:1, 52% start | frozen core 1,308.96 x 816.48 um, aspect 1.60, 52.1% at the start, 56.3% after routing | die 5,456.64 x 1,228.50 um |
 | Channels between partitions | <= 30 um | | 20 um |
-| Cells, placed after repair | about 16,000 / 14,000 | 15,918 (17,851 routed) | 19,840 (23,973 routed) |
-| Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.7% / 98.2% |
+| Cells placed after repair (plan's estimates) | about 16,000 / 14,000, chip 78,000 | 15,556 (17,595 routed) | 19,015 (22,561 routed); chip 4 x 15,556 + 19,015 = 81,239 (+4.2%) |
+| Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% |
 | Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% |
 
-## Status
+## Release 1.0
+
+Release 1.0 is commit 0d593bd: `make signoff` on a clean checkout of it with
+an empty build folder gave SIGNOFF PASS at both levels, goals included, and
+every project check passed, and `signoff run --release` then passed at both
+levels on that build (runs/release.rst). Later commits change only documents,
+run records and pictures.
 
 Closed:
 
-- Specification, interface, design review (R1 to R13, S1 to S6) and
-  integration notes in doc/.
+- Specification, interface, design review (R1 to R14, S1 to S6) and
+  integration notes in doc/, with the south-edge pin table generated from the
+  routed top.
 - RTL of both levels at full size, `STREAMS` = 10, with the kit chosen by
   `KIT` (`ihp` or `sky130`) and every memory, clock gate and kit cell behind a
-  wrapper in `rtl/kit/`. RTL freeze is at commit 960c600. Later RTL changes need
-  a reason from a report, a review or a failing test.
-- The self-checking top-level testbench (twelve runs, 20.6 s of simulation)
-  against a SystemVerilog reference model, which tests the partition where it
-  stands.
-- Both levels from RTL to GDS with the stage scripts of `flow/`, and the
-  hand-off views (`make handoff`).
-- SIGNOFF PASS at both levels in one run of `make signoff`'s steps at commit
-  960c600, and every project check passing on that build.
+  wrapper in `rtl/kit/`. RTL freeze is at commit 960c600. The one change since
+  is the receive flow control (commit 443aec3), so that frames of one or two
+  words are counted and no count is lost.
+- The self-checking top-level testbench (twelve runs, about 22 s of
+  simulation) against a SystemVerilog reference model.
+- Both levels from RTL to GDS with the stage scripts of `flow/`, the partition
+  outline frozen at the RTL-freeze size, and the hand-off views with their
+  read-back (`make handoff`, doc/integration.rst).
+- IR drop judged at the chip's feed points: the top's TopMetal2 straps at their
+  die-edge ends, and each partition where those straps cross it
+  (runs/ir.rst).
+- SIGNOFF PASS at both levels in `make signoff` on a clean checkout of
+  0d593bd, goals included, and every project check passing on that build
+  (runs/release.rst, runs/checks.rst), and `signoff run --release` passing at
+  both levels on the same build.
+- signoff/pending is empty.
 
-Open (each with its figure in signoff/pending):
+Open:
 
-- The top is larger than its estimate of 14,000 cells: 14,751 synthesized and
-  19,840 placed, so the chip places at about 83,500 cells against 78,000
-  (row `top-size`).
-- IR drop is fed over every top strap, as the sign-off command does by
-  default, so it is optimistic until the chip's bump or pad positions are
-  known.
-- Weak points that the bench cannot reach from the ports are listed in
-  runs/checks.rst and in the interface description (receive runts).
+- The trace comparison with extracted delays (`make check-trace-sdf`) does not
+  hold at either corner. No setup or hold check fails after the first two
+  cycles, but from cycle 2,868 on the trace differs from the sky130 trace,
+  because a request crosses from `pclk` to `clk` one cycle later with real
+  delays than at zero delay (runs/trace.rst, on the release build). The
+  zero-delay comparison holds.
+- Weak points that the bench cannot reach from the ports: mutant survivors in
+  runs/mutants.rst (with a queue-depth claim that was not measured again),
+  two request races of the interface table, and the checks listed as not run
+  in runs/checks.rst.
+- Left to the chip and not run at block level: metal fill and the kit's density
+  rules, and the drop from the chip's supply to the feed points
+  (doc/integration.rst).
 
 ## Building
 
 The design needs the installed tools named in `tools/README.rst`, the IHP
-SG13G2 and sky130 kits under `$PDK_ROOT`, and the `signoff` command, which is
-the project's sign-off. `build/` may be a link to a scratch folder.
+SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
+`$PYTHON_EXE`, and the `signoff` command, which is the project's sign-off.
+`build/` may be a link to a scratch folder.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command that CI runs, ending with a pass/fail count (about 14 minutes on 15 cores) |
-| `make signoff` | both levels from RTL to GDS, then the whole sign-off of each and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels in `build/handoff/` |
-| `make checks` | the project's own checks (scan flush, four-state reset, flat timing, trace comparison, kit cells, TopMetal2 spacing) |
+| `.ci/run` | the test command that CI runs, ending with a pass/fail count (about 13 minutes on 15 cores) |
+| `make signoff` | both levels from RTL to GDS, then the whole sign-off of each and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed to the sign-off runs |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels, the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool |
+| `make checks` | the project's own checks (kit cells, four-state reset, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) |
+| `make check-trace-sdf` | the trace comparison on the routed IHP netlists with extracted delays and timing checks at slow and fast (runs/trace.rst); it fails on the trace, a listed miss |
 | `make sky130` | the sky130 reference synthesis at 12 ns |
 | `make random-start` | the testbench's reset cases from random start states |
 
