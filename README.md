@@ -52,7 +52,8 @@ Release 1.0 is commit 0d593bd: `make signoff` on a clean checkout of it with
 an empty build folder gave SIGNOFF PASS at both levels, goals included, and
 every project check passed, and `signoff run --release` then passed at both
 levels on that build (runs/release.rst). Later commits change only documents,
-run records and pictures.
+run records, pictures and the simulator's row limit for the trace with
+extracted delays, which `make signoff` does not run.
 
 Closed:
 
