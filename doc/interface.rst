@@ -254,12 +254,13 @@ Global registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - 3:0 search done of port N, 7:4 port N holding
+     - 3:0 search done of port N, 7:4 port N holding, 11:8 verdict of port N,
+       15:12 failing verdict of port N
    * - ``0x08``
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - 7:0 enables for ``IRQ_STATUS``
+     - 15:0 enables for ``IRQ_STATUS``
    * - ``0x0C``
      - ``LOG_COUNT``
      - RO
@@ -267,7 +268,18 @@ Global registers
      - 15:0 records written since reset, modulo 2^16
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set,
-seen in ``pclk`` through a two-flop synchronizer. Record i of the log is
+seen in ``pclk`` through a two-flop synchronizer.
+
+Bits 15:8 are the verdict interrupts of release 1.1, so software written for
+release 1.0, which leaves their enables at 0, sees no change. Bit 8+N is set at
+every trial verdict of port N, and bit 12+N is set as well where that trial
+failed. Both are set in the ``clk`` cycle after the verdict, one cycle ahead of
+bit N at the last verdict of a search, and ``irq`` follows one ``clk`` cycle and
+two to three ``pclk`` cycles later. By then ``LAST_SENT`` and ``LAST_GOOD`` of
+port N hold that trial's totals, and they keep them until the port's next
+verdict. Two verdicts of one port are at least 256 ``clk`` cycles apart,
+because every trial first writes the 256 calendar entries. A core reset clears
+``IRQ_STATUS`` and ``IRQ_ENABLE``, bits 15:8 too. Record i of the log is
 written at index i mod 256, so the newest record is at ``LOG_COUNT - 1`` mod
 256 and older ones are overwritten after 256 records.
 
@@ -387,8 +399,16 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - APB write of ``IRQ_STATUS`` in the cycle that the controller sets the same bit
-     - the bit stays set
+   * - APB write of ``IRQ_STATUS`` in the cycle that the controller sets the same bit,
+       a verdict bit included
+     - the bit stays set. Other bits written with 1 are cleared
+   * - a second verdict of port N before software has cleared bit 8+N
+     - bit 8+N stays set, and bit 12+N is set where either verdict failed, so one
+       set bit stands for one or more verdicts. ``LAST_SENT`` and ``LAST_GOOD``
+       hold the later trial. Software that must see every trial reads the trial
+       log, which has a record of each verdict
+   * - APB write of ``IRQ_ENABLE`` in the cycle that a verdict sets a bit
+     - the bit is set, and ``irq`` follows the new enables from the next cycle
    * - ``START`` while the port is busy, ``RELEASE`` while it is not holding
      - ignored
    * - APB write to a port register during a search

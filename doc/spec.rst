@@ -471,6 +471,13 @@ trial log. Records of different ports are appended in the order of their verdict
 Verdicts of two ports never fall in one cycle, because they share one
 verdict unit.
 
+From release 1.1 every verdict also raises an interrupt bit of its port, and
+a failing verdict a second one, so that software can follow a search and read
+``LAST_SENT`` and ``LAST_GOOD`` of each trial before the port's next verdict
+replaces them. The bits are set from the verdict pulse of the slice and the
+comparison result of the verdict unit in the cycle after the verdict, and they
+change nothing in the search, the trial log or the loss-decision budget.
+
 With ``HOLD`` set in ``CONTROL``, the slice still writes the next calendar at
 once after a verdict, but the template load, the counter sweep and
 ``trial_run`` wait until software writes ``RELEASE``. Software can read every counter in the meantime. The port's holding status
