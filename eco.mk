@@ -6,7 +6,7 @@ ECO := $(BUILD)/tga_top-eco1
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/constraints.patch)
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-route eco-gds
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -19,3 +19,68 @@ $(ECO_SOURCE)/applied: $(ECO)/source.inputs
 	    patch -p1 -s -N -d $(ECO_SOURCE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; done
 	@! find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
 	@printf '%s\n' $(ECO_PATCHES) > $@
+
+# SYNTHESIS OF THE CHANGED RTL
+# The same script and settings as the release top, on the patched copy. Its netlist gives
+# the cones that the ECO copies into the routed top, and sign-off proves the ECO against it.
+ECO_RTL_LIST := $(RTL_FILES)
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(ECO_RTL_LIST))
+
+$(ECO)/1_synth.inputs: $(ECO_SOURCE)/applied $(SYNTH_SCRIPT) FORCE
+	@mkdir -p $(@D)
+	@{ cd $(ECO_SOURCE) && sha256sum $(ECO_RTL_LIST) constraints/tga_top.func.sdc && cd $(CURDIR) && \
+	    sha256sum $(SYNTH_SCRIPT) && echo '$(KIT) $(SYNTH_DONT_USE) $(TOP_MEMORIES) tga_port'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+$(ECO)/1_synth.v: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs
+	$(call synthesize,tga_top,$(ECO_SOURCE)/constraints/tga_top.func.sdc,$(foreach memory,$(TOP_MEMORIES),$(call memory_lib,$(memory))),tga_port)
+
+eco-synth: $(ECO)/1_synth.v
+
+# CONES
+ECO_LIBS := $(CELL_LIB_SLOW) $(foreach memory,$(TOP_MEMORIES),$(call memory_lib,$(memory))) $(PORT)/tga_port_slow.lib
+$(ECO)/cones.tcl: $(TOP)/final.v $(TOP)/1_synth.v $(ECO)/1_synth.v scripts/eco_cones.py $(PORT)/tga_port_slow.lib
+	python3 scripts/eco_cones.py --old $(TOP)/1_synth.v --new $(ECO)/1_synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	    --present $(TOP)/final.v --out $@ > $(ECO)/cones.log || { cat $(ECO)/cones.log; exit 1; }
+	@head -1 $(ECO)/cones.log
+
+# ECO STAGE
+# The routed release top is changed in one scripted stage, which writes the ECO's routed
+# database. Everything behind it is the top's usual final steps on that database.
+$(ECO)/env = LEVEL=tga_top MEMORIES="$(TOP_MEMORIES)" BLOCKS="tga_port" SDC=$(ECO_SOURCE)/constraints/tga_top.func.sdc
+$(ECO)/routed_env = $($(ECO)/env) CLOCK_TREE_BUILT=1 CORNERS="slow fast"
+
+$(ECO)/12_eco.inputs: flow/eco1.tcl flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO_SOURCE)/applied FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/eco1.tcl flow/tga_top/config.tcl $(FLOW_COMMON); cd $(ECO_SOURCE) && sha256sum constraints/tga_top.*.sdc; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+$(ECO)/12_eco.odb: $(TOP)/11_detail_route.odb $(ECO)/cones.tcl $(ECO)/12_eco.inputs
+	$(call layout,flow/eco1.tcl,$($(ECO)/routed_env) SHIFT_SDC=$(ECO_SOURCE)/constraints/tga_top.shift.sdc \
+	    ECO_CONES=$(ECO)/cones.tcl IN_DB=$< OUT_DB=$@)
+	@grep -h '^eco:' $(ECO)/12_eco.log | cut -c1-300
+
+eco-route: $(ECO)/12_eco.odb
+
+# REPAIR ON EXTRACTED WIRES
+# What the change's paths still miss once extracted is mended in one more scripted round
+# at the slow corner, on the change's own cells only.
+$(ECO)/13_eco_repair.odb: $(ECO)/12_eco.odb flow/eco1_repair.tcl flow/extract.tcl
+	$(call layout,flow/eco1_repair.tcl,$($(ECO)/env) CLOCK_TREE_BUILT=1 CORNER=slow ADDED=$(ECO)/12_eco.added IN_DB=$< OUT_DB=$@)
+	@grep -h -A1 '^before repair' $(ECO)/13_eco_repair.log | tail -1
+
+# FINAL VIEWS
+$(ECO)/final.def: $(ECO)/13_eco_repair.odb flow/final.tcl
+	$(call layout,flow/final.tcl,$($(ECO)/routed_env) IN_DB=$< OUT_DEF=$@ OUT_NETLIST=$(ECO)/final.v,$(ECO)/final)
+
+$(ECO)/final_%.rpt: $(ECO)/13_eco_repair.odb flow/final_timing.tcl flow/extract.tcl
+	$(call layout,flow/final_timing.tcl,$($(ECO)/env) CLOCK_TREE_BUILT=1 CORNER=$(lastword $(subst _, ,$*)) \
+	    SDC=$(ECO_SOURCE)/constraints/tga_top.$(firstword $(subst _, ,$*)).sdc IN_DB=$< OUT_REPORT=$@,$(ECO)/final_$*)
+	@grep -h '^final:' $@
+
+$(ECO)/final.gds: $(ECO)/final.def flow/merge_gds.py $(PORT)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -b -r flow/merge_gds.py -rd def=$< -rd gds=$@ -rd top=tga_top \
+	    -rd lefs="$(call kit_lefs,$(TOP_MEMORIES),tga_port)" -rd cells="$(call kit_gds,$(TOP_MEMORIES),tga_port)" \
+	    > $(ECO)/final_gds.log 2>&1 || { tail -20 $(ECO)/final_gds.log; exit 1; }
+	@grep -h '^gds:' $(ECO)/final_gds.log
+
+eco-gds: $(ECO)/final.gds $(ECO)/final.def $(call FINAL_REPORTS,tga_top-eco1)
