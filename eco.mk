@@ -6,7 +6,7 @@ ECO := $(BUILD)/tga_top-eco1
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/constraints.patch)
 
-.PHONY: eco-source eco-synth eco-route eco-gds
+.PHONY: eco-source eco-synth eco-route eco-gds eco-sky130 eco-checks eco-trace-sdf
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -39,9 +39,11 @@ eco-synth: $(ECO)/1_synth.v
 
 # CONES
 ECO_LIBS := $(CELL_LIB_SLOW) $(foreach memory,$(TOP_MEMORIES),$(call memory_lib,$(memory))) $(PORT)/tga_port_slow.lib
-$(ECO)/cones.tcl: $(TOP)/final.v $(TOP)/1_synth.v $(ECO)/1_synth.v scripts/eco_cones.py $(PORT)/tga_port_slow.lib
-	python3 scripts/eco_cones.py --old $(TOP)/1_synth.v --new $(ECO)/1_synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
-	    --present $(TOP)/final.v --out $@ > $(ECO)/cones.log || { cat $(ECO)/cones.log; exit 1; }
+# The cones are cut where z3 proves a net equal to one of the released routed netlist,
+# whose gates the flow resized and rebuilt since synthesis.
+$(ECO)/cones.tcl: $(TOP)/final.v $(ECO)/1_synth.v scripts/eco_cones.py $(PORT)/tga_port_slow.lib
+	python3 scripts/eco_cones.py --old $(TOP)/final.v --new $(ECO)/1_synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	    --out $@ > $(ECO)/cones.log || { cat $(ECO)/cones.log; exit 1; }
 	@head -1 $(ECO)/cones.log
 
 # ECO STAGE
@@ -84,3 +86,26 @@ $(ECO)/final.gds: $(ECO)/final.def flow/merge_gds.py $(PORT)/final.gds
 	@grep -h '^gds:' $(ECO)/final_gds.log
 
 eco-gds: $(ECO)/final.gds $(ECO)/final.def $(call FINAL_REPORTS,tga_top-eco1)
+
+# SKY130 REFERENCE OF THE CHANGE
+# The trace comparison needs the reference synthesized from the same patched RTL.
+ECO_REFERENCE := $(BUILD)/sky130-eco1/tga_top
+ECO_SKY130_LIST := $(shell cat rtl/files.f rtl/kit/sky130/files.f 2>/dev/null)
+eco-sky130: $(ECO_SOURCE)/applied
+	$(MAKE) --no-print-directory KIT=sky130 REFERENCE=$(ECO_REFERENCE) \
+	    RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(ECO_SKY130_LIST))" $(ECO_REFERENCE)/1_synth.v
+
+# PROJECT CHECKS ON THE ECO BUILD
+# The project's checks read the ECO's routed top and patched copy beside the release
+# partition. Only the top's synthesis stamp is compared with the reference's, since the
+# partition's netlist is the release's and the patches touch no module inside it.
+ECO_CHECKS := $(BUILD)/checks-eco1
+ECO_CHECK_SETTINGS = CHECK_BUILD=0 TOP=$(ECO) CHECKS=$(ECO_CHECKS) CHECK_SOURCE=$(ECO_SOURCE)/ \
+    REFERENCE=$(ECO_REFERENCE) TRACE_RTL_STAMPS=$(ECO)/1_synth.inputs
+ECO_CHECK_INPUTS = eco-gds eco-sky130 $(call FINAL_REPORTS,tga_top-eco1) port-gds port-route $(PORT)/1_synth.v
+
+eco-checks: $(ECO_CHECK_INPUTS)
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) checks
+
+eco-trace-sdf: $(ECO_CHECK_INPUTS)
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-trace-sdf

@@ -7,6 +7,6 @@
 +
 +# REQUEST SYNCHRONIZER
 +# In shift the first stage of the request synchronizer loads its scan input, so the APB
-+# request never reaches it through D in this mode. The path is not timed here, because
-+# padding it for hold delays every request into clk in functional use.
-+set_false_path -from [get_cells {u_bridge.request$_DFFE_PP0P_}] -to [get_pins {u_bridge.u_request_sync.meta$_DFF_PP0_/D}]
++# request never reaches it through D in this mode, and its hold is not checked. Padding
++# that input for hold in shift delayed every request into clk in functional use.
++set_false_path -hold -from [get_cells {u_bridge.request$_DFFE_PP0P_}] -to [get_pins {u_bridge.u_request_sync.meta$_DFF_PP0_/D}]

@@ -498,10 +498,11 @@ global_route -start_incremental
 set_max_transition 0.8 [current_design]
 repair_design_with_test_nets
 set_max_transition 1.0 [current_design]
+# Hold gets 0.05 ns in hand, which the extraction takes from the new scan links.
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin 0.05
 read_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin 0.05
 read_sdc $::env(SDC)
 restore_released
 detailed_placement

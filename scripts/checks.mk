@@ -41,21 +41,25 @@ endef
 # STAGE
 # The checks read the routed levels, or the placed ones with CHECK_STAGE=placed. Each check
 # first brings what it reads up to date; with CHECK_BUILD=0 it reads the build as it stands.
+# TOP names the top's build folder and CHECK_SOURCE the folder that holds its RTL, testbench
+# and constraints, so that the same checks read an ECO's build and patched copy.
 CHECK_STAGE ?= final
 CHECK_BUILD ?= 1
+CHECK_SOURCE ?=
 made = $(if $(filter 0,$(CHECK_BUILD)),,$(1))
+level_folder = $(if $(filter tga_top,$(1)),$(TOP),$(BUILD)/$(1))
 ifeq ($(CHECK_STAGE),placed)
-stage_netlist = $(BUILD)/$(1)/7_detail_place.v
-stage_made = $(BUILD)/$(1)/7_detail_place.odb
+stage_netlist = $(call level_folder,$(1))/7_detail_place.v
+stage_made = $(call level_folder,$(1))/7_detail_place.odb
 flat_spef = $(CHECKS)/flat/$(1).spef
 flat_spef_made = $(flat_spef)
 FLAT_SETTINGS = CLOCK_TREE_BUILT=0 PARASITICS="estimated from placement with ideal clocks"
 TM2_LAYOUT ?= $(TOP)/7_detail_place.def
 else
-stage_netlist = $(BUILD)/$(1)/final.v
-stage_made = $(BUILD)/$(1)/final.def
-flat_spef = $(BUILD)/$(1)/final_func_$(2).spef
-flat_spef_made = $(call made,$(BUILD)/$(1)/final_func_$(2).rpt)
+stage_netlist = $(call level_folder,$(1))/final.v
+stage_made = $(call level_folder,$(1))/final.def
+flat_spef = $(call level_folder,$(1))/final_func_$(2).spef
+flat_spef_made = $(call made,$(call level_folder,$(1))/final_func_$(2).rpt)
 FLAT_SETTINGS = CLOCK_TREE_BUILT=1 PARASITICS="extracted"
 TM2_LAYOUT ?= $(TOP)/final.gds
 endif
@@ -63,7 +67,7 @@ STAGE_NETLISTS := $(call stage_netlist,tga_port) $(call stage_netlist,tga_top)
 STAGE_MADE := $(call made,$(call stage_made,tga_port) $(call stage_made,tga_top))
 
 # MODELS AND FILES
-IHP_RTL_FILES := $(shell cat rtl/files.f rtl/kit/ihp/files.f)
+IHP_RTL_FILES := $(addprefix $(CHECK_SOURCE),$(shell cat rtl/files.f rtl/kit/ihp/files.f))
 IHP_MODELS := +define+FUNCTIONAL \
     $(IHP_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(IHP_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -73,7 +77,7 @@ SKY130_REFS := $(PDK_ROOT)/sky130A/libs.ref
 SKY130_MODELS := +define+FUNCTIONAL +define+UNIT_DELAY= \
     $(SKY130_REFS)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130_REFS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
     $(SKY130_REFS)/sky130_sram_macros/verilog/$(SKY130_MEMORIES).v
-BENCH_FILES := $(addprefix tb/,tga_frame.sv tga_trial.sv tga_model.sv apb_driver.sv mac_device.sv tga_tb.sv)
+BENCH_FILES := $(addprefix $(CHECK_SOURCE)tb/,tga_frame.sv tga_trial.sv tga_model.sv apb_driver.sv mac_device.sv tga_tb.sv)
 
 # KIT CELLS
 # Both kits' netlists hold only library cells and blocks, and the RTL names kit cells and
@@ -93,7 +97,7 @@ check-kit-cells: $(call made,$(KIT_CELL_NETLISTS) sky130)
 	    -libs "$(IHP_CHECK_LIBS)" -blocks tga_port -netlists "$(KIT_CELL_NETLISTS)"); \
 	$(call run_check,kit-cells sky130,$(CHECKS)/kit_cells_sky130.log,tclsh scripts/check_kit_cells.tcl -kit sky130 \
 	    -libs "$(SKY130_CHECK_LIBS)" -netlists "$(REFERENCE_NETLIST)"); \
-	$(call run_check,kit-cells rtl,$(CHECKS)/kit_cells_rtl.log,tclsh scripts/check_kit_cells.tcl -rtl rtl); \
+	$(call run_check,kit-cells rtl,$(CHECKS)/kit_cells_rtl.log,tclsh scripts/check_kit_cells.tcl -rtl $(CHECK_SOURCE)rtl); \
 	exit $$failed
 
 check-kit-cells-fails:
@@ -124,9 +128,9 @@ check-reset-x: $(STAGE_MADE)
 # The output register of the transmit stream loses its reset value.
 check-reset-x-fails:
 	@mkdir -p $(CHECKS)/reset_x/bad
-	@sed -f tests/cases/reset_x_bad.sed rtl/tx_skid_buffer.sv > $(CHECKS)/reset_x/bad/tx_skid_buffer.sv
-	@! cmp -s rtl/tx_skid_buffer.sv $(CHECKS)/reset_x/bad/tx_skid_buffer.sv || { echo "reset-x: FAIL: the bad case no longer applies"; exit 1; }
-	@printf '%s\n' $(IHP_MODELS) $(patsubst rtl/tx_skid_buffer.sv,$(CHECKS)/reset_x/bad/tx_skid_buffer.sv,$(IHP_RTL_FILES)) \
+	@sed -f tests/cases/reset_x_bad.sed $(CHECK_SOURCE)rtl/tx_skid_buffer.sv > $(CHECKS)/reset_x/bad/tx_skid_buffer.sv
+	@! cmp -s $(CHECK_SOURCE)rtl/tx_skid_buffer.sv $(CHECKS)/reset_x/bad/tx_skid_buffer.sv || { echo "reset-x: FAIL: the bad case no longer applies"; exit 1; }
+	@printf '%s\n' $(IHP_MODELS) $(patsubst $(CHECK_SOURCE)rtl/tx_skid_buffer.sv,$(CHECKS)/reset_x/bad/tx_skid_buffer.sv,$(IHP_RTL_FILES)) \
 	    tests/reset_x_tb.sv > $(CHECKS)/reset_x/bad/rtl.f
 	@timeout $(CHECK_TIMEOUT) $(call check_simulate,$(CHECKS)/reset_x/bad/rtl.f,reset_x_tb,1) > $(CHECKS)/reset_x/bad.log 2>&1; \
 	grep -q '^reset-x: PASS' $(CHECKS)/reset_x/bad.log; \
@@ -170,7 +174,7 @@ check-scan-shift-fails:
 FLAT_PORT_NETLIST ?= $(call stage_netlist,tga_port)
 FLAT_TOP_NETLIST ?= $(call stage_netlist,tga_top)
 FLAT_SPEFS := $(foreach corner,slow fast,$(call flat_spef_made,tga_port,$(corner)) $(call flat_spef_made,tga_top,$(corner)))
-FLAT_SDC ?= constraints/tga_top.$(1).sdc
+FLAT_SDC ?= $(CHECK_SOURCE)constraints/tga_top.$(1).sdc
 
 $(CHECKS)/flat/%.spef: $(if $(filter 0,$(CHECK_BUILD)),FORCE,$(BUILD)/%/7_detail_place.odb) scripts/flat_parasitics.tcl
 	@mkdir -p $(@D)
@@ -215,11 +219,12 @@ echo "trace: $(1) run: $$(grep -h -E 'BENCH (PASS|FAIL)' $(basename $(3)).log | 
 endef
 
 # Both kits' netlists must come from the same RTL, which their synthesis stamps tell.
+TRACE_RTL_STAMPS ?= $(PORT)/1_synth.inputs $(TOP)/1_synth.inputs
 rtl_hashes = sed -n -E 's|^([0-9a-f]+) +(.*/)?(rtl/[a-z0-9_]+\.sv)$$|\1 \3|p' $(1) | sort -u
 
 check-trace: $(STAGE_MADE) $(call made,sky130)
 	@mkdir -p $(CHECKS)/trace
-	@$(call rtl_hashes,$(PORT)/1_synth.inputs $(TOP)/1_synth.inputs) > $(CHECKS)/trace/ihp_rtl.txt
+	@$(call rtl_hashes,$(TRACE_RTL_STAMPS)) > $(CHECKS)/trace/ihp_rtl.txt
 	@$(call rtl_hashes,$(REFERENCE)/1_synth.inputs) > $(CHECKS)/trace/sky130_rtl.txt
 	@test -s $(CHECKS)/trace/ihp_rtl.txt && cmp -s $(CHECKS)/trace/ihp_rtl.txt $(CHECKS)/trace/sky130_rtl.txt \
 	    || { echo "trace: FAIL: the netlists were synthesized from different RTL"; \
@@ -265,17 +270,17 @@ $(TRACE_SDF)/tga_top_%.sdf: $(call made,$(PORT)/final.def $(TOP)/final.def $(POR
 	@mkdir -p $(@D)
 	@$(call check_layout,flow/write_sdf.tcl,PORT_MEMORIES="$(PORT_MEMORIES)" TOP_MEMORIES="$(TOP_MEMORIES)" \
 	    PORT_NETLIST=$(PORT)/final.v TOP_NETLIST=$(TOP)/final.v PORT_SPEF=$(PORT)/final_func_$*.spef \
-	    TOP_SPEF=$(TOP)/final_func_$*.spef SDC=constraints/tga_top.func.sdc CORNER=$* OUT_SDF=$@,$(TRACE_SDF)/sdf_$*.log) \
+	    TOP_SPEF=$(TOP)/final_func_$*.spef SDC=$(CHECK_SOURCE)constraints/tga_top.func.sdc CORNER=$* OUT_SDF=$@,$(TRACE_SDF)/sdf_$*.log) \
 	    || { rm -f $@; tail -20 $(TRACE_SDF)/sdf_$*.log; exit 1; }
 	@grep -h '^sdf:' $(TRACE_SDF)/sdf_$*.log
 
-$(TRACE_SDF)/ihp.f: tb/tga_tb.sv tests/trace_sdf.sed FORCE
+$(TRACE_SDF)/ihp.f: $(CHECK_SOURCE)tb/tga_tb.sv tests/trace_sdf.sed FORCE
 	@mkdir -p $(@D)
-	@sed -f tests/trace_sdf.sed tb/tga_tb.sv > $(TRACE_SDF)/tga_tb.sv
+	@sed -f tests/trace_sdf.sed $(CHECK_SOURCE)tb/tga_tb.sv > $(TRACE_SDF)/tga_tb.sv
 	@[ $$(grep -c 'trace_sdf_tb\.chip_p\?clk' $(TRACE_SDF)/tga_tb.sv) -eq 2 ] \
 	    || { echo "trace-sdf: FAIL: the bench no longer takes the chip clocks"; exit 1; }
 	@printf '%s\n' $(IHP_TIMED_MODELS) $(PORT)/final.v $(TOP)/final.v \
-	    $(patsubst tb/tga_tb.sv,$(TRACE_SDF)/tga_tb.sv,$(BENCH_FILES)) tests/trace_sdf_tb.sv > $@
+	    $(patsubst $(CHECK_SOURCE)tb/tga_tb.sv,$(TRACE_SDF)/tga_tb.sv,$(BENCH_FILES)) tests/trace_sdf_tb.sv > $@
 
 # $(call settled_trace,IN,OUT) keeps the trace lines after the settling cycles.
 define settled_trace
@@ -353,7 +358,8 @@ check-tm2-spacing-fails:
 check-supply-feeds: $(call made,$(PORT)/final.def $(TOP)/final.def)
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	$(call run_check,supply-feeds,$(CHECKS)/supply_feeds.log,$(PYTHON_EXE) scripts/supply_feeds.py --check); \
+	$(call run_check,supply-feeds,$(CHECKS)/supply_feeds.log,$(PYTHON_EXE) scripts/supply_feeds.py --check \
+	    --top-def $(TOP)/final.def --block-def $(PORT)/final.def); \
 	grep -h '^supply-feeds' $(CHECKS)/supply_feeds.log; \
 	exit $$failed
 

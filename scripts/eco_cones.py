@@ -2,6 +2,7 @@
 import argparse
 import random
 import re
+import subprocess
 import sys
 
 sys.setrecursionlimit(100000)
@@ -15,6 +16,58 @@ def evaluate(function, values):
     expression = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
     expression = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", lambda match: f"values['{match.group(1)}']", expression)
     return eval(expression, {}, {"values": values}) & MASK
+
+
+def smt_expression(function, operands):
+    """A Liberty function as an SMT-LIB term over the operands' symbols."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def unary():
+        token = take()
+        if token == "!":
+            return f"(not {unary()})"
+        if token == "(":
+            term = either()
+            take()
+            return term
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return operands[token]
+
+    def both():
+        terms = [unary()]
+        while peek() == "*":
+            take()
+            terms.append(unary())
+        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+
+    def differ():
+        terms = [both()]
+        while peek() == "^":
+            take()
+            terms.append(both())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def either():
+        terms = [differ()]
+        while peek() == "+":
+            take()
+            terms.append(differ())
+        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+    return either()
 
 
 # LIBERTY
@@ -163,12 +216,53 @@ class Design:
         self.memo[net] = result
         return result
 
+    def smt(self, net, prefix, query):
+        """Defines the net's cone in the query, down to leaves shared by both netlists."""
+        net = self.resolve(net)
+        key = (prefix, net)
+        if key in query["names"]:
+            return query["names"][key]
+        source = self.source(net)
+        if source[0] == "const":
+            return "true" if source[1] == "1" else "false"
+        if source[0] != "cell":
+            leaf = repr(source)
+            if leaf not in query["leaves"]:
+                query["leaves"][leaf] = f"l{len(query['leaves'])}"
+            return query["leaves"][leaf]
+        master, pins = self.instances[source[1]]
+        output = self.driver[net][1]
+        operands = {
+            pin: self.smt(pins[pin], prefix, query) for pin in pins if self.direction(master, pin) == "input"
+        }
+        symbol = f"{prefix}{len(query['names'])}"
+        query["names"][key] = symbol
+        query["lines"].append(f"(define-fun {symbol} () Bool {smt_expression(self.cells[master]['functions'][output], operands)})")
+        return symbol
+
     def registers(self):
         return {
             name: (master, pins)
             for name, (master, pins) in self.instances.items()
-            if master in self.cells and self.cells[master]["sequential"] and not master.startswith("RM_IHPSG13")
+            if master in self.cells and self.cells[master]["sequential"] and "df" in master
         }
+
+
+def proven_equal(new, new_net, old, old_net):
+    """Whether z3 proves the two nets equal for every value of the shared leaves."""
+    query = {"names": {}, "leaves": {}, "lines": []}
+    left = new.smt(new_net, "n", query)
+    right = old.smt(old_net, "o", query)
+    script = [f"(declare-const {symbol} Bool)" for symbol in query["leaves"].values()]
+    script += query["lines"]
+    script += [f"(assert (not (= {left} {right})))", "(check-sat)"]
+    result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(script), capture_output=True, text=True)
+    verdict = result.stdout.strip()
+    if verdict == "unsat":
+        return True
+    if verdict == "sat":
+        return False
+    raise SystemExit(f"eco-cones: FAIL: no proof for {new_net} against {old_net}: {verdict or result.stderr.strip()}")
 
 
 def tcl_word(text):
@@ -181,7 +275,6 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--out", required=True)
-    parser.add_argument("--present", help="netlist of the released layout: cuts only at its drivers")
     parser.add_argument("--max-changed", type=int, default=200)
     arguments = parser.parse_args()
 
@@ -234,13 +327,8 @@ def main():
             known.setdefault(old.signature(net), [])
             if driver not in known[old.signature(net)]:
                 known[old.signature(net)].append(driver)
-    if arguments.present:
-        present = set(name.lstrip("\\") for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", open(arguments.present).read(), re.M))
-        for signature in list(known):
-            known[signature] = [driver for driver in known[signature] if driver[0] in present]
-            if not known[signature]:
-                del known[signature]
     cut = {}
+    proofs = {"tried": 0, "proved": 0}
     cone = set()
     stack = list(roots)
     while stack:
@@ -248,9 +336,18 @@ def main():
         source = new.source(net)
         if source[0] != "cell" or source[1] in cone:
             continue
+        # Equal values on random leaves only nominate an old net; z3 must prove it.
         if new.signature(net) in known:
-            cut[net] = known[new.signature(net)][:4]
-            continue
+            proven = [
+                (name, pin)
+                for name, pin in known[new.signature(net)][:4]
+                if proven_equal(new, net, old, old.instances[name][1][pin])
+            ]
+            proofs["tried"] += 1
+            if proven:
+                proofs["proved"] += 1
+                cut[net] = proven
+                continue
         cone.add(source[1])
         master, pins = new.instances[source[1]]
         for pin, input_net in pins.items():
@@ -315,6 +412,7 @@ def main():
         out.write("}\n")
 
     print(f"eco-cones: {len(added)} new registers, {len(changed)} changed, {len(cone)} cells in their cones")
+    print(f"eco-cones: {proofs['proved']} of {proofs['tried']} nets with a matching simulation proved equal to a released net")
     for name in added:
         print(f"  new {name}")
     for name, pins in changed.items():
