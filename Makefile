@@ -218,6 +218,30 @@ $(TOP)/tga_top_%.lib: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
 $(TOP)/tga_top.lef: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
 	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(TOP)/abstract_lef)
 
+# LEVEL BUILD FOLDERS
+# The hand-off takes each level from its own build folder, which may be set apart from the
+# flow's (an ECO of the top is built in a folder of its own).
+HANDOFF_BUILD_tga_port ?= $(PORT)
+HANDOFF_BUILD_tga_top ?= $(TOP)
+
+# STANDALONE CONSTRAINTS
+# The committed constraints take their port budgets from the sign-off helper, which the
+# hand-off does not hold. Each mode and corner gets a copy in which the clock arrivals that
+# the helper measures on the routed layout are written out as values, since they differ
+# from corner to corner by more than a nanosecond.
+HANDOFF_MODES := func shift
+standalone_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/$(1).$(mode).$(corner).sdc))
+# $(1) level, $(2) mode, $(3) corner
+define standalone_rule
+$(HANDOFF_BUILD_$(1))/$(1).$(2).$(3).sdc: $(HANDOFF_BUILD_$(1))/11_detail_route.odb $(HANDOFF_BUILD_$(1))/$(1)_$(3).lib \
+    constraints/$(1).$(2).sdc scripts/standalone_sdc.tcl flow/libs.tcl
+	$$(call layout,scripts/standalone_sdc.tcl,$$($(BUILD)/$(1)/env) CORNER=$(3) SDC=constraints/$(1).$(2).sdc IN_DB=$$< \
+	    SPEF=$(HANDOFF_BUILD_$(1))/$(1)_$(3).spef LEVEL_BUILD=$(HANDOFF_BUILD_$(1)) OUT_SDC=$$@,$(HANDOFF_BUILD_$(1))/standalone_$(2)_$(3))
+	@grep -h '^standalone-sdc:' $(HANDOFF_BUILD_$(1))/standalone_$(2)_$(3).log
+endef
+$(foreach level,tga_port tga_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call standalone_rule,$(level),$(mode),$(corner))))))
+
 # $(call deliver,FILE,NAME,ORIGIN) copies a file into the hand-off folder and notes what made it.
 deliver = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF)/origins
 
@@ -225,16 +249,17 @@ deliver = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOF
 # from the same routed database as the flow's own final timing.
 define deliver_level
 	@mkdir -p $(HANDOFF)/$(1)
-	@$(call deliver,$(BUILD)/$(1)/final.gds,$(1)/$(1).gds,routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py))
-	@$(call deliver,$(BUILD)/$(1)/$(1).lef,$(1)/$(1).lef,abstract of the routed database by the router ($(2)))
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(BUILD)/$(1)/$(1)_$(corner).lib,$(1)/$(1)_$(corner).lib,timing model of the routed database at the $(corner) corner by the router ($(2))) && ) true
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(BUILD)/$(1)/$(1)_$(corner).spef,$(1)/$(1)_$(corner).spef,extraction of the routed database at the $(corner) corner by the router (flow/extract.tcl)) && ) true
-	@$(call deliver,$(BUILD)/$(1)/final.v,$(1)/$(1).v,netlist of the routed database by the router (flow/final.tcl))
-	@$(foreach mode,func shift,$(call deliver,constraints/$(1).$(mode).sdc,$(1)/$(1).$(mode).sdc,committed constraints of the $(mode) mode) && ) true
+	@$(call deliver,$(HANDOFF_BUILD_$(1))/final.gds,$(1)/$(1).gds,routed DEF streamed with the cell and block GDS by KLayout (flow/merge_gds.py))
+	@$(call deliver,$(HANDOFF_BUILD_$(1))/$(1).lef,$(1)/$(1).lef,abstract of the routed database by the router ($(2)))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(HANDOFF_BUILD_$(1))/$(1)_$(corner).lib,$(1)/$(1)_$(corner).lib,timing model of the routed database at the $(corner) corner by the router ($(2))) && ) true
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(HANDOFF_BUILD_$(1))/$(1)_$(corner).spef,$(1)/$(1)_$(corner).spef,extraction of the routed database at the $(corner) corner by the router (flow/extract.tcl)) && ) true
+	@$(call deliver,$(HANDOFF_BUILD_$(1))/final.v,$(1)/$(1).v,netlist of the routed database by the router (flow/final.tcl))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(HANDOFF_BUILD_$(1))/$(1).$(mode).$(corner).sdc,$(1)/$(1).$(mode).$(corner).sdc,constraints of the $(mode) mode at the $(corner) corner with the measured clock arrivals by the router (scripts/standalone_sdc.tcl)) && )) true
 endef
 
-HANDOFF_INPUTS := $(foreach level,tga_port tga_top,$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def \
-    $(foreach corner,slow fast,$(BUILD)/$(level)/final_func_$(corner).rpt)) $(PORT_VIEWS) $(TOP_VIEWS)
+HANDOFF_INPUTS := $(foreach level,tga_port tga_top,$(HANDOFF_BUILD_$(level))/final.gds $(HANDOFF_BUILD_$(level))/final.def \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_BUILD_$(level))/final_$(mode)_$(corner).rpt)) \
+    $(call standalone_sdcs,$(level))) $(PORT_VIEWS) $(TOP_VIEWS)
 
 handoff: $(HANDOFF_INPUTS) sky130
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sky130 $(HANDOFF)/checks
@@ -260,12 +285,16 @@ doc/south_pins.rst: $(TOP)/final.def scripts/pin_table.py
 # netlist and parasitics, the partition's parasitics by the same timer with its own netlist,
 # and the netlists by the equivalence check against the RTL.
 READBACK_LAYER_MAP := $(IHP_PLATFORM)/sg13g2.map
-readback_gds = env QT_QPA_PLATFORM=offscreen klayout -b -r scripts/readback_gds.py -rd gds=$(1) -rd def=$(BUILD)/$(2)/final.def \
+readback_gds = env QT_QPA_PLATFORM=offscreen klayout -b -r scripts/readback_gds.py -rd gds=$(1) -rd def=$(HANDOFF_BUILD_$(2))/final.def \
     -rd lef=$(3) -rd top=$(2) -rd map=$(READBACK_LAYER_MAP)
 readback_views = env HANDOFF=$(1) LEVEL=$(2) CORNER=$(3) WORK=$(READBACK) PORT_MEMORIES="$(PORT_MEMORIES)" \
     TOP_MEMORIES="$(TOP_MEMORIES)" $(4) openroad -exit -no_init -no_splash scripts/readback_views.tcl
 # The flow reports its own final timing at the slow and fast corners only.
-flow_report = $(if $(filter-out typ,$(2)),FLOW_REPORT=$(BUILD)/$(1)/final_func_$(2).rpt)
+flow_report = $(if $(filter-out typ,$(2)),FLOW_REPORT=$(HANDOFF_BUILD_$(1))/final_$(or $(3),func)_$(2).rpt)
+# $(call readback_constraints,HANDOFF,LEVEL,MODE,CORNER) times a level's netlist and parasitics
+# with its standalone constraints, against the flow's timing and the generator's port paths.
+readback_constraints = $(call readback_views,$(1),$(2),$(4),MODE=$(3) $(if $(filter tga_port,$(2)),ALONE=1) \
+    $(call flow_report,$(2),$(4),$(3)) HELPER_LOG=$(HANDOFF_BUILD_$(2))/standalone_$(3)_$(4).log)
 
 .PHONY: handoff-readback handoff-readback-fails readback-equivalence-tga_port readback-equivalence-tga_top
 
@@ -282,11 +311,14 @@ handoff-readback:
 	        $(call readback_views,$(HANDOFF),tga_port,$(corner),ALONE=1 $(call flow_report,tga_port,$(corner)))); \
 	    $(call run_check,readback views tga_top $(corner),$(READBACK)/views_tga_top_$(corner).log,\
 	        $(call readback_views,$(HANDOFF),tga_top,$(corner))); ) \
+	$(foreach level,tga_port tga_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call run_check,readback constraints $(level) $(mode) $(corner),$(READBACK)/constraints_$(level)_$(mode)_$(corner).log,\
+	        $(call readback_constraints,$(HANDOFF),$(level),$(mode),$(corner))); ))) \
 	$(foreach level,tga_port tga_top,\
 	    $(call run_check,readback netlist $(level),$(READBACK)/equivalence_$(level).log,\
 	        $(MAKE) --no-print-directory readback-equivalence-$(level)); ) \
 	grep -h '^readback-[a-z]*: ' $(READBACK)/gds_*.log $(READBACK)/views_*.log $(READBACK)/parasitics_*.log \
-	    $(READBACK)/equivalence_*.log; \
+	    $(READBACK)/constraints_*.log $(READBACK)/equivalence_*.log; \
 	exit $$failed
 
 # Each routed netlist is proved against the RTL with scan held off, on a copy without the
@@ -313,8 +345,9 @@ readback-equivalence-tga_top: $(READBACK)/eq_tga_top/in/net.v
 	@echo "readback-equivalence: PASS: tga_top"
 
 # Each read-back must reject a bad copy of one view: a GDS, a LEF and a Liberty cut short,
-# the fast corner's parasitics in place of the slow one's, and a partition netlist with two
-# transmit data bits crossed.
+# the fast corner's parasitics in place of the slow one's, a partition netlist with two
+# transmit data bits crossed, and standalone constraints that source the helper, lack a
+# clock arrival or carry another corner's arrivals.
 READBACK_FAILS := $(BUILD)/readback-fails
 BAD_HANDOFF := $(READBACK_FAILS)/handoff
 handoff-readback-fails:
@@ -339,6 +372,15 @@ handoff-readback-fails:
 	@$(MAKE) --no-print-directory readback-equivalence-tga_port HANDOFF=$(BAD_HANDOFF) READBACK=$(READBACK_FAILS) \
 	    > $(READBACK_FAILS)/netlist.log 2>&1; \
 	$(call reject,readback netlist on crossed data bits,$(READBACK_FAILS)/netlist.log,^readback-equivalence: tga_port not proved$(comma) exit 1$$)
+	@rm $(BAD_HANDOFF)/tga_port/tga_port.func.slow.sdc && cp constraints/tga_port.func.sdc $(BAD_HANDOFF)/tga_port/tga_port.func.slow.sdc
+	@$(call readback_constraints,$(BAD_HANDOFF),tga_port,func,slow) > $(READBACK_FAILS)/helper.log 2>&1; \
+	$(call reject,readback constraints that source the helper,$(READBACK_FAILS)/helper.log,^readback-views: FAIL: tga_port func slow: .*source /opt/signoff/sdc.tcl)
+	@sed -f tests/cases/standalone_sdc_missing_value.sed $(HANDOFF)/tga_port/tga_port.func.slow.sdc > $(BAD_HANDOFF)/tga_port/tga_port.func.slow.sdc
+	@$(call readback_constraints,$(BAD_HANDOFF),tga_port,func,slow) > $(READBACK_FAILS)/missing_value.log 2>&1; \
+	$(call reject,readback constraints without a clock arrival,$(READBACK_FAILS)/missing_value.log,^readback-views: FAIL: tga_port func slow: .*clk_late_arrival)
+	@rm $(BAD_HANDOFF)/tga_port/tga_port.func.slow.sdc && ln -s $(abspath $(HANDOFF))/tga_port/tga_port.func.fast.sdc $(BAD_HANDOFF)/tga_port/tga_port.func.slow.sdc
+	@$(call readback_constraints,$(BAD_HANDOFF),tga_port,func,slow) > $(READBACK_FAILS)/corner.log 2>&1; \
+	$(call reject,readback constraints with the fast arrivals at the slow corner,$(READBACK_FAILS)/corner.log,^readback-views: FAIL: tga_port func slow: the port paths differ)
 
 # PICTURES
 OPENROAD ?= openroad

@@ -1,16 +1,28 @@
 # Run as: openroad -exit -no_init -no_splash scripts/readback_views.tcl, with HANDOFF, LEVEL, CORNER,
 # PORT_MEMORIES, TOP_MEMORIES, WORK, ALONE for the partition's own netlist and, where the flow
-# timed the corner, FLOW_REPORT in the environment.
+# timed the corner, FLOW_REPORT in the environment. MODE and HELPER_LOG read the level's own
+# constraints of that mode instead.
 set corner $::env(CORNER)
 set level $::env(LEVEL)
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
 
 proc fail {text} {
-    puts "readback-views: FAIL: $::env(LEVEL) $::env(CORNER): $text"
+    puts "readback-views: FAIL: [subject]: $text"
     exit 1
 }
 
 proc say {text} {
-    puts "readback-views: $::env(LEVEL) $::env(CORNER): $text"
+    puts "readback-views: [subject]: $text"
+}
+
+proc subject {} {
+    if {[info exists ::env(MODE)]} {
+        return "$::env(LEVEL) $::env(MODE) $::env(CORNER)"
+    }
+    return "$::env(LEVEL) $::env(CORNER)"
 }
 
 # Bit names of the ports that a netlist's first module declares, in order.
@@ -147,20 +159,35 @@ proc check_slack {what} {
     if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
         fail "no slack from $what ($setup, $hold)"
     }
-    say [format "%s, func: setup WNS %.3f ns, hold WNS %.3f ns" $what $setup $hold]
+    say [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $what $::mode $setup $hold]
     if {![info exists ::env(FLOW_REPORT)]} {
         return
     }
-    if {[catch {exec grep -h {^final: func} $::env(FLOW_REPORT)} line] ||
+    if {[catch {exec grep -h "^final: $::mode " $::env(FLOW_REPORT)} line] ||
         ![regexp {setup (\S+) \(tns \S+\) hold (\S+) } $line -> flow_setup flow_hold]} {
         fail "no final line in $::env(FLOW_REPORT)"
     }
     say [format "the flow's own timing of the routed layout: setup WNS %.3f ns, hold WNS %.3f ns" $flow_setup $flow_hold]
     # The two timers may part by a few picoseconds. A view of another corner or layout
     # moves the slack by far more.
-    if {abs($setup - $flow_setup) > 0.010 || abs($hold - $flow_hold) > 0.010} {
+    set below [expr {0.010 + $::credit}]
+    if {$setup < $flow_setup - $below || $setup > $flow_setup + 0.010 ||
+        $hold < $flow_hold - $below || $hold > $flow_hold + 0.010} {
         fail "the read-back differs from the flow's timing"
     }
+}
+
+# Credit for the common clock path that the flow's timing gives a port path and the
+# standalone constraints can't (ns), which a port path that is the worst of all takes off.
+set credit 0.0
+
+# Worst slack of the paths that the arguments select, or none.
+proc worst_slack {kind args} {
+    set ends [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $ends]} {
+        return none
+    }
+    format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
 # KIT VIEWS
@@ -178,7 +205,80 @@ if {$port_module ne "tga_port" || $top_module ne "tga_top"} {
     fail "the netlists hold $port_module and $top_module"
 }
 
-if {$level eq "tga_port" && $alone} {
+if {[info exists ::env(MODE)]} {
+    # STANDALONE CONSTRAINTS
+    # The level's netlist and parasitics with its constraints of one mode and corner, read
+    # in a session that has neither the sign-off helper nor any setting of the flow. The
+    # helper's file is refused if the constraints source it.
+    set sdc $::env(HANDOFF)/$level/$level.$mode.$corner.sdc
+    if {![file readable $sdc]} {
+        fail "$sdc cannot be read"
+    }
+    if {!$alone} {
+        read_view read_lef $port_views/tga_port.lef
+        read_view read_liberty $port_views/tga_port_$corner.lib
+    }
+    read_verilog $::env(HANDOFF)/$level/$level.v
+    if {[catch {link_design $level} message]} {
+        fail "the netlist does not link: $message"
+    }
+    read_view read_spef $::env(HANDOFF)/$level/${level}_$corner.spef
+
+    rename source source_refused
+    proc source {args} {
+        error "the constraints source [join $args], which the hand-off does not hold"
+    }
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set messages [sta::redirect_string_end]
+    rename source {}
+    rename source_refused source
+    puts -nonewline $messages
+    if {$failed} {
+        fail "$sdc: $message"
+    }
+    if {[regexp -line {^.*(ERROR|WARNING|invalid command|unknown).*$} $messages line]} {
+        fail "$sdc: $line"
+    }
+    foreach command {at_mean_arrival mean_clock_arrival} {
+        if {[llength [info commands $command]]} {
+            fail "$command is defined in a session without the helper"
+        }
+    }
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_propagated]} {
+            fail "$sdc leaves [get_name $clock] ideal"
+        }
+    }
+    say "$sdc read with no error or warning"
+
+    # PORT PATHS
+    # The values stand for the helper's reference register, so the port paths must time
+    # as the generator timed them with the helper on the routed layout, without the credit
+    # for the common clock path, within the few picoseconds between the two timers.
+    set ports [list [worst_slack max -from [all_inputs -no_clocks]] [worst_slack min -from [all_inputs -no_clocks]] \
+        [worst_slack max -to [all_outputs]] [worst_slack min -to [all_outputs]]]
+    foreach {key pattern} {helper "with the helper:" plain "without the common-path credit:"} {
+        if {[catch {exec grep -h "^standalone-sdc: $level $mode $corner $pattern" $::env(HELPER_LOG)} line] ||
+            ![regexp {from inputs (\S+) (\S+), to outputs (\S+) (\S+)$} $line -> input_setup input_hold output_setup output_hold]} {
+            fail "no line of the generator's port paths in $::env(HELPER_LOG)"
+        }
+        set measured($key) [list $input_setup $input_hold $output_setup $output_hold]
+    }
+    foreach {what figures} [list read $ports "with the helper" $measured(helper) "without the common-path credit" $measured(plain)] {
+        say [format "port paths %s: from inputs setup %s hold %s, to outputs setup %s hold %s ns" $what {*}$figures]
+    }
+    foreach read $ports plain $measured(plain) helper $measured(helper) {
+        if {($read eq "none") != ($plain eq "none") ||
+            ($read ne "none" && abs($read - $plain) > 0.010)} {
+            fail "the port paths differ from the generator's ($ports against $measured(plain))"
+        }
+        if {$read ne "none"} {
+            set credit [expr {max($credit, $helper - $plain)}]
+        }
+    }
+    check_slack "$level on its netlist and parasitics"
+} elseif {$level eq "tga_port" && $alone} {
     # PARTITION ALONE
     # The partition's own netlist with its parasitics and constraints.
     read_verilog $port_views/tga_port.v
@@ -187,7 +287,7 @@ if {$level eq "tga_port" && $alone} {
     }
     read_view read_spef $port_views/tga_port_$corner.spef
     set ::clock_tree_built 1
-    read_sdc $port_views/tga_port.func.sdc
+    read_sdc constraints/tga_port.func.sdc
     set_propagated_clock [all_clocks]
     check_slack "partition on its own parasitics"
 } elseif {$level eq "tga_port"} {
@@ -208,7 +308,7 @@ if {$level eq "tga_port" && $alone} {
     }
     read_view read_spef $top_views/tga_top_$corner.spef
     set ::clock_tree_built 1
-    read_sdc $top_views/tga_top.func.sdc
+    read_sdc constraints/tga_top.func.sdc
     set_propagated_clock [all_clocks]
 
     check_slack "top on the partition's view"
@@ -266,7 +366,7 @@ if {$level eq "tga_port" && $alone} {
     if {[catch {link_design chip} message]} {
         fail "the chip of one top does not link: $message"
     }
-    read_sdc $top_views/tga_top.func.sdc
+    read_sdc constraints/tga_top.func.sdc
 
     # TIMING
     # The view holds the arcs to and from the pins, so the slack is that of the port paths,

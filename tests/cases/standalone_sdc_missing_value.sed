@@ -1,0 +1,1 @@
+/^set clk_late_arrival /d
