@@ -168,7 +168,7 @@ PORT_VIEWS := $(PORT)/tga_port.lef $(foreach corner,slow typ fast,$(PORT)/tga_po
 $(PORT)/abstract.inputs: flow/abstract.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(PORT)/tga_port_%.lib: $(PORT)/11_detail_route.odb $(PORT)/abstract.inputs
-	$(call layout,flow/abstract.tcl,$($(PORT)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(PORT)/abstract_$*)
+	$(call layout,flow/abstract.tcl,$($(PORT)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* CORNERS=$* OUT_LIB=$@,$(PORT)/abstract_$*)
 $(PORT)/tga_port.lef: $(PORT)/11_detail_route.odb $(PORT)/abstract.inputs
 	$(call layout,flow/abstract.tcl,$($(PORT)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(PORT)/abstract_lef)
 
@@ -211,10 +211,12 @@ TOP_VIEWS := $(TOP)/tga_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/tga_t
 
 # The top's constraints drive its clock ports too. Its views are written through
 # scripts/block_views.tcl, which leaves the clocks undriven as the partition's constraints do.
+# Like the partition's, each corner's view comes from a session with that corner alone,
+# the partition's view of the same corner included.
 $(TOP)/abstract.inputs: flow/abstract.tcl flow/extract.tcl scripts/block_views.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
-$(TOP)/tga_top_%.lib: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
-	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* OUT_LIB=$@,$(TOP)/abstract_$*)
+$(TOP)/tga_top_%.lib: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs $(PORT)/tga_port_%.lib
+	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* CORNERS=$* OUT_LIB=$@,$(TOP)/abstract_$*)
 $(TOP)/tga_top.lef: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
 	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(TOP)/abstract_lef)
 
