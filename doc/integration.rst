@@ -7,7 +7,9 @@ beyond the interface description.
 
 The measured figures below come from ``make handoff`` on the release build at
 commit 0d593bd, whose read-back log is quoted in ``runs/handoff.rst``. The
-layout is the routed top of that build, die 5,456.64 x 1,228.50 um, partitions
+standalone constraints and the checks of the timing views were added at commit
+4ead8f9 and run on a copy of the same routed build. The layout is the routed
+top of that build, die 5,456.64 x 1,228.50 um, partitions
 1,329.12 x 839.16 um. The supply drop alone comes from other runs, the whole
 sign-off runs at commit 22767fe, whose routed DEFs are the same files as those
 of 0d593bd (see Power).
@@ -135,10 +137,17 @@ at the slew that an ``sg13g2_buf_4`` gives at the pin in a chip of one top
      - 0.756 to 0.964
      - 0.136 to 0.143
 
-Note that the view's latest ``clk`` insertion lies 0.14 ns below the latest
-register of the routed report at the slow corner (2.272 against 2.414 ns). The
-view's arcs to and from the pins carry each path's own clock arrival, so only a
-chip tree that balances against the view's figure sees the difference.
+The view's latest ``clk`` insertion lies 0.14 ns below the latest register of
+the routed report at the slow corner (2.272 against 2.414 ns). The view carries
+the delays from the pin without the constraints' derates, while the routed
+report counts the 1.05 late derate (0.115 ns on 2.299 ns) and the delay of the
+``sg13g2_buf_4`` that the constraints put on the pin (0.031 ns). Timed
+without derates from the pin, the latest register
+(``u_trial_ctrl.g_slice[1].u_slice.fill_phase[7]``) is 2.268 ns from the pin,
+against 2.270 ns in the view at the same 0.061 ns edge. A chip timer applies its
+own derates to the view's arcs. The view's earliest ``clk`` insertion
+(1.690 ns) lies 0.15 ns below the earliest register of the top (1.841 ns from
+the pin without derates), and was not traced further.
 
 What the chip's tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,11 +273,46 @@ Shift:
 directly on the flops, and it releases the lockup latches. It must be 0 in
 functional operation.
 
-Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not a mode of the
-constraints and is not timed here. Paths between ``pclk`` and ``clk`` flops have
-no hold check in any mode, and ``clk`` reaches the top's registers about 1.8 ns
-after ``pclk`` at the slow corner. A capture that pulses both clocks together
-must therefore mask those flops, or pulse one clock at a time.
+Capture
+~~~~~~~
+
+With ``scan_en`` at 0 and ``test_mode`` at 1 every flop takes its functional
+input on its own clock pin. The flops of the top and of the partitions capture
+on ``clk``, and the top's 93 ``pclk`` flops (the APB bridge's side and its reset
+synchronizer) on ``pclk``. No clock is switched in test mode. The design has no
+test clock multiplexer, and the clock gates take ``scan_en`` as their test
+enable, so in capture a gated flop is clocked only where its functional enable,
+computed from the loaded state, is set. ``test_mode`` only selects the reset
+pins in place of the synchronizers' outputs and releases the lockup latches,
+which lie on the chains alone.
+
+A capture therefore runs the functional logic on the functional clock tree, and
+differs from functional operation only in where the resets come from. The two
+modes of the constraints cover it as follows:
+
+* Setup. Every path into a D input is timed in the functional mode at 7.5 ns on
+  ``clk`` and 20 ns on ``pclk``, with the same tree, derates and uncertainty. A
+  capture edge that follows the last shift edge by at least that much is
+  covered, the tester's 40 ns included.
+* Hold within one clock is timed in the functional mode, and does not depend on
+  the period.
+* The reset pins reach the flops directly in test mode and are held high
+  through capture. The shift mode times them as tester inputs against the
+  40 ns clocks, as it does ``scan_en``, which falls before the capture edge.
+
+Hold between the two clocks is not covered. The functional mode leaves it out
+because the clocks are asynchronous, and in shift the scan multiplexers block
+the functional inputs. In a capture that pulses ``clk`` and ``pclk`` together,
+``clk`` reaches the top's registers about 1.8 ns after ``pclk`` at the slow
+corner, so a path from a ``pclk`` flop into a ``clk`` flop (the first stage of
+the request synchronizer and the registers that take the held APB address and
+data) must outlast that skew. On the release build these paths hold with
+0.498 ns (slow), 0.270 ns (typ) and 0.168 ns (fast) to spare, timed from the
+hand-off's shift constraints with ``scan_en`` held at 0 (``runs/handoff.rst``).
+No mode of the constraints or of sign-off keeps that margin, so a later layout
+may lose it. Paths from ``clk`` into ``pclk`` flops launch after their capture
+edge and held with 1.9 ns at the slow corner. A tester that pulses one clock at
+a time in each capture needs neither figure.
 
 Stream interface timing
 -----------------------
@@ -504,12 +548,84 @@ What the block leaves to the chip
      - The chip's, with the figures above.
    * - Antenna on nets into the block
      - The LEF views carry the pins' antenna areas for the chip's router to use.
-   * - Exceptions in the top's views
-     - The view writer leaves out exceptions that name ``-to`` or ``-through``,
-       which here are the bounds between ``pclk`` and ``clk``. Pin paths near
-       the crossings can read tighter in the views than in the block.
+   * - Bounds between ``clk`` and ``pclk``
+     - Not in the top's views, and not needed by the chip (see Timing views).
    * - Capture timing in test mode
-     - Not constrained, see Scan and test.
+     - Covered by the functional and shift modes except for hold between
+       ``pclk`` and ``clk`` flops, see Scan and test.
+
+Constraints in the hand-off
+---------------------------
+
+The committed constraints (``constraints/``) count the port budgets from the
+mean clock arrival at the block's registers, which the sign-off command's
+helper measures in each session. The hand-off holds a standalone copy for each
+level, mode and corner instead, since the arrival moves by more than 1 ns
+between corners. In each copy the helper's file and calls are replaced by the
+early and late rising arrival at the register that the helper takes as its
+reference, measured at that corner on the routed layout with its extracted
+parasitics, and ``set_propagated_clock`` is set on every clock. The copy names
+the script that wrote it and the build folder that it was measured in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - slow, early and late (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``tga_port``, ``clk``
+     - 1.184, 1.309
+     - 0.751, 0.830
+     - 0.508, 0.562
+   * - ``tga_top``, ``clk``
+     - 1.987, 2.196
+     - 1.266, 1.399
+     - 0.857, 0.948
+   * - ``tga_top``, ``pclk``
+     - 0.312, 0.345
+     - 0.203, 0.224
+     - 0.142, 0.157
+
+An input delay adds the late arrival to its maximum and the early one to its
+minimum, and an output delay takes the early arrival off its maximum and the
+late one off its minimum. The values carry no credit for a clock path that a
+port's register shares with the reference register, which the flow's timing
+gives through the reference pin. Output paths therefore read up to 31 ps
+tighter than in the flow's reports (the partition at the slow corner). Input
+paths get no such credit in the flow and read the same.
+
+``scripts/standalone_sdc.tcl`` writes the copies from the routed database, the
+parasitics of the hand-off and the committed constraints, and ``make handoff``
+runs it. It takes the level's build folder from the make variables
+``HANDOFF_BUILD_tga_port`` and ``HANDOFF_BUILD_tga_top`` (by default
+``build/tga_port`` and ``build/tga_top``), so a changed top built elsewhere is
+handed off with ``make handoff HANDOFF_BUILD_tga_top=build/tga_top-eco1``. The
+same variables choose the GDS, views, netlist and parasitics that are copied
+and the flow's reports that the read-back compares with. The folder must hold
+the routed database (``11_detail_route.odb``), the level's views and
+parasitics, and the final timing reports.
+
+Timing views
+------------
+
+Each timing view is written in a session of its own with only its corner's
+libraries loaded, the top's with the partition's view of the same corner. The
+fast views carry fast delays. The clock to ``tx_tdata[0]`` of the partition
+starts at 1.929 ns in the slow view and 0.801 ns in the fast one, and the clock
+to ``tx0_tdata[0]`` of the top at 2.833 and 1.235 ns.
+
+The bounds between ``clk`` and ``pclk`` (CROSSINGS in the top's functional
+constraints) are not in the top's views, and chip integration does not need
+them. They apply only to paths that one of the two clocks launches and the
+other captures. A Liberty view holds arcs between a pin and a clock pin only,
+and every pin of ``tga_top_<corner>.lib`` is timed against one clock. The APB
+pins, ``presetn``, ``scan_in[1]`` and ``scan_in[2]`` are timed against
+``pclk``, and the stream pins, ``rst_n``, ``scan_in[0]``, ``scan_in[3]`` and
+``scan_out`` against ``clk``. There is no path from pin to pin. The crossings
+are all between the top's own registers, where they are timed and signed off
+inside the block, and the view writer could not express them as arcs. The
+chip's constraints say which of its clocks drives each pin.
 
 Hand-off files
 --------------
@@ -546,11 +662,12 @@ Nothing of it is committed.
        (slow) or 0.88 (fast) stands in the ``*C_UNIT`` line
      - the router's extraction with the kit's rules, in the session that wrote
        the corner's view (``flow/extract.tcl``)
-   * - ``<level>/<level>.func.sdc``, ``<level>/<level>.shift.sdc``
-     - constraints of each mode, as committed. They source
-       ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the reader must
-       provide
-     - ``constraints/``
+   * - ``<level>/<level>.<mode>.<corner>.sdc``, for the modes ``func`` and
+       ``shift`` and the three corners
+     - constraints of one mode at one corner, standalone, with the level's
+       clock arrivals written out as values (see Constraints in the hand-off)
+     - the router, from the committed constraints and the routed database
+       (``scripts/standalone_sdc.tcl``)
    * - ``sky130/tga_top.v``
      - sky130 reference netlist of the whole chip at 12 ns
      - synthesis (``make sky130``)

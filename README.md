@@ -106,7 +106,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | --- | --- |
 | `.ci/run` | the test command that CI runs, ending with a pass/fail count (about 13 minutes on 15 cores) |
 | `make signoff` | both levels from RTL to GDS, then the whole sign-off of each and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed to the sign-off runs |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels, the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and standalone constraints per mode and corner of both levels (`HANDOFF_BUILD_tga_top` and `HANDOFF_BUILD_tga_port` name each level's build folder), the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool |
 | `make checks` | the project's own checks (kit cells, four-state reset, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) |
 | `make check-trace-sdf` | the trace comparison on the routed IHP netlists with extracted delays and timing checks at slow and fast (runs/trace.rst); it fails on the trace, a listed miss |
 | `make sky130` | the sky130 reference synthesis at 12 ns |
