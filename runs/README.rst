@@ -161,6 +161,17 @@ the ``func`` mode unless the record says otherwise.
      - not run
      - not measured
      - not measured
+   * - handoff.rst
+     - both levels, standalone constraints of the release build read back
+     - 7837bb0
+     - hand-off of the routed levels
+     - +0.609 (read-back, top)
+     - 0
+     - +0.202
+     - 0
+     - not run
+     - not measured
+     - not measured
    * - trace.rst
      - ``tga_top`` with its partitions, simulated with SDF at slow and fast
      - bedbe45

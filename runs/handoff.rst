@@ -341,3 +341,288 @@ The points of the earlier Not checked list still hold. The view's latest
 ``clk`` insertion at the slow corner is now 2.272 ns against 2.414 ns at the
 latest register of the routed report, 0.14 ns apart, and the cause was not
 found.
+
+Standalone constraints at 7837bb0
+---------------------------------
+
+The hand-off at 0d593bd copied the committed constraints, which source the
+sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
+The helper is not part of the hand-off, so chip integration could not read
+them. ``scripts/standalone_sdc.tcl`` now writes, for each level, mode and
+corner, a copy in which the helper's file and calls are replaced by the early
+and late rising arrival at the helper's reference register, measured in the
+router on the routed database with the hand-off's parasitics of that corner.
+The copies are per corner because the arrival moves by more than a
+nanosecond (``clk`` at the top: 2.196 ns late at slow, 0.948 ns at fast). The
+committed constraints are unchanged.
+
+``make handoff THREADS=4`` ran at commit 7837bb0, with no tracked file changed,
+on a copy of the two routed levels of the release build at 0d593bd. No layout
+stage was redone. The run wrote the twelve standalone constraint files, ran the
+trace comparison (52,982 identical cycles, no unknown port value) and the
+read-back, in 4 minutes 49 seconds. The MANIFEST lists 33 files, the twelve
+constraint files in place of the four committed ones. All 25 read-backs passed, the
+twelve new ones among them:
+
+::
+
+    readback constraints tga_port func slow: pass (build/readback/constraints_tga_port_func_slow.log)
+    readback constraints tga_port func typ: pass (build/readback/constraints_tga_port_func_typ.log)
+    readback constraints tga_port func fast: pass (build/readback/constraints_tga_port_func_fast.log)
+    readback constraints tga_port shift slow: pass (build/readback/constraints_tga_port_shift_slow.log)
+    readback constraints tga_port shift typ: pass (build/readback/constraints_tga_port_shift_typ.log)
+    readback constraints tga_port shift fast: pass (build/readback/constraints_tga_port_shift_fast.log)
+    readback constraints tga_top func slow: pass (build/readback/constraints_tga_top_func_slow.log)
+    readback constraints tga_top func typ: pass (build/readback/constraints_tga_top_func_typ.log)
+    readback constraints tga_top func fast: pass (build/readback/constraints_tga_top_func_fast.log)
+    readback constraints tga_top shift slow: pass (build/readback/constraints_tga_top_shift_slow.log)
+    readback constraints tga_top shift typ: pass (build/readback/constraints_tga_top_shift_typ.log)
+    readback constraints tga_top shift fast: pass (build/readback/constraints_tga_top_shift_fast.log)
+
+Each standalone file was read by OpenROAD, which did not write it, in a
+session without the helper, with ``source`` refused, on the level's hand-off
+netlist and parasitics (the top with the partition's view). Every file loaded
+with no error or warning, left no clock ideal, and timed the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Corner
+     - Setup WNS, hold WNS read (ns)
+     - Flow's own final timing (ns)
+     - Port paths read: input setup, hold, output setup, hold (ns)
+     - Generator, without the common-path credit (ns)
+   * - ``tga_port``, ``func``
+     - slow
+     - +0.731, +0.341
+     - +0.730, +0.343
+     - +1.616, +0.417, +2.450, +0.412
+     - +1.616, +0.416, +2.449, +0.413
+   * -
+     - typ
+     - +2.454, +0.219
+     - not reported
+     - +2.454, +0.219, +2.979, +0.230
+     - +2.454, +0.220, +2.979, +0.230
+   * -
+     - fast
+     - +2.916, +0.102
+     - +2.916, +0.103
+     - +2.916, +0.113, +3.282, +0.126
+     - +2.916, +0.114, +3.282, +0.126
+   * - ``tga_port``, ``shift``
+     - slow
+     - +28.357, +0.341
+     - +28.357, +0.343
+     - +28.357, +0.417, +28.536, +0.412
+     - +28.357, +0.416, +28.537, +0.413
+   * -
+     - typ
+     - +28.962, +0.219
+     - not reported
+     - +28.962, +0.219, +29.029, +0.230
+     - +28.961, +0.220, +29.030, +0.230
+   * -
+     - fast
+     - +29.281, +0.102
+     - +29.281, +0.103
+     - +29.281, +0.113, +29.306, +0.126
+     - +29.281, +0.114, +29.306, +0.126
+   * - ``tga_top``, ``func``
+     - slow
+     - +0.609, +0.202
+     - +0.608, +0.202
+     - +1.597, +0.453, +2.103, +0.407
+     - +1.598, +0.453, +2.101, +0.408
+   * -
+     - typ
+     - +2.637, +0.110
+     - not reported
+     - +2.637, +0.253, +2.960, +0.253
+     - +2.637, +0.253, +2.959, +0.253
+   * -
+     - fast
+     - +3.221, +0.056
+     - +3.221, +0.056
+     - +3.221, +0.150, +3.435, +0.147
+     - +3.221, +0.150, +3.436, +0.147
+   * - ``tga_top``, ``shift``
+     - slow
+     - +19.089, +0.202
+     - +19.089, +0.202
+     - +24.057, +0.414, +27.603, +0.407
+     - +24.054, +0.413, +27.601, +0.408
+   * -
+     - typ
+     - +19.354, +0.110
+     - not reported
+     - +26.254, +0.233, +28.460, +0.253
+     - +26.253, +0.233, +28.459, +0.253
+   * -
+     - fast
+     - +19.499, +0.056
+     - +19.499, +0.056
+     - +27.518, +0.142, +28.935, +0.147
+     - +27.518, +0.143, +28.936, +0.147
+
+The whole-design slack agrees with the flow's final reports within 2 ps. The
+read-back allows 10 ps, as the other read-backs do, because the two timers part
+by a few picoseconds while a file of another corner moves the port paths by
+hundreds. The port paths are held to the generator's own timing of the routed
+layout with the helper, with the credit for the common clock path left out,
+also within 10 ps, and agreed within 3 ps. That credit is what the values
+cannot carry. Through its reference pin the flow's timer gives an output path
+credit for the clock path that the launching register shares with the
+reference register, up to 31 ps here (partition, slow, output setup 2.480
+against 2.449 ns and hold 0.444 against 0.413 ns). Input paths get no credit in
+either form. The whole-design slack may therefore lie below the flow's by the
+largest credit that the generator measured, plus the 10 ps.
+
+``make handoff-readback-fails THREADS=4`` rejected all eight bad inputs, the
+five earlier ones and three new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Message
+   * - partition ``func`` slow constraints replaced by the committed file, which
+       sources the helper
+     - ``tga_port.func.slow.sdc, 27 the constraints source /opt/signoff/sdc.tcl, which the hand-off does not hold``
+   * - the same file without its ``clk_late_arrival`` line
+       (``tests/cases/standalone_sdc_missing_value.sed``)
+     - ``tga_port.func.slow.sdc, 40 can't read "clk_late_arrival": no such variable``
+   * - the fast corner's file read at the slow corner
+     - ``the port paths differ from the generator's (2.375 -0.224 1.965 1.057 against 1.616 0.416 2.449 0.413)``
+
+The last case shows why one file per corner is needed. With the fast arrivals
+the partition's input hold reads -0.224 ns at the slow corner, where it has
+0.416 ns.
+
+Timing views, one corner a session
+----------------------------------
+
+Both view rules write each corner in a session of its own, and the logs of
+the views in this build show only that corner's libraries read (the top's with
+the partition's view of the same corner). The Makefile now also passes
+``CORNERS`` as that one corner, so a ``CORNERS`` in the caller's environment
+cannot load two, and the top's view of a corner depends on the partition's view
+of the same corner. The fast views carry fast delays. First entry of the clock
+to output table (smallest slew and load) in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View, pin
+     - slow
+     - typ
+     - fast
+   * - ``tga_port``, ``tx_tdata[0]``
+     - 1.929
+     - 1.206
+     - 0.801
+   * - ``tga_port``, ``cnt_rd_valid``
+     - 1.873
+     - 1.166
+     - 0.771
+   * - ``tga_port``, ``scan_out[0]``
+     - 2.155
+     - 1.331
+     - 0.871
+   * - ``tga_top``, ``tx0_tdata[0]``
+     - 2.833
+     - 1.807
+     - 1.235
+   * - ``tga_top``, ``prdata[0]``
+     - 0.813
+     - 0.511
+     - 0.342
+   * - ``tga_top``, ``scan_out[0]``
+     - 3.727
+     - 2.336
+     - 1.553
+
+The fast figures are 0.40 to 0.44 of the slow ones at both levels, so neither
+fast view holds the slow delays.
+
+Crossing bounds and the top's views
+-----------------------------------
+
+The view writer warns in each of the top's view logs that it leaves out
+exceptions with ``-through`` or ``-to``. We listed the related clock of every
+timing arc in ``tga_top_slow.lib`` and ``tga_top_fast.lib``. Each pin is timed against one clock (APB pins,
+``presetn``, ``scan_in[1]`` and ``scan_in[2]`` against ``pclk``, the stream
+pins, ``rst_n``, ``scan_in[0]``, ``scan_in[3]`` and ``scan_out`` against
+``clk``), and no arc runs from pin to pin. The bounds between ``clk`` and
+``pclk`` therefore act only between registers inside the top, which no view
+carries, and the integration notes say so instead of adding them.
+
+Insertion gap of the top's view
+-------------------------------
+
+The 0.14 ns between the view's latest ``clk`` insertion at the slow corner
+(2.272 ns at the 0.063 ns edge of the chip of one top) and the latest register
+of the routed report (2.414 ns) comes from two things that the routed report
+counts and the view does not: the 1.05 late derate of the constraints and the
+delay of the ``sg13g2_buf_4`` on the ``clk`` pin. Timed without derates, the
+latest register (``u_trial_ctrl.g_slice[1].u_slice.fill_phase[7]``) is at
+2.299 ns, of which 0.031 ns is the pin's driver, leaving 2.268 ns from the pin.
+The view gives 2.270 ns at the pin's 0.061 ns edge. The view's earliest
+insertion (1.690 ns) lies 0.15 ns below the earliest register (1.841 ns from
+the pin without derates), and was not traced.
+
+Hold between the clocks in capture
+----------------------------------
+
+No mode times hold between ``pclk`` and ``clk`` flops. To see how a capture
+that pulses both clocks together stands on this build, the top's standalone
+shift constraints of each corner were read with ``set_case_analysis 1`` on
+``scan_en`` changed to 0, which leaves both clocks at 40 ns in phase with
+``test_mode`` at 1 and the functional inputs open. OpenROAD timed the top's
+hand-off netlist with the partition's view and the top's parasitics, and
+reported the hold paths from ``pclk`` to ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold, ``pclk`` to ``clk`` (ns)
+     - Endpoint
+   * - slow
+     - +0.498
+     - ``u_bridge.u_request_sync.meta`` (from ``u_bridge.request`` through four
+       delay cells)
+   * - typ
+     - +0.270
+     - ``u_bridge.u_request_sync.meta``
+   * - fast
+     - +0.168
+     - ``u_bridge.access_wdata[6]``
+
+From ``clk`` to ``pclk`` the worst hold was +1.933 ns at the slow corner. The
+check was run by hand on the hand-off files and is not part of any make target,
+so a later layout can lose the margin unseen.
+
+Not checked
+~~~~~~~~~~~
+
+* The standalone constraints were read back by OpenROAD only, not by the
+  chip's own timer.
+* The typical corner has no final timing of the flow, so its read-back is held
+  to the generator's port paths and to a clean read only.
+* The generator and the flow measure the port paths with the same timer, so a
+  fault that both share would not show. The read-back by OpenROAD is the
+  second opinion.
+* With the committed constraints and the helper, OpenROAD times an output's
+  hold against the reference register's early arrival, where the flow's timer
+  takes the late one. On the partition at the slow corner the output hold of
+  ``tx_tdata[25]`` reads 0.537 ns in OpenROAD and 0.444 ns in the flow.
+  Sign-off times in OpenROAD with the same helper, so its output hold figures
+  can lie up to the reference register's spread (0.125 ns in the partition,
+  0.209 ns at the top, slow) above the flow's. This was not checked in a
+  sign-off run. The standalone values use the late arrival, as the flow does.
+* A level's build folder (``HANDOFF_BUILD_<level>``) must hold
+  ``11_detail_route.odb``, the views and the final reports under the flow's
+  names. The rules that write the views exist for ``build/tga_port`` and
+  ``build/tga_top`` only, so another folder must bring its views with it.
