@@ -609,6 +609,9 @@ Not checked
 
 * The standalone constraints were read back by OpenROAD only, not by the
   chip's own timer.
+* The read-backs of the LEF and Liberty views and of the partition's
+  parasitics still time with the committed constraints, now taken from the
+  checkout since the hand-off no longer holds them, and so with the helper.
 * The typical corner has no final timing of the flow, so its read-back is held
   to the generator's port paths and to a clean read only.
 * The generator and the flow measure the port paths with the same timer, so a
