@@ -132,7 +132,9 @@ foreach cell $eco_cells {
 set added_registers {}
 foreach register $eco_added_registers {
     lassign $register name master output connections
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    # Brackets inside a register's name are escaped, as the release's own registers are,
+    # so that the DEF and the netlist name the flop alike.
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [string map {[ \\[ ] \\]} $name]]
     foreach {pin reference} $connections {
         [$inst findITerm $pin] connect [resolve $reference]
     }
@@ -498,11 +500,12 @@ global_route -start_incremental
 set_max_transition 0.8 [current_design]
 repair_design_with_test_nets
 set_max_transition 1.0 [current_design]
-# Hold gets 0.05 ns in hand, which the extraction takes from the new scan links.
+# Hold gets 0.1 ns in hand, since the extraction took up to 0.06 ns from the new scan
+# links, whose flops sit on other clock leaves than their chain neighbours.
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 read_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 read_sdc $::env(SDC)
 restore_released
 detailed_placement
