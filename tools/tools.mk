@@ -35,12 +35,15 @@ endef
 # $(call equivalence,TOP,FOLDER,CLOCKS,CONSTANTS,RESET,REMOVED_PORTS,MACRO_LIBS[,BLOCKS]) proves
 # FOLDER/in/net.v, which the flow writes without the removed ports, against the RTL, with hardened
 # blocks compared at their pins. The checker refuses paths through links and inputs in its own
-# folder, so it runs in the resolved folder with its inputs one level below.
+# folder, so it runs in the resolved folder with its inputs one level below. An ECO's netlist
+# is proved against its patched RTL (EQ_RTL_FILES) with the hints of its own synthesis
+# (EQ_STAGES_tga_top).
+EQ_RTL_FILES ?=
 define equivalence
 	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(7),--lib $(lib)) \
-	    $(foreach port,$(6),--remove-port $(port)) $(foreach block,$(8),--blackbox $(block)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(RTL_FILES) \
+	    $(foreach port,$(6),--remove-port $(port)) $(foreach block,$(8),--blackbox $(block)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(or $(EQ_RTL_FILES),$(RTL_FILES)) \
 	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
-	rm -rf $(2)/in/stages && cp -r $(BUILD)/$(1)/1_synth.stages $(2)/in/stages
+	rm -rf $(2)/in/stages && cp -r $(or $(EQ_STAGES_$(1)),$(BUILD)/$(1)/1_synth.stages) $(2)/in/stages
 	printf '%s\n' \
 	    "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
