@@ -50,7 +50,9 @@ endif
 PORT_MEMORIES := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PORT := $(BUILD)/tga_port
-TOP := $(BUILD)/tga_top
+TOP ?= $(BUILD)/tga_top
+# The top's routed database; an ECO build names its own.
+TOP_DB ?= $(TOP)/11_detail_route.odb
 FLOW_COMMON := $(LAYOUT_HOOKS) flow/libs.tcl flow/lefs.tcl flow/open.tcl flow/settings.tcl flow/tracks.tcl flow/memories.tcl flow/scan_cells.tcl
 
 # STAMPS
@@ -192,13 +194,17 @@ route: port-route top-route
 gds: port-gds top-gds
 
 # SIGN-OFF
-# Every level is rebuilt to GDS first, the partition ahead of the top. SIGNOFF_FLAGS
-# takes --record after a change that moves the recorded figures, or --release.
+# Every level is rebuilt to GDS first, the partition ahead of the top, and the ECO of
+# release 1.1 on the routed top. Each configuration gets one whole run, and the project's
+# checks then read the release build and the ECO build. SIGNOFF_FLAGS takes --record after
+# a change that moves the recorded figures, or --release.
 SIGNOFF_FLAGS ?=
-signoff: port-gds port-route views top-gds top-route
+signoff: port-gds port-route views top-gds top-route eco-gds
 	signoff run signoff/tga_port.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/tga_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tga_top-eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) eco-checks
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, parasitics at each extraction corner and
@@ -215,9 +221,9 @@ TOP_VIEWS := $(TOP)/tga_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/tga_t
 # the partition's view of the same corner included.
 $(TOP)/abstract.inputs: flow/abstract.tcl flow/extract.tcl scripts/block_views.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
-$(TOP)/tga_top_%.lib: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs $(PORT)/tga_port_%.lib
+$(TOP)/tga_top_%.lib: $(TOP_DB) $(TOP)/abstract.inputs $(PORT)/tga_port_%.lib
 	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< CORNER=$* CORNERS=$* OUT_LIB=$@,$(TOP)/abstract_$*)
-$(TOP)/tga_top.lef: $(TOP)/11_detail_route.odb $(TOP)/abstract.inputs
+$(TOP)/tga_top.lef: $(TOP_DB) $(TOP)/abstract.inputs
 	$(call layout,scripts/block_views.tcl,$($(TOP)/env) CLOCK_TREE_BUILT=1 TIMING_VIEW=1 IN_DB=$< OUT_LEF=$@,$(TOP)/abstract_lef)
 
 # LEVEL BUILD FOLDERS
@@ -235,9 +241,9 @@ HANDOFF_MODES := func shift
 standalone_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/$(1).$(mode).$(corner).sdc))
 # $(1) level, $(2) mode, $(3) corner
 define standalone_rule
-$(HANDOFF_BUILD_$(1))/$(1).$(2).$(3).sdc: $(HANDOFF_BUILD_$(1))/11_detail_route.odb $(HANDOFF_BUILD_$(1))/$(1)_$(3).lib \
-    constraints/$(1).$(2).sdc scripts/standalone_sdc.tcl flow/libs.tcl
-	$$(call layout,scripts/standalone_sdc.tcl,$$($(BUILD)/$(1)/env) CORNER=$(3) SDC=constraints/$(1).$(2).sdc IN_DB=$$< \
+$(HANDOFF_BUILD_$(1))/$(1).$(2).$(3).sdc: $(if $(filter tga_top,$(1)),$(TOP_DB),$(HANDOFF_BUILD_$(1))/11_detail_route.odb) \
+    $(HANDOFF_BUILD_$(1))/$(1)_$(3).lib $(CHECK_SOURCE)constraints/$(1).$(2).sdc scripts/standalone_sdc.tcl flow/libs.tcl
+	$$(call layout,scripts/standalone_sdc.tcl,$$($(BUILD)/$(1)/env) CORNER=$(3) SDC=$(CHECK_SOURCE)constraints/$(1).$(2).sdc IN_DB=$$< \
 	    SPEF=$(HANDOFF_BUILD_$(1))/$(1)_$(3).spef LEVEL_BUILD=$(HANDOFF_BUILD_$(1)) OUT_SDC=$$@,$(HANDOFF_BUILD_$(1))/standalone_$(2)_$(3))
 	@grep -h '^standalone-sdc:' $(HANDOFF_BUILD_$(1))/standalone_$(2)_$(3).log
 endef
@@ -263,7 +269,9 @@ HANDOFF_INPUTS := $(foreach level,tga_port tga_top,$(HANDOFF_BUILD_$(level))/fin
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_BUILD_$(level))/final_$(mode)_$(corner).rpt)) \
     $(call standalone_sdcs,$(level))) $(PORT_VIEWS) $(TOP_VIEWS)
 
-handoff: $(HANDOFF_INPUTS) sky130
+# An ECO's hand-off names its own sky130 reference.
+HANDOFF_REFERENCE ?= sky130
+handoff: $(HANDOFF_INPUTS) $(HANDOFF_REFERENCE)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sky130 $(HANDOFF)/checks
 	$(call deliver_level,tga_port,flow/abstract.tcl)
 	$(call deliver_level,tga_top,scripts/block_views.tcl)

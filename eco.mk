@@ -3,10 +3,11 @@
 # constraints stay as they are; the change is a set of patches that make applies to a copy
 # in the ECO's build folder, which synthesis, sign-off and the checks then read.
 ECO := $(BUILD)/tga_top-eco1
+RELEASE_TOP := $(BUILD)/tga_top
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/constraints.patch)
 
-.PHONY: eco-source eco-synth eco-route eco-gds eco-sky130 eco-checks eco-trace-sdf
+.PHONY: eco-source eco-synth eco-route eco-gds eco-sky130 eco-checks eco-trace-sdf eco-handoff eco-picture
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -41,8 +42,8 @@ eco-synth: $(ECO)/1_synth.v
 ECO_LIBS := $(CELL_LIB_SLOW) $(foreach memory,$(TOP_MEMORIES),$(call memory_lib,$(memory))) $(PORT)/tga_port_slow.lib
 # The cones are cut where z3 proves a net equal to one of the released routed netlist,
 # whose gates the flow resized and rebuilt since synthesis.
-$(ECO)/cones.tcl: $(TOP)/final.v $(ECO)/1_synth.v scripts/eco_cones.py $(PORT)/tga_port_slow.lib
-	python3 scripts/eco_cones.py --old $(TOP)/final.v --new $(ECO)/1_synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+$(ECO)/cones.tcl: $(RELEASE_TOP)/final.v $(ECO)/1_synth.v scripts/eco_cones.py $(PORT)/tga_port_slow.lib
+	python3 scripts/eco_cones.py --old $(RELEASE_TOP)/final.v --new $(ECO)/1_synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	    --out $@ > $(ECO)/cones.log || { cat $(ECO)/cones.log; exit 1; }
 	@head -1 $(ECO)/cones.log
 
@@ -56,7 +57,7 @@ $(ECO)/12_eco.inputs: flow/eco1.tcl flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO
 	@mkdir -p $(@D)
 	@{ sha256sum flow/eco1.tcl flow/tga_top/config.tcl $(FLOW_COMMON); cd $(ECO_SOURCE) && sha256sum constraints/tga_top.*.sdc; } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-$(ECO)/12_eco.odb: $(TOP)/11_detail_route.odb $(ECO)/cones.tcl $(ECO)/12_eco.inputs
+$(ECO)/12_eco.odb: $(RELEASE_TOP)/11_detail_route.odb $(ECO)/cones.tcl $(ECO)/12_eco.inputs
 	$(call layout,flow/eco1.tcl,$($(ECO)/routed_env) SHIFT_SDC=$(ECO_SOURCE)/constraints/tga_top.shift.sdc \
 	    ECO_CONES=$(ECO)/cones.tcl IN_DB=$< OUT_DB=$@)
 	@grep -h '^eco:' $(ECO)/12_eco.log | cut -c1-300
@@ -109,3 +110,21 @@ eco-checks: $(ECO_CHECK_INPUTS)
 
 eco-trace-sdf: $(ECO_CHECK_INPUTS)
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-trace-sdf
+
+# VIEWS AND HAND-OFF OF THE CHANGED TOP
+# The hand-off of release 1.1: the partition's views are those of the release, the top's are
+# written from the ECO's routed database with its patched constraints, and every view is
+# read back, the top's netlist proved against the patched RTL.
+ECO_HANDOFF_SETTINGS = TOP=$(ECO) TOP_DB=$(ECO)/13_eco_repair.odb HANDOFF=$(BUILD)/handoff-eco1 \
+    READBACK=$(BUILD)/readback-eco1 HANDOFF_REFERENCE=eco-sky130 EQ_RTL_FILES="$(ECO_RTL_FILES)" \
+    EQ_STAGES_tga_top=$(ECO)/1_synth.stages $(ECO_CHECK_SETTINGS)
+
+eco-handoff: $(ECO_CHECK_INPUTS) views
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff
+
+# PICTURE OF THE CHANGE
+# The changed area of the top: released cells grey, the ECO's cells red, removed cells blue.
+eco-picture: doc/tga_top_eco1_change.png
+doc/tga_top_eco1_change.png: $(ECO)/final.def $(RELEASE_TOP)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(RELEASE_TOP)/final.def --final $(ECO)/final.def --out $(ECO)/change.svg
+	convert $(ECO)/change.svg -colors 16 PNG8:$@

@@ -736,3 +736,39 @@ shared as 2.0% inside a partition and 1.0% at the top, because the drops add.
 Clock. ``clk`` enters at the north pin window. Each partition builds its own
 tree, and the top's tree balances its registers against the partitions'
 insertion delay from their timing views. ``pclk`` clocks only the APB bridge.
+
+Release 1.1: verdict interrupts by ECO
+--------------------------------------
+
+Release 1.1 adds the verdict interrupts of ``IRQ_STATUS`` bits 15:8 as an ECO
+on the routed release 1.0 top. The RTL, testbench and scripts of release 1.0
+stay as they are, and ``make`` still builds the 1.0 database of both levels.
+The RTL, model, testbench and shift-mode constraint changes are patches in
+``eco/``, which ``make eco-source`` applies to a copy. The partition does not
+change.
+
+The change adds 16 flops (``irq_status`` and ``irq_enable`` bits 15:8) and
+changes the next state of 9 (``irq`` and the bridge's ``rdata_hold`` bits
+15:8). Their cones are taken from the synthesis of the patched RTL and cut
+wherever a net is proved equal to one that the released top already has, which
+leaves 259 gates to copy. The ECO stage puts them into the routed top beside
+the register block, removes the gates that fed only the replaced cones, joins
+the new flops to existing clock leaves, reset nets and scan enable nets with
+room, and stitches them into the chain behind ``irq_status`` bit 0. Two repair
+rounds then touch only the change's own cells and nets: one on global routes
+in both modes, and one on extracted wires at the slow corner.
+
+The release's shift-mode hold repair had put four delay cells ahead of the
+first stage of the request synchronizer, about 3 ns at the slow corner. In
+shift that flop loads its scan input, so its D input carries nothing, and the
+cells only delayed each APB request into ``clk`` in functional use. The ECO
+removes them, and its shift constraints leave the hold check of that one input
+out, while the path stays bounded for setup.
+
+Targets of the ECO. The frozen figures of the ECO's sign-off are held to
+goals that follow from the size of the change, 275 logic cells. Cones that run
+across the band took about 1.5 repair buffers per logic cell in the release,
+which gives about 690 added cells, and the goal is at most 800. No released
+cell may move. Each added cell brings about three nets, and the released nets
+that the cones read or that lose a removed gate are routed again too, about
+2,000 in all, and the goal is at most 2,500.
