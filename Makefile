@@ -421,3 +421,4 @@ FORCE:
 
 include ci.mk
 include scripts/checks.mk
+include scripts/proof.mk
