@@ -199,7 +199,8 @@ names the bench run or check that shows the case.
        while the queue lacks room for the updates owed plus four, and while a
        runt sum waits behind a longer frame's updates. Frames of eight words
        or more see no change in throughput.
-     - bench ``test=runts``, RTL assertions in every run
+     - bench ``test=runts``, RTL assertions in every run, proof of the
+       checker with the receive queue (``make proof``)
 
 R13 came from a later review of the change that shares the verdict unit, held
 to the same rules as the first two. R14 was found in the receive checker after

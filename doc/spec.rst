@@ -352,7 +352,9 @@ it low for a few cycles, and frames of three to seven words can see it low at
 times. Counter reads that hold up the queue stop the stream at the latest once
 five updates wait in it, and it resumes when the reads end. Assertions in the RTL check in
 every simulation that no update meets a full queue, that a result never
-overwrites updates still due, and that the runt sum never wraps.
+overwrites updates still due, and that the runt sum never wraps. A proof of the
+checker with the receive queue (``make proof``) holds these three, and that
+every update leaves the queue in order and unchanged, for every input sequence.
 
 Counters
 --------

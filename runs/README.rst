@@ -238,3 +238,14 @@ the ``func`` mode unless the record says otherwise.
      - 0 (main rules)
      - 405,317
      - 22,561
+   * - proof.rst
+     - ``rx_checker`` with the receive counter queue
+     - 4879abf
+     - proof by k-induction (depth 9) and PDR, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - not measured

@@ -35,7 +35,7 @@ in runs/release.rst as well.
 | Die area (goal) | 1,116,000 / 6,710,000 um2 | 1,115,344 um2 | 6,703,482 um2 |
 | Throughput at minimum frames, full rate | 100% | 100% (bench `test=workload`) | |
 | Final counter read to first calendar write | at most 10 cycles | 9 (bench, RTL assertion) | |
-| Receive runts counted, no count lost | holds | holds (bench `test=runts`, RTL assertions) | |
+| Receive runts counted, no count lost | holds | holds (bench `test=runts`, RTL assertions, proof by k-induction and PDR, `make proof`) | |
 | Trace of sky130 reference against routed IHP netlist, zero delay (own check) | identical | 52,982 cycles identical | |
 | Same trace with extracted delays, slow and fast (own check) | identical | **not met**: differs from cycle 2,868, no timing check violated after the first cycle (runs/trace.rst) | |
 | Kit cells only in wrappers, nothing unmapped (own check) | holds | holds in both kits and the RTL | |
@@ -52,8 +52,9 @@ Release 1.0 is commit 0d593bd: `make signoff` on a clean checkout of it with
 an empty build folder gave SIGNOFF PASS at both levels, goals included, and
 every project check passed, and `signoff run --release` then passed at both
 levels on that build (runs/release.rst). Later commits change only documents,
-run records, pictures and the simulator's row limit for the trace with
-extracted delays, which `make signoff` does not run.
+run records, pictures, the simulator's row limit for the trace with
+extracted delays and the receive queue proof, none of which `make signoff`
+runs, and the flat timing check's account of drivers without parasitics.
 
 Closed:
 
@@ -111,6 +112,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make check-trace-sdf` | the trace comparison on the routed IHP netlists with extracted delays and timing checks at slow and fast (runs/trace.rst); it fails on the trace, a listed miss |
 | `make sky130` | the sky130 reference synthesis at 12 ns |
 | `make random-start` | the testbench's reset cases from random start states |
+| `make proof` | the proof of the receive checker with its counter queue, by k-induction and PDR (runs/proof.rst); `make proof-fails` refutes it on a checker without the runt wait |
 
 CI runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the partition flow through global placement with its checks
