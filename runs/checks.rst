@@ -27,7 +27,7 @@ At release 1.0
     supply-feeds: pass (40 and 42 points at the top, 238 and 252 in each partition)
 
 The flat timing check notes 296 drivers without parasitics in each session.
-They were not traced to their nets in this run.
+They are traced to their nets below (Drivers without parasitics).
 
 ``make -k checks-fails`` on the same build rejected every bad case::
 
@@ -46,6 +46,86 @@ layouts, and rejects a point moved off its strap. The four-state reset check
 keeps the RTL's assertions off until the first reset (runs/release.rst). The
 trace comparison with extracted delays (``make check-trace-sdf``) is not part
 of ``make checks``, because it does not hold (runs/trace.rst).
+
+Drivers without parasitics
+--------------------------
+
+We listed the 296 drivers with ``report_parasitic_annotation
+-report_unannotated`` on the release build (0d593bd), in the same session as
+the check. Every one is a memory output pin inside a partition copy, 74 per
+copy, whose net has no load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in each of ``u_port0`` to ``u_port3``
+     - Count
+     - Why the net is open
+   * - ``u_rx_counters.u_ram.u_macro/B_DOUT[31:0]``
+     - 32
+     - port B of the counter array only writes, and the wrapper leaves its
+       read data open
+   * - ``u_tx_counters.u_ram.u_macro/B_DOUT[31:0]``
+     - 32
+     - the same, in the transmit array
+   * - ``u_shaper.u_calendar.u_macro/A_DOUT[14:5]``
+     - 10
+     - a calendar entry uses bits 4 to 0 (stream) and 15 (active), so bits 14
+       to 5 are never read
+
+Their nets (such as ``_00049_`` to ``_00080_`` in the partition netlist) are
+declared but neither routed nor extracted, so the partition's SPEF has no
+section for them. No timing path passes through them, and the figures do not
+depend on them. None of the 296 is a net whose SPEF name failed to match, a
+port, a net between the top and a partition pin, or a constant. The check
+reports 0 partly annotated drivers, so the nets that cross a partition pin
+are joined across the two SPEF files. Without the top's file, 245 such drivers
+are only partly annotated.
+
+The loading of the parasitics was therefore right and is unchanged. The check
+now looks up the loads of each driver without parasitics (``report_net``),
+and fails on extracted parasitics when one with a load, or a partly annotated
+one, is found. ``make check-flat-timing-fails`` has a second bad case that
+reads the top's SPEF cut after its first net, which the check rejects::
+
+    flat-timing: FAIL: func slow: 21356 drivers with a load have no parasitics and 245 are partly annotated, first clk {paddr[10]} {paddr[11]} {paddr[12]} {paddr[13]}
+
+On the release build, copied and run with ``make CHECK_BUILD=0
+check-flat-timing`` (4 threads, 16 s), the figures are those of the release
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Drivers without parasitics (with a load)
+     - Setup WNS, before and after
+     - Hold WNS, before and after
+   * - func, slow
+     - 296 (0)
+     - +0.608, +0.608 ns
+     - +0.202, +0.202 ns
+   * - func, fast
+     - 296 (0)
+     - +3.187, +3.187 ns
+     - +0.056, +0.056 ns
+   * - shift, slow
+     - 296 (0)
+     - +19.089, +19.089 ns
+     - +0.149, +0.149 ns
+   * - shift, fast
+     - 296 (0)
+     - +19.499, +19.499 ns
+     - +0.056, +0.056 ns
+
+::
+
+    flat-timing: note: func slow: 296 drivers without parasitics, 0 of them with a load, 0 partly annotated
+
+The check still counts the open nets instead of naming them one by one.
+Before routing, with parasitics estimated from the placement, the drivers are
+counted but the check does not fail on them, because the estimate skips some
+nets.
 
 Earlier runs
 ------------

@@ -191,12 +191,17 @@ check-flat-timing: $(STAGE_MADE) $(FLAT_SPEFS)
 	if [ $$failed -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
 	exit $$failed
 
-# The functional constraints with 5 ns of setup uncertainty on the core clock.
+# The functional constraints with 5 ns of setup uncertainty on the core clock, and the
+# top's parasitics cut after their first net, so that the top's other nets have none.
 check-flat-timing-fails: $(STAGE_MADE) $(FLAT_SPEFS)
 	@mkdir -p $(CHECKS)/flat
 	@$(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,func,slow) \
 	    SDC=tests/cases/flat_timing_bad.sdc,$(CHECKS)/flat/bad.log); \
 	$(call reject,flat-timing with 5 ns of clock uncertainty,$(CHECKS)/flat/bad.log,^flat-timing: FAIL: func slow setup WNS -)
+	@sed '/^\*END/q' $(call flat_spef,tga_top,slow) > $(CHECKS)/flat/bad_top.spef
+	@$(call check_layout,scripts/flat_timing.tcl,$(call flat_settings,func,slow) \
+	    TOP_SPEF=$(CHECKS)/flat/bad_top.spef,$(CHECKS)/flat/bad_parasitics.log); \
+	$(call reject,flat-timing with the top's nets left without parasitics,$(CHECKS)/flat/bad_parasitics.log,^flat-timing: FAIL: func slow: [1-9][0-9]* drivers with a load)
 
 # TRACE COMPARISON
 # The workload on the sky130 reference netlist and on the IHP netlists, each with its
