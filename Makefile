@@ -414,6 +414,14 @@ check-floorplan-fails: $(PORT)/7_detail_place.odb
 	    $(PNR) -exit -no_init -no_splash -log $(PORT)/check_floorplan_fails.log scripts/check_floorplan.tcl > /dev/null 2>&1
 	@grep '^floorplan: FAIL' $(PORT)/check_floorplan_fails.log
 
+# ADDED CELLS
+# Cells that placement and repair added to a level, by class against its synthesized
+# netlist, on its placed database or on ADDED_DB.
+added-cells-%: $(BUILD)/%/7_detail_place.odb
+	$($(BUILD)/$*/env) IN_DB=$(or $(ADDED_DB),$<) REFERENCE=$(BUILD)/$*/1_synth.v $(PNR) -exit -no_init -no_splash \
+	    -log $(BUILD)/$*/added_cells.log scripts/added_cells.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$*/added_cells.log; exit 1; }
+	@grep -v -E '^(read|generated-by|\[)' $(BUILD)/$*/added_cells.log
+
 clean:
 	rm -rf $(PORT) $(TOP) $(BUILD)/sky130
 

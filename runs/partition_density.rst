@@ -3,11 +3,12 @@ Placement density of the partition
 
 The partition synthesizes to 12,689 cells and placed at 15,918, so placement
 added about 3,230 cells net, four times over in the chip. We counted them by
-class with ``scripts/added_cells.tcl``, now run for either level (``BLOCKS``
-names the hardened blocks of the top and is empty for the partition)::
-
-    IN_DB=build/tga_port/7_detail_place.odb REFERENCE=build/tga_port/1_synth.v \
-        laypnr -exit -no_init -no_splash scripts/added_cells.tcl
+class with ``scripts/added_cells.tcl``, which runs in the router's shell on a
+placed or routed database (``IN_DB``) against the synthesized netlist
+(``REFERENCE``), for either level. ``BLOCKS`` names the hardened blocks of the
+top and is empty for the partition. ``make added-cells-tga_port`` (or
+``added-cells-tga_top``) runs it on a level's placed database, or on
+``ADDED_DB`` where that is set.
 
 Run on the top's placed database of d99cd49 with ``BLOCKS=tga_port``, the
 script gives the figures of ``runs/band.rst`` again. The baseline is the build
@@ -27,7 +28,7 @@ the fanout limit of 8 on a few wide nets, and from port buffers:
   eight loads each. At 0.62 this left 838 ties on flop pins, 4.4 loads each,
   against a floor of 458. The 574 memory pins that the RTL ties off (BIST
   inputs, bit masks, unused write data) get one tie each, because repair
-  splits every tie net that reaches a memory pin (RSZ-9912). This count does
+  splits every tie net that reaches a memory pin. This count does
   not depend on the placement.
 * Wide nets. ``scan_en`` has 4,028 loads and took 692 buffers, where the
   fanout limit alone sets 575. The core reset behind its test-mode bypass mux
