@@ -109,6 +109,109 @@ run recorded, passed at both levels.
 The chip places at 4 x 15,556 + 19,015 = 81,239 cells, 4.2% above the plan's
 78,000. Every project check passed (runs/checks.rst).
 
+Worst paths
+~~~~~~~~~~~
+
+The worst setup and hold path of each level come from the timing reports that
+the sign-off command wrote in this run (``setup.rpt`` and ``hold.rpt`` under
+``signoff/LEVEL/timing/MODE/CORNER`` in the build folder), with extracted
+parasitics and 5% OCV. The release runs below judged the same figures. Each
+delay in the reports is that of a cell output with the wire before it.
+Clock insertion is the time from the clock pin to the register's clock pin,
+and the margins are uncertainty, reconvergence pessimism (CRPR) and the
+library's setup or hold time.
+
+``tga_port``:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Setup
+     - Hold
+   * - Mode, corner
+     - func, slow (1.08 V, 125 C)
+     - func and shift, fast (1.32 V, -40 C)
+   * - Start point
+     - ``u_rx_counters.u_ram.u_macro`` (read port A)
+     - ``u_rx_counters.w1_data[2]``
+   * - End point
+     - ``u_rx_counters.s2_base[1]``
+     - ``u_rx_counters.u_ram.u_macro``, ``B_DIN[2]`` against ``B_CLK``
+   * - Slack
+     - +0.807 ns
+     - +0.099 ns
+   * - Clock insertion, launch and capture
+     - 1.183, 1.185 ns
+     - 0.494, 0.536 ns
+   * - Data path
+     - 6.152 ns: memory clock to ``A_DOUT[1]`` 5.554, buffer 0.196, forwarding
+       mux (a21o, nand2, o21ai) 0.402
+     - 0.524 ns: clock to Q 0.222, delay cell (dlygate4sd3) 0.301
+   * - Margins
+     - 0.225, +0.030, 0.348 ns
+     - 0.050, -0.038, 0.370 ns (the memory's hold time)
+
+The setup path is the counter pipeline's memory read into the register at the
+macro pins, which the specification sizes at about 5.3 ns of read time::
+
+    1.1825 ^ u_rx_counters.u_ram.u_macro/A_CLK (RM_IHPSG13_2P_256x32_c2_bm_bist)
+    6.7370 ^ u_rx_counters.u_ram.u_macro/A_DOUT[1]
+    6.9333 ^ rebuffer6816/X (sg13g2_buf_4)
+    7.1519 ^ _11764_/X (sg13g2_a21o_1)
+    7.3346 ^ u_rx_counters.s2_base[1]$_DFFE_PP_/D (sg13g2_sdfrbpq_2)
+    0.8069   slack (MET)
+
+``tga_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Setup
+     - Hold
+   * - Mode, corner
+     - func, slow (1.08 V, 125 C)
+     - func, fast (shift gives +0.070 ns on the same path)
+   * - Start point
+     - ``u_csr.sel_index[0]``
+     - ``u_trial_ctrl.g_slice[2].u_slice.last_sent[29]``
+   * - End point
+     - ``u_bridge.rdata_hold[20]``
+     - ``u_trial_ctrl.g_slice[1].u_slice.fill_phase[1]``, scan data pin
+       (``SCD``)
+   * - Slack
+     - +0.675 ns
+     - +0.070 ns
+   * - Clock insertion, launch and capture
+     - 2.237, 2.009 ns
+     - 0.830 ns through the verdict clock gate of slice 2, 1.001 ns through
+       the fill clock gate of slice 1
+   * - Data path
+     - 6.186 ns through 18 cells after the register: clock to Q and the
+       register select decode 1.761 (6 cells), four weak cells that drive 50
+       to 150 fF at slews of 0.3 to 0.5 ns 2.089 (buf_2 0.513, or2_1 0.594,
+       inv_1 0.467, buf_1 0.514), and the read data mux 2.336 (8 cells)
+     - 0.188 ns: clock to Q 0.139, hold buffer 0.049
+   * - Margins
+     - 0.225, +0.175, 0.360 ns
+     - 0.050, -0.011, -0.091 ns
+
+The setup path is the APB read of a CSR, from the register select to the
+bridge's read data register. Its capture clock comes 0.228 ns earlier than the
+launch clock, and the reconvergence credit (0.175 ns) returns most of that::
+
+    2.2374 ^ u_csr.sel_index[0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_2)
+    4.5120 ^ rebuffer3299/X (sg13g2_buf_2)
+    5.1060 ^ _15524_/X (sg13g2_or2_1)
+    6.0876 v rebuffer4048/X (sg13g2_buf_1)
+    8.4234 v u_bridge.rdata_hold[20]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+    0.6752   slack (MET)
+
+The hold path is a scan chain link between two slices. The capture register
+sits 0.17 ns further down its gated tree than the launch register, and the
+hold buffer that repair put in covers it.
+
 Release runs
 ------------
 
