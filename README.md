@@ -53,8 +53,10 @@ an empty build folder gave SIGNOFF PASS at both levels, goals included, and
 every project check passed, and `signoff run --release` then passed at both
 levels on that build (runs/release.rst). Later commits change only documents,
 run records, pictures, the simulator's row limit for the trace with
-extracted delays and the receive queue proof, none of which `make signoff`
-runs, and the flat timing check's account of drivers without parasitics.
+extracted delays, the receive queue proof and a target that counts the cells
+added at placement, none of which `make signoff` runs. The flat timing check
+now also fails where a driver with a load has no parasitics, and it passes on
+the release build (runs/checks.rst).
 
 Closed:
 
