@@ -31,6 +31,13 @@ define layout
 	    > /dev/null 2>&1 || { tail -30 $(or $(3),$(basename $@)).log; exit 1; }
 endef
 
+# STAGE SUMMARIES
+# The router's own summary lines that the build shows after a stage: clock tree latency
+# and skew, global route overflow, and the wiring check after detailed routing.
+PNR_CLOCK_TREE_LINES := CTS-0901
+PNR_GLOBAL_ROUTE_LINES := GRT-90[01][0-9]
+PNR_DETAIL_ROUTE_LINES := DRT-9910\|DRT-9905
+
 # EQUIVALENCE
 # $(call equivalence,TOP,FOLDER,CLOCKS,CONSTANTS,RESET,REMOVED_PORTS,MACRO_LIBS[,BLOCKS]) proves
 # FOLDER/in/net.v, which the flow writes without the removed ports, against the RTL, with hardened
