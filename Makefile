@@ -114,7 +114,7 @@ $(BUILD)/$(1)/8_clock_tree.inputs: flow/clock_tree.tcl flow/$(1)/config.tcl $(FL
 	$$(call stamp,)
 $(BUILD)/$(1)/8_clock_tree.odb: $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/8_clock_tree.inputs $$($(BUILD)/$(1)/views)
 	$$(call layout,flow/clock_tree.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DB=$$@)
-	@grep -h 'CTS-0901\|^worst slack\|^tns' $(BUILD)/$(1)/8_clock_tree.log
+	@grep -h '$(PNR_CLOCK_TREE_LINES)\|^worst slack\|^tns' $(BUILD)/$(1)/8_clock_tree.log
 
 $(BUILD)/$(1)/9_scan_hold.inputs: flow/scan_hold.tcl flow/$(1)/config.tcl $(FLOW_COMMON) constraints/$(1).shift.sdc FORCE
 	$$(call stamp,)
@@ -126,13 +126,13 @@ $(BUILD)/$(1)/10_global_route.inputs: flow/global_route.tcl flow/block_antennas.
 	$$(call stamp,)
 $(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/9_scan_hold.odb $(BUILD)/$(1)/10_global_route.inputs
 	$$(call layout,flow/global_route.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DB=$$@)
-	@grep -h 'GRT-90[01][0-9]\|^worst slack\|^tns\|ANT-000' $(BUILD)/$(1)/10_global_route.log
+	@grep -h '$(PNR_GLOBAL_ROUTE_LINES)\|^worst slack\|^tns\|ANT-000' $(BUILD)/$(1)/10_global_route.log
 
 $(BUILD)/$(1)/11_detail_route.inputs: flow/detail_route.tcl flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,)
 $(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/10_global_route.odb $(BUILD)/$(1)/11_detail_route.inputs
 	$$(call layout,flow/detail_route.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DB=$$@)
-	@grep -h 'DRT-0199\|DRT-9910\|ANT-000\|DRT-9905' $(BUILD)/$(1)/11_detail_route.log | tail -4
+	@grep -h 'DRT-0199\|$(PNR_DETAIL_ROUTE_LINES)\|ANT-000' $(BUILD)/$(1)/11_detail_route.log | tail -4
 
 # The sign-off checks read the DEF, and the netlist goes to the equivalence check.
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/11_detail_route.odb flow/final.tcl

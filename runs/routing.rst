@@ -83,12 +83,11 @@ rules and via resistance and scales capacitance by 1.12 and 0.88 at the slow
 and fast corners, as sign-off does, and keeps data slews under 1.0 ns inside
 the flow only. The flow is now the more pessimistic by about 0.08 ns.
 
-Top congestion (run 5 to 6). Global routing failed under the template store:
+Top congestion (run 5 to 6). Global routing failed under the template store.
+The router found 1,102 nets that had to cross the edge of the area from
+(1785.6, 43.2) to (2556.0, 972.0) um, where it counted 579 tracks, and ended
+with congestion::
 
-::
-
-    [WARNING GRT-1285] 1102 nets must cross the edge of the area from (1785.6, 43.2) to (2556.0, 972.0) um,
-    but at these settings the router counts 579 tracks across it ...
     [ERROR GRT-0116] Global routing finished with congestion.
 
 The wires between the slices, the registers and the partitions' north pins
