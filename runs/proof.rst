@@ -66,8 +66,8 @@ Properties
        pop, keeps its address and increment, and leaves as the queue head
 
 ``queue_bounded`` and ``sweep_empty`` were added to strengthen the induction.
-Without ``queue_bounded`` the induction step starts from a queue count of 10 to
-15, where the room wraps, and fails.
+Without ``queue_bounded`` the induction step starts from a queue count above
+the depth (9 to 11 in its trace), where the room wraps, and fails.
 
 Result
 ------
