@@ -473,8 +473,8 @@ trial log. Records of different ports are appended in the order of their verdict
 Verdicts of two ports never fall in one cycle, because they share one
 verdict unit.
 
-From release 1.1 every verdict also raises an interrupt bit of its port, and
-a failing verdict a second one, so that software can follow a search and read
+From release 1.1 every verdict also raises an interrupt bit of its port while
+that bit is enabled, and a failing verdict a second one, so that software can follow a search and read
 ``LAST_SENT`` and ``LAST_GOOD`` of each trial before the port's next verdict
 replaces them. The bits are set from the verdict pulse of the slice and the
 comparison result of the verdict unit in the cycle after the verdict, and they
