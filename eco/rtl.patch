@@ -9,7 +9,7 @@
    input  logic [15:0]      log_count,
  
    // TEMPLATE STORE
-@@ -96,9 +98,9 @@
+@@ -96,9 +98,10 @@
    logic        unit_done;
    logic [31:0] unit_rdata;
  
@@ -19,10 +19,11 @@
 +  logic [15:0] irq_status;
 +  logic [15:0] irq_enable;
 +  logic [15:0] irq_clear;
++  logic [7:0]  verdict_bits;
  
    logic [3:0]       page_hold;
    logic [3:0][31:0] page_trial_cycles;
-@@ -230,18 +232,18 @@
+@@ -230,18 +233,22 @@
    assign cnt_access_rx = access_addr[10];
  
    // GLOBAL REGISTERS
@@ -30,6 +31,10 @@
 +  assign irq_clear = (global_write && (offset == 6'd1)) ? access_wdata[15:0] : 16'b0;
  
    // A controller set in the cycle of a write-one-to-clear keeps the bit set.
++  // Verdict bits are recorded only while enabled, so that software that never
++  // enables them sees the release 1.0 status.
++  assign verdict_bits = {verdict_fail_set, verdict_set} & irq_enable[15:8];
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 -      irq_status <= 8'b0;
@@ -39,14 +44,14 @@
        irq <= 1'b0;
      end else begin
 -      irq_status <= (irq_status & ~irq_clear) | {holding_set, done_set};
-+      irq_status <= (irq_status & ~irq_clear) | {verdict_fail_set, verdict_set, holding_set, done_set};
++      irq_status <= (irq_status & ~irq_clear) | {verdict_bits, holding_set, done_set};
        if (global_write && (offset == 6'd2)) begin
 -        irq_enable <= access_wdata[7:0];
 +        irq_enable <= access_wdata[15:0];
        end
        irq <= |(irq_status & irq_enable);
      end
-@@ -250,8 +252,8 @@
+@@ -250,8 +257,8 @@
    always_comb begin
      case (offset[1:0])
        2'd0: global_rdata = {24'h544741, 8'(STREAMS)};
