@@ -753,7 +753,7 @@ The change adds 16 flops (``irq_status`` and ``irq_enable`` bits 15:8) and
 changes the next state of 9 (``irq`` and the bridge's ``rdata_hold`` bits
 15:8). Their cones are taken from the synthesis of the patched RTL and cut
 wherever a net is proved equal to one that the released top already has, which
-leaves 259 gates to copy. The ECO stage puts them into the routed top beside
+leaves 283 gates to copy. The ECO stage puts them into the routed top beside
 the register block, removes the gates that fed only the replaced cones, joins
 the new flops to existing clock leaves, reset nets and scan enable nets with
 room, and stitches them into the chain behind ``irq_status`` bit 0. Two repair
@@ -768,9 +768,9 @@ removes them, and its shift constraints leave the hold check of that one input
 out, while the path stays bounded for setup.
 
 Targets of the ECO. The frozen figures of the ECO's sign-off are held to
-goals that follow from the size of the change, 275 logic cells. Cones that run
+goals that follow from the size of the change, 299 logic cells. Cones that run
 across the band took about 1.5 repair buffers per logic cell in the release,
-which gives about 690 added cells, and the goal is at most 800. No released
+which gives about 750 added cells, and the goal is at most 800. No released
 cell may move. Each added cell brings about three nets, and the released nets
 that the cones read or that lose a removed gate are routed again too, about
 2,000 in all, and the goal is at most 2,500.

@@ -147,30 +147,33 @@ except = [
     "_15932_", "_15934_", "_15935_", "_15937_", "_15938_", "_15939_", "_15940_", "_15942_",
     "_15943_", "_15944_", "_15947_", "_15949_", "_15950_", "_15968_", "_16035_", "_16260_",
     "_16266_", "_16268_", "_16269_", "_16297_", "_16298_", "_16301_", "_16302_", "_16303_",
-    "_16310_", "_16311_", "_16314_", "_16315_", "_16351_", "_16352_", "_16353_", "_16354_",
-    "_16355_", "_16356_", "_16357_", "_16358_", "_16359_", "_16360_", "_16361_", "_16362_",
-    "_16409_", "_16410_", "_16411_", "_16412_", "_16413_", "_16414_", "_16415_", "_16416_",
-    "_16417_", "_16418_", "_16419_", "_16420_", "_16421_", "_16422_", "_16423_", "_16424_",
-    "_16426_", "_16428_", "_16429_", "_16431_", "_16432_", "_16433_", "_16434_", "_16435_",
-    "_16436_", "_16437_", "_16439_", "_16440_", "_16441_", "_16442_", "_16443_", "_16444_",
-    "_16445_", "_16446_", "_16447_", "_16448_", "_16449_", "_16450_", "_16451_", "_16453_",
-    "_16454_", "_16455_", "_16458_", "_16459_", "_16460_", "_16461_", "_16462_", "_16463_",
-    "_16464_", "_16465_", "_16466_", "_16467_", "_16468_", "_16469_", "_16470_", "_16471_",
-    "_16472_", "_16473_", "_16477_", "_16480_", "_16481_", "_16482_", "_16483_", "_16484_",
-    "_16485_", "_16486_", "_16487_", "_16488_", "_16489_", "_16490_", "_16491_", "_16492_",
-    "_16493_", "_16494_", "_16495_", "_16496_", "_16497_", "_16498_", "_16499_", "_16503_",
-    "_16506_", "_16507_", "_16508_", "_16509_", "_16510_", "_16511_", "_16512_", "_16513_",
-    "_16514_", "_16517_", "_16518_", "_16519_", "_16520_", "_16521_", "_16522_", "_16523_",
-    "_16524_", "_16525_", "_16526_", "_16527_", "_16528_", "_16529_", "_16530_", "_16531_",
-    "_16532_", "_16533_", "_16534_", "_16535_", "_16536_", "_16538_", "_16541_", "_16542_",
-    "_16545_", "_16546_", "_16547_", "_16548_", "_16549_", "_16550_", "_16551_", "fanout6739",
-    "load_slew6731", "rebuffer2347", "rebuffer2980", "rebuffer2984", "rebuffer2987", "rebuffer3046", "rebuffer3047", "rebuffer3048",
-    "rebuffer3049", "rebuffer3065", "rebuffer3728", "rebuffer3844", "rebuffer3845", "rebuffer3846", "rebuffer3848", "rebuffer3849",
-    "rebuffer3850", "rebuffer3940", "rebuffer3942", "rebuffer3943", "rebuffer3944", "rebuffer3945", "rebuffer3946", "rebuffer3995",
-    "rebuffer4052", "rebuffer4068", "rebuffer4069", "rebuffer4070", "rebuffer4120", "rebuffer4167", "rebuffer4176", "rebuffer4177",
-    "rebuffer4178", "rebuffer4179", "rebuffer4225", "rebuffer4226", "rebuffer4347", "rebuffer4386", "rebuffer5591", "rebuffer5610",
-    "rebuffer5625", "rebuffer5634", "rebuffer5653", "rebuffer5709", "rebuffer6947", "rebuffer7934", "rebuffer8008", "rebuffer8104",
-    "rebuffer8105", "remap7059", "remap7069", "remap7193", "remap7194", "remap8292", "remap8349", "remap8371",
+    "_16305_", "_16306_", "_16307_", "_16310_", "_16311_", "_16315_", "_16320_", "_16334_",
+    "_16349_", "_16350_", "_16351_", "_16352_", "_16353_", "_16354_", "_16355_", "_16356_",
+    "_16357_", "_16358_", "_16359_", "_16360_", "_16361_", "_16362_", "_16367_", "_16384_",
+    "_16389_", "_16394_", "_16395_", "_16407_", "_16408_", "_16409_", "_16410_", "_16411_",
+    "_16412_", "_16413_", "_16414_", "_16415_", "_16416_", "_16417_", "_16418_", "_16419_",
+    "_16420_", "_16421_", "_16422_", "_16423_", "_16424_", "_16426_", "_16428_", "_16429_",
+    "_16431_", "_16432_", "_16433_", "_16434_", "_16435_", "_16436_", "_16437_", "_16439_",
+    "_16440_", "_16441_", "_16442_", "_16443_", "_16444_", "_16445_", "_16446_", "_16447_",
+    "_16448_", "_16449_", "_16450_", "_16451_", "_16453_", "_16454_", "_16455_", "_16458_",
+    "_16459_", "_16460_", "_16461_", "_16462_", "_16463_", "_16464_", "_16465_", "_16466_",
+    "_16467_", "_16468_", "_16469_", "_16470_", "_16471_", "_16472_", "_16473_", "_16477_",
+    "_16480_", "_16481_", "_16482_", "_16483_", "_16484_", "_16485_", "_16486_", "_16487_",
+    "_16488_", "_16489_", "_16490_", "_16491_", "_16492_", "_16493_", "_16494_", "_16495_",
+    "_16496_", "_16497_", "_16498_", "_16499_", "_16503_", "_16506_", "_16507_", "_16508_",
+    "_16509_", "_16510_", "_16511_", "_16512_", "_16513_", "_16514_", "_16517_", "_16518_",
+    "_16519_", "_16520_", "_16521_", "_16522_", "_16523_", "_16524_", "_16525_", "_16526_",
+    "_16527_", "_16528_", "_16529_", "_16530_", "_16531_", "_16532_", "_16533_", "_16534_",
+    "_16535_", "_16536_", "_16538_", "_16541_", "_16542_", "_16545_", "_16546_", "_16547_",
+    "_16548_", "_16549_", "_16550_", "_16551_", "fanout6739", "load_slew6711", "load_slew6731", "load_slew6760",
+    "rebuffer2347", "rebuffer2980", "rebuffer2984", "rebuffer2987", "rebuffer3046", "rebuffer3047", "rebuffer3048", "rebuffer3049",
+    "rebuffer3065", "rebuffer3728", "rebuffer3844", "rebuffer3845", "rebuffer3846", "rebuffer3848", "rebuffer3849", "rebuffer3850",
+    "rebuffer3939", "rebuffer3940", "rebuffer3942", "rebuffer3943", "rebuffer3944", "rebuffer3945", "rebuffer3946", "rebuffer3995",
+    "rebuffer4052", "rebuffer4065", "rebuffer4066", "rebuffer4068", "rebuffer4069", "rebuffer4070", "rebuffer4120", "rebuffer4167",
+    "rebuffer4174", "rebuffer4175", "rebuffer4176", "rebuffer4177", "rebuffer4178", "rebuffer4179", "rebuffer4225", "rebuffer4226",
+    "rebuffer4347", "rebuffer4386", "rebuffer5591", "rebuffer5610", "rebuffer5625", "rebuffer5634", "rebuffer5653", "rebuffer5709",
+    "rebuffer6947", "rebuffer7934", "rebuffer8008", "rebuffer8104", "rebuffer8105", "remap7059", "remap7069", "remap7139",
+    "remap7140", "remap7141", "remap7193", "remap7194", "remap8292", "remap8349", "remap8371",
 ]
 
 # ECO TARGETS
