@@ -1,12 +1,15 @@
 # CONTINUOUS INTEGRATION
 # Each step writes its verdict to build/ci/results, and the last line counts them.
-CI_STEPS := lock port-function top-function port-flow flow-checks-fail early floorplan floorplan-fail
+# The three benches run side by side, five jobs each, and the other steps follow.
+CI_FUNCTION_STEPS := port-function top-function eco-function
+CI_STEPS := lock port-flow flow-checks-fail early floorplan floorplan-fail
 CI_RESULTS := $(BUILD)/ci/results
 
-.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+.PHONY: ci $(addprefix ci-step-,$(CI_FUNCTION_STEPS) $(CI_STEPS))
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	-@$(MAKE) --no-print-directory -j 3 $(addprefix ci-step-,$(CI_FUNCTION_STEPS))
 	-@$(MAKE) --no-print-directory $(addprefix ci-step-,$(CI_STEPS))
 	@cat $(CI_RESULTS)
 	@passed=$$(grep -c ' pass$$' $(CI_RESULTS)); failed=$$(grep -vc ' pass$$' $(CI_RESULTS)); \
@@ -22,16 +25,20 @@ endef
 
 ci-step-lock:
 	$(call ci_step,lock,signoff lock)
+CI_FUNCTION = --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 5
 ci-step-port-function:
-	$(call ci_step,port-function,signoff run signoff/tga_port.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 8 --out $(BUILD)/ci/signoff-tga_port)
+	$(call ci_step,port-function,signoff run signoff/tga_port.toml $(CI_FUNCTION) --out $(BUILD)/ci/signoff-tga_port)
 ci-step-top-function:
-	$(call ci_step,top-function,signoff run signoff/tga_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 8 --out $(BUILD)/ci/signoff-tga_top)
+	$(call ci_step,top-function,signoff run signoff/tga_top.toml $(CI_FUNCTION) --out $(BUILD)/ci/signoff-tga_top)
+ci-step-eco-function:
+	$(call ci_step,eco-function,$(MAKE) --no-print-directory eco-source && \
+	    signoff run signoff/tga_top-eco1.toml $(CI_FUNCTION) --out $(BUILD)/ci/signoff-tga_top-eco1)
 ci-step-port-flow:
 	$(call ci_step,port-flow,$(MAKE) ci-flow)
 ci-step-flow-checks-fail:
 	$(call ci_step,flow-checks-fail,$(MAKE) ci-checks-fails)
 ci-step-early:
-	$(call ci_step,early,$(MAKE) early)
+	$(call ci_step,early,$(MAKE) early eco-early)
 ci-step-floorplan:
 	$(call ci_step,floorplan,$(MAKE) check-floorplan)
 ci-step-floorplan-fail:

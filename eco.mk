@@ -7,7 +7,7 @@ RELEASE_TOP := $(BUILD)/tga_top
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/constraints.patch)
 
-.PHONY: eco-source eco-synth eco-route eco-gds eco-sky130 eco-checks eco-trace-sdf eco-handoff eco-picture
+.PHONY: eco-source eco-synth eco-route eco-gds eco-sky130 eco-checks eco-trace-sdf eco-handoff eco-picture eco-early
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -128,3 +128,8 @@ eco-picture: doc/tga_top_eco1_change.png
 doc/tga_top_eco1_change.png: $(ECO)/final.def $(RELEASE_TOP)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --start $(RELEASE_TOP)/final.def --final $(ECO)/final.def --out $(ECO)/change.svg
 	convert $(ECO)/change.svg -colors 16 PNG8:$@
+
+# EARLY CHECK
+# The ECO's constraints and its synthesized netlist, as CI judges every level.
+eco-early: $(ECO)/1_synth.v $(PORT_VIEWS)
+	signoff run signoff/tga_top-eco1.toml --early $(ECO)/1_synth.v
