@@ -73,7 +73,7 @@
       "+test=loss",
       "+test=templates",
       "+test=resets",
-      "+test=hold",
+      "+test=hold,verdicts",
       "+test=line_rate",
       "+test=short_trials",
       "+test=long_trial",
