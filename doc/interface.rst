@@ -272,12 +272,12 @@ seen in ``pclk`` through a two-flop synchronizer.
 
 Bits 15:8 are the verdict interrupts of release 1.1. Bit 8+N is set at every
 trial verdict of port N while its enable is set, and bit 12+N is set as well
-where that trial failed and its own enable is set. A verdict with the enable at
-0 leaves no trace in ``IRQ_STATUS``, so software written for release 1.0, which
-leaves these enables at 0, reads the status of release 1.0. The bits are set in
-the ``clk`` cycle after the verdict, one cycle ahead of bit N at the last verdict
-of a search, and ``irq`` follows one ``clk`` cycle and two to three ``pclk``
-cycles later. By then ``LAST_SENT`` and ``LAST_GOOD`` of port N hold that
+where that trial failed and its own enable is set. A verdict with the enable
+at 0 leaves no trace in ``IRQ_STATUS``, so software written for release 1.0,
+which leaves these enables at 0, reads the status of release 1.0. The verdict
+cycle is the ``clk`` cycle of the slice's verdict pulse. The bits read 1 from
+the cycle after it, one cycle ahead of bit N at the last verdict of a search,
+and ``irq`` follows one ``clk`` cycle and two to three ``pclk`` cycles later. By then ``LAST_SENT`` and ``LAST_GOOD`` of port N hold that
 trial's totals. They change again in the port's next trial, two ``clk`` cycles
 before its verdict sets the bits again. Two verdicts of one port are at least
 256 ``clk`` cycles apart, because every trial first writes the 256 calendar
@@ -289,9 +289,13 @@ interrupts on, and its handler must then clear bits 15:8 as well, or ``irq``
 stays high. A bit that is cleared within about three ``clk`` cycles of being
 set may raise ``irq`` for one ``pclk`` cycle or not at all. While ``presetn`` is
 asserted ``irq`` is low, and it follows the status again about four ``pclk``
-edges after the APB reset ends, with ``IRQ_STATUS`` and ``IRQ_ENABLE`` kept. Record i of the log is
-written at index i mod 256, so the newest record is at ``LOG_COUNT - 1`` mod
-256 and older ones are overwritten after 256 records.
+edges after the APB reset ends, with ``IRQ_STATUS`` and ``IRQ_ENABLE`` kept.
+
+Reads and writes take the same path into the core, so two accesses that start
+at the same ``pclk`` edge reach the registers in the same ``clk`` cycle.
+
+Record i of the log is written at index i mod 256, so the newest record is at
+``LOG_COUNT - 1`` mod 256 and older ones are overwritten after 256 records.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -409,20 +413,20 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - APB write of ``IRQ_STATUS`` in the cycle that the controller sets the same bit,
-       a verdict bit included
+   * - APB write of ``IRQ_STATUS`` in the cycle that the controller sets the same bit
+       (the verdict cycle for bits 15:8)
      - the bit stays set. Other bits written with 1 are cleared
    * - a second verdict of port N before software has cleared bit 8+N
      - bit 8+N stays set, and bit 12+N is set where either verdict failed, so one
        set bit stands for one or more verdicts. ``LAST_SENT`` and ``LAST_GOOD``
        hold the later trial. Software that must see every trial reads the trial
        log, which has a record of each verdict
-   * - APB write of ``IRQ_ENABLE`` in the cycle of a verdict
+   * - APB write of ``IRQ_ENABLE`` in the verdict cycle
      - the verdict is recorded under the old enables, and ``irq`` follows the new
        enables from the next cycle
-   * - APB read of ``IRQ_STATUS`` in the cycle that a verdict sets a bit
-     - the read returns the bit clear. The bit is seen from the next cycle, the
-       same cycle from which a write-one-to-clear removes it
+   * - APB read of ``IRQ_STATUS`` in the verdict cycle
+     - the read returns the bit clear. The bit reads 1 from the next cycle, the
+       first cycle in which a write-one-to-clear removes it
    * - ``START`` while the port is busy, ``RELEASE`` while it is not holding
      - ignored
    * - APB write to a port register during a search
