@@ -68,9 +68,9 @@
     "plusargs": [
       "+test=workload",
       "+test=paced,prbs",
-      "+test=one_stream",
+      "+test=one_stream,old_software",
       "+test=reset_trial",
-      "+test=loss",
+      "+test=loss,all_ones",
       "+test=templates",
       "+test=resets",
       "+test=hold,verdicts",
