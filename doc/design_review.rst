@@ -208,3 +208,86 @@ the RTL freeze, and its fix changed the RTL.
 
 Not taken: fixing ``STREAMS`` at 16 with a range of 8 to 21 was proposed for
 R6. The requirements accept 8 to 32, and R6's fix keeps the whole range.
+
+Release 1.1 change
+------------------
+
+The verdict interrupts of release 1.1 were reviewed, against the requirements,
+the changed specification and interface and the RTL, model and testbench
+patches, by a reviewer who had no part in the change. The cases below were
+shown by simulation of the patched RTL and of the register block alone. The
+fixes changed the interface, the RTL patch and the testbench patch before the
+ECO was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software written for release 1.0 sets ``IRQ_ENABLE`` to 0x0F, runs four
+       searches, clears ``IRQ_STATUS`` at the end and reads it again: 0xEF00,
+       where release 1.0 gives 0. The verdict bits were set whatever their
+       enables, so a 1.0 poll of ``IRQ_STATUS`` woke at the first verdict.
+     - serious
+     - A verdict sets bit 8+N or 12+N only while that bit's enable is set.
+       With the enables at 0 the status is that of release 1.0.
+     - bench ``test=one_stream,old_software``, and the release 1.0 checks of
+       ``test=workload``
+   * - E2
+     - Release 1.0 ignored writes to ``IRQ_ENABLE`` bits 15:8. Software that
+       writes 0xFFFF_FFFF there turns the verdict interrupts on, and a handler
+       that clears only bits 7:0 leaves ``irq`` high.
+     - moderate
+     - Not removable in the register layout that the change asked for, bits
+       15:8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``. The interface states what
+       such software must do. A register pair of its own at 0x10 and 0x14,
+       which release 1.0 answered with an error, would remove it.
+     - bench ``test=loss,all_ones``
+   * - E3
+     - The first testbench patch changed the release 1.0 expectations of the
+       IRQ checks so that they passed on E1 and E2, and kept no case of 1.0
+       software.
+     - moderate
+     - The 1.0 checks are kept where the interface keeps 1.0 behaviour, and
+       two cases of 1.0 software were added.
+     - bench ``test=one_stream,old_software`` and ``test=loss,all_ones``
+   * - E4
+     - ``LAST_SENT`` and ``LAST_GOOD`` change in cycle 4 of the port's next
+       trial, one cycle before its verdict, where the interface said they
+       keep their values until the next verdict.
+     - minor
+     - Interface text corrected. No software can see the two cycles.
+     - bench ``test=hold,verdicts`` (totals read after each verdict bit)
+   * - E5
+     - A bit cleared within about three ``clk`` cycles of being set raises
+       ``irq`` for one ``pclk`` cycle or not at all, where the interface
+       promised that ``irq`` follows every set.
+     - minor
+     - Interface text states it.
+     - not reachable from the ports at cycle level; register block
+       simulation in the review
+   * - E6
+     - An APB reset alone drops ``irq`` while ``IRQ_STATUS`` and ``IRQ_ENABLE``
+       keep their bits, which the interface did not say.
+     - minor
+     - Interface text states it: ``irq`` is low in the APB reset and follows
+       the status about four ``pclk`` edges after.
+     - bench ``test=loss,all_ones``
+   * - E7
+     - No outcome was given for an ``IRQ_STATUS`` read in the cycle that a
+       verdict sets a bit, or for an ``IRQ_ENABLE`` write in that cycle.
+     - minor
+     - Both rows added to the table of requests that meet, with the verdict
+       cycle defined.
+     - bench ``test=hold,verdicts`` (clear, read and ``IRQ_ENABLE`` write
+       aligned to the verdict cycle and one cycle ahead of it)
+
+The review found the reset of either domain around a verdict, the crossing of
+``irq`` to ``pclk``, the loss-decision bound, a clear in the same cycle as a
+set, a second verdict before a clear and the read-back of bits 15:8 sound on
+the RTL.
