@@ -14,6 +14,32 @@ top of that build, die 5,456.64 x 1,228.50 um, partitions
 sign-off runs at commit 22767fe, whose routed DEFs are the same files as those
 of 0d593bd (see Power).
 
+Release 1.1
+-----------
+
+Release 1.1 hands off the top changed by ECO 1 (``make eco-handoff``, into
+``build/handoff-eco1``) beside the release 1.0 partition, whose files are the
+same as in release 1.0. The die, pins, pin order, partitions, memories, power
+grid and every released cell's place are those of release 1.0. For chip
+integration the change shows in four places:
+
+- ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 15:8 (interface description, Global
+  registers). ``irq`` is still one flop in ``clk`` through the same two-flop
+  synchronizer to ``pclk``.
+- Scan chain 2 holds 16 more flops: its top segment has 910 flops and the
+  whole chain 4,882. The other chains, the lockup latches and the chain order
+  through the partitions are unchanged.
+- The shift constraints leave out the hold check of the request
+  synchronizer's first stage, whose D input is not captured in shift. The
+  standalone shift constraints of the top in the hand-off carry that line.
+- An APB request reaches ``clk`` about 2.2 ns sooner at the slow corner, so
+  with extracted delays the chip behaves cycle for cycle as at zero delay
+  (runs/eco.rst).
+
+The figures in the rest of these notes are those of release 1.0. The top's
+timing views and standalone constraints of release 1.1 come from the ECO
+build, and their read-back is recorded in runs/handoff.rst.
+
 South edge pin order
 --------------------
 
@@ -313,6 +339,15 @@ No mode of the constraints or of sign-off keeps that margin, so a later layout
 may lose it. Paths from ``clk`` into ``pclk`` flops launch after their capture
 edge and held with 1.9 ns at the slow corner. A tester that pulses one clock at
 a time in each capture needs neither figure.
+
+Release 1.1 removed the delay cells ahead of the request synchronizer's first
+stage, which had given that margin to its one path. In a capture that pulses
+both clocks together, ``u_bridge.u_request_sync.meta`` now misses hold by
+0.630 ns at the fast corner and 1.377 ns at the slow one (the same measurement
+on the ECO build; the other paths from ``pclk`` into ``clk`` hold as before).
+Its captured value is therefore unknown in such a capture. As the first stage
+of a synchronizer it carries no tested logic, so the test program masks it, or
+pulses one clock at a time in the capture.
 
 Stream interface timing
 -----------------------

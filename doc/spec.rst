@@ -761,7 +761,7 @@ rounds then touch only the change's own cells and nets: one on global routes
 in both modes, and one on extracted wires at the slow corner.
 
 The release's shift-mode hold repair had put four delay cells ahead of the
-first stage of the request synchronizer, about 3 ns at the slow corner. In
+first stage of the request synchronizer, 2.2 ns at the slow corner. In
 shift that flop loads its scan input, so its D input carries nothing, and the
 cells only delayed each APB request into ``clk`` in functional use. The ECO
 removes them, and its shift constraints leave the hold check of that one input
