@@ -431,6 +431,9 @@ Requests that meet
      - ignored
    * - APB write to a port register during a search
      - takes effect at the next trial start, ``CONTROL`` at once
+   * - APB write to a port register while the port holds
+     - takes effect at the trial after the held one, because the held trial
+       started at the verdict, before the hold
    * - APB read of a counter while updates run
      - the read goes ahead of the update queue. It returns the value after every update that had entered the read-modify-write pipeline, none of those still queued
    * - APB read of a counter during a sweep
