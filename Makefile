@@ -205,6 +205,7 @@ signoff: port-gds port-route views top-gds top-route eco-gds
 	signoff run signoff/tga_top-eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) eco-checks
+	$(MAKE) eco-trace-sdf
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, parasitics at each extraction corner and
