@@ -28,3 +28,18 @@ tga_top,setup_slack_ns,0.675221
 tga_top,synth_cells,14751
 tga_top,timed_endpoints,22122
 tga_top,wire_length_um,2.09175e+06
+tga_top-eco1,bench_rate_update_cycles,9
+tga_top-eco1,bench_throughput_pct,100
+tga_top-eco1,cell_area_um2,411005
+tga_top-eco1,core_area_um2,6.55542e+06
+tga_top-eco1,die_area_um2,6.70348e+06
+tga_top-eco1,excepted_endpoints,189
+tga_top-eco1,exceptions,11
+tga_top-eco1,hold_slack_ns,0.055296
+tga_top-eco1,max_delays_ns,7.5
+tga_top-eco1,period_ns,7.5
+tga_top-eco1,power_mw,70.8964
+tga_top-eco1,setup_slack_ns,0.426403
+tga_top-eco1,synth_cells,14834
+tga_top-eco1,timed_endpoints,22218
+tga_top-eco1,wire_length_um,2.16895e+06
