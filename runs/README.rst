@@ -260,3 +260,37 @@ the ``func`` mode unless the record says otherwise.
      - not run
      - not measured
      - not measured
+   * - eco.rst
+     - ``tga_top-eco1``, development runs
+     - working tree
+     - ECO routed; trace comparison and ``equiv`` failed, later repair and
+       parasitics faults (listed in the record)
+     - -2.016 to +0.439 (flow)
+     - up to -67.1
+     - +0.034 to +0.057 (flow)
+     - 0
+     - 0
+     - not measured
+     - not measured
+   * - eco.rst
+     - ``tga_top-eco1``
+     - faa3b2a
+     - ECO routed, whole sign-off, PASS; every project check passed
+     - +0.426
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 411,005
+     - 22,987
+   * - release.rst
+     - ``tga_port``, ``tga_top``, ``tga_top-eco1``
+     - faa3b2a
+     - whole sign-off of all three, PASS
+     - +0.807, +0.675, +0.426
+     - 0
+     - +0.099, +0.070, +0.055
+     - 0
+     - 0
+     - 380,755, 405,317, 411,005
+     - 17,595, 22,561, 22,987

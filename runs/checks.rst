@@ -1,6 +1,37 @@
 The project's own checks
 ========================
 
+At release 1.1
+--------------
+
+``make signoff`` on a clean checkout of commit faa3b2a (runs/release.rst) ran
+``make checks`` on the release build and ``make eco-checks`` and ``make
+eco-trace-sdf`` on the ECO build, at 8 threads. Every check passed. On the
+release build each line equals that of release 1.0 below. On the ECO build:
+
+::
+
+    kit-cells ihp, sky130, rtl: pass (the ECO's netlist and patched RTL)
+    reset-x rtl, netlist, and from random starts 1, 2, 3: pass
+    scan-shift tga_port: pass (chains of 993, 993, 993 and 992 flops)
+    scan-shift tga_top: pass (chains of 4,866, 4,866, 4,882 and 4,859 flops)
+    flat-timing: pass: func slow setup WNS 0.323 ns, hold WNS 0.177 ns (extracted)
+    flat-timing: pass: func fast setup WNS 3.187 ns, hold WNS 0.047 ns (extracted)
+    flat-timing: pass: shift slow setup WNS 19.096 ns, hold WNS 0.177 ns (extracted)
+    flat-timing: pass: shift fast setup WNS 19.502 ns, hold WNS 0.047 ns (extracted)
+    trace: PASS: 52982 cycles identical at every port (sky130 reference of the patched RTL)
+    tm2-spacing: pass
+    supply-feeds: pass
+    trace-sdf: slow trace: PASS: 52980 cycles identical at every port
+    trace-sdf: fast trace: PASS: 52980 cycles identical at every port
+
+The checks take the ECO's build folder as ``TOP`` and its patched copy as
+``CHECK_SOURCE`` (``eco.mk``). The trace comparison compares the ECO top's
+synthesis stamp with the reference's, and the partition's netlist is the
+release's. ``make -k checks-fails`` on the same build rejected every bad case,
+the nine below and the flat timing's new case of a top SPEF without its nets.
+The bad cases read the release build only.
+
 At release 1.0
 --------------
 

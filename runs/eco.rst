@@ -119,11 +119,16 @@ after the ECO, in ns:
      - +0.070
      - +0.055
 
-The worst setup path is now one of the new read paths into
-``u_bridge.rdata_hold`` bits 15:8: the copied gates are spread along the band
-between the register block, the four slices and the bridge, and the 0.95 band
-density left no room beside the register block, so legalization moved some of
-them up to 145 um. At the fast corner the worst hold path is now a released scan link in
+The worst setup path at sign-off is a released read path, from
+``u_csr.state[0]`` to ``u_bridge.rdata_hold[25]``, which the ECO did not
+rewire. Its decode nets now also drive the copied cones, which read their
+inputs from 291 released nets, and the released drivers, held at their size,
+carry that load. In the flow's own report the same path reads +0.323 ns,
+and the new read paths into bits 15:8 follow from +0.435 ns: the copied gates are spread along the band between
+the register block, the four slices and the bridge, and the 0.95 band density
+left no room beside the register block, so legalization moved some of them up
+to 145 um.
+At the fast corner the worst hold path is now a released scan link in
 slice 2 (``last_good[22]`` to ``run_remaining[30]``, +0.055 ns), on gated clock
 leaves to which the ECO added no sink. Its cells and clock stayed as they were,
 and what cost it 15 ps against the release's worst (+0.070 ns, another scan
@@ -181,6 +186,11 @@ The stage reached sign-off only after these runs on the same build:
   ``u_trial_log.log_count`` bit 7. Hold repair now keeps 0.1 ns in hand.
 * The first shift constraint removed the crossing's setup bound too, and
   ``constrained`` failed. It now takes out the hold check only.
+
+The goals of the ECO (specification, Release 1.1) were derived from the cone
+count and written down before the sign-off run, but after these development
+runs, which had already shown 455 to 693 added cells, so they were not set
+blind.
 
 The picture shows the changed area of the top: released cells grey, the ECO's
 cells red and the removed cells blue (``make eco-picture``).

@@ -625,7 +625,33 @@ Not checked
   can lie up to the reference register's spread (0.125 ns in the partition,
   0.209 ns at the top, slow) above the flow's. This was not checked in a
   sign-off run. The standalone values use the late arrival, as the flow does.
-* A level's build folder (``HANDOFF_BUILD_<level>``) must hold
-  ``11_detail_route.odb``, the views and the final reports under the flow's
-  names. The rules that write the views exist for ``build/tga_port`` and
-  ``build/tga_top`` only, so another folder must bring its views with it.
+* A level's build folder (``HANDOFF_BUILD_<level>``) must hold the views and
+  the final reports under the flow's names. The top's routed database is named
+  by ``TOP_DB`` and its source copy by ``CHECK_SOURCE``, which ``make
+  eco-handoff`` sets for the ECO.
+
+Release 1.1
+-----------
+
+``make THREADS=4 eco-handoff`` ran on the build of the release 1.1 run
+(runs/release.rst, commit faa3b2a) and wrote ``build/handoff-eco1``: the
+partition's files of release 1.0, and the changed top's GDS, LEF, Liberty and
+parasitics per corner, netlist and standalone constraints per mode and corner,
+written from the ECO's routed database with its patched constraints, with the
+sky130 reference of the patched RTL. It took 4.8 minutes. All 25 read-backs
+passed, the top's netlist proved against the patched RTL, and the trace
+comparison passed on the routed netlists (52,982 cycles identical). Lines for
+the changed top:
+
+::
+
+    readback-views: tga_top slow: chip of one top on its view, func: setup WNS 2.108 ns, hold WNS 0.429 ns
+    readback-views: tga_top fast: chip of one top on its view, func: setup WNS 3.434 ns, hold WNS 0.148 ns
+    readback-views: tga_top func fast: tga_top on its netlist and parasitics, func: setup WNS 3.219 ns, hold WNS 0.046 ns
+    readback-views: tga_top func fast: the flow's own timing of the routed layout: setup WNS 3.219 ns, hold WNS 0.047 ns
+    readback netlist tga_top: pass
+
+The top's standalone shift constraints carry the ECO's line that leaves out
+the hold check of the request synchronizer's first stage. The bad cases of
+``make handoff-readback-fails`` read the release 1.0 hand-off and were not run
+on this one.

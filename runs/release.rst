@@ -245,3 +245,79 @@ what was proved, in every run at this commit:
 Not run at this commit: the trace comparison with extracted delays, which
 does not hold (runs/trace.rst), a mutant draw with another seed, and the
 kit's density rules, which are left to the chip.
+
+Release 1.1, commit faa3b2a
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of faa3b2a with an
+empty build folder took 86 minutes on 8 threads. Both levels and the ECO were
+built from RTL to GDS in 2.5 minutes. The partition's and the release top's
+figures equal those of release 1.0 at 0d593bd, so the ECO started from the
+same routed top. All three configurations passed, and the ECO's figures were
+recorded (runs/signoff.csv). DRC took 596 s, 2,046 s and 1,911 s of the three
+runs.
+
+::
+
+    SIGNOFF PASS tga_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS tga_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS  frozen       7 of 7 items passed, 120 s
+    PASS  drc          3 of 3 items passed, 1911 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS tga_top-eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The project's checks then passed on the release build and on the ECO build,
+and the trace comparison with extracted delays passed on the ECO build at
+both corners (runs/checks.rst). ``make -k checks-fails`` rejected every bad
+case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tga_top`` (1.0)
+     - ``tga_top-eco1`` (1.1)
+   * - Setup slack, func, slow corner
+     - +0.675 ns
+     - +0.426 ns
+   * - Hold slack, fast corner (both modes)
+     - +0.070 ns
+     - +0.055 ns
+   * - IR drop at the feed points
+     - 0.423%
+     - 0.428%
+   * - Power on the workload
+     - 70.8 mW
+     - 70.9 mW
+   * - Placed cells (routed)
+     - 22,561
+     - 22,987
+   * - Cells added, removed, moved; nets routed again
+     -
+     - 693, 267, 0; 2,174
+   * - Coverage, lines / branches
+     - 99.75% / 98.18%
+     - 99.75% / 98.18%
+   * - Mutants, all / control
+     - 96.7% / 95%
+     - 96.7% / 95%
+
+The worst paths of the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - setup, func, slow
+     - +0.426 ns
+     - released read path ``u_csr.state[0]`` to ``u_bridge.rdata_hold[25]``,
+       whose decode nets now also drive the copied cones (runs/eco.rst)
+   * - hold, fast, both modes
+     - +0.055 ns
+     - released scan link ``u_trial_ctrl.g_slice[2].u_slice.last_good[22]`` to
+       ``run_remaining[30]`` (``SCD``)
