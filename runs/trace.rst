@@ -238,3 +238,23 @@ synchronizer's latency remains the cause as far as it was traced. The bench
 error of the earlier slow run (the reset reaching ``tx0_tvalid`` after the
 bench's sampling point) did not occur on this build. The check stays failing
 and outside ``make checks``.
+
+ECO build of release 1.1
+------------------------
+
+Release 1.1 removes the four delay cells ahead of the request synchronizer's
+first stage (runs/eco.rst). ``make eco-trace-sdf`` on the ECO build of the
+release 1.1 run (commit faa3b2a) then gave identical traces at both corners,
+with every delay and timing check put on and no violation after the settling
+time::
+
+    trace-sdf: slow annotation: PASS: 87185 cells, 342261 cell delays, 243888 of 243894 wires, 347159 timing checks
+    trace-sdf: slow timing checks: PASS: no violation from 15000 ps on (1096 before)
+    trace-sdf: slow trace: PASS: 52980 cycles identical at every port
+    trace-sdf: fast timing checks: PASS: no violation from 15000 ps on (132 before)
+    trace-sdf: fast trace: PASS: 52980 cycles identical at every port
+
+Each corner's simulation took about 3 minutes. The request now reaches the
+synchronizer 2.2 ns earlier at the slow corner, and the trace no longer
+differs from cycle 2,868 on, which fits the cause traced on the release build. The check is part of ``make
+signoff`` for the ECO build. On the release 1.0 build it still fails as above.
