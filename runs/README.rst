@@ -294,3 +294,14 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 380,755, 405,317, 411,005
      - 17,595, 22,561, 22,987
+   * - release.rst
+     - ``tga_port``, ``tga_top``, ``tga_top-eco1``, ``--release``
+     - faa3b2a
+     - release, PASS at all three
+     - +0.807, +0.675, +0.426
+     - 0
+     - +0.099, +0.070, +0.055
+     - 0
+     - 0 (main rules)
+     - 380,755, 405,317, 411,005
+     - 17,595, 22,561, 22,987

@@ -305,6 +305,19 @@ case.
      - 96.7% / 95%
      - 96.7% / 95%
 
+``signoff run --release`` then ran on the same build for each configuration,
+one after the other, with the recorded figures (runs/signoff.csv, committed
+after the run). All three passed, the ``record`` check included, in 6, 8 and 8
+minutes (the ECO hand-off ran beside the first)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tga_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tga_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  frozen       7 of 7 items passed, 132 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tga_top-eco1: 32 passed; not applicable: rebuilt, faults
+
 The worst paths of the ECO:
 
 .. list-table::
