@@ -416,13 +416,23 @@ module rx_checker
   // CHECKS
   // An update never meets a full queue, and the queue stays empty through a
   // sweep, so no update is dropped outside one. A frame result never
-  // overwrites updates still due, and the runt count never wraps.
+  // overwrites updates still due, and the runt count never wraps. The checks
+  // judge state that a reset sets, so they wait for the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       update_kept : assert (!(upd_valid && (queue_room == '0)));
       due_kept : assert (!(total_valid && ($countones(due) > 1)));
       runt_kept : assert (!(runt_end && !runt_issue && (runt_count == 2'd3)));
     end
   end
+`endif
 
 endmodule

@@ -575,8 +575,17 @@ module search_slice
   assign status_rate = rate;
 
   // The loss decision must reach the calendar within ten cycles of the final
-  // counter read. The check is off in reset, since a random start state can
-  // hold a count before the reset has cleared it.
-  rate_latency_bound : assert property (@(posedge clk) disable iff (!rst_n) !((latency_running === 1'b1) && (latency_count >= 4'd10)));
+  // counter read. The check is off until the first reset has ended, since a
+  // random start state can hold a count before the reset has cleared it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  rate_latency_bound : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((latency_running === 1'b1) && (latency_count >= 4'd10)));
+`endif
 
 endmodule

@@ -55,7 +55,17 @@ module tx_skid_buffer #(
   end
 
   // CHECKS
-  held_while_stalled : assert property (@(posedge clk) disable iff (!rst_n)
+  // Off until the first reset, which sets the output register.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  held_while_stalled : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     out_valid && !out_ready |=> out_valid && (out_data == $past(out_data)));
+`endif
 
 endmodule

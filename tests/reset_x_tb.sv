@@ -104,17 +104,13 @@ module reset_x_tb;
 
   int unsigned start_ns = 100;
 
-  // The RTL's assertions hold for states that a reset has set, so they stay off
-  // while the unknown or random start state runs ahead of the first reset.
   initial begin
-    $assertoff;
     rst_n = 1'bx;
     presetn = 1'bx;
     void'($value$plusargs("start_ns=%d", start_ns));
     #(start_ns);
     $display("both resets for %0.1f ns", MINIMUM_RESET);
     hold_resets(1'b1, 1'b1);
-    $asserton;
     repeat (400) @(posedge clk);
     $display("core reset alone");
     hold_resets(1'b1, 1'b0);
