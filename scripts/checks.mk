@@ -7,14 +7,15 @@ include tools/checks.mk
 .PHONY: checks checks-fails check-kit-cells check-kit-cells-fails check-reset-x check-reset-x-fails \
     check-scan-shift check-scan-shift-fails check-flat-timing check-flat-timing-fails \
     check-trace check-trace-fails check-trace-sdf check-trace-sdf-slow check-trace-sdf-fast check-trace-sdf-fails \
-    check-tm2-spacing check-tm2-spacing-fails check-supply-feeds check-supply-feeds-fails
+    check-tm2-spacing check-tm2-spacing-fails check-supply-feeds check-supply-feeds-fails \
+    check-assert-guard check-assert-guard-fails
 
 CHECKS := $(BUILD)/checks
 
-checks: check-kit-cells check-reset-x check-scan-shift check-flat-timing check-trace check-tm2-spacing \
-    check-supply-feeds
-checks-fails: check-kit-cells-fails check-reset-x-fails check-scan-shift-fails check-flat-timing-fails \
-    check-trace-fails check-tm2-spacing-fails check-supply-feeds-fails
+checks: check-kit-cells check-reset-x check-assert-guard check-scan-shift check-flat-timing check-trace \
+    check-tm2-spacing check-supply-feeds
+checks-fails: check-kit-cells-fails check-reset-x-fails check-assert-guard-fails check-scan-shift-fails \
+    check-flat-timing-fails check-trace-fails check-tm2-spacing-fails check-supply-feeds-fails
 
 # $(call run_check,NAME,LOG,COMMAND) passes only when the command exits 0 within the time
 # limit and its log has a PASS line; it sets failed=1 otherwise.
@@ -135,6 +136,41 @@ check-reset-x-fails:
 	@timeout $(CHECK_TIMEOUT) $(call check_simulate,$(CHECKS)/reset_x/bad/rtl.f,reset_x_tb,1) > $(CHECKS)/reset_x/bad.log 2>&1; \
 	grep -q '^reset-x: PASS' $(CHECKS)/reset_x/bad.log; \
 	$(call reject,reset-x on a transmit register without reset,$(CHECKS)/reset_x/bad.log,tx0_tvalid is x)
+
+# ASSERTIONS AFTER THE FIRST RESET
+# The RTL's assertions wait for their domain's first reset, which the reset check above
+# runs from unknown and random starts. Here each assertion's judged state is forced
+# wrong for two cycles after that reset, and the assertion must fire.
+ASSERTIONS := update_kept due_kept runt_kept rate_latency_bound held_while_stalled
+
+# $(call assertion_fires,NAME,FILE_LIST,LOG) passes when the run fails on NAME's assertion
+# after the fault was planted.
+define assertion_fires
+timeout $(CHECK_TIMEOUT) $(call check_simulate,$(2),assert_guard_tb,1,+test=templates +fault=$(1)) > $(3) 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && sed -n '/^assert-guard: $(1) planted/,$$p' $(3) | grep -q -E 'Scope: .*\.$(1)$$'; then \
+    echo "assert-guard $(1): pass ($(3))"; \
+else \
+    echo "assert-guard $(1): FAIL: $(1) did not fire after the first reset (exit $$status, $(3))"; failed=1; \
+fi
+endef
+
+check-assert-guard:
+	@mkdir -p $(CHECKS)/assert_guard
+	@printf '%s\n' $(IHP_MODELS) $(IHP_RTL_FILES) $(BENCH_FILES) tests/assert_guard_tb.sv > $(CHECKS)/assert_guard/rtl.f
+	@failed=0; \
+	$(foreach name,$(ASSERTIONS),$(call assertion_fires,$(name),$(CHECKS)/assert_guard/rtl.f,$(CHECKS)/assert_guard/$(name).log); ) \
+	exit $$failed
+
+# A guard that never opens hides the receive checker's assertions.
+check-assert-guard-fails:
+	@mkdir -p $(CHECKS)/assert_guard/bad
+	@sed -f tests/cases/assert_guard_bad.sed $(CHECK_SOURCE)rtl/rx_checker.sv > $(CHECKS)/assert_guard/bad/rx_checker.sv
+	@! cmp -s $(CHECK_SOURCE)rtl/rx_checker.sv $(CHECKS)/assert_guard/bad/rx_checker.sv || { echo "assert-guard: FAIL: the bad case no longer applies"; exit 1; }
+	@printf '%s\n' $(IHP_MODELS) $(patsubst $(CHECK_SOURCE)rtl/rx_checker.sv,$(CHECKS)/assert_guard/bad/rx_checker.sv,$(IHP_RTL_FILES)) \
+	    $(BENCH_FILES) tests/assert_guard_tb.sv > $(CHECKS)/assert_guard/bad/rtl.f
+	@failed=0; $(call assertion_fires,due_kept,$(CHECKS)/assert_guard/bad/rtl.f,$(CHECKS)/assert_guard/bad/due_kept.log) \
+	    > $(CHECKS)/assert_guard/bad.log; cat $(CHECKS)/assert_guard/bad.log; test $$failed -eq 0; \
+	$(call reject,assert-guard with a guard that never opens,$(CHECKS)/assert_guard/bad.log,due_kept did not fire)
 
 # SCAN SHIFT
 # Chains are traced in the netlists, and a random pattern is shifted through all four of
