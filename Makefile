@@ -27,6 +27,15 @@ include tools/tools.mk
 GRADE ?= 133
 SOURCE ?=
 
+# A grade build can read the memories' Liberty from the PDK (GRADE_MEMORY_VIEWS=kit) and
+# raise the top's setup margin on extracted wires (GRADE_ROUTE_REPAIR_MARGIN, ns). Both
+# are left unset for release 1.2. They are stamped into synthesis, so a change redoes the
+# whole grade build, and the release builds never see them.
+ifneq ($(GRADE),133)
+GRADE_OPTIONS := $(if $(GRADE_MEMORY_VIEWS),GRADE_MEMORY_VIEWS=$(GRADE_MEMORY_VIEWS)) \
+    $(if $(GRADE_ROUTE_REPAIR_MARGIN),GRADE_ROUTE_REPAIR_MARGIN=$(GRADE_ROUTE_REPAIR_MARGIN))
+endif
+
 # RTL
 # The shared list comes first, then the kit's own wrappers.
 RTL_FILES := $(addprefix $(SOURCE),$(shell cat rtl/files.f rtl/kit/$(KIT)/files.f 2>/dev/null))
@@ -42,7 +51,8 @@ ifeq ($(KIT),ihp)
 TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
 CELL_LIB_SLOW := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-memory_lib = $(firstword $(wildcard $(IHP_PLATFORM)/lib/$(1)_slow_1p08V_125C.lib) $(IHP_REFS)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib)
+memory_lib = $(firstword $(if $(filter GRADE_MEMORY_VIEWS=kit,$(GRADE_OPTIONS)),,$(wildcard $(IHP_PLATFORM)/lib/$(1)_slow_1p08V_125C.lib)) \
+    $(IHP_REFS)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib)
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp
 else
 SKY130_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -74,10 +84,10 @@ endef
 # LEVEL RULES
 # $(1) level, $(2) memories, $(3) blocks
 define level_rules
-$(BUILD)/$(1)/env = LEVEL=$(1) MEMORIES="$(2)" BLOCKS="$(3)" SDC=$(SOURCE)constraints/$(1).func.sdc GRADE=$(GRADE)
+$(BUILD)/$(1)/env = LEVEL=$(1) MEMORIES="$(2)" BLOCKS="$(3)" SDC=$(SOURCE)constraints/$(1).func.sdc GRADE=$(GRADE) $(strip $(GRADE_OPTIONS))
 
 $(BUILD)/$(1)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(SOURCE)constraints/$(1).func.sdc FORCE
-	$$(call stamp,$(KIT) $(SYNTH_DONT_USE) $(2) $(3))
+	$$(call stamp,$(KIT) $(SYNTH_DONT_USE) $(2) $(3)$(if $(strip $(GRADE_OPTIONS)), $(strip $(GRADE_OPTIONS))))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
 	$$(call synthesize,$(1),$(SOURCE)constraints/$(1).func.sdc,$(foreach memory,$(2),$(call memory_lib,$(memory))),$(3))
 

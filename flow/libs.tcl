@@ -1,6 +1,8 @@
 # KIT VIEWS
-# The flow's platform copy of a view is taken where one exists, else the PDK's, which
-# is also how sign-off chooses them.
+# The flow's platform copy of a view is taken where one exists, else the PDK's. Sign-off
+# chooses the same way, but mends the platform copy of the 256x64 memory, which gives its
+# read data's capacitance limit in farads in a library counted in pF. A grade build with
+# GRADE_MEMORY_VIEWS=kit reads every memory's Liberty from the PDK.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 proc kit_view {kind name} {
@@ -21,10 +23,15 @@ if {[info exists ::env(CORNER)]} {
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 proc read_corner {corner args} {
-    global cell_corners memory_corners
+    global cell_corners memory_corners kit_refs
     read_liberty {*}$args [kit_view lib sg13g2_stdcell_[dict get $cell_corners $corner].lib]
     foreach memory $::env(MEMORIES) {
-        read_liberty {*}$args [kit_view lib ${memory}_[dict get $memory_corners $corner].lib]
+        set view ${memory}_[dict get $memory_corners $corner].lib
+        if {[info exists ::env(GRADE_MEMORY_VIEWS)] && $::env(GRADE_MEMORY_VIEWS) eq "kit"} {
+            read_liberty {*}$args $kit_refs/sg13g2_sram/lib/$view
+        } else {
+            read_liberty {*}$args [kit_view lib $view]
+        }
     }
     foreach block $::env(BLOCKS) {
         read_liberty {*}$args $::env(BUILD)/$block/${block}_$corner.lib
