@@ -525,3 +525,4 @@ include scripts/proof.mk
 include eco.mk
 include scripts/capture.mk
 include grade.mk
+include proposed.mk
