@@ -94,6 +94,9 @@ endef
 # The grade's line-rate run with the 60-byte slot time of 7.5 ns cycles.
 PROPOSED_BAD := $(PROPOSED)/grade150-bad
 
+# A period at which the rule's pclk puts the bench's changes 1 ns after a pclk rise on clk edges.
+PROPOSED_BAD_PERIOD := 8.0
+
 proposed-bench: $(foreach set,$(PROPOSED_SETS),$(PROPOSED)/src/$(word 1,$($(set)))/applied $(PROPOSED)/runs/$(word 2,$($(set))).txt)
 	@$(foreach set,$(PROPOSED_SETS),mkdir -p $(PROPOSED)/$(set) && rm -f $(PROPOSED)/$(set)/*.log* $(PROPOSED)/$(set)/*.status && \
 	    printf '%s\n' $(call proposed_files,$(word 1,$($(set)))) > $(PROPOSED)/$(set)/files.f; )
@@ -107,6 +110,19 @@ proposed-bench: $(foreach set,$(PROPOSED_SETS),$(PROPOSED)/src/$(word 1,$($(set)
 	    > $(PROPOSED_BAD)/line_rate.log 2>&1; \
 	grep -q '^BENCH PASS' $(PROPOSED_BAD)/line_rate.log; \
 	$(call reject,line-rate slot time of 7.5 ns at $(GRADE_PERIOD) ns,$(PROPOSED_BAD)/line_rate.log,line rate search result)
+	@sed -f tests/cases/proposed_shaper_fast.sed $(PROPOSED)/src/proposed-grade150/rtl/shaper.sv > $(PROPOSED_BAD)/shaper.sv
+	@! cmp -s $(PROPOSED)/src/proposed-grade150/rtl/shaper.sv $(PROPOSED_BAD)/shaper.sv \
+	    || { echo "proposed-bench: FAIL: the fast wheel no longer applies"; exit 1; }
+	@printf '%s\n' $(patsubst $(PROPOSED)/src/proposed-grade150/rtl/shaper.sv,$(PROPOSED_BAD)/shaper.sv,\
+	    $(call proposed_files,proposed-grade150)) > $(PROPOSED_BAD)/shaper.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulate,$(PROPOSED_BAD)/shaper.f,tga_tb,1,+test=line_rate +period_ns=$(GRADE_PERIOD)) \
+	    > $(PROPOSED_BAD)/shaper.log 2>&1; \
+	grep -q '^BENCH PASS' $(PROPOSED_BAD)/shaper.log; \
+	$(call reject,wheel three cycles fast a slot at $(GRADE_PERIOD) ns,$(PROPOSED_BAD)/shaper.log,line rate search result)
+	@timeout $(CHECK_TIMEOUT) $(call check_simulate,$(PROPOSED)/grade150-proposed/files.f,tga_tb,1,+test=runts +period_ns=$(PROPOSED_BAD_PERIOD)) \
+	    > $(PROPOSED_BAD)/period.log 2>&1; \
+	grep -q '^BENCH PASS' $(PROPOSED_BAD)/period.log; \
+	$(call reject,pclk rule at $(PROPOSED_BAD_PERIOD) ns,$(PROPOSED_BAD)/period.log,after a pclk rise came [0-9.]+ ns from a clk edge)
 	@{ $(foreach set,$(PROPOSED_SETS),sed 's|^|$(set) $(word 3,$($(set))) |' $(PROPOSED)/runs/$(word 2,$($(set))).txt;) } \
 	    > $(PROPOSED)/jobs.txt
 	@start=$$(date +%s); \
