@@ -3,7 +3,7 @@
 # Like the project's checks, each prints its own lines and has a -fails twin that passes
 # only when it rejects a known bad input.
 
-.PHONY: capture-hold capture-hold-fails check-irq-pulse check-irq-pulse-fails
+.PHONY: capture-hold capture-hold-fails check-irq-pulse check-irq-pulse-fails check-bridge-race check-bridge-race-fails
 
 # HOLD IN CAPTURE
 # Hold between pclk and clk flops, both ways, in a capture that pulses both clocks at
@@ -84,3 +84,45 @@ endef
 check-irq-pulse-fails: $$(call made,$$(ECO_SOURCE)/applied)
 	$(call irq_pulse_bad,apb_bridge.sv,irq_pulse_no_sync,irq-pulse without the synchronizer of irq,irq changed to . away from a pclk edge)
 	$(call irq_pulse_bad,csr.sv,irq_pulse_no_clear,irq-pulse with writes to IRQ_STATUS ignored,cleared$(comma) but irq is 1)
+
+# BRIDGE HANDSHAKE RACES
+# The bridge alone against a register model, with APB resets swept across its accesses and
+# transfers back to back, at each core period of BRIDGE_RACE_PERIODS. The ECO leaves the
+# bridge and its synchronizer as they are, so they are read from CHECK_SOURCE.
+BRIDGE_RACE_SOURCE ?= $(CHECK_SOURCE)
+BRIDGE_RACE = $(CHECKS)/bridge_race
+BRIDGE_RACE_SEED ?= 1
+BRIDGE_RACE_PERIODS ?= 7.5 6.666
+BRIDGE_RACE_SLOW_PERIOD ?= 25
+bridge_race_rtl = $(addprefix $(BRIDGE_RACE_SOURCE)rtl/,tga_sync.sv apb_bridge.sv)
+bridge_race_run = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1),bridge_race_tb,$(BRIDGE_RACE_SEED),+core_period_ns=$(2))
+
+check-bridge-race:
+	@mkdir -p $(BRIDGE_RACE)
+	@printf '%s\n' $(bridge_race_rtl) tests/bridge_race_tb.sv > $(BRIDGE_RACE)/rtl.f
+	@failed=0; \
+	$(foreach period,$(BRIDGE_RACE_PERIODS),\
+	    $(call run_check,bridge-race $(period) ns,$(BRIDGE_RACE)/rtl_$(period).log,$(call bridge_race_run,$(BRIDGE_RACE)/rtl.f,$(period))); \
+	    grep -h -E '^bridge-race: (reset|back|clk)' $(BRIDGE_RACE)/rtl_$(period).log; ) \
+	exit $$failed
+
+# A request launched before the last acknowledge is seen low. It changes the ports only
+# where the acknowledge takes more than two pclk cycles to fall, a core period above
+# 13.3 ns: at 7.5 ns it saves a wait state and at 6.666 ns it changes nothing. The case
+# therefore runs at BRIDGE_RACE_SLOW_PERIOD, where the RTL must pass first.
+# An acknowledge raised for a request that falls in the cycle of access_done is not a
+# case here, because it lasts one clk cycle inside the APB reset and never reaches pclk.
+check-bridge-race-fails:
+	@mkdir -p $(BRIDGE_RACE)/bad
+	@printf '%s\n' $(bridge_race_rtl) tests/bridge_race_tb.sv > $(BRIDGE_RACE)/rtl.f
+	@failed=0; \
+	$(call run_check,bridge-race $(BRIDGE_RACE_SLOW_PERIOD) ns,$(BRIDGE_RACE)/rtl_$(BRIDGE_RACE_SLOW_PERIOD).log,\
+	    $(call bridge_race_run,$(BRIDGE_RACE)/rtl.f,$(BRIDGE_RACE_SLOW_PERIOD))); \
+	exit $$failed
+	@sed -f tests/cases/bridge_race_b2.sed $(BRIDGE_RACE_SOURCE)rtl/apb_bridge.sv > $(BRIDGE_RACE)/bad/apb_bridge.sv
+	@! cmp -s $(BRIDGE_RACE_SOURCE)rtl/apb_bridge.sv $(BRIDGE_RACE)/bad/apb_bridge.sv \
+	    || { echo "bridge-race: FAIL: the bad case bridge_race_b2 no longer applies"; exit 1; }
+	@printf '%s\n' $(BRIDGE_RACE_SOURCE)rtl/tga_sync.sv $(BRIDGE_RACE)/bad/apb_bridge.sv tests/bridge_race_tb.sv \
+	    > $(BRIDGE_RACE)/bad/bridge_race_b2.f
+	@$(call bridge_race_run,$(BRIDGE_RACE)/bad/bridge_race_b2.f,$(BRIDGE_RACE_SLOW_PERIOD)) > $(BRIDGE_RACE)/bad/bridge_race_b2.log 2>&1; \
+	$(call reject,bridge-race with requests launched over a high acknowledge,$(BRIDGE_RACE)/bad/bridge_race_b2.log,completed after 0 register accesses of its own)

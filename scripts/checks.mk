@@ -13,9 +13,9 @@ include tools/checks.mk
 CHECKS := $(BUILD)/checks
 
 checks: check-kit-cells check-reset-x check-assert-guard check-scan-shift check-flat-timing check-trace \
-    check-tm2-spacing check-supply-feeds
+    check-tm2-spacing check-supply-feeds check-bridge-race
 checks-fails: check-kit-cells-fails check-reset-x-fails check-assert-guard-fails check-scan-shift-fails \
-    check-flat-timing-fails check-trace-fails check-tm2-spacing-fails check-supply-feeds-fails
+    check-flat-timing-fails check-trace-fails check-tm2-spacing-fails check-supply-feeds-fails check-bridge-race-fails
 
 # $(call run_check,NAME,LOG,COMMAND) passes only when the command exits 0 within the time
 # limit and its log has a PASS line; it sets failed=1 otherwise.
