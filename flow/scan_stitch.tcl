@@ -74,7 +74,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # No chain may end on the first stage of a synchronizer, whose output would then
-    # leave through the chain's end unmasked by the scan multiplexers.
+    # leave through the chain's end unmasked by the scan multiplexers. The last flop of
+    # pclk feeds the lockup latch, so the same holds for it.
+    if {[llength $early] && [llength $late] && [string match *.meta* [[lindex $early end] getName]]} {
+        for {set index [expr {[llength $early] - 2}]} {$index >= 0} {incr index -1} {
+            if {![string match *.meta* [[lindex $early $index] getName]]} {
+                set early [concat [lreplace $early $index $index] [list [lindex $early $index]]]
+                break
+            }
+        }
+    }
     set order [concat $early $late]
     if {[string match *.meta* [[lindex $order end] getName]]} {
         for {set index [expr {[llength $order] - 2}]} {$index >= [llength $early]} {incr index -1} {
