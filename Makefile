@@ -31,6 +31,7 @@ SOURCE ?=
 # raise the top's setup margin on extracted wires (GRADE_ROUTE_REPAIR_MARGIN, ns). Both
 # are left unset for release 1.2. They are stamped into synthesis, so a change redoes the
 # whole grade build, and the release builds never see them.
+unexport GRADE_MEMORY_VIEWS GRADE_ROUTE_REPAIR_MARGIN
 ifneq ($(GRADE),133)
 GRADE_OPTIONS := $(if $(GRADE_MEMORY_VIEWS),GRADE_MEMORY_VIEWS=$(GRADE_MEMORY_VIEWS)) \
     $(if $(GRADE_ROUTE_REPAIR_MARGIN),GRADE_ROUTE_REPAIR_MARGIN=$(GRADE_ROUTE_REPAIR_MARGIN))

@@ -27,7 +27,7 @@ proc read_corner {corner args} {
     read_liberty {*}$args [kit_view lib sg13g2_stdcell_[dict get $cell_corners $corner].lib]
     foreach memory $::env(MEMORIES) {
         set view ${memory}_[dict get $memory_corners $corner].lib
-        if {[info exists ::env(GRADE_MEMORY_VIEWS)] && $::env(GRADE_MEMORY_VIEWS) eq "kit"} {
+        if {[info exists ::env(GRADE)] && $::env(GRADE) ne "133" && [info exists ::env(GRADE_MEMORY_VIEWS)] && $::env(GRADE_MEMORY_VIEWS) eq "kit"} {
             read_liberty {*}$args $kit_refs/sg13g2_sram/lib/$view
         } else {
             read_liberty {*}$args [kit_view lib $view]
