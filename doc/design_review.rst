@@ -394,8 +394,16 @@ own, on extracted wires at the slow corner (runs/grade.rst).
        template store reports capacitance over the platform copy of its
        Liberty.
      - minor
-     - Neither is a sign-off limit, which reads the kit's views and the
-       library's 2.5 ns. Left as it is.
+     - Neither is a sign-off limit. The flow times the template store with
+       the platform copy of its Liberty, which gives the read data's limit as
+       6.4e-14 in a library counted in pF, and sign-off reads a copy equal to
+       the PDK's (0.064 pF). The other three memories have only the PDK's
+       view, which both read. Release 1.2 is left as built. A grade build
+       with ``GRADE_MEMORY_VIEWS=kit`` reads the PDK's Liberty for every
+       memory, which removed the 64 capacitance warnings of repair and 402
+       cells (runs/grade_ready.rst). Against the PDK's limits the worst pins
+       of both grade levels have over half their slew and three quarters of
+       their capacitance to spare.
      - sign-off electrical check of both grade levels
    * - G11
      - The plan keeps the loss-decision budget at 9 cycles because no RTL
@@ -411,3 +419,71 @@ The reviewer found the memory read budget, the memory clocks taken ahead (read
 hold at the fast corner about +1.5 ns after the advance), the port budgets at
 both levels, the crossings and resets, hold and shift, the IR and power
 arithmetic and the 10-cycle bound sound.
+
+Release 1.2.1: proposed testbench
+---------------------------------
+
+The proposed testbench of ``proposed/`` (specification, Release 1.2.1) was
+reviewed against the bench's purpose and the specification by a reviewer with
+no part in it, who ran ``make proposed-bench``, planted faults in copies of the
+RTL and probed the stimulus. The review looked for anything that makes the
+bench weaker at some period than the locked bench is at 7.5 ns. It found three
+serious cases, each mended in ``proposed/`` with the locked logs at 7.5 ns
+unchanged (runs/proposed_bench.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The line-rate run judges the wheel's pacing (Calendar and shaper) by
+       whether the MAC's bursts merge, and a burst ends after 24 idle
+       cycles. At 6.666 ns that is 160 ns, 59% of a slot against two thirds
+       at 7.5 ns, so a wheel that ends every slot three cycles early (7.4%
+       above line rate) passed the grade's run, while 7.0% fails at 7.5 ns.
+     - serious
+     - The burst gap is 180 ns at any period (24 cycles at 7.5 ns, 27 at
+       6.666 ns).
+     - bad case of ``make proposed-bench``: the wheel three cycles fast a
+       slot fails ``test=line_rate`` at 6.666 ns (227 against 230)
+   * - P2
+     - With one ``pclk`` phase at 6.666 ns, a reset placed ``k`` ``pclk``
+       cycles into a transfer always meets the same ``clk`` cycle of the
+       core's handshake (A reset of one domain alone). A monitor of the
+       bridge counted 14 distinct handshake states at a reset, against 25
+       at 7.5 ns and 23 with the locked bench at 6.666 ns. The reset that
+       lands while the request falls with the acknowledge still high was
+       never reached.
+     - serious
+     - With fewer than three ``pclk`` phases, the sweep is repeated with the
+       reset moved 1 and 2 ``clk`` cycles after the ``pclk`` edge (44
+       states at 6.666 ns). At 7.5 ns it runs once, as before.
+     - ``test=resets`` at 6.666 ns in ``make proposed-bench`` (133,025
+       cycles, two extra sweeps)
+   * - P3
+     - The distance check held ``pclk`` only to the figure that its own rule
+       chose, so it could not catch the rule failing: at 7.0 and 9.0 ns it
+       accepted edges 0.25 ns from ``clk``, and at 8.0 and 12.0 ns the
+       bench's resets and inputs, which change 1 ns after a ``pclk`` rise,
+       fell on ``clk`` edges (203 and 79 times), a race in the simulation.
+     - serious
+     - Both the edges and the changes 1 ns after a rise must keep 0.375 ns
+       from every ``clk`` edge, the release's margin, whatever the rule
+       gives. The distance of the changes is printed beside the edges'.
+     - bad case of ``make proposed-bench``: ``test=runts`` at 8.0 ns fails
+       with a change 0.000 ns from a ``clk`` edge
+
+The reviewer also noted that the trace bench with extracted delays had not
+been run with the proposal (it has since, in the rehearsal of the grade's
+sign-off, runs/grade_ready.rst), that the release 1.1 verdict sweep needs the
+number of ``pclk`` phases to divide 3 with nothing checking it, that the
+``presetn``-during-load case depends on the ratio of the clocks with either
+bench, and that the specification gave 1.875 ns for the release's ``pclk``
+margin where it is 0.625 ns (corrected). Two faults that the bench misses at
+every period, older than the proposal, are listed in runs/proposed_bench.rst:
+a wheel two cycles fast a slot, and two mutants of the bridge's handshake.

@@ -14,11 +14,17 @@ change as a proposal beside them:
   proposed file, but only with offsets, and ``patch`` then leaves an ``.orig``
   file, which the ECO and grade source copies refuse. ``eco/model.patch``
   applies as it is.
+- ``proposed/tests/trace_sdf_tb.sv``, the trace bench with extracted delays,
+  whose chip clocks take the bench's ``pclk`` start and half period. It is not
+  locked, but it must change with the testbench, so it waits beside it.
 - ``proposed.mk`` with the targets ``proposed-bench`` and ``proposed-trace``,
-  and the bad case ``tests/cases/proposed_line_rate_slot.sed``.
+  and the bad cases ``tests/cases/proposed_line_rate_slot.sed`` and
+  ``tests/cases/proposed_shaper_fast.sed``.
 
-Every figure below was made on commit 397a145 with these files added and not
-committed.
+The first version (commit 440fb8b) was reviewed against the bench's purpose and
+the specification by a reviewer with no part in it. The three serious cases
+(P1 to P3 in doc/design_review.rst) were mended in commit 2c434b7, and the
+figures below are of that commit unless a line says otherwise.
 
 Clock-derived values
 --------------------
@@ -84,11 +90,11 @@ follow from the 7.5 ns clock. Line numbers are those of the locked
      - unchanged
    * - Burst gap of the line-rate MAC
      - line 1633
-     - 24 idle cycles
-     - above the idle between frames of adjacent slots, below one slot
-       (35.9 cycles at 7.5 ns, 40.4 at 6.666 ns)
-     - 24 holds
-     - unchanged
+     - 24 idle cycles, 180 ns
+     - 180 ns, two thirds of a slot, so that a wheel running fast merges
+       bursts as soon at any period
+     - 27 cycles (24 would be 160 ns, and a wheel 7.4% fast passed)
+     - changed (P1)
    * - Watchdog
      - lines 1903, 1939
      - 400,000 cycles, 600,000 for long_trial
@@ -121,8 +127,21 @@ follow from the 7.5 ns clock. Line numbers are those of the locked
      - lines 634 to 656, 1006 to 1011, 1225 to 1233, 1347 to 1350, 1849,
        1877 and ``access_at_edge``
      - 1 ns, at least 0.375 ns from a ``clk`` edge
-     - must not meet a ``clk`` edge, so ``pclk`` must keep its phases
-     - 0.666 ns from the nearest ``clk`` edge with the proposed ``pclk``
+     - at least 0.375 ns from every ``clk`` edge, now measured
+     - 0.666 ns
+     - delay unchanged, distance checked (P3)
+   * - Reset in an APB transfer, ``k`` ``pclk`` cycles in
+     - ``reset_in_transfer``, ``test=resets``
+     - three ``pclk`` phases move the reset over the core's handshake
+     - every ``clk`` cycle of a ``pclk`` period is met
+     - one phase, so the sweep runs three times with the reset 0, 1 and 2
+       ``clk`` cycles after the ``pclk`` edge
+     - changed (P2)
+   * - ``presetn`` during a template load
+     - ``test=resets``
+     - 8 hits in 41 accesses
+     - depends on the ratio of the clocks
+     - 6 hits in 400 accesses, with the locked bench too
      - unchanged
    * - Probes of the verdict sweep at multiples of 3 ``pclk`` edges
      - release 1.1 bench line 2077
@@ -133,9 +152,9 @@ follow from the 7.5 ns clock. Line numbers are those of the locked
    * - ``tests/trace_sdf_tb.sv`` chip ``pclk``
      - its clock block
      - edges from 10.625 ns every 10 ns
-     - must copy the bench's ``pclk``
-     - see Not run or open
-     - not changed, outside the testbench
+     - the bench's ``pclk`` start and half period
+     - edges from 11.666 ns every 9.999 ns
+     - changed in ``proposed/tests``
 
 The 60-byte figure of 646 and the 61-byte figure of 653 come from the
 testbench's new function ``line_rate_slot``, which takes the simulated clk
@@ -154,12 +173,16 @@ m = 1, a ``pclk`` of three clk periods (19.998 ns, 0.01% below 50 MHz), whose
 edges all fall midway between two ``clk`` edges. A ``pclk`` rise then comes
 about 1.67 ns after a ``clk`` rise and 5.0 ns before the next one. The phases
 repeat exactly, so the distance holds for every run length. The testbench
-measures each ``pclk`` edge against the last ``clk`` rise, the fall after it
-and the next rise, prints the smallest distance, and fails the run if it is
-below the rule's T/(4m) less 1 ps::
+measures each ``pclk`` edge, and each point 1 ns after a ``pclk`` rise where it
+changes resets and inputs, against the last ``clk`` rise, the fall after it and
+the next rise. It prints the smallest distances and fails the run if an edge
+comes closer than the rule's T/(4m), or either closer than 0.375 ns, the
+release's margin for its changes. At 8.0 ns and 12.0 ns, for example, the rule
+gives edges 1 ns from ``clk`` but changes right on ``clk`` edges, and those
+periods now fail::
 
-    pclk edges: 0.625 ns or more from every clk edge, 3 phase(s)     (7.5 ns)
-    pclk edges: 1.666 ns or more from every clk edge, 1 phase(s)     (6.666 ns)
+    pclk edges: 0.625 ns or more from every clk edge, 3 phase(s), changes after them 0.375 ns or more   (7.5 ns)
+    pclk edges: 1.666 ns or more from every clk edge, 1 phase(s), changes after them 0.666 ns or more   (6.666 ns)
 
 The trace with extracted delays gives the chip each clock earlier than the
 bench by its mean arrival, so the tree latency is taken out and only each
@@ -173,7 +196,9 @@ bench's fast-corner miss came about 370 cycles after the slow one, when its
 ``pclk`` edge had drifted to about 0.1 ns after the ``clk`` rise, so the
 acknowledge arrives within a few tenths of a ns. That, the skew and a flop's
 setup leave some 0.7 ns of the 1.67 ns. At 7.5 ns the distances are
-those of the release, whose traces with extracted delays hold.
+those of the release, whose traces with extracted delays hold. The grade's
+trace with extracted delays, with the proposed files in place, held at both
+corners (runs/grade_ready.rst).
 
 proposed-bench
 --------------
@@ -196,7 +221,13 @@ keeps the simulator's builds within four cores. It then judges:
 - The bad case, the proposed grade bench with the 60-byte slot forced back to
   574, must fail ``test=line_rate``.
 
-Results (``build/proposed``, about 60 s):
+Three bad cases must fail: the proposed grade bench with the 60-byte slot
+forced back to 574 (``test=line_rate`` at 6.666 ns), the grade RTL with a
+wheel that ends every slot three cycles early (``test=line_rate`` at
+6.666 ns), and the proposed bench at 8.0 ns, where the ``pclk`` rule puts the
+bench's changes on ``clk`` edges (``test=runts``).
+
+Results (``build/proposed``, 60 runs in 47 s at three at a time):
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +247,12 @@ Results (``build/proposed``, about 60 s):
    * - bad case, slot 574 at 6.666 ns
      - 1
      - rejected as expected
+   * - bad case, wheel three cycles fast a slot at 6.666 ns
+     - 1
+     - rejected as expected, search result 227 ('he3)
+   * - bad case, ``pclk`` rule at 8.0 ns
+     - 1
+     - rejected as expected, a change 0.000 ns from a ``clk`` edge
 
 The line-rate run at 6.666 ns gives the same trials as at 7.5 ns and the
 predicted rate::
@@ -230,13 +267,14 @@ The bad case fails with::
 The locked bench ended at 219 ('hdb) on the same run, and the bad case ends at
 213, since the MAC is now paced at 2.5 Gb/s and no longer 0.5% fast. We also
 ran the comparison once with the MAC's byte cost cut from 3,200 to 3,100 ps
-(``PROPOSED=build/proposed/demo/out``). It failed on both ``paced,prbs`` pairs,
-so the comparison sees a pacing change at 7.5 ns.
+on the first version (``PROPOSED=build/proposed/demo/out``). It failed on both
+``paced,prbs`` pairs, so the comparison sees a pacing change at 7.5 ns. That
+case is not part of the target.
 
 Traces
 ------
 
-``make proposed-trace`` runs the project's ``check-trace`` four times with
+``make proposed-trace`` (about 50 s) runs the project's ``check-trace`` four times with
 ``CHECK_BUILD=0``, its own ``CHECKS`` folder and ``CHECK_SOURCE`` naming the
 locked or the proposed copy, on the built release netlists
 (``build/tga_port``, ``build/tga_top``, ``build/sky130``) and on the ECO
@@ -253,7 +291,7 @@ with ``BUILD=build/grade150``, run by hand) passes for 53,704 cycles.
 Sign-off bench
 --------------
 
-We ran ``signoff run signoff/tga_top-grade150.toml --only design,bench -j 2
+On the first version we ran ``signoff run signoff/tga_top-grade150.toml --only design,bench -j 2
 --out /var/cache/s17/bench-so`` in a copy of the tree at
 ``/var/cache/s17/bench-scratch`` whose ``tb/`` holds the proposed files and
 whose ``eco/tb.patch`` is the rebased one, with the grade source made by
@@ -277,16 +315,30 @@ the locked one.
 Not run or open
 ---------------
 
-- The trace with extracted delays at 6.666 ns, which is what the ``pclk``
-  change is for. ``tests/trace_sdf_tb.sv`` makes the chip's ``pclk`` with the
-  locked edges (10.625 ns, then every 10 ns) and must take the bench's
-  ``pclk_start_ns`` and ``pclk_half_ns`` first.
-- ``signoff/pending`` keeps the rows of the locked line-rate run. With the
-  proposal in ``tb/`` the bench row fails as shown and must go, and the
-  gatesim, coverage and mutants rows need their runs first.
-- Coverage, mutants and gatesim of any configuration with the proposed bench.
+- Coverage, mutants and the gate-level runs with the proposed files were run
+  only in the rehearsal of the grade's sign-off (runs/grade_ready.rst), not
+  for the release configurations.
+- ``signoff/pending`` keeps the rows of the locked line-rate run while the
+  lock holds the locked testbench.
+- The release 1.1 verdict sweep probes every three ``pclk`` edges, a whole
+  number of ``clk`` cycles only where m divides 3 (7.5, 6.666 and 6.0 ns).
+  Nothing checks that. The 0.375 ns floor rejects the nearby periods 7.0, 8.0
+  and 9.0 ns, but not every other one.
 - At 6.666 ns the reset run's ``presetn`` case meets a waiting store access 6
-  times in its 400 attempts (8 in 41 at 7.5 ns). The locked bench does the
-  same at 6.666 ns, and the case still passes.
-- The verdict sweep needs m to divide 3. That holds at 7.5 and 6.666 ns (and
-  at 6.0 ns), but not at a period where the rule gives m = 2.
+  times in its 400 attempts (8 in 41 at 7.5 ns), with either bench, since its
+  wait counts ``pclk`` cycles and the template load ``clk`` cycles.
+- Weaknesses that the review found at every period, older than the proposal:
+  the line-rate run passes a wheel two cycles fast a slot, and two mutants of
+  the APB bridge (an access acknowledged although its request fell in the
+  cycle that the register access completed, and a new request launched before
+  the last acknowledge fell) pass ``test=resets``. A unit bench of the bridge,
+  ``make check-bridge-race``, now sweeps APB resets across its accesses and
+  runs transfers back to back at both periods (44,516 transfers at 7.5 ns,
+  42,876 at 6.666 ns, no error). Neither mutant changes the bridge's ports
+  there. The first raises a one-cycle acknowledge while the APB reset, at
+  least four ``pclk`` cycles long, still holds the synchronizers, and the port
+  activity is identical to the RTL's. The second changes the ports only where
+  the acknowledge takes more than two ``pclk`` cycles to fall, a core period
+  above 13.3 ns. The check's bad case runs it at 25 ns, where it is rejected.
+- When the floor trips on an edge, the message still names T/(4m) as the
+  expected distance.
