@@ -977,10 +977,65 @@ static drops of 0.047% and 0.523%. Power rose less than the clock because the
 partition's clock network, with the memories off it, draws about as much as
 before (runs/grade.rst).
 
-The bench's ``pclk`` keeps 1.875 ns from every ``clk`` edge at 7.5 ns, but at
+The bench's ``pclk`` keeps 0.625 ns from every ``clk`` edge at 7.5 ns, but at
 6.666 ns its edges drift through those of ``clk``. Where an edge of one falls
 within a cell delay of the other, a synchronizer of the routed top takes a
 request or an acknowledge one cycle later than the zero-delay reference, so the
 trace comparison with extracted delays does not hold on the grade. Both
 outcomes are legal for the crossing, and the interface fixes no number of
 wait states.
+
+Release 1.2.1: the grade made ready to sign off
+-----------------------------------------------
+
+Release 1.2 closes the grade in the layout, but sign-off leaves both grade
+configurations open on three items that are not faults of the grade's design.
+Release 1.2.1 removes their causes without changing the grade's function or
+any released netlist. The lock still holds the release testbench, so the grade
+stays open on main until the lock takes the proposed testbench.
+
+Testbench stimulus from the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench takes the core period from ``+period_ns``, but three of its
+values were written for 7.5 ns cycles. The proposed testbench in
+``proposed/`` derives each from the period, so that the twelve runs still take
+only the period:
+
+- The line-rate slot time follows the rule of Calendar and shaper, 574
+  sixteenths at 7.5 ns and 646 at 6.666 ns for 60-byte frames, and the
+  line-rate trial stays one turn of the wheel and six slots long.
+- The MAC model is paced exactly at 2.5 Gb/s, with its credit counted in
+  picoseconds of line time (3.2 ns a byte) and the clock period added at each
+  edge. At 7.5 ns this is the old credit times 100.
+- ``pclk`` is the multiple n/m of the clock period that lies within 0.1% of
+  20 ns with the smallest m, and its first edge is a quarter of the clock
+  period over m, plus half a ``pclk`` period. Its edges then repeat in m
+  phases midway between ``clk`` edges, at least T/(4m) from every ``clk``
+  edge through any run. That is 0.625 ns at 7.5 ns (m = 3, the release
+  ``pclk`` exactly) and 1.666 ns at 6.666 ns (m = 1, 19.998 ns). The bench
+  measures the distance at every edge and fails below it.
+
+At 7.5 ns the proposed testbench drives exactly the release stimulus. No
+check, prediction or tolerance changed. The release 1.1 testbench patch is
+rebased on it, and the trace bench with extracted delays takes its ``pclk``
+(runs/proposed_bench.rst).
+
+Assertions before the first reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL's five assertions judge state that a reset sets. Each now waits until
+its domain's synchronized reset has been low once, in a region that synthesis
+skips, so a random start state before the first reset is not judged. The
+synthesized netlists of every build are unchanged (runs/assert_guard.rst).
+
+Grade build options
+~~~~~~~~~~~~~~~~~~~
+
+Two settings of the grade's flow are available for its next build and unset
+for release 1.2. ``GRADE_MEMORY_VIEWS=kit`` makes the flow time every memory
+with the PDK's Liberty, as sign-off does, in place of the platform copy of the
+template store whose read data limit reads as zero.
+``GRADE_ROUTE_REPAIR_MARGIN=0.30`` raises the top's setup margin on extracted
+wires from 0.05 ns, so that repair sizes the small inverters that the
+estimates before routing leave on the CSR read path (runs/grade_ready.rst).

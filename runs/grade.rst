@@ -236,9 +236,10 @@ margin. Clock to Q is 0.160 ns, and the memory's hold time 0.331 ns.
 to ``u_bridge.rdata_hold[10]``, +0.345 ns. The launch register is clocked at
 2.815 ns and the capture register at 2.467 ns, 0.348 ns earlier, of which
 reconvergence returns 0.169 ns. The data path takes 5.556 ns in 27 cells, and
-four single-drive inverters on 38 to 134 fF take 1.79 ns of it (``rebuffer7782``
-0.423, ``rebuffer7783`` 0.417, ``rebuffer7985`` 0.373, ``rebuffer7986``
-0.573 ns). Setup is 0.361 ns.
+four small inverters take 1.79 ns of it (``rebuffer7782``, an ``inv_2`` on
+113 fF, 0.423 ns; ``rebuffer7783``, an ``inv_1`` on 39 fF, 0.417 ns;
+``rebuffer7985``, an ``inv_2`` on 134 fF, 0.373 ns; ``rebuffer7986``, an
+``inv_1`` on 67 fF, 0.573 ns). Setup is 0.361 ns.
 
 ``tga_top-grade150``, hold at fast: the template loader's write enable
 ``ram_we[0]`` into the template store's ``A_BM[31]``, +0.132 ns, through two
@@ -277,8 +278,8 @@ trace, from cycle 18,844 at slow (24,153 of 53,803 cycles) and from cycle
 bench passes. The first difference is the read data of an APB read of a live
 receive counter (``0x9400``, port 2), 0x14 against 0x13.
 
-The bench's ``pclk`` rises every 20 ns, 0.625 ns after a ``clk`` edge at
-7.5 ns, where the two never come closer than 1.875 ns. Three cycles of
+The bench's ``pclk`` rises every 20 ns from 10.625 ns, and at 7.5 ns its
+edges never come closer than 0.625 ns to a ``clk`` edge. Three cycles of
 6.666 ns are 19.998 ns, so at the grade's clock the ``pclk`` edges drift by
 2 ps a cycle across the ``clk`` edges. A probe of the request synchronizer in
 both runs, outside the repository, showed the case at cycle 18,843: a ``pclk``
