@@ -384,3 +384,47 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 416,258
      - 23,057
+   * - assert_guard.rst
+     - ``tga_port``, ``tga_top``, ``tga_top-eco1`` on the guarded RTL
+     - 325550d
+     - whole sign-off, PASS at all three, record check passing
+     - +0.807, +0.675, +0.426
+     - 0
+     - +0.099, +0.070, +0.055
+     - 0
+     - 0
+     - 380,755, 405,317, 411,005
+     - 17,595, 22,561, 22,987
+   * - grade_ready.rst
+     - ``tga_top-grade150``, PDK memory Liberty and 0.30 ns margin, first build, proposed testbench (rehearsal)
+     - 2c434b7 copy
+     - whole sign-off stopped: ``crossings`` FAIL, a synchronizer's first stage feeding a scan lockup latch
+     - +0.348 (flow)
+     - 0
+     - +0.108 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
+   * - grade_ready.rst
+     - ``tga_top-grade150``, the same with the scan stitch fixed, started beside the partition's run (rehearsal)
+     - f423eae copy
+     - whole sign-off: ``drc`` FAIL, 1,024 off-grid Metal1 pins of the kit's SRAM cell read flat inside the partitions; stopped before its verdict
+     - the build of the next row
+     - 0
+     - the build of the next row
+     - 0
+     - 1,024 (read flat)
+     - not measured
+     - not measured
+   * - grade_ready.rst
+     - ``tga_port-grade150``, ``tga_top-grade150``, proposed testbench, PDK memory Liberty and 0.30 ns margin (rehearsal, not a sign-off)
+     - f423eae copy
+     - whole sign-off, PASS at both
+     - +1.006, +0.354
+     - 0
+     - +0.123, +0.124
+     - 0
+     - 0
+     - 378,273, 410,463
+     - 17,383, 22,710

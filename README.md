@@ -11,7 +11,10 @@ the template store, the trial log and the APB registers. The same RTL builds a
 sky130 reference netlist at 83 MHz. Release 1.1 adds an interrupt at every
 trial verdict, made as an ECO on the routed release 1.0 top. Release 1.2 is a
 150 MHz speed grade of release 1.1, built in full and a drop-in with the same
-outlines and pins.
+outlines and pins. Release 1.2.1 makes the grade ready to sign off: a proposed
+testbench whose stimulus follows the clock period, RTL assertions that wait for
+the first reset, and two options for the grade's next build. The grade stays
+open until the lock takes the proposed testbench.
 
 ![tga_top, routed](doc/tga_top_routed.png)
 
@@ -34,7 +37,11 @@ the coverage and mutant checks that need it. The grade's top also failed
 again on the same build at f889dbb gave SIGNOFF OPEN. The make stopped there,
 and its project checks ran on the same build at f889dbb: all passed but the
 grade's trace with extracted delays (signoff/pending, runs/release.rst,
-runs/grade.rst).
+runs/grade.rst). With the RTL assertions of release 1.2.1 in place, the three
+release configurations were signed off again on a rebuild of commit 325550d
+(SIGNOFF PASS, the record check passing against these figures,
+runs/assert_guard.rst). The rehearsal of the grade's sign-off with the
+proposed testbench has its own figures below (Release 1.2.1).
 
 | Target | Limit | Partition | Top, release 1.0 | Top, release 1.1 (ECO) | Partition, 150 MHz (release 1.2) | Top, 150 MHz (release 1.2) |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -63,6 +70,89 @@ runs/grade.rst).
 | Cells placed after repair (plan's estimates) | about 16,000 / 14,000, chip 78,000 | 15,556 (17,595 routed) | 19,015 (22,561 routed); chip 81,239 (+4.2%) | 22,987 routed | 17,383 routed | 23,057 routed |
 | Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% | 99.75% / 98.18% | not run (signoff/pending) | not run (signoff/pending) |
 | Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% | 96.7% / 95% | not run (signoff/pending) | not run (signoff/pending) |
+
+## Release 1.2.1
+
+Release 1.2.1 removes the causes of the grade's open items without changing
+the grade's function or any released netlist, and rehearses the grade's
+sign-off. It is **not signed off**: main keeps the locked testbench, so both
+grade configurations still give SIGNOFF OPEN on its line-rate run and the
+checks that need it. `make` still rebuilds releases 1.0, 1.1 and 1.2 exactly
+(routed DEF, netlists and views byte for byte, runs/assert_guard.rst).
+
+Closed:
+
+- A proposed testbench in `proposed/`, at the paths it would replace
+  (runs/proposed_bench.rst). The line-rate slot time follows the
+  specification's rule from the period (646 at 6.666 ns), the MAC is paced
+  exactly at 2.5 Gb/s, and `pclk` is a small-integer multiple of the clock
+  period within 0.1% of 50 MHz with its edges midway between `clk` edges
+  (1.666 ns from them at 6.666 ns), checked at every edge. `make
+  proposed-bench` shows all twelve runs giving the locked testbench's logs at
+  7.5 ns on the release and release 1.1 RTL, all twelve passing at 6.666 ns,
+  and three bad cases failing; `make proposed-trace` shows the zero-delay
+  traces of both testbenches equal. A reviewer with no part in it found three
+  serious cases (P1 to P3 in doc/design_review.rst), all mended.
+- The RTL's five assertions wait for their domain's first reset, in a region
+  that synthesis skips. All eight synthesized netlists are unchanged, and the
+  grade top's netlists pass every run but the locked line-rate one from every
+  start that sign-off uses, so that pending row is gone. `make
+  check-assert-guard` shows each assertion still firing on a fault planted
+  after the first reset (runs/assert_guard.rst).
+- Review case G10 answered: the flow timed the template store with the
+  platform copy of its Liberty, whose read data limit reads as zero, while
+  sign-off reads the PDK's. The worst pins of both grade levels keep over
+  half their slew and three quarters of their capacitance against the PDK's
+  limits (runs/grade_ready.rst).
+- The grade top's weak inverters on the CSR read path, from the repair's
+  reports: repair left them because the path met its margin at every stage,
+  on estimates that read its long nets up to 40% light. The grade's next
+  build has two options, `GRADE_MEMORY_VIEWS=kit` (the PDK's memory Liberty,
+  which halved the top's congestion and gave +0.62 ns at global route) and
+  `GRADE_ROUTE_REPAIR_MARGIN=0.30` for the repair on extracted wires
+  (runs/grade_ready.rst).
+- Found on the way: the scan stitch could end a chain's `pclk` segment on a
+  synchronizer's first stage, which then fed the lockup latch and failed
+  sign-off's crossings check on the next grade build; it no longer does, and
+  the released chains are unchanged. `make check-bridge-race`, a unit bench
+  of the APB bridge's handshake races, answers two bridge mutants that the
+  testbench misses (runs/proposed_bench.rst).
+
+Rehearsal (runs/grade_ready.rst), not a sign-off: a scratch copy of commit
+f423eae with the proposed files in place of the locked ones, in the project
+and in a copy of the lock, the grade's pending rows for the bench, `gatesim`,
+coverage and mutants taken out, and the grade built with both options:
+
+| Figure | Partition, 150 MHz | Top, 150 MHz |
+| --- | --- | --- |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Setup slack, func, slow / hold slack, fast | +1.006 / +0.123 ns | +0.354 / +0.124 ns |
+| Testbench, twelve runs at 6.666 ns, RTL and both netlists from every start | all pass | all pass |
+| Coverage, lines / branches | 100% / 97.7% | 99.75% / 98.20% |
+| Mutants, all / control | 86.7% / 85% | 96.7% / 95% |
+| Power on the workload / static IR drop | 16.5 mW / 0.047% | 77.6 mW / 0.489% |
+| Trace with extracted delays against sky130, slow and fast (own check) | | 53,702 cycles identical at both corners |
+
+Open:
+
+- The grade is signed off only once the lock holds the proposed testbench;
+  until then its line-rate, coverage and mutant rows stay in signoff/pending,
+  and the grade-trace-sdf row with them, since that trace holds only with the
+  proposed `pclk`.
+- The grade's next build with both options is rehearsed here, not built by
+  `make`, which keeps release 1.2's grade build.
+- In the next build the CSR read path had +0.306 ns on extracted wires, above
+  the 0.30 ns margin, so that repair did nothing, and the path (+0.354 ns at
+  sign-off) still runs through small cells. The next build would try 0.40 ns.
+- The proposed testbench's limits: the release 1.1 verdict sweep needs the
+  number of `pclk` phases to divide 3, which nothing checks, and the line-rate
+  run still passes a wheel two cycles fast a slot, at any period
+  (runs/proposed_bench.rst).
+- The kit's SRAM cell `RM_IHPSG13_1P_BLDRV` has Metal1 pin shapes off the
+  5 nm grid. Sign-off takes the kit's macros, and a partition whose own run
+  has passed, as black boxes, so only a top run started before its
+  partition's sees them (1,024 markers in one rehearsal attempt). Run the
+  partition's sign-off first, as `make signoff` does.
 
 ## Release 1.2
 
@@ -126,17 +216,18 @@ Open:
   need every run to pass, stand in signoff/pending. `signoff run --release`
   fails at both grade levels for that reason, at the top also on `levels`,
   since the partition is open.
-- The trace comparison with extracted delays does not hold on the grade: it
+- The trace comparison with extracted delays does not hold on the grade with
+  the locked testbench (it holds with the proposed one, Release 1.2.1): it
   differs from cycle 18,844 at slow and 19,213 at fast, with every timing
   check clean and the bench passing. The bench's 20 ns `pclk` drifts by 2 ps
   a cycle against the 6.666 ns `clk`, and once a `pclk` edge falls within a
   cell delay of a `clk` edge the routed top's synchronizer takes the APB
   request one cycle later than the zero-delay reference does (runs/grade.rst,
   signoff/pending).
-- From random start 3, the grade top's synthesized netlist fails every run at
+- From random start 3, the grade top's synthesized netlist failed every run at
   the first clock edge on the receive checker's RTL assertion `due_kept`,
-  which judges state before any reset. The assertions of the released RTL lack
-  that guard; the item is in signoff/pending.
+  which judged state before any reset. Closed in release 1.2.1: the
+  assertions wait for the first reset, and the pending row is gone.
 - In a capture that pulses both clocks together, the request synchronizer's
   first stage misses hold by 1.887 ns (slow) and 0.847 ns (fast) on the grade,
   as on release 1.1; the test program must mask it.
@@ -265,13 +356,14 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | --- | --- |
 | `.ci/run` | the test command that CI runs, ending with a pass/fail count (about 14 minutes on 15 cores) |
 | `make signoff` | both levels from RTL to GDS, the release 1.1 ECO on the routed top and both levels of the 150 MHz grade, then the whole sign-off of `tga_port`, `tga_top`, `tga_top-eco1`, `tga_port-grade150` and `tga_top-grade150`, two at a time, and the project's own checks on the release, ECO and grade builds; `SIGNOFF_FLAGS=--record` or `--release` are passed to the sign-off runs |
-| `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels) |
+| `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels); `GRADE_MEMORY_VIEWS=kit` and `GRADE_ROUTE_REPAIR_MARGIN=0.30` give the grade's next build instead of release 1.2's |
 | `make grade-checks`, `make grade-trace-sdf` | the project's own checks and the trace with extracted delays on the grade build, at 6.666 ns |
 | `make grade-early` | the grade's early sign-off checks, as CI runs them |
 | `make eco-gds` | the ECO alone: patched copy (`eco-source`), its synthesis, the ECO stage and repair round on the routed release top, DEF, GDS and timing reports in `build/tga_top-eco1/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and standalone constraints per mode and corner of both release 1.0 levels, the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool, and the same for the 150 MHz grade in `build/grade150/handoff/` (`make grade-handoff`) |
 | `make eco-handoff` | the same for release 1.1, the changed top beside the release partition, in `build/handoff-eco1/` |
-| `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
+| `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, assertions after the first reset, bridge handshake races, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
+| `make proposed-bench`, `make proposed-trace` | the proposed testbench of `proposed/` against the locked one: the twelve runs at 7.5 ns on the release and release 1.1 RTL with the locked logs, the twelve at 6.666 ns on the grade's RTL, three bad cases, and the zero-delay traces of both on the release and ECO builds (not in CI or `make signoff`) |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
 | `make capture-hold-builds` | the hold between `pclk` and `clk` flops in a capture of both clocks on the release 1.0, ECO and grade tops (`make capture-hold` on one) |
 | `make check-irq-pulse` | the register block simulation of verdict bits cleared within a few cycles of being set (design review E5) |
