@@ -291,11 +291,11 @@ with ``BUILD=build/grade150``, run by hand) passes for 53,704 cycles.
 Sign-off bench
 --------------
 
-On the first version we ran ``signoff run signoff/tga_top-grade150.toml --only design,bench -j 2
---out /var/cache/s17/bench-so`` in a copy of the tree at
-``/var/cache/s17/bench-scratch`` whose ``tb/`` holds the proposed files and
-whose ``eco/tb.patch`` is the rebased one, with the grade source made by
-``make grade-source``. The design check passed, and the twelve runs at
+On the first version we ran ``signoff run signoff/tga_top-grade150.toml
+--only design,bench -j 2`` with an output folder of its own, in a scratch copy
+of the tree whose ``tb/`` held the proposed files and whose ``eco/tb.patch``
+was the rebased one, with the grade source made by ``make grade-source``. The
+whole rehearsal with the final version is in runs/grade_ready.rst. The design check passed, and the twelve runs at
 6.666 ns gave ``BENCH PASS``. The bench check still failed, on its pending
 item alone::
 
