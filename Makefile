@@ -526,4 +526,3 @@ include scripts/proof.mk
 include eco.mk
 include scripts/capture.mk
 include grade.mk
-include proposed.mk

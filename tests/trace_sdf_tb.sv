@@ -8,10 +8,13 @@ module trace_sdf_tb;
   // The bench drives and samples the ports at its own edges, and the port constraints
   // count from the mean clock arrival inside the chip. Each clock therefore reaches the
   // chip that much ahead of the bench's, made here with the same edges as tga_tb makes
-  // them: clk rises first at half its period, pclk at 10.625 ns and every 20 ns.
+  // them: clk rises first at half its period, pclk a start and a half period after zero,
+  // and both toggle every half period. The bench sets its pclk at time zero, so it is
+  // read a step later.
   real period_ns = 7.5;
   real clk_lead_ns = 0.0;
   real pclk_lead_ns = 0.0;
+  real pclk_rise_ns;
   logic chip_clk = 1'b0;
   logic chip_pclk = 1'b0;
 
@@ -19,7 +22,9 @@ module trace_sdf_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("clk_lead_ns=%f", clk_lead_ns));
     void'($value$plusargs("pclk_lead_ns=%f", pclk_lead_ns));
-    if (clk_lead_ns < 0.0 || clk_lead_ns > period_ns / 2.0 || pclk_lead_ns < 0.0 || pclk_lead_ns > 10.625) begin
+    #0;
+    pclk_rise_ns = bench.pclk_start_ns + bench.pclk_half_ns;
+    if (clk_lead_ns < 0.0 || clk_lead_ns > period_ns / 2.0 || pclk_lead_ns < 0.0 || pclk_lead_ns > pclk_rise_ns) begin
       $display("trace: clock leads of %0.3f and %0.3f ns come before the first edges", clk_lead_ns, pclk_lead_ns);
       $fatal(1);
     end
@@ -32,10 +37,10 @@ module trace_sdf_tb;
         end
       end
       begin
-        #(10.625 - pclk_lead_ns);
+        #(pclk_rise_ns - pclk_lead_ns);
         forever begin
           chip_pclk = ~chip_pclk;
-          #10;
+          #(bench.pclk_half_ns);
         end
       end
     join_none
