@@ -8,13 +8,13 @@ include tools/checks.mk
     check-scan-shift check-scan-shift-fails check-flat-timing check-flat-timing-fails \
     check-trace check-trace-fails check-trace-sdf check-trace-sdf-slow check-trace-sdf-fast check-trace-sdf-fails \
     check-tm2-spacing check-tm2-spacing-fails check-supply-feeds check-supply-feeds-fails \
-    check-assert-guard check-assert-guard-fails
+    check-assert-guard check-assert-guard-fails check-bench-period check-bench-period-fails
 
 CHECKS := $(BUILD)/checks
 
-checks: check-kit-cells check-reset-x check-assert-guard check-scan-shift check-flat-timing check-trace \
+checks: check-kit-cells check-reset-x check-assert-guard check-bench-period check-scan-shift check-flat-timing check-trace \
     check-tm2-spacing check-supply-feeds check-bridge-race
-checks-fails: check-kit-cells-fails check-reset-x-fails check-assert-guard-fails check-scan-shift-fails \
+checks-fails: check-kit-cells-fails check-reset-x-fails check-assert-guard-fails check-bench-period-fails check-scan-shift-fails \
     check-flat-timing-fails check-trace-fails check-tm2-spacing-fails check-supply-feeds-fails check-bridge-race-fails
 
 # $(call run_check,NAME,LOG,COMMAND) passes only when the command exits 0 within the time
@@ -171,6 +171,72 @@ check-assert-guard-fails:
 	@failed=0; $(call assertion_fires,due_kept,$(CHECKS)/assert_guard/bad/rtl.f,$(CHECKS)/assert_guard/bad/due_kept.log) \
 	    > $(CHECKS)/assert_guard/bad.log; cat $(CHECKS)/assert_guard/bad.log; test $$failed -eq 0; \
 	$(call reject,assert-guard with a guard that never opens,$(CHECKS)/assert_guard/bad.log,due_kept did not fire)
+
+# TESTBENCH AT THE GRADE'S PERIOD
+# The testbench derives the line-rate slot time, the MAC's pacing and the pclk edges from
+# +period_ns. At the grade's period its line-rate run must pass, and three faults must
+# fail: the 60-byte slot time of 7.5 ns cycles (574 sixteenths) programmed at 6.666 ns,
+# a wheel that ends every slot three cycles early, and a period (8.0 ns) at which the
+# bench's pclk rule puts its changes 1 ns after a pclk rise on clk edges. The RTL and
+# testbench are read from CHECK_SOURCE.
+BENCH_PERIOD := $(CHECKS)/bench_period
+BENCH_PERIOD_NS ?= 6.666
+BENCH_PERIOD_BAD_NS ?= 8.0
+BENCH_PERIOD_SLOT_CASE ?= tests/cases/line_rate_slot_574.sed
+BENCH_PERIOD_WHEEL_CASE ?= tests/cases/shaper_wheel_fast.sed
+
+# $(call bench_period_case,SED,FILE,COPY) writes COPY, FILE with the case SED applied, and
+# fails when the case no longer changes FILE.
+define bench_period_case
+sed -f $(1) $(2) > $(3); \
+! cmp -s $(2) $(3) || { echo "bench-period: FAIL: the case $(1) no longer applies to $(2)"; exit 1; }
+endef
+
+# $(call bench_period_run,NAME,FILE_LIST,TEST,PERIOD,LOG) runs one test of the bench.
+bench_period_run = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(2),tga_tb,1,+test=$(3) +period_ns=$(4)) > $(5) 2>&1
+
+# $(call bench_period_reject,NAME,LOG,PATTERN) follows a run that must end in BENCH FAIL with
+# PATTERN in its log. The simulator's exit status does not tell a failed bench.
+define bench_period_reject
+status=$$?; \
+if grep -q '^BENCH FAIL' $(2) && ! grep -q '^BENCH PASS' $(2) && grep -q -E '$(3)' $(2); then \
+    echo "bench-period: $(1): rejected as expected ($(2)): $$(grep -h -m 1 -E '$(3)' $(2))"; \
+else \
+    echo "bench-period: $(1): FAIL: the bad case was not rejected (exit $$status, $(2))"; failed=1; \
+fi
+endef
+
+check-bench-period:
+	@mkdir -p $(BENCH_PERIOD)
+	@printf '%s\n' $(IHP_MODELS) $(IHP_RTL_FILES) $(BENCH_FILES) > $(BENCH_PERIOD)/rtl.f
+	@$(call bench_period_case,$(BENCH_PERIOD_SLOT_CASE),$(CHECK_SOURCE)tb/tga_tb.sv,$(BENCH_PERIOD)/tga_tb.sv)
+	@printf '%s\n' $(IHP_MODELS) $(IHP_RTL_FILES) $(patsubst $(CHECK_SOURCE)tb/tga_tb.sv,$(BENCH_PERIOD)/tga_tb.sv,$(BENCH_FILES)) \
+	    > $(BENCH_PERIOD)/slot.f
+	@$(call bench_period_case,$(BENCH_PERIOD_WHEEL_CASE),$(CHECK_SOURCE)rtl/shaper.sv,$(BENCH_PERIOD)/shaper.sv)
+	@printf '%s\n' $(IHP_MODELS) $(patsubst $(CHECK_SOURCE)rtl/shaper.sv,$(BENCH_PERIOD)/shaper.sv,$(IHP_RTL_FILES)) $(BENCH_FILES) \
+	    > $(BENCH_PERIOD)/wheel.f
+	@failed=0; \
+	$(call bench_period_run,line_rate,$(BENCH_PERIOD)/rtl.f,line_rate,$(BENCH_PERIOD_NS),$(BENCH_PERIOD)/line_rate.log); status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_PERIOD)/line_rate.log; then \
+	    echo "bench-period: line_rate at $(BENCH_PERIOD_NS) ns: pass ($$(grep -h '^test line_rate' $(BENCH_PERIOD)/line_rate.log))"; \
+	else \
+	    echo "bench-period: line_rate at $(BENCH_PERIOD_NS) ns: FAIL (exit $$status, $(BENCH_PERIOD)/line_rate.log)"; failed=1; \
+	fi; \
+	$(call bench_period_run,slot,$(BENCH_PERIOD)/slot.f,line_rate,$(BENCH_PERIOD_NS),$(BENCH_PERIOD)/slot.log); \
+	$(call bench_period_reject,line-rate slot time of 7.5 ns cycles at $(BENCH_PERIOD_NS) ns,$(BENCH_PERIOD)/slot.log,line rate search result); \
+	$(call bench_period_run,wheel,$(BENCH_PERIOD)/wheel.f,line_rate,$(BENCH_PERIOD_NS),$(BENCH_PERIOD)/wheel.log); \
+	$(call bench_period_reject,wheel three cycles fast a slot at $(BENCH_PERIOD_NS) ns,$(BENCH_PERIOD)/wheel.log,line rate search result); \
+	$(call bench_period_run,pclk,$(BENCH_PERIOD)/rtl.f,runts,$(BENCH_PERIOD_BAD_NS),$(BENCH_PERIOD)/pclk.log); \
+	$(call bench_period_reject,pclk rule at $(BENCH_PERIOD_BAD_NS) ns,$(BENCH_PERIOD)/pclk.log,after a pclk rise came [0-9.]+ ns from a clk edge); \
+	if [ $$failed -eq 0 ]; then echo "bench-period: PASS"; else echo "bench-period: FAIL"; fi; \
+	exit $$failed
+
+# A slot-time case that is no fault at the grade's period must make the check fail.
+check-bench-period-fails:
+	@mkdir -p $(CHECKS)/bench_period_fails
+	@$(MAKE) --no-print-directory check-bench-period CHECKS=$(CHECKS)/bench_period_fails \
+	    BENCH_PERIOD_SLOT_CASE=tests/cases/line_rate_slot_646.sed > $(CHECKS)/bench_period_fails.log 2>&1; \
+	$(call reject,bench-period with a slot time that is right at $(BENCH_PERIOD_NS) ns,$(CHECKS)/bench_period_fails.log,slot time of 7.5 ns cycles at [0-9.]+ ns: FAIL: the bad case was not rejected)
 
 # SCAN SHIFT
 # Chains are traced in the netlists, and a random pattern is shifted through all four of
