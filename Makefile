@@ -27,10 +27,17 @@ include tools/tools.mk
 GRADE ?= 133
 SOURCE ?=
 
-# A grade build can read the memories' Liberty from the PDK (GRADE_MEMORY_VIEWS=kit) and
-# raise the top's setup margin on extracted wires (GRADE_ROUTE_REPAIR_MARGIN, ns). Both
-# are left unset for release 1.2. They are stamped into synthesis, so a change redoes the
-# whole grade build, and the release builds never see them.
+# The grade reads the memories' Liberty from the PDK (GRADE_MEMORY_VIEWS=kit) and repairs
+# the top's setup on extracted wires to a margin of GRADE_ROUTE_REPAIR_MARGIN ns. These are
+# release 1.2.1's settings. Release 1.2 was built with the flow platform's memory views and
+# the release margin: make GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05
+# grade-gds. Both are stamped into synthesis, so a change redoes the whole grade build, and
+# the release builds never see them.
+# Their defaults come before unexport, which defines them empty.
+ifneq ($(GRADE),133)
+GRADE_MEMORY_VIEWS ?= kit
+GRADE_ROUTE_REPAIR_MARGIN ?= 0.30
+endif
 unexport GRADE_MEMORY_VIEWS GRADE_ROUTE_REPAIR_MARGIN
 ifneq ($(GRADE),133)
 GRADE_OPTIONS := $(if $(GRADE_MEMORY_VIEWS),GRADE_MEMORY_VIEWS=$(GRADE_MEMORY_VIEWS)) \
