@@ -1,6 +1,16 @@
 Proposed testbench with clock-derived stimulus
 ==============================================
 
+*History.* This record describes the proposal as it stood beside the locked
+testbench, up to commit bd7682f. The lock has since taken the proposed
+files, and commit 195cfa9 copied them into ``tb/`` and ``eco/tb.patch``,
+moved the trace bench to ``tests/trace_sdf_tb.sv`` and removed ``proposed/``
+with the targets ``proposed-bench`` and ``proposed-trace``, whose comparison
+with the old testbench has served. The three bad cases live on as ``make
+check-bench-period`` (``tests/cases/line_rate_slot_574.sed``,
+``tests/cases/shaper_wheel_fast.sed`` and the ``pclk`` rule at 8.0 ns), on the
+testbench in ``tb/``. Paths and targets below are those of the proposal.
+
 The testbench takes the core period from ``+period_ns``, but some of its stimulus
 was written for 7.5 ns cycles. At 6.666 ns the line-rate run offers 112% of line
 rate and fails, ``pclk`` drifts through the ``clk`` edges, and the MAC model is
