@@ -332,3 +332,77 @@ read sees it, since sign-off takes the kit's macros as black boxes.
 
 Not run in the rehearsal: ``--release``, the project's other checks on this
 build, and the hand-off.
+
+A 0.40 ns margin on the signed-off build
+----------------------------------------
+
+The grade's settings are now those of the rehearsed build: the PDK's memory
+Liberty and a 0.30 ns margin on the repair on extracted wires, given by the
+grade's make with no option (commit 84f50a4). The build that release 1.2.1
+signs off equals the rehearsed one byte for byte (runs/release.rst).
+
+The CSR read path of that build still runs through three small cells. The
+repair on extracted wires was run again on its routed top with a 0.40 ns
+margin, from the same ``11_detail_route`` database and stopped after the
+incremental global route, before detailed routing, with the 0.30 ns margin
+beside it as the control (4 threads, slow corner, the flow's own extraction;
+the nets that the repair touched are timed on its estimate). The CSR path
+through ``u_csr.sel_index[0]`` to ``u_bridge.rdata_hold[10]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell on the path
+     - Load (extracted)
+     - 0.30 ns margin
+     - 0.40 ns margin
+   * - ``_12972_``
+     - 229 fF
+     - ``inv_2``, 0.475 ns
+     - ``inv_8``, 0.204 ns
+   * - ``rebuffer3760``
+     - 62 fF
+     - ``buf_1``, 0.395 ns
+     - ``buf_1``, 0.385 ns
+   * - ``remap7081``
+     - 33 fF
+     - ``inv_1``, 0.358 ns
+     - ``inv_1``, 0.358 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.30 ns margin
+     - 0.40 ns margin
+   * - Cells resized or moved
+     - 0
+     - 5 (``_12972_`` to ``inv_8``, ``rebuffer5678`` ``buf_2`` to ``buf_8``,
+       three NOR gates to drive 2, three of them moved up to 9 um)
+   * - Nets routed again
+     - 0
+     - 14
+   * - Gcell edges over the adjusted capacity after the incremental route
+     - none
+     - 1, by one track
+   * - Worst setup, slow
+     - +0.306 ns
+     - +0.480 ns, on the repair's estimate for the changed nets
+   * - Worst hold, slow
+     - +0.358 ns
+     - +0.358 ns
+   * - Cell area
+     - 5,014,509 um2
+     - 5,014,549 um2
+   * - Power, the flow's estimate at slow
+     - 41.9500 mW
+     - 41.9517 mW
+
+The larger margin removes the ``inv_2`` on 229 fF, but the ``buf_1`` and the
+``inv_1`` stay, and the path then meets the margin through them. It costs 14
+rerouted nets, one gcell edge over its adjusted capacity and a little power.
+Since the cells do not all go and other figures lose, the 0.40 ns margin is
+not taken, and the grade keeps 0.30 ns. The sign-off's +0.354 ns on this path
+stands. Removing the ``buf_1`` and the ``inv_1`` needs a repair that sees the
+path's extracted loads and is asked for more than the margin, not a larger
+margin alone.
