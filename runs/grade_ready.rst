@@ -378,7 +378,7 @@ through ``u_csr.sel_index[0]`` to ``u_bridge.rdata_hold[10]``:
    * - Cells resized or moved
      - 0
      - 5 (``_12972_`` to ``inv_8``, ``rebuffer5678`` ``buf_2`` to ``buf_8``,
-       three NOR gates to drive 2, three of them moved up to 9 um)
+       three NOR gates to drive 2, three of them moved by up to 16 um)
    * - Nets routed again
      - 0
      - 14
