@@ -991,16 +991,15 @@ Release 1.2.1: the grade made ready to sign off
 Release 1.2 closes the grade in the layout, but sign-off leaves both grade
 configurations open on three items that are not faults of the grade's design.
 Release 1.2.1 removes their causes without changing the grade's function or
-any released netlist. The lock still holds the release testbench, so the grade
-stays open on main until the lock takes the proposed testbench.
+any netlist of releases 1.0 to 1.2, and signs the grade off. The lock holds
+the testbench described below.
 
 Testbench stimulus from the period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench takes the core period from ``+period_ns``, but three of its
-values were written for 7.5 ns cycles. The proposed testbench in
-``proposed/`` derives each from the period, so that the twelve runs still take
-only the period:
+values were written for 7.5 ns cycles. The testbench of release 1.2.1 derives
+each from the period, so that the twelve runs still take only the period:
 
 - The line-rate slot time follows the rule of Calendar and shaper, 574
   sixteenths at 7.5 ns and 646 at 6.666 ns for 60-byte frames, and the
@@ -1016,10 +1015,12 @@ only the period:
   ``pclk`` exactly) and 1.666 ns at 6.666 ns (m = 1, 19.998 ns). The bench
   measures the distance at every edge and fails below it.
 
-At 7.5 ns the proposed testbench drives exactly the release stimulus. No
-check, prediction or tolerance changed. The release 1.1 testbench patch is
-rebased on it, and the trace bench with extracted delays takes its ``pclk``
-(runs/proposed_bench.rst).
+At 7.5 ns this testbench drives exactly the release stimulus. No check,
+prediction or tolerance changed. The release 1.1 testbench patch is rebased on
+it, and the trace bench with extracted delays takes its ``pclk``
+(runs/proposed_bench.rst). The testbench-period check keeps three faults that
+it must reject at 6.666 ns: the 7.5 ns slot time, a wheel three cycles fast a
+slot, and the ``pclk`` rule at 8.0 ns.
 
 Assertions before the first reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1029,13 +1030,15 @@ its domain's synchronized reset has been low once, in a region that synthesis
 skips, so a random start state before the first reset is not judged. The
 synthesized netlists of every build are unchanged (runs/assert_guard.rst).
 
-Grade build options
-~~~~~~~~~~~~~~~~~~~
+Grade build settings
+~~~~~~~~~~~~~~~~~~~~
 
-Two settings of the grade's flow are available for its next build and unset
-for release 1.2. ``GRADE_MEMORY_VIEWS=kit`` makes the flow time every memory
-with the PDK's Liberty, as sign-off does, in place of the platform copy of the
-template store whose read data limit reads as zero.
-``GRADE_ROUTE_REPAIR_MARGIN=0.30`` raises the top's setup margin on extracted
-wires from 0.05 ns, so that repair sizes the small inverters that the
-estimates before routing leave on the CSR read path (runs/grade_ready.rst).
+The grade's flow times every memory with the PDK's Liberty, as sign-off does,
+in place of the platform copy of the template store whose read data limit
+reads as zero (``GRADE_MEMORY_VIEWS=kit``). The top's setup repair on
+extracted wires works to a 0.30 ns margin in place of 0.05 ns
+(``GRADE_ROUTE_REPAIR_MARGIN=0.30``), so that it sizes small cells that the
+estimates before routing leave on the CSR read path. Both are the grade's own
+settings from release 1.2.1, and release 1.2 is rebuilt with them set back to
+the platform views and 0.05 ns. A 0.40 ns margin was judged and not taken
+(runs/grade_ready.rst).
