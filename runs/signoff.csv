@@ -22,7 +22,7 @@ tga_port-grade150,excepted_endpoints,0
 tga_port-grade150,exceptions,4
 tga_port-grade150,hold_slack_ns,0.123134
 tga_port-grade150,period_ns,6.666
-tga_port-grade150,power_mw,16.5273
+tga_port-grade150,power_mw,16.5282
 tga_port-grade150,setup_slack_ns,1.00629
 tga_port-grade150,synth_cells,12625
 tga_port-grade150,timed_endpoints,17096
@@ -59,16 +59,16 @@ tga_top-eco1,timed_endpoints,22218
 tga_top-eco1,wire_length_um,2.16895e+06
 tga_top-grade150,bench_rate_update_cycles,9
 tga_top-grade150,bench_throughput_pct,100
-tga_top-grade150,cell_area_um2,416258
+tga_top-grade150,cell_area_um2,410463
 tga_top-grade150,core_area_um2,6.55542e+06
 tga_top-grade150,die_area_um2,6.70348e+06
 tga_top-grade150,excepted_endpoints,189
 tga_top-grade150,exceptions,11
-tga_top-grade150,hold_slack_ns,0.131909
+tga_top-grade150,hold_slack_ns,0.124044
 tga_top-grade150,max_delays_ns,6.666
 tga_top-grade150,period_ns,6.666
-tga_top-grade150,power_mw,78.5202
-tga_top-grade150,setup_slack_ns,0.345436
+tga_top-grade150,power_mw,77.5606
+tga_top-grade150,setup_slack_ns,0.354358
 tga_top-grade150,synth_cells,14926
 tga_top-grade150,timed_endpoints,22218
-tga_top-grade150,wire_length_um,2.15794e+06
+tga_top-grade150,wire_length_um,2.23335e+06
