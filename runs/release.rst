@@ -401,3 +401,131 @@ passed) and the top on the same and ``levels`` (27 passed)::
 The recorded figures of both grade configurations are in runs/signoff.csv.
 The worst paths of each grade level and the power beside 133 MHz are in
 runs/grade.rst.
+
+Release 1.2.1
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+9d9219f with an empty build folder, 8 threads, with the lock holding the
+testbench of release 1.2.1 and signoff/pending empty. Every level was built
+from RTL to GDS in about 7 minutes, and the five whole sign-off runs went two
+at a time, each partition ahead of its tops::
+
+    SIGNOFF PASS tga_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tga_port-grade150: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tga_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS tga_top-eco1: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS tga_top-grade150: 31 passed; not applicable: rebuilt, faults, record
+
+The three release configurations ran the testbench at 7.5 ns, where its
+stimulus is that of the release testbench, and their recorded figures came
+out as before: ``--record`` wrote runs/signoff.csv again, and no figure of
+``tga_port``, ``tga_top`` or ``tga_top-eco1`` changed in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tga_port``
+     - ``tga_top``
+     - ``tga_top-eco1``
+   * - Setup, func, slow
+     - +0.807 ns, as before
+     - +0.675 ns, as before
+     - +0.426 ns, as before
+   * - Hold, func, fast
+     - +0.099 ns, as before
+     - +0.070 ns, as before
+     - +0.055 ns, as before
+   * - Coverage, lines / branches
+     - 100% / 97.66%, as before
+     - 99.75% / 98.20%, as before
+     - 99.75% / 98.20%, as before
+   * - Mutants, all / control
+     - 86.7% / 85%, as before
+     - 96.7% / 95%, as before
+     - 96.7% / 95%, as before
+   * - Power on the workload
+     - 15.16 mW, as before
+     - 70.77 mW, as before
+     - 70.90 mW, as before
+   * - Static IR drop
+     - 0.039%, as before
+     - 0.423%, as before
+     - 0.428%, as before
+   * - ECO cells added / moved, nets routed again
+     -
+     -
+     - 693 / 0 / 2,174, as before
+
+The grade's two configurations are now signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tga_port-grade150``
+     - ``tga_top-grade150``
+   * - Setup, func, slow / shift, slow
+     - +1.006 / +28.11 ns
+     - +0.354 / +19.10 ns
+   * - Hold, func, fast / shift, fast
+     - +0.123 / +0.123 ns
+     - +0.124 / +0.124 ns
+   * - Testbench, twelve runs at 6.666 ns
+     - 15 of 15 items
+     - 16 of 16 items
+   * - Gate-level runs, both netlists, random starts 1 to 3 and all ones
+     - 24 of 24
+     - 24 of 24
+   * - Coverage, lines / branches
+     - 100% / 97.66%
+     - 99.75% / 98.20%
+   * - Mutants, all / control
+     - 86.7% / 85%
+     - 96.7% / 95%
+   * - Power on the workload
+     - 16.53 mW
+     - 77.56 mW
+   * - Static IR drop
+     - 0.047%
+     - 0.489%
+   * - Placed cells, cell area
+     - 17,383, 378,273 um2
+     - 22,710, 410,463 um2
+   * - DRC, LVS
+     - clean
+     - clean
+
+Against release 1.2's record only the grade's figures moved: the partition's
+power by 0.006% (16.5282 against 16.5273 mW, the testbench's MAC now paced
+exactly), and the top by the build of runs/grade_ready.rst (setup +0.354
+against +0.345 ns, hold +0.124 against +0.132 ns, 77.56 against 78.52 mW,
+410,463 against 416,258 um2 of cells).
+
+Releases 1.0 and 1.1 were rebuilt byte for byte. SHA-256 of the netlists and
+DEFs, and of the GDS with the merge's dates set to zero (``scripts/gds_digest.py``),
+first 12 digits, from release 1.2's clean build (f889dbb) and from this one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.2 build
+     - Release 1.2.1 build
+   * - ``tga_port`` synthesized, routed netlist, DEF, GDS
+     - 7583e36f97ca, a0b581c05e98, 30beaf6110d8, e89d0fdd6b7a
+     - the same
+   * - ``tga_top`` synthesized, routed netlist, DEF, GDS
+     - a6ee9201c543, 4d51368269af, 33b03d07fd91, 171b59256dcf
+     - the same
+   * - ``tga_top-eco1`` synthesized, routed netlist, DEF, GDS
+     - f82b91eb5536, c73a0e5e02cb, bcb59b441c39, ce93e31d89ff
+     - the same
+
+The grade build is the rehearsed one: its synthesized and routed netlists,
+DEFs and partition views equal those of the rehearsal's build byte for byte,
+and its GDS but for the dates. Release 1.2's grade stays buildable from main:
+``make GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05 grade-gds``
+on commit 9d9219f, beside release levels equal to these, gave its netlists,
+DEFs and views byte for byte, and its GDS but for the dates.
