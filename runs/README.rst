@@ -428,3 +428,25 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 378,273, 410,463
      - 17,383, 22,710
+   * - grade_ready.rst
+     - ``tga_top-grade150``, repair on extracted wires at 0.40 ns, stopped before detailed routing
+     - 9d9219f build
+     - incremental global route, 5 cells resized or moved, 14 nets routed again
+     - +0.480 (flow, estimate on the changed nets)
+     - 0
+     - +0.358 (slow, flow)
+     - 1 gcell edge by one track
+     - not routed
+     - 5,014,549 (with macros)
+     - 22,716
+   * - release.rst
+     - all five configurations, release 1.2.1
+     - 9d9219f
+     - whole sign-off, PASS at all five, record written, every project check passing
+     - +0.807, +0.675, +0.426, +1.006, +0.354
+     - 0
+     - +0.099, +0.070, +0.055, +0.123, +0.124
+     - 0
+     - 0
+     - 380,755, 405,317, 411,005, 378,273, 410,463
+     - 17,595, 22,561, 22,987, 17,383, 22,710
