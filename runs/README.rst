@@ -430,7 +430,7 @@ the ``func`` mode unless the record says otherwise.
      - 17,383, 22,710
    * - grade_ready.rst
      - ``tga_top-grade150``, repair on extracted wires at 0.40 ns, stopped before detailed routing
-     - 9d9219f build
+     - f423eae copy (equal to the 9d9219f build)
      - incremental global route, 5 cells resized or moved, 14 nets routed again
      - +0.480 (flow, estimate on the changed nets)
      - 0

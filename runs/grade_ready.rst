@@ -342,8 +342,9 @@ grade's make with no option (commit 84f50a4). The build that release 1.2.1
 signs off equals the rehearsed one byte for byte (runs/release.rst).
 
 The CSR read path of that build still runs through three small cells. The
-repair on extracted wires was run again on its routed top with a 0.40 ns
-margin, from the same ``11_detail_route`` database and stopped after the
+repair on extracted wires was run again on the rehearsal's routed top, which
+the signed-off build equals, with a 0.40 ns margin, from its
+``11_detail_route`` database and stopped after the
 incremental global route, before detailed routing, with the 0.30 ns margin
 beside it as the control (4 threads, slow corner, the flow's own extraction;
 the nets that the repair touched are timed on its estimate). The CSR path

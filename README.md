@@ -11,10 +11,10 @@ the template store, the trial log and the APB registers. The same RTL builds a
 sky130 reference netlist at 83 MHz. Release 1.1 adds an interrupt at every
 trial verdict, made as an ECO on the routed release 1.0 top. Release 1.2 is a
 150 MHz speed grade of release 1.1, built in full and a drop-in with the same
-outlines and pins. Release 1.2.1 makes the grade ready to sign off: a proposed
-testbench whose stimulus follows the clock period, RTL assertions that wait for
-the first reset, and two options for the grade's next build. The grade stays
-open until the lock takes the proposed testbench.
+outlines and pins. Release 1.2.1 signs that grade off, with a testbench whose
+stimulus follows the clock period, RTL assertions that wait for the first
+reset, and the grade's own build settings. Work towards release 1.3 (spare
+cells) and 1.3.1 (a metal-only ECO) is in progress and not signed off.
 
 ![tga_top, routed](doc/tga_top_routed.png)
 
@@ -25,138 +25,105 @@ logic at its centre, the template store and the trial log.
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit b83d518 with an empty build folder (runs/release.rst): the whole
-sign-off of the partition, the release 1.0 top, the release 1.1 top
-(`tga_top-eco1`) and both levels of the 150 MHz grade, and the project's own
-checks on the release, ECO and grade builds. The release levels and the ECO
-gave SIGNOFF PASS with the figures of their own release runs at 0d593bd and
-faa3b2a, which this rebuild repeats exactly. The grade's partition gave
-SIGNOFF OPEN: every check passed but the locked testbench's line-rate run and
-the coverage and mutant checks that need it. The grade's top also failed
-`gatesim` from one random start, a case that is now listed; its sign-off run
-again on the same build at f889dbb gave SIGNOFF OPEN. The make stopped there,
-and its project checks ran on the same build at f889dbb: all passed but the
-grade's trace with extracted delays (signoff/pending, runs/release.rst,
-runs/grade.rst). With the RTL assertions of release 1.2.1 in place, the three
-release configurations were signed off again on a rebuild of commit 325550d
-(SIGNOFF PASS, the record check passing against these figures,
-runs/assert_guard.rst). The rehearsal of the grade's sign-off with the
-proposed testbench has its own figures below (Release 1.2.1).
+commit 9d9219f (release 1.2.1) with an empty build folder (runs/release.rst):
+the whole sign-off of the partition, the release 1.0 top, the release 1.1 top
+(`tga_top-eco1`) and both levels of the 150 MHz grade, SIGNOFF PASS at all
+five, and the project's own checks on the release, ECO and grade builds, all
+passing. The release levels and the ECO repeat the figures of their own
+release runs at 0d593bd and faa3b2a exactly, byte for byte in their netlists,
+DEFs and GDS. `signoff run --release` passed at both grade levels on the same
+build.
 
-| Target | Limit | Partition | Top, release 1.0 | Top, release 1.1 (ECO) | Partition, 150 MHz (release 1.2) | Top, 150 MHz (release 1.2) |
+| Target | Limit | Partition | Top, release 1.0 | Top, release 1.1 (ECO) | Partition, 150 MHz (release 1.2.1) | Top, 150 MHz (release 1.2.1) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup slack, func, slow corner (1.08 V, 125 C), at 7.5 ns, or 6.666 ns in the grade | >= 0 | +0.807 ns | +0.675 ns | +0.426 ns | +1.006 ns | +0.345 ns |
-| Hold slack, func, fast corner | >= 0 | +0.099 ns | +0.070 ns | +0.055 ns | +0.123 ns | +0.132 ns |
-| Shift mode, 40 ns, setup / hold | >= 0 | +28.35 / +0.099 ns | +19.09 / +0.070 ns | +19.09 / +0.055 ns | +28.11 / +0.123 ns | +19.04 / +0.132 ns |
-| Flat timing across the hierarchy, both modes, slow and fast (own check) | >= 0 | | setup +0.608 ns, hold +0.056 ns | setup +0.323 ns, hold +0.047 ns | | setup +0.274 ns, hold +0.115 ns |
-| Static IR drop, fed at the die-edge ends of the top's TopMetal2 straps and where they cross each partition | 2.0% / 1.0% | 0.039% | 0.423% | 0.428% | 0.047% | 0.523% |
-| Power on the workload (sign-off) | | 15.2 mW | 70.8 mW | 70.9 mW | 16.5 mW (+9.0%) | 78.5 mW (+10.8% on release 1.1) |
+| Setup slack, func, slow corner (1.08 V, 125 C), at 7.5 ns, or 6.666 ns in the grade | >= 0 | +0.807 ns | +0.675 ns | +0.426 ns | +1.006 ns | +0.354 ns |
+| Hold slack, func, fast corner | >= 0 | +0.099 ns | +0.070 ns | +0.055 ns | +0.123 ns | +0.124 ns |
+| Shift mode, 40 ns, setup / hold | >= 0 | +28.35 / +0.099 ns | +19.09 / +0.070 ns | +19.09 / +0.055 ns | +28.11 / +0.123 ns | +19.10 / +0.124 ns |
+| Flat timing across the hierarchy, both modes, slow and fast (own check) | >= 0 | | setup +0.608 ns, hold +0.056 ns | setup +0.323 ns, hold +0.047 ns | | setup +0.306 ns, hold +0.113 ns |
+| Static IR drop, fed at the die-edge ends of the top's TopMetal2 straps and where they cross each partition | 2.0% / 1.0% | 0.039% | 0.423% | 0.428% | 0.047% | 0.489% |
+| Power on the workload (sign-off) | | 15.2 mW | 70.8 mW | 70.9 mW | 16.5 mW (+9.0%) | 77.6 mW (+9.4% on release 1.1) |
 | DRC and LVS | clean | clean | clean | clean | clean | clean |
 | Die area (goal) | 1,116,000 / 6,710,000 um2 | 1,115,344 um2 | 6,703,482 um2 | 6,703,482 um2 | 1,115,344 um2 | 6,703,482 um2 |
 | Same outline and pins as the release (frozen check) | holds | | | holds | holds | holds |
 | ECO: cells added / moved, nets routed again (goals) | 800 / 0 / 2,500 | | | 693 / 0 / 2,174 | | |
 | Throughput at minimum frames, full rate | 100% | 100% (bench `test=workload`) | | 100% | | 100% |
 | Final counter read to first calendar write | at most 10 cycles | 9 (bench, RTL assertion) | | 9 | | 9 |
-| Locked testbench, twelve runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 | **11 of 12**: `test=line_rate` fails (signoff/pending) | **11 of 12**, the same run |
+| Testbench, twelve runs, at the configuration's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 at 6.666 ns | 12 of 12 at 6.666 ns |
+| Gate-level runs, both netlists, random starts 1 to 3 and all ones | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | Receive runts counted, no count lost | holds | holds (bench `test=runts`, RTL assertions, proof by k-induction and PDR, `make proof`) | | | holds (bench `test=runts`) | |
 | Verdict interrupts as the interface states, release 1.0 software unchanged | holds | | | holds (bench `hold,verdicts`, `one_stream,old_software`, `loss,all_ones`) | | holds (same runs) |
-| Trace of sky130 reference against routed IHP netlist, zero delay (own check) | identical | 52,982 cycles identical | | 52,982 cycles identical | | 53,805 cycles identical at 6.666 ns |
-| Same trace with extracted delays, slow and fast (own check) | identical | **not met** on release 1.0: differs from cycle 2,868 (runs/trace.rst) | | 52,980 cycles identical at both corners | | **not met**: differs from cycle 18,844 (slow) and 19,213 (fast), where the bench's `pclk` edges drift through `clk` edges and a synchronizer takes a request a cycle later than at zero delay (signoff/pending) |
-| Hold between `pclk` and `clk` flops in a capture of both clocks, slow / fast (own check, no limit) | | | +0.497 / +0.168 ns | -1.377 / -0.630 ns at the request synchronizer | | -1.887 / -0.847 ns at the request synchronizer |
+| Trace of sky130 reference against routed IHP netlist, zero delay (own check) | identical | 52,982 cycles identical | | 52,982 cycles identical | | 53,704 cycles identical at 6.666 ns |
+| Same trace with extracted delays, slow and fast (own check) | identical | **not met** on release 1.0: differs from cycle 2,868 (runs/trace.rst) | | 52,980 cycles identical at both corners | | 53,702 cycles identical at both corners |
+| Hold between `pclk` and `clk` flops in a capture of both clocks, slow / fast (own check, no limit) | | | +0.497 / +0.168 ns | -1.377 / -0.630 ns at the request synchronizer | | -1.647 / -0.730 ns at the request synchronizer |
 | Kit cells only in wrappers, nothing unmapped (own check) | holds | holds in both kits and the RTL | | holds | | holds in both kits and the RTL |
 | Scan: four chains per level, flushed (own check) | holds | chains of 993, 993, 993 and 992 flops | chains of 4,866, 4,866, 4,866 and 4,859 flops | chains of 4,866, 4,866, 4,882 and 4,859 flops | chains of 993, 993, 993 and 992 flops | chains of 4,870, 4,870, 4,870 and 4,863 flops |
 | Partition outline | aspect <= 2:1, 52% start | frozen core 1,308.96 x 816.48 um, aspect 1.60, 52.1% at the start, 56.3% after routing | die 5,456.64 x 1,228.50 um | unchanged | the release's, 52.1% at the start | the release's |
 | Channels between partitions | <= 30 um | | 20 um | 20 um | | 20 um |
-| Cells placed after repair (plan's estimates) | about 16,000 / 14,000, chip 78,000 | 15,556 (17,595 routed) | 19,015 (22,561 routed); chip 81,239 (+4.2%) | 22,987 routed | 17,383 routed | 23,057 routed |
-| Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% | 99.75% / 98.18% | not run (signoff/pending) | not run (signoff/pending) |
-| Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% | 96.7% / 95% | not run (signoff/pending) | not run (signoff/pending) |
+| Cells placed after repair (plan's estimates) | about 16,000 / 14,000, chip 78,000 | 15,556 (17,595 routed) | 19,015 (22,561 routed); chip 81,239 (+4.2%) | 22,987 routed | 17,383 routed | 22,710 routed |
+| Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% | 99.75% / 98.18% | 100% / 97.66% | 99.75% / 98.20% |
+| Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% | 96.7% / 95% | 86.7% / 85% | 96.7% / 95% |
 
 ## Release 1.2.1
 
-Release 1.2.1 removes the causes of the grade's open items without changing
-the grade's function or any released netlist, and rehearses the grade's
-sign-off. It is **not signed off**: main keeps the locked testbench, so both
-grade configurations still give SIGNOFF OPEN on its line-rate run and the
-checks that need it. `make` still rebuilds releases 1.0, 1.1 and 1.2 exactly
-(routed DEF, netlists and views byte for byte, runs/assert_guard.rst).
+Release 1.2.1 is commit 9d9219f. It signs off the 150 MHz grade of release 1.2
+with no change to the grade's function or to any netlist of releases 1.0 to
+1.2, which `make` still rebuilds byte for byte (runs/release.rst). Its build
+is the one that runs/grade_ready.rst rehearsed.
 
 Closed:
 
-- A proposed testbench in `proposed/`, at the paths it would replace
-  (runs/proposed_bench.rst). The line-rate slot time follows the
-  specification's rule from the period (646 at 6.666 ns), the MAC is paced
-  exactly at 2.5 Gb/s, and `pclk` is a small-integer multiple of the clock
-  period within 0.1% of 50 MHz with its edges midway between `clk` edges
-  (1.666 ns from them at 6.666 ns), checked at every edge. `make
-  proposed-bench` shows all twelve runs giving the locked testbench's logs at
-  7.5 ns on the release and release 1.1 RTL, all twelve passing at 6.666 ns,
-  and three bad cases failing; `make proposed-trace` shows the zero-delay
-  traces of both testbenches equal. A reviewer with no part in it found three
-  serious cases (P1 to P3 in doc/design_review.rst), all mended.
+- The testbench whose clock-derived stimulus follows the period, now held by
+  the lock (runs/proposed_bench.rst, kept as the record of the proposal):
+  the line-rate slot time from the specification's rule, the MAC paced
+  exactly at 2.5 Gb/s, and `pclk` edges midway between `clk` edges, checked
+  at every edge. At 7.5 ns it drives the release stimulus, so the release
+  levels' figures are unchanged. `make check-bench-period` (in `make
+  checks`) keeps three faults that it must reject at 6.666 ns: the 7.5 ns slot
+  time, a wheel three cycles fast a slot, and the `pclk` rule at 8.0 ns.
 - The RTL's five assertions wait for their domain's first reset, in a region
-  that synthesis skips. All eight synthesized netlists are unchanged, and the
-  grade top's netlists pass every run but the locked line-rate one from every
-  start that sign-off uses, so that pending row is gone. `make
-  check-assert-guard` shows each assertion still firing on a fault planted
-  after the first reset (runs/assert_guard.rst).
-- Review case G10 answered: the flow timed the template store with the
-  platform copy of its Liberty, whose read data limit reads as zero, while
-  sign-off reads the PDK's. The worst pins of both grade levels keep over
-  half their slew and three quarters of their capacitance against the PDK's
-  limits (runs/grade_ready.rst).
-- The grade top's weak inverters on the CSR read path, from the repair's
-  reports: repair left them because the path met its margin at every stage,
-  on estimates that read its long nets up to 40% light. The grade's next
-  build has two options, `GRADE_MEMORY_VIEWS=kit` (the PDK's memory Liberty,
-  which halved the top's congestion and gave +0.62 ns at global route) and
-  `GRADE_ROUTE_REPAIR_MARGIN=0.30` for the repair on extracted wires
-  (runs/grade_ready.rst).
-- Found on the way: the scan stitch could end a chain's `pclk` segment on a
-  synchronizer's first stage, which then fed the lockup latch and failed
-  sign-off's crossings check on the next grade build; it no longer does, and
-  the released chains are unchanged. `make check-bridge-race`, a unit bench
-  of the APB bridge's handshake races, answers two bridge mutants that the
-  testbench misses (runs/proposed_bench.rst).
-
-Rehearsal (runs/grade_ready.rst), not a sign-off: a scratch copy of commit
-f423eae with the proposed files in place of the locked ones, in the project
-and in a copy of the lock, the grade's pending rows for the bench, `gatesim`,
-coverage and mutants taken out, and the grade built with both options:
-
-| Figure | Partition, 150 MHz | Top, 150 MHz |
-| --- | --- | --- |
-| Verdict | SIGNOFF PASS | SIGNOFF PASS |
-| Setup slack, func, slow / hold slack, fast | +1.006 / +0.123 ns | +0.354 / +0.124 ns |
-| Testbench, twelve runs at 6.666 ns, RTL and both netlists from every start | all pass | all pass |
-| Coverage, lines / branches | 100% / 97.7% | 99.75% / 98.20% |
-| Mutants, all / control | 86.7% / 85% | 96.7% / 95% |
-| Power on the workload / static IR drop | 16.5 mW / 0.047% | 77.6 mW / 0.489% |
-| Trace with extracted delays against sky130, slow and fast (own check) | | 53,702 cycles identical at both corners |
+  that synthesis skips (runs/assert_guard.rst).
+- The grade's own build settings: the PDK's memory Liberty and a 0.30 ns
+  margin on the repair on extracted wires, with no option given. The 0.40 ns
+  margin was judged before detailed routing and not taken: it sizes the
+  `inv_2` on 229 fF but leaves the `buf_1` and `inv_1` of the CSR read path,
+  and routes 14 more nets (runs/grade_ready.rst).
+- SIGNOFF PASS at both grade levels in the whole sign-off and with
+  `--release`, every project check passing on the grade build, the trace with
+  extracted delays identical at both corners among them. signoff/pending is
+  empty. The grade's hand-off views come from this build (runs/handoff.rst).
 
 Open:
 
-- The grade is signed off only once the lock holds the proposed testbench;
-  until then its line-rate, coverage and mutant rows stay in signoff/pending,
-  and the grade-trace-sdf row with them, since that trace holds only with the
-  proposed `pclk`.
-- The grade's next build with both options is rehearsed here, not built by
-  `make`, which keeps release 1.2's grade build.
-- In the next build the CSR read path had +0.306 ns on extracted wires, above
-  the 0.30 ns margin, so that repair did nothing, and the path (+0.354 ns at
-  sign-off) still runs through small cells. The next build would try 0.40 ns.
-- The proposed testbench's limits: the release 1.1 verdict sweep needs the
-  number of `pclk` phases to divide 3, which nothing checks, and the line-rate
-  run still passes a wheel two cycles fast a slot, at any period
+- The CSR read path of the grade top (+0.354 ns) still runs through a `buf_1`
+  on 62 fF and an `inv_1`, which no margin of the repair on extracted wires
+  removed.
+- The testbench's own limits: the release 1.1 verdict sweep needs the number
+  of `pclk` phases to divide 3, which nothing checks, and the line-rate run
+  still passes a wheel two cycles fast a slot, at any period
   (runs/proposed_bench.rst).
+- Bridge mutants B1 and B2 pass the testbench's reset runs. `make
+  check-bridge-race` shows B1 to be equivalent at the ports under the
+  interface's reset rule and B2 to change them only above a 13.3 ns core
+  period.
+- In a capture that pulses both clocks together, the request synchronizer's
+  first stage misses hold by 1.647 ns (slow) and 0.730 ns (fast) on the grade
+  top, as on release 1.1; the test program must mask it.
+- Review case E2 (release 1.0 software that writes ones to bits 15:8 of
+  `IRQ_ENABLE` turns the verdict interrupts on) stands in every release up to
+  1.2.1; release 1.3.1 is to remove it.
+- Neither level has spare cells, so every change so far has been a
+  base-layer change; release 1.3 is to add them.
 - The kit's SRAM cell `RM_IHPSG13_1P_BLDRV` has Metal1 pin shapes off the
   5 nm grid. Sign-off takes the kit's macros, and a partition whose own run
   has passed, as black boxes, so only a top run started before its
-  partition's sees them (1,024 markers in one rehearsal attempt). Run the
-  partition's sign-off first, as `make signoff` does.
+  partition's sees them. Run the partition's sign-off first, as `make
+  signoff` does.
 
 ## Release 1.2
 
-Release 1.2 is the 150 MHz speed grade of release 1.1, at commit 38c92de. It
+Release 1.2 is the 150 MHz speed grade of release 1.1, at commit 38c92de.
+Release 1.2.1 closes its open items below but the capture hold and the power
+estimate, and signs it off; its figures here are those of release 1.2. It
 has the release 1.1 function, verdict interrupts included, with `clk` at
 6.666 ns at the slow corner and every other target as before. `GRADE=150`
 (`grade.mk`) builds both levels in full in `build/grade150` from a copy of the
@@ -356,14 +323,13 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | --- | --- |
 | `.ci/run` | the test command that CI runs, ending with a pass/fail count (about 14 minutes on 15 cores) |
 | `make signoff` | both levels from RTL to GDS, the release 1.1 ECO on the routed top and both levels of the 150 MHz grade, then the whole sign-off of `tga_port`, `tga_top`, `tga_top-eco1`, `tga_port-grade150` and `tga_top-grade150`, two at a time, and the project's own checks on the release, ECO and grade builds; `SIGNOFF_FLAGS=--record` or `--release` are passed to the sign-off runs |
-| `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels); `GRADE_MEMORY_VIEWS=kit` and `GRADE_ROUTE_REPAIR_MARGIN=0.30` give the grade's next build instead of release 1.2's |
+| `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels), with the PDK's memory Liberty and a 0.30 ns margin on the repair on extracted wires (release 1.2.1); `GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05` give release 1.2's grade build |
 | `make grade-checks`, `make grade-trace-sdf` | the project's own checks and the trace with extracted delays on the grade build, at 6.666 ns |
 | `make grade-early` | the grade's early sign-off checks, as CI runs them |
 | `make eco-gds` | the ECO alone: patched copy (`eco-source`), its synthesis, the ECO stage and repair round on the routed release top, DEF, GDS and timing reports in `build/tga_top-eco1/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and standalone constraints per mode and corner of both release 1.0 levels, the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool, and the same for the 150 MHz grade in `build/grade150/handoff/` (`make grade-handoff`) |
 | `make eco-handoff` | the same for release 1.1, the changed top beside the release partition, in `build/handoff-eco1/` |
-| `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, assertions after the first reset, bridge handshake races, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
-| `make proposed-bench`, `make proposed-trace` | the proposed testbench of `proposed/` against the locked one: the twelve runs at 7.5 ns on the release and release 1.1 RTL with the locked logs, the twelve at 6.666 ns on the grade's RTL, three bad cases, and the zero-delay traces of both on the release and ECO builds (not in CI or `make signoff`) |
+| `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, assertions after the first reset, the testbench at the grade's period, bridge handshake races, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
 | `make capture-hold-builds` | the hold between `pclk` and `clk` flops in a capture of both clocks on the release 1.0, ECO and grade tops (`make capture-hold` on one) |
 | `make check-irq-pulse` | the register block simulation of verdict bits cleared within a few cycles of being set (design review E5) |
@@ -376,6 +342,5 @@ at both levels and on the ECO, the lock, design and bench checks of both grade
 levels, the partition flow through global placement with its checks and the
 equivalence proof, `signoff --early` on both levels, the ECO and both grade
 levels, and the floorplan and scan target check, each check also on a bad input
-where the project wrote it. The grade's bench check passes with its line-rate
-run listed in signoff/pending. Tool-specific settings, the synthesis script and the tools' versions are in
+where the project wrote it. Tool-specific settings, the synthesis script and the tools' versions are in
 `tools/`. The rest of the flow is plain OpenROAD Tcl in `flow/`.
