@@ -811,6 +811,20 @@ and hold +0.126 ns at fast, against the flow's +0.274 and +0.126 ns. The
 grade's bad inputs were rejected on the build before the pins, as above, and
 were not run again.
 
+Release 1.2.1
+~~~~~~~~~~~~~
+
+``make grade-handoff`` ran on the build that release 1.2.1 signed off (the
+clean checkout of 9d9219f, after its whole sign-off), in 6 minutes at 8
+threads beside the grade's ``--release`` runs. All 25 read-backs passed and
+the trace comparison held for 53,704 cycles at 6.666 ns. The top read back on
+the grade partition's views gave setup +0.306 ns at slow and hold +0.113 ns at
+fast, as the flow's own timing does. The MANIFEST names
+commit 9d9219f and runs/signoff.csv as changed in the working tree, which the
+sign-off's ``--record`` had just written with the figures that are committed.
+The release and ECO hand-offs, whose builds are unchanged, were not made
+again, and the bad inputs were not run again.
+
 Not checked
 ~~~~~~~~~~~
 
