@@ -297,6 +297,78 @@ at the same ``pclk`` edge reach the registers in the same ``clk`` cycle.
 Record i of the log is written at index i mod 256, so the newest record is at
 ``LOG_COUNT - 1`` mod 256 and older ones are overwritten after 256 records.
 
+Verdict registers of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 moves the verdict interrupts of release 1.1 out of ``IRQ_STATUS``
+and ``IRQ_ENABLE`` into a register pair of their own, at offsets that releases
+1.0 and 1.1 answer with ``pslverr``. Every other register is as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x04``
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 3:0 search done of port N, 7:4 port N holding; 31:8 read 0
+   * - ``0x08``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - 7:0 enables for ``IRQ_STATUS``; 31:8 read 0, writes ignored
+   * - ``0x10``
+     - ``VERDICT_STATUS``
+     - W1C
+     - 0
+     - 3:0 verdict of port N, 7:4 failing verdict of port N; 31:8 read 0
+   * - ``0x14``
+     - ``VERDICT_ENABLE``
+     - RW
+     - 0
+     - 7:0 enables for ``VERDICT_STATUS``; 31:8 read 0, writes ignored
+
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are those of release 1.0, bit for bit, so
+software for release 1.0 runs unchanged, whatever it writes to bits 15:8.
+``VERDICT_STATUS`` and ``VERDICT_ENABLE`` hold what bits 15:8 of the release
+1.1 registers held, moved down by eight: bit N is set at every trial verdict
+of port N while its enable is set, and bit 4+N as well where that trial failed
+and its own enable is set. The verdict cycle, the timing of the bits and of
+``irq``, and the ``LAST_SENT`` and ``LAST_GOOD`` rule are those of release 1.1
+above. A core reset clears both registers.
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
+enable, or any bit of ``VERDICT_STATUS`` together with its enable.
+
+Software tells the releases apart by two accesses, with the core out of reset
+and no search running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Release 1.0
+     - Release 1.1
+     - Release 1.3.1
+   * - Write ``0x0000_FF00`` to ``IRQ_ENABLE``, read it back
+     - 0
+     - ``0x0000_FF00``
+     - 0
+   * - Read ``VERDICT_ENABLE``
+     - ``pslverr``
+     - ``pslverr``
+     - normal completion
+
+The first access turns the release 1.1 verdict interrupts on, so software
+that probes must write ``IRQ_ENABLE`` back afterwards. Software written for
+release 1.1 that uses bits 15:8 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` gets no
+verdict interrupt from release 1.3.1, and must use the new pair there.
+
 Port registers
 ~~~~~~~~~~~~~~
 

@@ -1042,3 +1042,136 @@ estimates before routing leave on the CSR read path. Both are the grade's own
 settings from release 1.2.1, and release 1.2 is rebuilt with them set back to
 the platform views and 0.05 ns. A 0.40 ns margin was judged and not taken
 (runs/grade_ready.rst).
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the release 1.1 function at 133 MHz, built again from synthesis
+with spare cells in the base layers of both levels, so that the next fix can be
+made in metal. It is a drop-in for release 1.1 with the same ports, pins, pin
+order and outlines. Releases 1.0 to 1.2.1 are built as before.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Spares come in clusters of one mix, placed together, so that a change finds
+every kind of gate within a short wire of where it is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Reason
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - 43.5
+     - Any decode or enable change reduces to these, and drive 2 carries a
+       net across the cluster's reach.
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 2, 1
+     - 25.4
+     - Polarity, and a stronger driver for a net with several loads.
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 23.6
+     - To drive a new net that runs further than the cluster, or to split
+       a load off a released net.
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 23.6
+     - AND-OR and OR-AND terms in one stage. The library has ``o21ai`` in
+       drive 1 only.
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 20.0
+     - A register's write or read select.
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+     - Compare, parity and count changes. The library has it in drive 1
+       only.
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.5
+     - The type that the design's registers are after the scan swap, with
+       its asynchronous reset.
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - 36.3
+     - The cluster's own constants (below).
+
+A cluster is 14 spare cells and 5 tie cells, 250.4 um2.
+
+Share and spread
+~~~~~~~~~~~~~~~~
+
+Spares take about 2% of each level's cell area of release 1.1: 30 clusters in
+the partition (7,512 um2, 1.97% of 380,755 um2) and 33 in the top (8,263 um2,
+2.01% of 411,005 um2). The chip then carries 153 clusters, 2,907 cells more
+than release 1.1.
+
+Most clusters are spread evenly over the logic, and the rest sit where a
+change is likeliest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spread evenly
+     - Placed at
+   * - ``tga_port``
+     - 22
+     - the counter update (registers of ``u_tx_counters`` and
+       ``u_rx_counters``), 8
+   * - ``tga_top``
+     - 24
+     - the CSR decode (``u_csr``), 3; the bridge (``u_bridge``), 2; the
+       trial controller's verdict logic (``u_trial_ctrl`` registers
+       ``verdict_*``, ``product_*`` and ``threshold*``), 4
+
+Evenly means by the placed logic rather than by the outline, since macros and
+partitions hold most of both cores. The cells of the level after global
+placement are split in two halves of equal count across their longer extent,
+and the halves again, in proportion to the clusters each must take, until
+each part takes one cluster, which goes to the centre of its part. A group's
+clusters are placed the same way over the group's registers. The rule
+follows the logic wherever global placement puts it, so the list needs no
+coordinates.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied to a tie cell of its own cluster, and each tie
+cell drives at most 8 inputs, the library's fanout limit. The reset input of
+the flop goes to the ``tiehi`` cell, and every other input to one of the four
+``tielo`` cells. A metal change that uses a spare cuts the tie connection of
+each input it needs, and the tie cell stays. Outputs are left open, so an
+unused spare loads no net and switches never.
+
+Flops, clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is clocked from the start, on the level's core clock, or on
+``pclk`` in the bridge's clusters, and the tree builder balances it with the
+flops around it. A flop that a later change uses is then clocked at the skew
+of its neighbours without a change to the tree, which a metal change could
+not rebalance. The cost is the clock pin's power on 153 flops, under 1% of the
+chip's flops. The spare flops are not on the scan chains: an unused one holds
+a constant, which scan could not test either, and a change that uses one can
+stitch it through its ``SCD`` and ``SCE`` pins in metal.
+
+Protection in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters go in as a stage of their own after global placement, from the
+level's committed list. Every spare and tie cell of a cluster, and every tie
+net, is marked don't-touch, so repair neither resizes, buffers nor removes
+them, and no repair uses a spare for its own work, since a spare's output
+drives nothing. Detailed placement legalizes the clusters with the rest, so
+they move by a few sites at most. The clock tree sees only the flops' clock
+pins. The stage writes a report of every spare with its cluster, type and
+place, and the project's check counts the spares of the routed level against
+the list and fails on a missing spare or on a spare whose output is connected
+or whose input is off its cluster's ties.
