@@ -1144,8 +1144,8 @@ Ties and outputs
 ~~~~~~~~~~~~~~~~
 
 Every input of a spare but the flop's clock is tied to a tie cell of its own
-cluster, and each tie
-cell drives at most 8 inputs, the library's fanout limit. The reset input of
+cluster, and each tie cell drives at most 8 inputs, the library's fanout
+limit. The reset input of
 the flop goes to the ``tiehi`` cell, and every other input to one of the four
 ``tielo`` cells. A metal change that uses a spare cuts the tie connection of
 each input it needs, and the tie cell stays. Outputs are left open, so an
