@@ -487,3 +487,66 @@ bench, and that the specification gave 1.875 ns for the release's ``pclk``
 margin where it is 0.625 ns (corrected). Two faults that the bench misses at
 every period, older than the proposal, are listed in runs/proposed_bench.rst:
 a wheel two cycles fast a slot, and two mutants of the bridge's handshake.
+
+Release 1.3.1: verdict registers
+--------------------------------
+
+The interface of release 1.3.1's verdict registers (interface description,
+Verdict registers of release 1.3.1) was read against the rest of the
+interface, the release 1.0 register decode and the release 1.1 patch by a
+reviewer with no part in it, before any RTL was written. The review confirmed
+from the decode that releases 1.0 and 1.1 answer reads and writes of ``0x10``
+and ``0x14`` with ``pslverr`` and read data 0. It found five serious cases, all
+answered in the interface text before the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The release probe first wrote ``IRQ_ENABLE``: it cleared bits 7:0 on
+       every release, named no value to restore, let verdict bits into
+       ``IRQ_STATUS`` on release 1.1, and a core reset during it made 1.3.1
+       look like an older release.
+     - serious
+     - Release 1.3.1 is told apart by reads alone (``ID``, ``VERDICT_ENABLE``,
+       ``ID``), and the optional 1.0 against 1.1 probe keeps and restores the
+       enables and clears what it let in.
+     - bench case of the probe on all builds (proposed)
+   * - V2
+     - The release 1.1 text (register table, bits 15:8, the E2 paragraph,
+       the rows of Requests that meet) still read as the 1.3.1 interface.
+     - serious
+     - Those parts are marked as releases 1.1 to 1.3, and 1.3.1's meeting
+       requests are stated.
+     - reading
+   * - V3
+     - The new pair's rules were incomplete: writes to reserved bits,
+       independence of the two pairs, ``presetn``, short pulses, and
+       offsets ``0x18`` and above. The decode selects the global read data
+       on the low offset bits, so widening the global page alone would alias
+       ``0x18`` and ``0x1C``.
+     - serious
+     - Each is stated: reserved bits ignore writes, a write to one pair
+       leaves the other alone, ``0x18`` to ``0xFC`` stay unmapped.
+     - bench cases of both pairs and the unmapped offsets (proposed)
+   * - V4
+     - Software for releases 1.1 to 1.3 that uses bits 15:8 gets no verdict
+       interrupt from 1.3.1 and no error, which one sentence stated.
+     - serious
+     - Stated as a deliberate break with the way such software detects 1.3.1,
+       in the interface, the specification and the integration notes.
+     - reading
+   * - V5
+     - Moving the verdict bits down to 7:0 of the new pair rewires their
+       write data and read data, 16 to 24 more cells for a metal change with
+       three clusters at the register block.
+     - serious
+     - The verdict bits keep positions 15:8 in the new pair, so the change is
+       in the decode alone and software changes only the offsets.
+     - the metal ECO's gate count (runs)

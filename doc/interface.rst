@@ -270,6 +270,9 @@ Global registers
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set,
 seen in ``pclk`` through a two-flop synchronizer.
 
+The table is that of releases 1.1 to 1.3. Release 1.0 has bits 7:0 only, and
+release 1.3.1 moves bits 15:8 to registers of their own (below).
+
 Bits 15:8 are the verdict interrupts of release 1.1. Bit 8+N is set at every
 trial verdict of port N while its enable is set, and bit 12+N is set as well
 where that trial failed and its own enable is set. A verdict with the enable
@@ -283,10 +286,10 @@ before its verdict sets the bits again. Two verdicts of one port are at least
 256 ``clk`` cycles apart, because every trial first writes the 256 calendar
 entries. A core reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE``, bits 15:8 too.
 
-Release 1.0 ignored writes to bits 15:8 of ``IRQ_ENABLE``. Software for 1.0
-that writes ones there, for example ``0xFFFF_FFFF``, turns the verdict
-interrupts on, and its handler must then clear bits 15:8 as well, or ``irq``
-stays high. A bit that reads 1 for only one or two ``clk`` cycles before it is
+Release 1.0 ignored writes to bits 15:8 of ``IRQ_ENABLE``. In releases 1.1 to
+1.3, software for 1.0 that writes ones there, for example ``0xFFFF_FFFF``, turns
+the verdict interrupts on, and its handler must then clear bits 15:8 as well,
+or ``irq`` stays high. Release 1.3.1 ignores these writes as release 1.0 did. A bit that reads 1 for only one or two ``clk`` cycles before it is
 cleared may raise ``irq`` for one ``pclk`` cycle or not at all. While ``presetn`` is
 asserted ``irq`` is low, and it follows the status again about four ``pclk``
 edges after the APB reset ends, with ``IRQ_STATUS`` and ``IRQ_ENABLE`` kept.
@@ -302,7 +305,8 @@ Verdict registers of release 1.3.1
 
 Release 1.3.1 moves the verdict interrupts of release 1.1 out of ``IRQ_STATUS``
 and ``IRQ_ENABLE`` into a register pair of their own, at offsets that releases
-1.0 and 1.1 answer with ``pslverr``. Every other register is as above.
+1.0 to 1.3 answer with ``pslverr``. The bits keep their positions, so software
+written for the verdict interrupts changes only the two offsets.
 
 .. list-table::
    :header-rows: 1
@@ -316,58 +320,102 @@ and ``IRQ_ENABLE`` into a register pair of their own, at offsets that releases
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - 3:0 search done of port N, 7:4 port N holding; 31:8 read 0
+     - 3:0 search done of port N, 7:4 port N holding. Bits 31:8 read 0 and
+       ignore writes
    * - ``0x08``
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - 7:0 enables for ``IRQ_STATUS``; 31:8 read 0, writes ignored
+     - 7:0 enables for ``IRQ_STATUS``. Bits 31:8 read 0 and ignore writes
    * - ``0x10``
      - ``VERDICT_STATUS``
      - W1C
      - 0
-     - 3:0 verdict of port N, 7:4 failing verdict of port N; 31:8 read 0
+     - 11:8 verdict of port N, 15:12 failing verdict of port N. Other bits read
+       0 and ignore writes
    * - ``0x14``
      - ``VERDICT_ENABLE``
      - RW
      - 0
-     - 7:0 enables for ``VERDICT_STATUS``; 31:8 read 0, writes ignored
+     - 15:8 enables for ``VERDICT_STATUS``. Other bits read 0 and ignore writes
 
-``IRQ_STATUS`` and ``IRQ_ENABLE`` are those of release 1.0, bit for bit, so
-software for release 1.0 runs unchanged, whatever it writes to bits 15:8.
-``VERDICT_STATUS`` and ``VERDICT_ENABLE`` hold what bits 15:8 of the release
-1.1 registers held, moved down by eight: bit N is set at every trial verdict
-of port N while its enable is set, and bit 4+N as well where that trial failed
-and its own enable is set. The verdict cycle, the timing of the bits and of
-``irq``, and the ``LAST_SENT`` and ``LAST_GOOD`` rule are those of release 1.1
-above. A core reset clears both registers.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are those of release 1.0: bits 3:0 search
+done of port N, 7:4 port N holding, the rest 0. Software for release 1.0 runs
+unchanged, whatever it writes to bits 31:8. ``VERDICT_STATUS`` and
+``VERDICT_ENABLE`` hold what bits 15:8 of the release 1.1 registers held: bit
+8+N is set at every trial verdict of port N while its enable is set, and bit
+12+N as well where that trial failed and its own enable is set. The verdict
+cycle, the timing of the bits and of ``irq``, and the ``LAST_SENT`` and
+``LAST_GOOD`` rule are those of release 1.1 above. At the last verdict of a
+search, ``VERDICT_STATUS`` bit 8+N reads 1 one ``clk`` cycle before
+``IRQ_STATUS`` bit N. A core reset clears all four registers.
+
+The two pairs are independent. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE``
+changes no bit of ``VERDICT_STATUS`` or ``VERDICT_ENABLE``, whatever it holds
+in bits 31:8, and a write to the verdict pair changes no bit of the other
+pair. Offsets ``0x18`` to ``0xFC`` stay unmapped and complete with ``pslverr``,
+as in release 1.0.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
-enable, or any bit of ``VERDICT_STATUS`` together with its enable.
+enable, or any bit of ``VERDICT_STATUS`` together with its enable. A bit of
+either status register that reads 1 for only one or two ``clk`` cycles before
+it is cleared may raise ``irq`` for one ``pclk`` cycle or not at all. While
+``presetn`` is asserted ``irq`` is low. It follows both pairs again about four
+``pclk`` edges after the APB reset ends, and all four registers keep their
+values.
 
-Software tells the releases apart by two accesses, with the core out of reset
-and no search running:
+The verdict enables still gate recording, as in release 1.1, so software that
+polls for verdicts without the interrupt must set ``VERDICT_ENABLE`` and mask
+``irq`` at its interrupt controller. Only a core reset clears
+``VERDICT_ENABLE``, so a boot stage that used the verdict pair must clear both
+verdict registers before it hands the chip to software for release 1.0.
+
+Software tells release 1.3.1 from the others with three reads, none of which
+changes anything:
 
 .. list-table::
    :header-rows: 1
 
    * - Access
-     - Release 1.0
-     - Release 1.1
+     - Releases 1.0 to 1.3
      - Release 1.3.1
-   * - Write ``0x0000_FF00`` to ``IRQ_ENABLE``, read it back
-     - 0
-     - ``0x0000_FF00``
-     - 0
+   * - Read ``ID``
+     - normal completion, ``0x544741`` in bits 31:8
+     - the same
    * - Read ``VERDICT_ENABLE``
-     - ``pslverr``
-     - ``pslverr``
+     - ``pslverr``, read data 0
+     - normal completion
+   * - Read ``ID`` again
+     - normal completion
      - normal completion
 
-The first access turns the release 1.1 verdict interrupts on, so software
-that probes must write ``IRQ_ENABLE`` back afterwards. Software written for
-release 1.1 that uses bits 15:8 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` gets no
-verdict interrupt from release 1.3.1, and must use the new pair there.
+A normal completion of the second read means release 1.3.1. The two reads of
+``ID`` show that the core was out of reset throughout, since every access
+completes with ``pslverr`` while the bridge sees the core in reset. If either
+of them ends in ``pslverr``, software waits and repeats the three reads. On
+the older releases the second read ends in an error response, which the
+processor's bus must be able to take.
+
+Software that must also tell release 1.0 from releases 1.1 to 1.3 goes on as
+follows, with ``irq`` masked at its interrupt controller:
+
+1. Read ``IRQ_ENABLE`` and keep the value E.
+2. Write E with bits 15:8 set to ``IRQ_ENABLE`` and read it back. Bits 15:8
+   read ``0xFF`` on releases 1.1 to 1.3 and 0 on releases 1.0 and 1.3.1.
+3. Write E to ``IRQ_ENABLE``.
+4. Write ``0x0000_FF00`` with the bits of E cleared to ``IRQ_STATUS``, which
+   removes any verdict bit that the probe let in. Release 1.0 ignores it.
+
+These steps leave ``IRQ_ENABLE`` as they found it and keep the search-done and
+holding enables on throughout, so they may run while searches run.
+
+Software written for releases 1.1 to 1.3 that enables bits 15:8 of
+``IRQ_ENABLE`` gets no verdict interrupt from release 1.3.1, and no error
+either. It still gets the search-done and holding interrupts, and the trial
+log still holds a record of every verdict, but it can no longer read
+``LAST_SENT`` and ``LAST_GOOD`` after each trial. Such software sees release
+1.3.1 where bits 15:8 of ``IRQ_ENABLE`` read 0 after it wrote them, and must
+then use ``VERDICT_STATUS`` and ``VERDICT_ENABLE`` at the same bit positions.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -486,7 +534,7 @@ Requests that meet
    * - Requests
      - Outcome
    * - APB write of ``IRQ_STATUS`` in the cycle that the controller sets the same bit
-       (the verdict cycle for bits 15:8)
+       (the verdict cycle for bits 15:8, releases 1.1 to 1.3)
      - the bit stays set. Other bits written with 1 are cleared
    * - a second verdict of port N before software has cleared bit 8+N
      - bit 8+N stays set, and bit 12+N is set where either verdict failed, so one
@@ -499,6 +547,11 @@ Requests that meet
    * - APB read of ``IRQ_STATUS`` in the verdict cycle
      - the read returns the bit clear. The bit reads 1 from the next cycle, the
        first cycle in which a write-one-to-clear removes it
+   * - Release 1.3.1: APB write of ``VERDICT_STATUS``, ``VERDICT_ENABLE`` or a
+       read of ``VERDICT_STATUS`` in the verdict cycle, and a second verdict
+       of port N before software has cleared bit 8+N
+     - as the four rows above for ``IRQ_STATUS`` bits 15:8 and ``IRQ_ENABLE``
+       in releases 1.1 to 1.3
    * - ``START`` while the port is busy, ``RELEASE`` while it is not holding
      - ignored
    * - APB write to a port register during a search
