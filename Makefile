@@ -89,6 +89,9 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
+# The stage that repair starts from.
+PLACED_STAGE := $(if $(filter 1,$(SPARES)),5_spares,5_global_place)
+
 # LEVEL RULES
 # $(1) level, $(2) memories, $(3) blocks
 define level_rules
@@ -123,7 +126,14 @@ $(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/4_grid.odb $(BUILD)/$(1)/5_globa
 
 $(BUILD)/$(1)/6_repair.inputs: flow/repair.tcl flow/$(1)/config.tcl $(wildcard flow/$(1)/grade$(GRADE).tcl) $(FLOW_COMMON) FORCE
 	$$(call stamp,)
-$(BUILD)/$(1)/6_repair.odb: $(BUILD)/$(1)/5_global_place.odb $(BUILD)/$(1)/6_repair.inputs
+# A spares build puts its spare clusters in between global placement and repair.
+$(BUILD)/$(1)/5_spares.inputs: flow/spares.tcl flow/spare_cluster.txt flow/$(1)/spares.txt flow/$(1)/config.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/5_spares.odb: $(BUILD)/$(1)/5_global_place.odb $(BUILD)/$(1)/5_spares.inputs
+	$$(call layout,flow/spares.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@ OUT_NETLIST=$(BUILD)/$(1)/5_spares.v OUT_REPORT=$(BUILD)/$(1)/spares.rpt)
+	@grep -h '^spares:' $(BUILD)/$(1)/5_spares.log
+
+$(BUILD)/$(1)/6_repair.odb: $(BUILD)/$(1)/$(PLACED_STAGE).odb $(BUILD)/$(1)/6_repair.inputs
 	$$(call layout,flow/repair.tcl,$$($(BUILD)/$(1)/env) IN_DB=$$< OUT_DB=$$@)
 
 $(BUILD)/$(1)/7_detail_place.inputs: flow/detail_place.tcl flow/report.tcl flow/$(1)/config.tcl $(wildcard flow/$(1)/grade$(GRADE).tcl) $(FLOW_COMMON) FORCE
@@ -533,3 +543,5 @@ include scripts/proof.mk
 include eco.mk
 include scripts/capture.mk
 include grade.mk
+include spares.mk
+include eco2.mk
