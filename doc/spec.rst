@@ -1176,3 +1176,29 @@ pins. The stage writes a report of every spare with its cluster, type and
 place, and the project's check counts the spares of the routed level against
 the list and fails on a missing spare or on a spare whose output is connected
 or whose input is off its cluster's ties.
+
+Release 1.3.1: verdict registers in metal
+-----------------------------------------
+
+Release 1.3.1 removes review case E2. Software for release 1.0 sees
+``IRQ_STATUS`` and ``IRQ_ENABLE`` as release 1.0 did, whatever it writes to
+bits 31:8, and the verdict interrupts of release 1.1 move to ``VERDICT_STATUS``
+and ``VERDICT_ENABLE`` at ``0x10`` and ``0x14``, at the same bit positions
+(interface description, Verdict registers of release 1.3.1). Software told
+apart by reading ``VERDICT_ENABLE``, which older releases answer with
+``pslverr``. Release 1.3.1 is a drop-in for software of release 1.0, but not
+for verdict-interrupt software of releases 1.1 to 1.3, which must move to the
+new offsets.
+
+The change is a patch of the release 1.1 RTL in ``eco2/``, applied after the
+patches of ``eco/``. The sixteen flops of the verdict bits stay as they are.
+Only the register block's decode changes: the global page answers ``0x00`` to
+``0x17``, the two status registers clear their own halves from their own
+offsets, the two enable registers load their own halves, and the read data
+selects on three offset bits in place of two. The partition does not change.
+
+The change is made on the routed release 1.3 top with its spare cells and new
+wiring only. No cell is added, moved or removed, and fill stays where it is.
+Each new gate of the patch's synthesis maps to the nearest free spare of its
+type, the tie connections of the inputs it uses are cut, and only the nets it
+touches are routed again.
