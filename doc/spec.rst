@@ -1184,8 +1184,8 @@ Release 1.3.1 removes review case E2. Software for release 1.0 sees
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` as release 1.0 did, whatever it writes to
 bits 31:8, and the verdict interrupts of release 1.1 move to ``VERDICT_STATUS``
 and ``VERDICT_ENABLE`` at ``0x10`` and ``0x14``, at the same bit positions
-(interface description, Verdict registers of release 1.3.1). Software told
-apart by reading ``VERDICT_ENABLE``, which older releases answer with
+(interface description, Verdict registers of release 1.3.1). Software tells
+the releases apart by reading ``VERDICT_ENABLE``, which older releases answer with
 ``pslverr``. Release 1.3.1 is a drop-in for software of release 1.0, but not
 for verdict-interrupt software of releases 1.1 to 1.3, which must move to the
 new offsets.
