@@ -174,7 +174,7 @@ foreach entry $groups {
             incr number
             set inst [odb::dbInst_create $block $master $name]
             foreach mterm [$master getMTerms] {
-                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
                 set iterm [$inst findITerm [$mterm getName]]
