@@ -1,0 +1,106 @@
+# PROPOSED TESTBENCH OF RELEASE 1.3.1
+# The proposed bench and model patches go on top of the release 1.1 ones in two copies: one
+# of release 1.1, which still has the verdict bits in IRQ_STATUS and IRQ_ENABLE, and one of
+# release 1.3.1. Every run must pass on release 1.3.1. On release 1.1 the runs that hold a
+# case of release 1.3.1 must fail, each with the messages listed below, and the others must
+# pass as they do with the locked bench.
+PROPOSED_ECO2 := $(BUILD)/proposed-eco2
+PROPOSED_ECO2_PATCHES := proposed/eco2/model.patch proposed/eco2/tb.patch
+PROPOSED_ECO2_RUNS := proposed/eco2/plusargs.txt
+PROPOSED_ECO2_PERIOD_NS ?= 7.5
+PROPOSED_ECO2_SECONDS ?= 40
+PROPOSED_ECO2_JOBS ?= 4
+PROPOSED_ECO2_BENCH := $(addprefix tb/,tga_frame.sv tga_trial.sv tga_model.sv apb_driver.sv mac_device.sv tga_tb.sv)
+
+# Release 1.1 answers the verdict pair with pslverr and keeps E2, so each line is a run and a
+# message that its log on release 1.1 must show.
+define PROPOSED_ECO2_RELEASE11_FAILS
++test=loss,all_ones,verdict_pair all ones case: IRQ_ENABLE after 0xFFFF_FFFF \(0008\) reads 0000ffff, expected 000000ff
++test=loss,all_ones,verdict_pair all ones case: irq high after a release 1.0 handler cleared bits 7:0
++test=loss,all_ones,verdict_pair release probe \(after reset\): older release
++test=resets IRQ_ENABLE \(0008\) reads 0000ffff, expected 000000ff
++test=resets VERDICT_ENABLE \(0014\) reads 00000000, expected 0000ff00
++test=hold,verdicts APB write of 0000af00 to 0014: pslverr 1
++test=release_probe release probe \(after reset\): older release
+endef
+
+.PHONY: proposed-eco2-source proposed-eco2-bench
+
+# $(call proposed_eco2_source,FOLDER,PATCHES) copies the tree to FOLDER and applies the
+# patches in turn. A patch that needs an offset or fuzz leaves an .orig file and fails.
+define proposed_eco2_source
+rm -rf $(1) && mkdir -p $(1)
+cp -r rtl tb constraints $(1)/
+@for patch in $(2); do \
+    patch -p1 -s -N -d $(1) < $$patch || { echo "proposed-eco2: $$patch does not apply to $(1)"; exit 1; }; done
+@! find $(1) -name '*.rej' -o -name '*.orig' | grep .
+@printf '%s\n' $(IHP_MODELS) $(addprefix $(1)/,$(shell cat rtl/files.f rtl/kit/ihp/files.f)) \
+    $(addprefix $(1)/,$(PROPOSED_ECO2_BENCH)) > $(1).f
+endef
+
+proposed-eco2-source:
+	$(call proposed_eco2_source,$(PROPOSED_ECO2)/release11,$(ECO_PATCHES) $(PROPOSED_ECO2_PATCHES))
+	$(call proposed_eco2_source,$(PROPOSED_ECO2)/release131,$(ECO2_PATCHES) $(PROPOSED_ECO2_PATCHES))
+
+# RUNS
+# Each run is one simulator thread, PROPOSED_ECO2_JOBS runs at a time. A run's wall time is
+# kept beside its log, since sign-off gives every run PROPOSED_ECO2_SECONDS.
+proposed-eco2-bench: CHECK_THREADS := 1
+proposed-eco2-bench: proposed-eco2-source
+	@rm -f $(PROPOSED_ECO2)/jobs
+	@for release in release11 release131; do \
+	    rm -rf $(PROPOSED_ECO2)/$$release-logs; mkdir -p $(PROPOSED_ECO2)/$$release-logs; \
+	    grep -v '^ *$$' $(PROPOSED_ECO2_RUNS) | while read -r run; do \
+	        name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
+	        log=$(PROPOSED_ECO2)/$$release-logs/$$name.log; \
+	        { echo "date +%s.%N > $$log.time"; \
+	          echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$(PROPOSED_ECO2)/$$release.f,tga_tb,1,$$run +period_ns=$(PROPOSED_ECO2_PERIOD_NS)) > $$log 2>&1"; \
+	          echo "echo \$$? > $$log.status"; \
+	          echo "date +%s.%N >> $$log.time"; } > $$log.sh; \
+	        echo $$log.sh >> $(PROPOSED_ECO2)/jobs; \
+	    done; \
+	done
+	@xargs -P $(PROPOSED_ECO2_JOBS) -n 1 sh < $(PROPOSED_ECO2)/jobs
+	$(file >$(PROPOSED_ECO2)/release11_fails,$(PROPOSED_ECO2_RELEASE11_FAILS))
+	@failed=0; \
+	grep -v '^ *$$' $(PROPOSED_ECO2_RUNS) > $(PROPOSED_ECO2)/runs; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
+	    log=$(PROPOSED_ECO2)/release131-logs/$$name.log; \
+	    seconds=$$(awk 'NR == 1 { start = $$1 } NR == 2 { printf "%.1f", $$1 - start }' $$log.time 2>/dev/null); \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && \
+	        awk -v s="$$seconds" -v limit=$(PROPOSED_ECO2_SECONDS) 'BEGIN { exit !(s != "" && s + 0 <= limit) }'; then \
+	        echo "release 1.3.1 $$run: pass in $$seconds s ($$(grep -h -m 1 '^test ' $$log))"; \
+	    else \
+	        echo "release 1.3.1 $$run: FAIL in $$seconds s (exit $$(cat $$log.status 2>/dev/null), $$log)"; \
+	        grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
+	    fi; \
+	done < $(PROPOSED_ECO2)/runs; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
+	    log=$(PROPOSED_ECO2)/release11-logs/$$name.log; \
+	    expected=$$(awk -v run="$$run" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(PROPOSED_ECO2)/release11_fails); \
+	    if [ -z "$$expected" ]; then \
+	        if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	            echo "release 1.1 $$run: pass, as with the locked bench"; \
+	        else \
+	            echo "release 1.1 $$run: FAIL: a run without a case of release 1.3.1 fails ($$log)"; \
+	            grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
+	        fi; \
+	    elif ! grep -q '^BENCH FAIL' $$log || grep -q '^BENCH PASS' $$log; then \
+	        echo "release 1.1 $$run: FAIL: the cases of release 1.3.1 did not fail ($$log)"; failed=1; \
+	    else \
+	        missing=$$(printf '%s\n' "$$expected" | while read -r pattern; do \
+	            grep -q -E -- "$$pattern" $$log || echo "$$pattern"; done); \
+	        if [ -n "$$missing" ]; then \
+	            echo "release 1.1 $$run: FAIL: no message matching: $$missing ($$log)"; \
+	            grep -h -m 5 '^ERROR' $$log | cut -c1-300; failed=1; \
+	        else \
+	            echo "release 1.1 $$run: fails as expected ($$(grep -h -c '^ERROR' $$log) error lines)"; \
+	            printf '%s\n' "$$expected" | while read -r pattern; do \
+	                grep -h -m 1 -E -- "$$pattern" $$log | cut -c1-300 | sed 's/^/    /'; done; \
+	        fi; \
+	    fi; \
+	done < $(PROPOSED_ECO2)/runs; \
+	if [ $$failed -eq 0 ]; then echo "proposed-eco2-bench: PASS"; else echo "proposed-eco2-bench: FAIL"; fi; \
+	exit $$failed
