@@ -332,7 +332,7 @@ written for the verdict interrupts changes only the two offsets.
      - W1C
      - 0
      - 11:8 verdict of port N, 15:12 failing verdict of port N. Other bits read
-       0 and ignore writes
+       0 and ignore writes, which complete normally
    * - ``0x14``
      - ``VERDICT_ENABLE``
      - RW
@@ -389,11 +389,14 @@ changes anything:
      - normal completion
      - normal completion
 
-A normal completion of the second read means release 1.3.1. The two reads of
-``ID`` show that the core was out of reset throughout, since every access
-completes with ``pslverr`` while the bridge sees the core in reset. If either
-of them ends in ``pslverr``, software waits and repeats the three reads. On
-the older releases the second read ends in an error response, which the
+A normal completion of the second read means release 1.3.1. Every access
+that the bridge passes to the core while it sees the core in reset completes
+with ``pslverr``, so a core reset during the probe can make release 1.3.1 look
+like an older one. The reads of ``ID`` catch a reset that spans one of them,
+and software then waits and repeats the three reads, but a core reset that
+starts and ends within the ``VERDICT_ENABLE`` read is not caught. Software
+must therefore probe while no core reset is requested, as after boot. On the
+older releases the second read ends in an error response, which the
 processor's bus must be able to take.
 
 Software that must also tell release 1.0 from releases 1.1 to 1.3 goes on as
@@ -403,8 +406,9 @@ follows, with ``irq`` masked at its interrupt controller:
 2. Write E with bits 15:8 set to ``IRQ_ENABLE`` and read it back. Bits 15:8
    read ``0xFF`` on releases 1.1 to 1.3 and 0 on releases 1.0 and 1.3.1.
 3. Write E to ``IRQ_ENABLE``.
-4. Write ``0x0000_FF00`` with the bits of E cleared to ``IRQ_STATUS``, which
-   removes any verdict bit that the probe let in. Release 1.0 ignores it.
+4. Write ``0x0000_FF00`` to ``IRQ_STATUS``, less the bits 15:8 that E held,
+   which removes any verdict bit that the probe let in. Releases 1.0 and
+   1.3.1 ignore it.
 
 These steps leave ``IRQ_ENABLE`` as they found it and keep the search-done and
 holding enables on throughout, so they may run while searches run.
