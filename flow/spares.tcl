@@ -87,11 +87,12 @@ proc row_at {y} {
     return $best
 }
 
+# A tie cell and its net take different names, which a netlist needs.
 proc tie_net {name master_name pin x y} {
     global block db
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm $pin] connect $net
     $inst setOrient [[row_at $y] getOrient]
     $inst setLocation $x $y

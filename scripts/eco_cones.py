@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import random
 import re
 import subprocess
@@ -149,8 +150,12 @@ def read_netlist(path):
 
 
 class Design:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, ignore=()):
         self.ports, self.instances = read_netlist(path)
+        # Spare cells stand apart from the logic: their outputs drive nothing, and a tied
+        # spare would otherwise offer its constant output as an equal net.
+        self.instances = {name: cell for name, cell in self.instances.items()
+                          if not any(name.startswith(prefix) for prefix in ignore)}
         self.cells = cells
         self.driver = {}
         self.unknown = set()
@@ -276,10 +281,14 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--max-changed", type=int, default=200)
+    parser.add_argument("--ignore", action="append", default=[], help="prefix of instances to leave out of the old netlist")
+    parser.add_argument("--prefix", default="eco1", help="prefix of the names of new nets")
+    parser.add_argument("--prove-unchanged", action="store_true")
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
-    old = Design(arguments.old, cells)
+    old = Design(arguments.old, cells, arguments.ignore)
     new = Design(arguments.new, cells)
     unknown = (old.unknown | new.unknown) - {"tga_port"}
     if unknown:
@@ -303,6 +312,23 @@ def main():
         ]
         if pins:
             changed[name] = pins
+    # Random values rarely reach a deep decode, so a change there can leave the signature
+    # equal. With --prove-unchanged every other input of a kept register must be proved
+    # equal by z3, and one that is not counts as changed.
+    if arguments.prove_unchanged:
+        pairs = []
+        for name in sorted(set(new_registers) & set(old_registers)):
+            new_master, new_pins = new_registers[name]
+            old_pins = old_registers[name][1]
+            for pin in sorted(new_pins):
+                if new.direction(new_master, pin) == "input" and pin in old_pins and pin not in changed.get(name, []):
+                    pairs.append((name, pin, new_pins[pin], old_pins[pin]))
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            verdicts = list(pool.map(lambda pair: proven_equal(new, pair[2], old, pair[3]), pairs))
+        for (name, pin, _, _), equal in zip(pairs, verdicts):
+            if not equal:
+                changed.setdefault(name, []).append(pin)
+        print(f"eco-cones: {len(pairs)} register inputs with equal random values, {verdicts.count(False)} of them proved different")
     if removed:
         print("eco-cones: FAIL: registers removed by the change: " + " ".join(removed[:10]))
         return 1
@@ -366,11 +392,11 @@ def main():
             return ["old"] + [f"{name} {pin}" for name, pin in cut[net]]
         if source[0] == "cell":
             if net not in local:
-                local[net] = f"eco1_net_{len(local)}"
+                local[net] = f"{arguments.prefix}_net_{len(local)}"
             return ["net", local[net]]
         if source[0] == "leaf":
             if source[1] in added:
-                return ["net", "eco1_q_" + str(added.index(source[1]))]
+                return ["net", f"{arguments.prefix}_q_" + str(added.index(source[1]))]
             return ["pin", source[1], source[2]]
         if source[0] == "port":
             return ["port", source[1]]
@@ -402,7 +428,7 @@ def main():
         for index, name in enumerate(added):
             master, pins = new_registers[name]
             words = connection(master, pins, skip=("CLK",))
-            out.write(f"    {{{tcl_word(name)} {master} eco1_q_{index} {{{words}}}}}\n")
+            out.write(f"    {{{tcl_word(name)} {master} {arguments.prefix}_q_{index} {{{words}}}}}\n")
         out.write("}\n")
         out.write("set eco_changed_registers {\n")
         for name, pins in changed.items():
