@@ -1070,19 +1070,20 @@ every kind of gate within a short wire of where it is needed.
      - Any decode or enable change reduces to these, and drive 2 carries a
        net across the cluster's reach.
    * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
-     - 2, 1
-     - 25.4
-     - Polarity, and a stronger driver for a net with several loads.
+     - 3, 1
+     - 32.7
+     - Polarity, which a change mapped to this small set of gates needs most
+       often, and a stronger driver for a net with several loads.
    * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
      - 1 each
      - 23.6
      - To drive a new net that runs further than the cluster, or to split
        a load off a released net.
    * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
-     - 1 each
-     - 23.6
-     - AND-OR and OR-AND terms in one stage. The library has ``o21ai`` in
-       drive 1 only.
+     - 2 each
+     - 47.2
+     - AND-OR and OR-AND terms in one stage, which a register's next state
+       is made of. The library has ``o21ai`` in drive 1 only.
    * - ``sg13g2_mux2_2``
      - 1
      - 20.0
@@ -1098,22 +1099,24 @@ every kind of gate within a short wire of where it is needed.
      - The type that the design's registers are after the scan swap, with
        its asynchronous reset.
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 4, 1
-     - 36.3
+     - 5, 1
+     - 43.5
      - The cluster's own constants (below).
 
-A cluster is 14 spare cells and 5 tie cells, 250.4 um2.
+A cluster is 17 spare cells and 6 tie cells, 288.5 um2. A change may take an
+inverter or buffer of drive 4 where its gate has drive 2, since both have the
+same function.
 
 Share and spread
 ~~~~~~~~~~~~~~~~
 
-Spares take about 2% of each level's cell area of release 1.1: 30 clusters in
-the partition (7,512 um2, 1.97% of 380,755 um2) and 33 in the top (8,263 um2,
-2.01% of 411,005 um2). The chip then carries 153 clusters, 2,907 cells more
+Spares take about 2% of each level's cell area of release 1.1: 26 clusters in
+the partition (7,501 um2, 1.97% of 380,755 um2) and 28 in the top (8,078 um2,
+1.97% of 411,005 um2). The chip then carries 132 clusters, 3,036 cells more
 than release 1.1.
 
-Most clusters are spread evenly over the logic, and the rest sit where a
-change is likeliest:
+About half the top's clusters, and three quarters of the partition's, are
+spread evenly over the logic. The rest sit where a change is likeliest:
 
 .. list-table::
    :header-rows: 1
@@ -1122,23 +1125,31 @@ change is likeliest:
      - Spread evenly
      - Placed at
    * - ``tga_port``
-     - 22
+     - 19
      - the counter update (registers of ``u_tx_counters`` and
-       ``u_rx_counters``), 8
+       ``u_rx_counters``), 7
    * - ``tga_top``
-     - 24
-     - the CSR decode (``u_csr``), 3; the bridge (``u_bridge``), 2; the
-       trial controller's verdict logic (``u_trial_ctrl`` registers
-       ``verdict_*``, ``product_*`` and ``threshold*``), 4
+     - 14
+     - the CSR decode and global registers (``u_csr`` registers ``offset``,
+       ``sel_*``, ``decode_error``, ``state`` and ``irq_*``), 8; the bridge
+       (``u_bridge``), 3; the trial controller's verdict logic
+       (``u_trial_ctrl`` registers ``verdict_*``, ``product_*`` and
+       ``threshold*``), 3
+
+Register changes are the most common fix after first silicon, and most of
+them pass through the register block's decode and read data, so the CSR
+decode gets the most. The change that release 1.3.1 makes there maps to 157
+of these gates, 53 of them inverters and 30 ``o21ai``, about half of the top's
+inverters and ``o21ai`` cells.
 
 Evenly means by the placed logic rather than by the outline, since macros and
 partitions hold most of both cores. The cells of the level after global
 placement are split in two halves of equal count across their longer extent,
 and the halves again, in proportion to the clusters each must take, until
-each part takes one cluster, which goes to the centre of its part. A group's
-clusters are placed the same way over the group's registers. The rule
-follows the logic wherever global placement puts it, so the list needs no
-coordinates.
+each part takes one cluster, which goes to the cell nearest the centre of its
+part. A group's clusters are placed the same way over the group's registers.
+The rule follows the logic wherever global placement puts it, so the list
+needs no coordinates.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
@@ -1146,7 +1157,7 @@ Ties and outputs
 Every input of a spare but the flop's clock is tied to a tie cell of its own
 cluster, and each tie cell drives at most 8 inputs, the library's fanout
 limit. The reset input of
-the flop goes to the ``tiehi`` cell, and every other input to one of the four
+the flop goes to the ``tiehi`` cell, and every other input to one of the five
 ``tielo`` cells. A metal change that uses a spare cuts the tie connection of
 each input it needs, and the tie cell stays. Outputs are left open, so an
 unused spare loads no net and switches never.
@@ -1158,7 +1169,7 @@ Each spare flop is clocked from the start, on the level's core clock, or on
 ``pclk`` in the bridge's clusters, and the tree builder balances it with the
 flops around it. A flop that a later change uses is then clocked at the skew
 of its neighbours without a change to the tree, which a metal change could
-not rebalance. The cost is the clock pin's power on 153 flops, under 1% of the
+not rebalance. The cost is the clock pin's power on 132 flops, under 1% of the
 chip's flops. The spare flops are not on the scan chains: an unused one holds
 a constant, which scan could not test either, and a change that uses one can
 stitch it through its ``SCD`` and ``SCE`` pins in metal.
