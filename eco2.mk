@@ -5,7 +5,7 @@ ECO2 := $(BUILD)/tga_top-eco2
 ECO2_SOURCE := $(ECO2)/src
 ECO2_PATCHES := $(ECO_PATCHES) $(wildcard eco2/*.patch)
 
-.PHONY: eco2-source eco2-synth
+.PHONY: eco2-source eco2-synth eco2-gds
 
 eco2-source: $(ECO2_SOURCE)/applied
 
@@ -57,3 +57,50 @@ $(ECO2)/cones.tcl: $(ECO2_BASE)/final.v $(ECO2)/spare/1_synth.v scripts/eco_cone
 	python3 scripts/eco_cones.py --old $(ECO2_BASE)/final.v --new $(ECO2)/spare/1_synth.v --ignore spare_ --prefix eco2 --prove-unchanged --jobs 4 $(foreach lib,$(ECO2_LIBS),--lib $(lib)) \
 	    --out $@ > $(ECO2)/cones.log || { cat $(ECO2)/cones.log; exit 1; }
 	@head -2 $(ECO2)/cones.log
+
+# PATCH
+# The change as logic between nets of the routed release 1.3 top (eco2/patch.v, with the
+# nets of its ports in eco2/ports.txt), synthesized to the spares' gate types alone.
+ECO2_SPARE_PORT := $(SPARES_BUILD)/tga_port
+ECO2_PATCH := $(ECO2)/patch/patch.v
+$(ECO2)/patch/patch.inputs: eco2/patch.v eco2/patch.sdc $(SYNTH_SCRIPT) flow/spare_cluster.txt FORCE
+	$(call stamp,$(SPARE_DONT_USE))
+$(ECO2_PATCH): RTL_FILES := eco2/patch.v
+$(ECO2_PATCH): SYNTH_DONT_USE := $(SPARE_DONT_USE)
+$(ECO2_PATCH): $(ECO2)/patch/patch.inputs
+	$(call synthesize,eco2_patch,eco2/patch.sdc,,)
+
+# MAP TO SPARES
+$(ECO2)/spares.tcl: $(ECO2_PATCH) eco2/ports.txt $(ECO2_BASE)/final.def scripts/eco_spares_map.py
+	python3 scripts/eco_spares_map.py $(ECO2_PATCH) eco2/ports.txt $(ECO2_BASE)/final.def $@ $(ECO2)/spares.rpt \
+	    > $(ECO2)/spares.log || { cat $(ECO2)/spares.log; exit 1; }
+	@cat $(ECO2)/spares.log
+
+# ECO STAGE
+# The routed release 1.3 top is changed in wiring alone, with its spares.
+$(ECO2)/env = LEVEL=tga_top MEMORIES="$(TOP_MEMORIES)" BLOCKS="tga_port" SDC=$(ECO2_SOURCE)/constraints/tga_top.func.sdc \
+    BUILD=$(SPARES_BUILD)
+$(ECO2)/routed_env = $($(ECO2)/env) CLOCK_TREE_BUILT=1 CORNERS="slow fast"
+$(ECO2)/12_eco2.inputs: flow/eco2.tcl flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO2_SOURCE)/applied FORCE
+	$(call stamp,)
+$(ECO2)/12_eco2.odb: $(ECO2_BASE)/11_detail_route.odb $(ECO2)/spares.tcl $(ECO2)/12_eco2.inputs
+	$(call layout,flow/eco2.tcl,$($(ECO2)/routed_env) ECO_MAP=$(ECO2)/spares.tcl IN_DB=$< OUT_DB=$@)
+	@grep -h '^eco2:' $(ECO2)/12_eco2.log
+
+# FINAL VIEWS
+$(ECO2)/final.def: $(ECO2)/12_eco2.odb flow/final.tcl
+	$(call layout,flow/final.tcl,$($(ECO2)/routed_env) IN_DB=$< OUT_DEF=$@ OUT_NETLIST=$(ECO2)/final.v,$(ECO2)/final)
+
+$(ECO2)/final_%.rpt: $(ECO2)/12_eco2.odb flow/final_timing.tcl flow/extract.tcl
+	$(call layout,flow/final_timing.tcl,$($(ECO2)/env) CLOCK_TREE_BUILT=1 CORNER=$(lastword $(subst _, ,$*)) \
+	    SDC=$(ECO2_SOURCE)/constraints/tga_top.$(firstword $(subst _, ,$*)).sdc IN_DB=$< OUT_REPORT=$@,$(ECO2)/final_$*)
+	@grep -h '^final:' $@
+
+$(ECO2)/final.gds: $(ECO2)/final.def flow/merge_gds.py $(ECO2_SPARE_PORT)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -b -r flow/merge_gds.py -rd def=$< -rd gds=$@ -rd top=tga_top \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach memory,$(TOP_MEMORIES),$(firstword $(wildcard $(IHP_PLATFORM)/lef/$(memory).lef) $(IHP_REFS)/sg13g2_sram/lef/$(memory).lef)) $(ECO2_SPARE_PORT)/tga_port.lef" \
+	    -rd cells="$(IHP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach memory,$(TOP_MEMORIES),$(firstword $(wildcard $(IHP_PLATFORM)/gds/$(memory).gds) $(IHP_REFS)/sg13g2_sram/gds/$(memory).gds)) $(ECO2_SPARE_PORT)/final.gds" \
+	    > $(ECO2)/final_gds.log 2>&1 || { tail -20 $(ECO2)/final_gds.log; exit 1; }
+	@grep -h '^gds:' $(ECO2)/final_gds.log
+
+eco2-gds: $(ECO2)/final.gds $(ECO2)/final.def $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO2)/final_$(mode)_$(corner).rpt))

@@ -1,0 +1,138 @@
+source flow/open.tcl
+
+set block [ord::get_db_block]
+source $::env(ECO_MAP)
+
+# BASE LAYERS
+# Every cell, fill included, with its master, place and orientation, to show at the end
+# that only wiring changed.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# NETS
+# Every net that a spare input takes is found before any pin moves, so that a pin's
+# present net is the released one.
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco2: no instance $name"
+    }
+    return $inst
+}
+
+proc find_iterm {name pin} {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco2: no pin $pin on $name"
+    }
+    return $iterm
+}
+
+set new_nets {}
+proc target_net {spec} {
+    global block new_nets
+    lassign $spec kind target pin
+    switch $kind {
+        q - pin {
+            set net [[find_iterm $target $pin] getNet]
+        }
+        net {
+            set net [$block findNet $target]
+        }
+        new {
+            set net [$block findNet $target]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $target]
+                lappend new_nets $net
+            }
+        }
+    }
+    if {$net eq "NULL"} {
+        error "eco2: no net for $spec"
+    }
+    return $net
+}
+
+set plan {}
+foreach entry $eco_spares {
+    lassign $entry spare master pins
+    set targets {}
+    foreach {pin spec} $pins {
+        lappend targets $pin [target_net $spec]
+    }
+    lappend plan [list $spare $master $targets]
+}
+
+# RECONNECTION
+# Register pins move to the patch's outputs, and each spare leaves its ties for the nets
+# of its gate. A tie keeps the inputs that no gate uses.
+set touched {}
+foreach entry $eco_drives {
+    lassign $entry name pin net_name
+    set iterm [find_iterm $name $pin]
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect [target_net [list new $net_name]]
+    dict set touched $net_name 1
+}
+set cut 0
+foreach entry $plan {
+    lassign $entry spare master targets
+    set inst [find_inst $spare]
+    if {[[$inst getMaster] getName] ne $master} {
+        error "eco2: $spare is [[$inst getMaster] getName], not $master"
+    }
+    $inst setDoNotTouch 0
+    foreach {pin net} $targets {
+        set iterm [find_iterm $spare $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            if {![string match spare_* [$old getName]]} {
+                error "eco2: $spare/$pin is on [$old getName], not on a tie or open"
+            }
+            $old setDoNotTouch 0
+            $iterm disconnect
+            $old setDoNotTouch 1
+            dict set touched [$old getName] 1
+            incr cut
+        }
+        $iterm connect $net
+        dict set touched [$net getName] 1
+    }
+}
+puts "eco2: [llength $plan] spares used, $cut tie connections cut, [llength $new_nets] new nets"
+
+# ROUTING
+# Only the touched nets are routed again.
+global_route -start_incremental
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(OUT_DB)].drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $top_signal_layer -verbose 1
+mend_routing
+check_antennas
+
+# BASE LAYERS UNCHANGED
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed
+    }
+}
+if {$changed || [dict size $before] != [llength [$block getInsts]]} {
+    error "eco2: $changed cells added, moved or changed and [dict size $before] before against [llength [$block getInsts]] after"
+}
+puts "eco2: 0 cells added, moved or removed, [dict size $touched] nets routed again"
+
+write_db $::env(OUT_DB)
