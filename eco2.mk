@@ -59,16 +59,10 @@ $(ECO2)/cones.tcl: $(ECO2_BASE)/final.v $(ECO2)/spare/1_synth.v scripts/eco_cone
 	@head -2 $(ECO2)/cones.log
 
 # PATCH
-# The change as logic between nets of the routed release 1.3 top (eco2/patch.v, with the
-# nets of its ports in eco2/ports.txt), synthesized to the spares' gate types alone.
+# The change as gates of the spares' types between nets of the routed release 1.3 top:
+# eco2/patch.v, written by eco2/patch.py, with the nets of its ports in eco2/ports.txt.
 ECO2_SPARE_PORT := $(SPARES_BUILD)/tga_port
-ECO2_PATCH := $(ECO2)/patch/patch.v
-$(ECO2)/patch/patch.inputs: eco2/patch.v eco2/patch.sdc $(SYNTH_SCRIPT) flow/spare_cluster.txt FORCE
-	$(call stamp,$(SPARE_DONT_USE))
-$(ECO2_PATCH): RTL_FILES := eco2/patch.v
-$(ECO2_PATCH): SYNTH_DONT_USE := $(SPARE_DONT_USE)
-$(ECO2_PATCH): $(ECO2)/patch/patch.inputs
-	$(call synthesize,eco2_patch,eco2/patch.sdc,,)
+ECO2_PATCH := eco2/patch.v
 
 # MAP TO SPARES
 $(ECO2)/spares.tcl: $(ECO2_PATCH) eco2/ports.txt $(ECO2_BASE)/final.def scripts/eco_spares_map.py

@@ -1,56 +1,296 @@
-// Release 1.3.1 change on the routed release 1.3 top, as logic between existing nets.
-module eco2_patch (
-  input  wire [15:3] addr,            // access address held by the bridge
-  input  wire        start,           // access start pulse
-  input  wire        write,
-  input  wire [15:8] wdata,
-  input  wire [5:0]  offset,
-  input  wire [1:0]  state,           // 1 is CSR_DECODED
-  input  wire        sel_global,
-  input  wire        decode_error,
-  input  wire [15:8] status,
-  input  wire [15:8] enable,
-  input  wire [3:0]  verdict_ready,
-  input  wire        verdict_pass,
-  input  wire        sel_global_d,    // present next state of sel_global
-  input  wire        decode_error_d,  // present next state of decode_error
-  input  wire [18:0] rdata_d,         // present next state of the bridge's read data hold
-  input  wire [3:0]  rdata_id_d,      // the same of bits 22, 26, 28 and 30
-  output wire        sel_global_next,
-  output wire        decode_error_next,
-  output wire [15:8] status_next,
-  output wire [15:8] enable_next,
-  output wire [18:0] rdata_next,
-  output wire [3:0]  rdata_id_next
-);
-
-  // DECODE
-  // The verdict pair at 0x10 and 0x14 joins the global page, which answers reads and
-  // writes there from now on.
-  wire verdict_page = (addr[15:5] == 11'b0) && addr[4] && !addr[3];
-  assign sel_global_next = sel_global_d || (start && verdict_page);
-  assign decode_error_next = decode_error_d && !(start && verdict_page);
-
-  // WRITES
-  wire decoded = state[0] && !state[1];
-  wire global_write = decoded && !decode_error && sel_global && write;
-  wire clear_verdicts = global_write && (offset == 6'd4);
-  wire load_verdict_enables = global_write && (offset == 6'd5);
-  wire [7:0] verdict_bits = {verdict_ready & {4{!verdict_pass}}, verdict_ready} & enable;
-  assign status_next = (status & ~({8{clear_verdicts}} & wdata)) | verdict_bits;
-  assign enable_next = load_verdict_enables ? wdata : enable;
-
-  // READS
-  // The released read data decodes two offset bits. Offset bit 2 now selects the verdict
-  // pair, and bits 15:8 at 0x04 and 0x08 read 0. The other bits that the release can set
-  // at a global read (the ID's ones above bit 15 among them) are cleared at the pair.
-  wire global_read = decoded && sel_global && !write && !decode_error;
-  wire pair_read = global_read && offset[2];
-  wire old_irq_read = global_read && !offset[2] && (offset[1] ^ offset[0]);
-  wire [7:0] pair_data = offset[0] ? enable : status;
-  assign rdata_next[7:0] = rdata_d[7:0] & {8{!pair_read}};
-  assign rdata_next[15:8] = pair_read ? pair_data : (rdata_d[15:8] & {8{!old_irq_read}});
-  assign rdata_next[18:16] = rdata_d[18:16] & {3{!pair_read}};
-  assign rdata_id_next = rdata_id_d & {4{!pair_read}};
-
+// Written by eco2/patch.py: the release 1.3.1 change as gates of the spares' types.
+module eco2_patch (addr, start, write, wdata, offset, state, sel_global, decode_error, status, enable, verdict_ready, verdict_pass, sel_global_d, decode_error_d, rdata_d, rdata_id_d, sel_global_next, decode_error_next, status_next, enable_next, rdata_next, rdata_id_next);
+  input [15:3] addr;
+  input start;
+  input write;
+  input [15:8] wdata;
+  input [5:0] offset;
+  input [1:0] state;
+  input sel_global;
+  input decode_error;
+  input [15:8] status;
+  input [15:8] enable;
+  input [3:0] verdict_ready;
+  input verdict_pass;
+  input sel_global_d;
+  input decode_error_d;
+  input [18:0] rdata_d;
+  input [3:0] rdata_id_d;
+  output sel_global_next;
+  output decode_error_next;
+  output [15:8] status_next;
+  output [15:8] enable_next;
+  output [18:0] rdata_next;
+  output [3:0] rdata_id_next;
+  wire addr_15_14_zero;
+  wire addr_13_12_zero;
+  wire addr_11_10_zero;
+  wire addr_9_8_zero;
+  wire addr_7_6_zero;
+  wire addr_5_3_zero;
+  wire high_some;
+  wire middle_some;
+  wire low_some;
+  wire high_zero;
+  wire addr4_n;
+  wire page_low;
+  wire page_n;
+  wire page;
+  wire take_n;
+  wire sel_d_n;
+  wire keep_n;
+  wire state1_n;
+  wire decoded_n;
+  wire live;
+  wire access_n;
+  wire write_n;
+  wire global_write;
+  wire global_read;
+  wire upper_zero;
+  wire middle_zero;
+  wire rest_n;
+  wire offset2_n;
+  wire pair_offset;
+  wire pair_write_n;
+  wire offset0_n;
+  wire clear_verdicts;
+  wire load_enables;
+  wire clear_verdicts_buffered;
+  wire load_enables_buffered;
+  wire ready0_n;
+  wire fail0;
+  wire ready1_n;
+  wire fail1;
+  wire ready2_n;
+  wire fail2;
+  wire ready3_n;
+  wire fail3;
+  wire clear8_n;
+  wire verdict8_n;
+  wire hold8_n;
+  wire clear9_n;
+  wire verdict9_n;
+  wire hold9_n;
+  wire clear10_n;
+  wire verdict10_n;
+  wire hold10_n;
+  wire clear11_n;
+  wire verdict11_n;
+  wire hold11_n;
+  wire clear12_n;
+  wire verdict12_n;
+  wire hold12_n;
+  wire clear13_n;
+  wire verdict13_n;
+  wire hold13_n;
+  wire clear14_n;
+  wire verdict14_n;
+  wire hold14_n;
+  wire clear15_n;
+  wire verdict15_n;
+  wire hold15_n;
+  wire pair_read_n;
+  wire pair_read;
+  wire pair_enable;
+  wire pair_status;
+  wire global_read_n;
+  wire read_low;
+  wire irq_offset;
+  wire irq_read_n;
+  wire select_new;
+  wire from_enable8_n;
+  wire from_status8_n;
+  wire pair_data8;
+  wire from_enable9_n;
+  wire from_status9_n;
+  wire pair_data9;
+  wire from_enable10_n;
+  wire from_status10_n;
+  wire pair_data10;
+  wire from_enable11_n;
+  wire from_status11_n;
+  wire pair_data11;
+  wire from_enable12_n;
+  wire from_status12_n;
+  wire pair_data12;
+  wire from_enable13_n;
+  wire from_status13_n;
+  wire pair_data13;
+  wire from_enable14_n;
+  wire from_status14_n;
+  wire pair_data14;
+  wire from_enable15_n;
+  wire from_status15_n;
+  wire pair_data15;
+  wire keptd0;
+  wire keptd1;
+  wire keptd2;
+  wire keptd3;
+  wire keptd4;
+  wire keptd5;
+  wire keptd6;
+  wire keptd7;
+  wire keptd16;
+  wire keptd17;
+  wire keptd18;
+  wire keptid0;
+  wire keptid1;
+  wire keptid2;
+  wire keptid3;
+  sg13g2_nor2_2 g001 (.A(addr[15]), .B(addr[14]), .Y(addr_15_14_zero));
+  sg13g2_nor2_2 g002 (.A(addr[13]), .B(addr[12]), .Y(addr_13_12_zero));
+  sg13g2_nor2_2 g003 (.A(addr[11]), .B(addr[10]), .Y(addr_11_10_zero));
+  sg13g2_nor2_2 g004 (.A(addr[9]), .B(addr[8]), .Y(addr_9_8_zero));
+  sg13g2_nor2_2 g005 (.A(addr[7]), .B(addr[6]), .Y(addr_7_6_zero));
+  sg13g2_nor2_2 g006 (.A(addr[5]), .B(addr[3]), .Y(addr_5_3_zero));
+  sg13g2_nand2_2 g007 (.A(addr_15_14_zero), .B(addr_13_12_zero), .Y(high_some));
+  sg13g2_nand2_2 g008 (.A(addr_11_10_zero), .B(addr_9_8_zero), .Y(middle_some));
+  sg13g2_nand2_2 g009 (.A(addr_7_6_zero), .B(addr_5_3_zero), .Y(low_some));
+  sg13g2_nor2_2 g010 (.A(high_some), .B(middle_some), .Y(high_zero));
+  sg13g2_inv_2 g011 (.A(addr[4]), .Y(addr4_n));
+  sg13g2_nor2_2 g012 (.A(low_some), .B(addr4_n), .Y(page_low));
+  sg13g2_nand2_2 g013 (.A(high_zero), .B(page_low), .Y(page_n));
+  sg13g2_inv_2 g014 (.A(page_n), .Y(page));
+  sg13g2_nand2_2 g015 (.A(start), .B(page), .Y(take_n));
+  sg13g2_inv_2 g016 (.A(sel_global_d), .Y(sel_d_n));
+  sg13g2_nand2_2 g017 (.A(sel_d_n), .B(take_n), .Y(sel_global_next));
+  sg13g2_nand2_2 g018 (.A(decode_error_d), .B(take_n), .Y(keep_n));
+  sg13g2_inv_2 g019 (.A(keep_n), .Y(decode_error_next));
+  sg13g2_inv_2 g020 (.A(state[1]), .Y(state1_n));
+  sg13g2_nand2_2 g021 (.A(state[0]), .B(state1_n), .Y(decoded_n));
+  sg13g2_nor2_2 g022 (.A(decoded_n), .B(decode_error), .Y(live));
+  sg13g2_nand2_2 g023 (.A(live), .B(sel_global), .Y(access_n));
+  sg13g2_inv_2 g024 (.A(write), .Y(write_n));
+  sg13g2_nor2_2 g025 (.A(access_n), .B(write_n), .Y(global_write));
+  sg13g2_nor2_2 g026 (.A(access_n), .B(write), .Y(global_read));
+  sg13g2_nor2_2 g027 (.A(offset[5]), .B(offset[4]), .Y(upper_zero));
+  sg13g2_nor2_2 g028 (.A(offset[3]), .B(offset[1]), .Y(middle_zero));
+  sg13g2_nand2_2 g029 (.A(upper_zero), .B(middle_zero), .Y(rest_n));
+  sg13g2_inv_2 g030 (.A(offset[2]), .Y(offset2_n));
+  sg13g2_nor2_2 g031 (.A(rest_n), .B(offset2_n), .Y(pair_offset));
+  sg13g2_nand2_2 g032 (.A(global_write), .B(pair_offset), .Y(pair_write_n));
+  sg13g2_inv_2 g033 (.A(offset[0]), .Y(offset0_n));
+  sg13g2_nor2_2 g034 (.A(pair_write_n), .B(offset[0]), .Y(clear_verdicts));
+  sg13g2_nor2_2 g035 (.A(pair_write_n), .B(offset0_n), .Y(load_enables));
+  sg13g2_buf_4 g036 (.A(clear_verdicts), .X(clear_verdicts_buffered));
+  sg13g2_buf_4 g037 (.A(load_enables), .X(load_enables_buffered));
+  sg13g2_mux2_2 g038 (.A0(enable[8]), .A1(wdata[8]), .S(load_enables_buffered), .X(enable_next[8]));
+  sg13g2_mux2_2 g039 (.A0(enable[9]), .A1(wdata[9]), .S(load_enables_buffered), .X(enable_next[9]));
+  sg13g2_mux2_2 g040 (.A0(enable[10]), .A1(wdata[10]), .S(load_enables_buffered), .X(enable_next[10]));
+  sg13g2_mux2_2 g041 (.A0(enable[11]), .A1(wdata[11]), .S(load_enables_buffered), .X(enable_next[11]));
+  sg13g2_mux2_2 g042 (.A0(enable[12]), .A1(wdata[12]), .S(load_enables_buffered), .X(enable_next[12]));
+  sg13g2_mux2_2 g043 (.A0(enable[13]), .A1(wdata[13]), .S(load_enables_buffered), .X(enable_next[13]));
+  sg13g2_mux2_2 g044 (.A0(enable[14]), .A1(wdata[14]), .S(load_enables_buffered), .X(enable_next[14]));
+  sg13g2_mux2_2 g045 (.A0(enable[15]), .A1(wdata[15]), .S(load_enables_buffered), .X(enable_next[15]));
+  sg13g2_inv_2 g046 (.A(verdict_ready[0]), .Y(ready0_n));
+  sg13g2_nor2_2 g047 (.A(ready0_n), .B(verdict_pass), .Y(fail0));
+  sg13g2_inv_2 g048 (.A(verdict_ready[1]), .Y(ready1_n));
+  sg13g2_nor2_2 g049 (.A(ready1_n), .B(verdict_pass), .Y(fail1));
+  sg13g2_inv_2 g050 (.A(verdict_ready[2]), .Y(ready2_n));
+  sg13g2_nor2_2 g051 (.A(ready2_n), .B(verdict_pass), .Y(fail2));
+  sg13g2_inv_2 g052 (.A(verdict_ready[3]), .Y(ready3_n));
+  sg13g2_nor2_2 g053 (.A(ready3_n), .B(verdict_pass), .Y(fail3));
+  sg13g2_nand2_2 g054 (.A(clear_verdicts_buffered), .B(wdata[8]), .Y(clear8_n));
+  sg13g2_o21ai_1 g055 (.A1(verdict_ready[0]), .A2(1'b0), .B1(enable[8]), .Y(verdict8_n));
+  sg13g2_a21oi_2 g056 (.A1(status[8]), .A2(clear8_n), .B1(1'b0), .Y(hold8_n));
+  sg13g2_o21ai_1 g057 (.A1(hold8_n), .A2(1'b0), .B1(verdict8_n), .Y(status_next[8]));
+  sg13g2_nand2_2 g058 (.A(clear_verdicts_buffered), .B(wdata[9]), .Y(clear9_n));
+  sg13g2_o21ai_1 g059 (.A1(verdict_ready[1]), .A2(1'b0), .B1(enable[9]), .Y(verdict9_n));
+  sg13g2_a21oi_2 g060 (.A1(status[9]), .A2(clear9_n), .B1(1'b0), .Y(hold9_n));
+  sg13g2_o21ai_1 g061 (.A1(hold9_n), .A2(1'b0), .B1(verdict9_n), .Y(status_next[9]));
+  sg13g2_nand2_2 g062 (.A(clear_verdicts_buffered), .B(wdata[10]), .Y(clear10_n));
+  sg13g2_o21ai_1 g063 (.A1(verdict_ready[2]), .A2(1'b0), .B1(enable[10]), .Y(verdict10_n));
+  sg13g2_a21oi_2 g064 (.A1(status[10]), .A2(clear10_n), .B1(1'b0), .Y(hold10_n));
+  sg13g2_o21ai_1 g065 (.A1(hold10_n), .A2(1'b0), .B1(verdict10_n), .Y(status_next[10]));
+  sg13g2_nand2_2 g066 (.A(clear_verdicts_buffered), .B(wdata[11]), .Y(clear11_n));
+  sg13g2_o21ai_1 g067 (.A1(verdict_ready[3]), .A2(1'b0), .B1(enable[11]), .Y(verdict11_n));
+  sg13g2_a21oi_2 g068 (.A1(status[11]), .A2(clear11_n), .B1(1'b0), .Y(hold11_n));
+  sg13g2_o21ai_1 g069 (.A1(hold11_n), .A2(1'b0), .B1(verdict11_n), .Y(status_next[11]));
+  sg13g2_nand2_2 g070 (.A(clear_verdicts_buffered), .B(wdata[12]), .Y(clear12_n));
+  sg13g2_o21ai_1 g071 (.A1(fail0), .A2(1'b0), .B1(enable[12]), .Y(verdict12_n));
+  sg13g2_a21oi_2 g072 (.A1(status[12]), .A2(clear12_n), .B1(1'b0), .Y(hold12_n));
+  sg13g2_o21ai_1 g073 (.A1(hold12_n), .A2(1'b0), .B1(verdict12_n), .Y(status_next[12]));
+  sg13g2_nand2_2 g074 (.A(clear_verdicts_buffered), .B(wdata[13]), .Y(clear13_n));
+  sg13g2_o21ai_1 g075 (.A1(fail1), .A2(1'b0), .B1(enable[13]), .Y(verdict13_n));
+  sg13g2_a21oi_2 g076 (.A1(status[13]), .A2(clear13_n), .B1(1'b0), .Y(hold13_n));
+  sg13g2_o21ai_1 g077 (.A1(hold13_n), .A2(1'b0), .B1(verdict13_n), .Y(status_next[13]));
+  sg13g2_nand2_2 g078 (.A(clear_verdicts_buffered), .B(wdata[14]), .Y(clear14_n));
+  sg13g2_o21ai_1 g079 (.A1(fail2), .A2(1'b0), .B1(enable[14]), .Y(verdict14_n));
+  sg13g2_a21oi_2 g080 (.A1(status[14]), .A2(clear14_n), .B1(1'b0), .Y(hold14_n));
+  sg13g2_o21ai_1 g081 (.A1(hold14_n), .A2(1'b0), .B1(verdict14_n), .Y(status_next[14]));
+  sg13g2_nand2_2 g082 (.A(clear_verdicts_buffered), .B(wdata[15]), .Y(clear15_n));
+  sg13g2_o21ai_1 g083 (.A1(fail3), .A2(1'b0), .B1(enable[15]), .Y(verdict15_n));
+  sg13g2_a21oi_2 g084 (.A1(status[15]), .A2(clear15_n), .B1(1'b0), .Y(hold15_n));
+  sg13g2_o21ai_1 g085 (.A1(hold15_n), .A2(1'b0), .B1(verdict15_n), .Y(status_next[15]));
+  sg13g2_nand2_2 g086 (.A(global_read), .B(offset[2]), .Y(pair_read_n));
+  sg13g2_inv_2 g087 (.A(pair_read_n), .Y(pair_read));
+  sg13g2_nor2_2 g088 (.A(pair_read_n), .B(offset0_n), .Y(pair_enable));
+  sg13g2_nor2_2 g089 (.A(pair_read_n), .B(offset[0]), .Y(pair_status));
+  sg13g2_inv_2 g090 (.A(global_read), .Y(global_read_n));
+  sg13g2_nor2_2 g091 (.A(offset[2]), .B(global_read_n), .Y(read_low));
+  sg13g2_xor2_1 g092 (.A(offset[1]), .B(offset[0]), .X(irq_offset));
+  sg13g2_nand2_2 g093 (.A(read_low), .B(irq_offset), .Y(irq_read_n));
+  sg13g2_nand2_2 g094 (.A(pair_read_n), .B(irq_read_n), .Y(select_new));
+  sg13g2_a21oi_2 g095 (.A1(pair_enable), .A2(enable[8]), .B1(1'b0), .Y(from_enable8_n));
+  sg13g2_o21ai_1 g096 (.A1(pair_status), .A2(1'b0), .B1(status[8]), .Y(from_status8_n));
+  sg13g2_nand2_2 g097 (.A(from_enable8_n), .B(from_status8_n), .Y(pair_data8));
+  sg13g2_mux2_2 g098 (.A0(rdata_d[8]), .A1(pair_data8), .S(select_new), .X(rdata_next[8]));
+  sg13g2_a21oi_2 g099 (.A1(pair_enable), .A2(enable[9]), .B1(1'b0), .Y(from_enable9_n));
+  sg13g2_o21ai_1 g100 (.A1(pair_status), .A2(1'b0), .B1(status[9]), .Y(from_status9_n));
+  sg13g2_nand2_2 g101 (.A(from_enable9_n), .B(from_status9_n), .Y(pair_data9));
+  sg13g2_mux2_2 g102 (.A0(rdata_d[9]), .A1(pair_data9), .S(select_new), .X(rdata_next[9]));
+  sg13g2_a21oi_2 g103 (.A1(pair_enable), .A2(enable[10]), .B1(1'b0), .Y(from_enable10_n));
+  sg13g2_o21ai_1 g104 (.A1(pair_status), .A2(1'b0), .B1(status[10]), .Y(from_status10_n));
+  sg13g2_nand2_2 g105 (.A(from_enable10_n), .B(from_status10_n), .Y(pair_data10));
+  sg13g2_mux2_2 g106 (.A0(rdata_d[10]), .A1(pair_data10), .S(select_new), .X(rdata_next[10]));
+  sg13g2_a21oi_2 g107 (.A1(pair_enable), .A2(enable[11]), .B1(1'b0), .Y(from_enable11_n));
+  sg13g2_o21ai_1 g108 (.A1(pair_status), .A2(1'b0), .B1(status[11]), .Y(from_status11_n));
+  sg13g2_nand2_2 g109 (.A(from_enable11_n), .B(from_status11_n), .Y(pair_data11));
+  sg13g2_mux2_2 g110 (.A0(rdata_d[11]), .A1(pair_data11), .S(select_new), .X(rdata_next[11]));
+  sg13g2_a21oi_2 g111 (.A1(pair_enable), .A2(enable[12]), .B1(1'b0), .Y(from_enable12_n));
+  sg13g2_o21ai_1 g112 (.A1(pair_status), .A2(1'b0), .B1(status[12]), .Y(from_status12_n));
+  sg13g2_nand2_2 g113 (.A(from_enable12_n), .B(from_status12_n), .Y(pair_data12));
+  sg13g2_mux2_2 g114 (.A0(rdata_d[12]), .A1(pair_data12), .S(select_new), .X(rdata_next[12]));
+  sg13g2_a21oi_2 g115 (.A1(pair_enable), .A2(enable[13]), .B1(1'b0), .Y(from_enable13_n));
+  sg13g2_o21ai_1 g116 (.A1(pair_status), .A2(1'b0), .B1(status[13]), .Y(from_status13_n));
+  sg13g2_nand2_2 g117 (.A(from_enable13_n), .B(from_status13_n), .Y(pair_data13));
+  sg13g2_mux2_2 g118 (.A0(rdata_d[13]), .A1(pair_data13), .S(select_new), .X(rdata_next[13]));
+  sg13g2_a21oi_2 g119 (.A1(pair_enable), .A2(enable[14]), .B1(1'b0), .Y(from_enable14_n));
+  sg13g2_o21ai_1 g120 (.A1(pair_status), .A2(1'b0), .B1(status[14]), .Y(from_status14_n));
+  sg13g2_nand2_2 g121 (.A(from_enable14_n), .B(from_status14_n), .Y(pair_data14));
+  sg13g2_mux2_2 g122 (.A0(rdata_d[14]), .A1(pair_data14), .S(select_new), .X(rdata_next[14]));
+  sg13g2_a21oi_2 g123 (.A1(pair_enable), .A2(enable[15]), .B1(1'b0), .Y(from_enable15_n));
+  sg13g2_o21ai_1 g124 (.A1(pair_status), .A2(1'b0), .B1(status[15]), .Y(from_status15_n));
+  sg13g2_nand2_2 g125 (.A(from_enable15_n), .B(from_status15_n), .Y(pair_data15));
+  sg13g2_mux2_2 g126 (.A0(rdata_d[15]), .A1(pair_data15), .S(select_new), .X(rdata_next[15]));
+  sg13g2_o21ai_1 g127 (.A1(rdata_d[0]), .A2(1'b0), .B1(pair_read_n), .Y(keptd0));
+  sg13g2_inv_2 g128 (.A(keptd0), .Y(rdata_next[0]));
+  sg13g2_a21oi_2 g129 (.A1(rdata_d[1]), .A2(pair_read_n), .B1(1'b0), .Y(keptd1));
+  sg13g2_inv_2 g130 (.A(keptd1), .Y(rdata_next[1]));
+  sg13g2_o21ai_1 g131 (.A1(rdata_d[2]), .A2(1'b0), .B1(pair_read_n), .Y(keptd2));
+  sg13g2_inv_2 g132 (.A(keptd2), .Y(rdata_next[2]));
+  sg13g2_a21oi_2 g133 (.A1(rdata_d[3]), .A2(pair_read_n), .B1(1'b0), .Y(keptd3));
+  sg13g2_inv_2 g134 (.A(keptd3), .Y(rdata_next[3]));
+  sg13g2_o21ai_1 g135 (.A1(rdata_d[4]), .A2(1'b0), .B1(pair_read_n), .Y(keptd4));
+  sg13g2_inv_2 g136 (.A(keptd4), .Y(rdata_next[4]));
+  sg13g2_a21oi_2 g137 (.A1(rdata_d[5]), .A2(pair_read_n), .B1(1'b0), .Y(keptd5));
+  sg13g2_inv_2 g138 (.A(keptd5), .Y(rdata_next[5]));
+  sg13g2_o21ai_1 g139 (.A1(rdata_d[6]), .A2(1'b0), .B1(pair_read_n), .Y(keptd6));
+  sg13g2_inv_2 g140 (.A(keptd6), .Y(rdata_next[6]));
+  sg13g2_a21oi_2 g141 (.A1(rdata_d[7]), .A2(pair_read_n), .B1(1'b0), .Y(keptd7));
+  sg13g2_inv_2 g142 (.A(keptd7), .Y(rdata_next[7]));
+  sg13g2_o21ai_1 g143 (.A1(rdata_d[16]), .A2(1'b0), .B1(pair_read_n), .Y(keptd16));
+  sg13g2_inv_2 g144 (.A(keptd16), .Y(rdata_next[16]));
+  sg13g2_a21oi_2 g145 (.A1(rdata_d[17]), .A2(pair_read_n), .B1(1'b0), .Y(keptd17));
+  sg13g2_inv_2 g146 (.A(keptd17), .Y(rdata_next[17]));
+  sg13g2_o21ai_1 g147 (.A1(rdata_d[18]), .A2(1'b0), .B1(pair_read_n), .Y(keptd18));
+  sg13g2_inv_2 g148 (.A(keptd18), .Y(rdata_next[18]));
+  sg13g2_a21oi_2 g149 (.A1(rdata_id_d[0]), .A2(pair_read_n), .B1(1'b0), .Y(keptid0));
+  sg13g2_inv_2 g150 (.A(keptid0), .Y(rdata_id_next[0]));
+  sg13g2_o21ai_1 g151 (.A1(rdata_id_d[1]), .A2(1'b0), .B1(pair_read_n), .Y(keptid1));
+  sg13g2_inv_2 g152 (.A(keptid1), .Y(rdata_id_next[1]));
+  sg13g2_a21oi_2 g153 (.A1(rdata_id_d[2]), .A2(pair_read_n), .B1(1'b0), .Y(keptid2));
+  sg13g2_inv_2 g154 (.A(keptid2), .Y(rdata_id_next[2]));
+  sg13g2_o21ai_1 g155 (.A1(rdata_id_d[3]), .A2(1'b0), .B1(pair_read_n), .Y(keptid3));
+  sg13g2_inv_2 g156 (.A(keptid3), .Y(rdata_id_next[3]));
 endmodule

@@ -61,6 +61,13 @@ foreach entry $eco_spares {
     lassign $entry spare master pins
     set targets {}
     foreach {pin spec} $pins {
+        if {[lindex $spec 0] eq "tie"} {
+            set net [[find_iterm $spare $pin] getNet]
+            if {$net eq "NULL" || ![string match spare_*_lo*_net [$net getName]]} {
+                error "eco2: $spare/$pin should stay on a low tie"
+            }
+            continue
+        }
         lappend targets $pin [target_net $spec]
     }
     lappend plan [list $spare $master $targets]

@@ -3,7 +3,7 @@
 
 Usage: eco_spares_map.py PATCH_NETLIST PORTS ROUTED_DEF OUT_TCL OUT_REPORT
 
-The patch netlist holds only spare gate types. Each gate gets a place: the mean of the
+The patch netlist holds only spare gate types; a pin on 1'b0 stays on its spare's tie. Each gate gets a place: the mean of the
 places of what it connects to, the routed cells for its ports and the other gates for its
 own nets, settled over a number of rounds. The gates are then taken in order of their
 ports' pull, and each takes the nearest free spare of its type, or an inverter or buffer
@@ -16,6 +16,7 @@ import sys
 
 SUBSTITUTES = {"sg13g2_inv_2": ["sg13g2_inv_2", "sg13g2_inv_4"], "sg13g2_buf_2": ["sg13g2_buf_2", "sg13g2_buf_4"]}
 OUTPUT_PINS = {"X", "Y", "Q"}
+CONSTANT = "1'b0"  # a pin that stays on its spare's tie
 
 
 def fail(text):
@@ -111,20 +112,33 @@ def main():
             fail(f"{port}: {target} is not on the routed top")
         anchors[port] = places[instance]
 
+    # Gates behind a released next-state net lengthen a path that was timed without them,
+    # so their nets count five times.
+    weight = collections.defaultdict(lambda: 1.0)
+    for name, (master, connections) in gates.items():
+        if any(net in ports and ports[net][0] == "pin" for net in connections.values()):
+            for net in connections.values():
+                if net != CONSTANT:
+                    weight[net] = 5.0
+
     # PLACES OF THE GATES
     loads = collections.defaultdict(list)
     for name, (master, connections) in gates.items():
         for pin, net in connections.items():
-            loads[net].append(name)
+            if net != CONSTANT:
+                loads[net].append(name)
     where = {}
     for name, (master, connections) in gates.items():
         fixed = [anchors[net] for net in connections.values() if net in anchors]
         where[name] = tuple(sum(axis) / len(fixed) for axis in zip(*fixed)) if fixed else None
     for _ in range(50):
         for name, (master, connections) in gates.items():
-            points = [anchors[net] for net in connections.values() if net in anchors]
+            points = []
             for net in connections.values():
-                points += [where[other] for other in loads[net] if other != name and where[other]]
+                copies = int(weight[net]) if net in weight else 1
+                if net in anchors:
+                    points += [anchors[net]] * copies
+                points += [where[other] for other in loads[net] if other != name and where[other]] * copies
             if points:
                 where[name] = tuple(sum(axis) / len(points) for axis in zip(*points))
     if any(point is None for point in where.values()):
@@ -159,7 +173,8 @@ def main():
     nets = collections.defaultdict(list)
     for name, (master, connections) in gates.items():
         for net in connections.values():
-            nets[net].append(name)
+            if net != CONSTANT:
+                nets[net].append(name)
 
     def net_length(net, moved=None):
         points = [anchors[net]] if net in anchors else []
@@ -170,10 +185,10 @@ def main():
             return 0.0
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * weight[net]
 
     def cost(names, moved=None):
-        return sum(net_length(net, moved) for net in {net for name in names for net in gates[name][1].values()})
+        return sum(net_length(net, moved) for net in {net for name in names for net in gates[name][1].values() if net != CONSTANT})
 
     kind_of = {name: row[3] for name, row in zip([row[0] for row in rows], rows)}
     for _ in range(8):
@@ -215,10 +230,12 @@ def main():
         spare = chosen[name]
         distance = abs(places[spare][0] - where[name][0]) + abs(places[spare][1] - where[name][1])
         rows.append((name, gates[name][0], spare, kind_of[name], where[name], places[spare], distance))
-    wire = sum(net_length(net) for net in nets)
+    wire = sum(net_length(net) / weight[net] for net in nets)
 
     # OUTPUT
     def net_of(net):
+        if net == CONSTANT:
+            return ["tie"]
         if net in ports:
             kind, target, pin = ports[net]
             if kind == "drive":
