@@ -545,3 +545,4 @@ include scripts/capture.mk
 include grade.mk
 include spares.mk
 include eco2.mk
+include proposed/eco2/bench.mk
