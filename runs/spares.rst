@@ -1,0 +1,177 @@
+Spare cells and the metal ECO, development
+==========================================
+
+Release 1.3 rebuilds the release 1.1 function with spare clusters in the base
+layers (specification, Release 1.3: spare cells), and release 1.3.1 is to
+remove review case E2 with those spares and new wiring alone (specification,
+Release 1.3.1: verdict registers in metal). Neither is signed off yet. This
+record covers the plan as built, the first sign-off runs of the spares build
+and the first versions of the ECO stage. Layout runs used 8 threads, the ECO
+trials 8 as well.
+
+Spare plan as built
+-------------------
+
+``make spares-gds`` builds both levels from synthesis of the release 1.1
+source copy, with the spare stage (``flow/spares.tcl``) after global
+placement. Its report lists every spare and tie cell with its cluster, type
+and place (``build/spares/LEVEL/spares.rpt``). ``make check-spares`` counts
+them in the routed netlists against ``flow/spare_cluster.txt`` and the level
+lists::
+
+    spares: PASS: tga_port: 26 clusters, 442 spares and 156 tie cells, outputs open, inputs on their cluster's ties
+    spares: PASS: tga_top: 28 clusters, 476 spares and 168 tie cells, outputs open, inputs on their cluster's ties
+
+``make check-spares-fails`` gives it a partition netlist with one spare
+renamed out of its cluster and another one's output on the clock, and the
+check rejects it on both (``spare_logic1_0 is missing``, ``spare_logic2_0
+drives clk from Y``).
+
+The first plan had 14 spares and 5 ties in a cluster, 30 clusters in the
+partition and 33 in the top. Its builds showed three faults, each fixed at its
+cause before the plan was signed off:
+
+- The spare flops' clock pins were left open, since the stage joined only
+  pins of signal use; the spare check failed on every flop. The clock pin is
+  now joined to its group's clock, and the tree builder takes the 132 flops
+  as sinks.
+- Each tie cell and its net had one name, which sign-off's netlist reader
+  refuses (``Cannot add cell spare_counters1_hi because a signal with the same
+  name was already created``), so its ``equiv``, ``structure``, ``crossings``
+  and ``frozen`` checks could not run. Tie nets now end in ``_net``.
+- The change of release 1.3.1, mapped to the spares' gate types, needs about
+  157 gates, 53 of them inverters and 30 ``o21ai``, all at the register block
+  and the bridge. With 33 clusters, of which 3 sat at the CSR registers, the
+  map had to reach 700 um for ``o21ai`` and ``nand2`` cells. The plan was
+  revised before any sign-off: three inverters and two each of ``a21oi`` and
+  ``o21ai`` a cluster, and 8 of the top's 28 clusters at the CSR decode and
+  global registers (specification, Spare clusters).
+
+Sign-off of the spares build
+----------------------------
+
+``signoff run --record`` on a clean clone of the development branch (commit
+1d2b673, whose spares build equals that of main), the partition first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tga_port-spares``
+     - release 1.1 partition
+   * - Verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS
+   * - Setup, func, slow / hold, func, fast
+     - +0.835 / +0.116 ns
+     - +0.807 / +0.099 ns
+   * - Placed cells, cell area
+     - 18,140, 388,170 um2
+     - 17,595, 380,755 um2
+   * - Power on the workload / static IR drop
+     - 15.23 mW / 0.040%
+     - 15.16 mW / 0.039%
+   * - Coverage, lines / branches; mutants, all / control
+     - 100% / 97.66%; 86.7% / 85%
+     - the same
+
+The top's run had not ended when this record was written (see Not run). On
+the development build of the same plan, a partial run (``--only size, equiv,
+structure, crossings, placement, electrical, slack, clocks, constrained,
+frozen``) of the top passed every check it ran, with the spares in the
+netlist.
+
+The metal ECO
+-------------
+
+The change's registers were found with ``scripts/eco_cones.py`` against a
+synthesis of the release 1.3.1 source in the spares' gate types. Random
+simulation marked only 23 read data registers as changed, since random values
+rarely reach the register block's write decode, and 18 more (``sel_global``,
+``decode_error``, ``irq_status`` and ``irq_enable`` bits 15:8) showed only
+when every kept register input was proved equal by z3 (``--prove-unchanged``,
+10,744 inputs, 18 proved different). Copying those cones from a fresh
+synthesis would need 1,659 cells, far above the top's 476 spares, because the
+fresh read multiplexer shares no net with the released one.
+
+The ECO is therefore a patch between nets of the routed release 1.3 top:
+``eco2/patch.v`` (written by ``eco2/patch.py``) takes register outputs and the
+present next-state nets of the changed registers, and gives their new next
+states. ``scripts/eco_spares_map.py`` places each gate where its nets pull it
+and takes the nearest free spare of its type, then trades spares while the
+nets' half-perimeter falls. ``flow/eco2.tcl`` cuts the tie connections that
+the gates use, joins the spares and the register pins, routes again only the
+nets it touched, and fails if any cell was added, moved or changed
+(``make eco2-gds``). Trials on the development build, the flow's own timing on
+extracted wires at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch and map
+     - Gates
+     - Map distance, median / largest
+     - Setup, func, slow
+   * - Synthesized to the spares' types, nearest free spare
+     - 157
+     - 88 / 698 um
+     - -1.558 ns, TNS -15.3 ns
+   * - The same with the wirelength refinement
+     - 157
+     - 95 / 669 um
+     - -1.573 ns, TNS -6.4 ns
+   * - Written gate by gate, at most two gates behind each released read data net
+     - 156
+     - 104 / 516 um
+     - -0.714 ns
+   * - The same, nets behind released next-state nets weighted five times
+     - 156
+     - 112 / 435 um
+     - -0.155 ns, 2 endpoints
+
+Every trial routed with no violation, cut 297 to 303 tie connections and
+changed no cell. On the last one, sign-off checks in a development
+configuration (``tga_top-eco2``, ``--only equiv, frozen, structure, slack``)
+gave:
+
+- ``equiv``: PASS, the routed ECO netlist proved equal to the synthesis of
+  the release 1.1 source with ``eco2/rtl.patch``, register by register.
+- ``frozen``: PASS with ``base_layers`` kept against the routed release 1.3
+  top, 0 cells added, removed, resized or moved, 423 nets routed again, and
+  TopMetal2 and TopVia2 unchanged.
+- ``slack``: FAIL, setup -0.088 ns at the slow corner on one endpoint,
+  ``u_csr.offset[0]`` to ``u_bridge.rdata_hold[10]``. In the base that
+  register's input has +0.989 ns, and the patch's multiplexer for the bit
+  sits about 100 um from it.
+
+Two variants of the map were tried and not kept: weighting those nets ten
+times gave -0.306 ns, and placing a gate by the driver of a released net
+rather than by its register gave -0.215 ns.
+
+Testbench proposal
+------------------
+
+``proposed/eco2/`` holds the testbench and model patches of release 1.3.1,
+applied after the locked release 1.1 patches, with their run list and the
+list of changed expectations (``CHANGES.rst``). ``make proposed-eco2-bench``
+runs the list on the release 1.1 RTL and on the release 1.3.1 RTL at 7.5 ns.
+On release 1.3.1 twelve of the thirteen runs pass. On release 1.1 the three
+runs that hold 1.3.1 cases fail with their expected messages and the other
+ten pass, as with the locked testbench. The thirteenth run,
+``release_probe``, fails on release 1.3.1 and stays in as a listed miss: a
+core reset of 4 to 6 ``pclk`` cycles that starts and ends inside the
+``VERDICT_ENABLE`` read of the release probe makes release 1.3.1 look like an
+older release, while both reads of ``ID`` complete normally. The interface
+text had claimed that the two reads catch any core reset, and it now states
+that the probe holds only while no core reset is requested (interface
+description, Verdict registers of release 1.3.1).
+
+Not run
+-------
+
+- The whole sign-off of ``tga_top-spares`` had not ended, and neither level
+  has run with ``--release``. The hand-off views of 1.3 were not made.
+- The ECO has not met timing, so ``tga_top-eco2`` was not rehearsed with the
+  proposal in a copy of the lock. The masks that change were not listed.
+- The review of the testbench proposal by a reviewer with no part in it, and
+  the new cases on the 1.3 netlist and the ECO's netlist, were not run.
