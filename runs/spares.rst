@@ -155,9 +155,9 @@ Testbench proposal
 applied after the locked release 1.1 patches, with their run list and the
 list of changed expectations (``CHANGES.rst``). ``make proposed-eco2-bench``
 runs the list on the release 1.1 RTL and on the release 1.3.1 RTL at 7.5 ns.
-On release 1.3.1 twelve of the thirteen runs pass. On release 1.1 the three
+On release 1.3.1 twelve of the thirteen runs pass. On release 1.1 the four
 runs that hold 1.3.1 cases fail with their expected messages and the other
-ten pass, as with the locked testbench. The thirteenth run,
+nine pass, as with the locked testbench. The thirteenth run,
 ``release_probe``, fails on release 1.3.1 and stays in as a listed miss: a
 core reset of 4 to 6 ``pclk`` cycles that starts and ends inside the
 ``VERDICT_ENABLE`` read of the release probe makes release 1.3.1 look like an

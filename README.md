@@ -119,6 +119,34 @@ Open:
   partition's sees them. Run the partition's sign-off first, as `make
   signoff` does.
 
+## Releases 1.3 and 1.3.1, in progress
+
+Release 1.3 is to be the release 1.1 function rebuilt with spare cells in the
+base layers of both levels, and release 1.3.1 the removal of review case E2
+in metal alone on the routed 1.3 top. Neither is signed off. What stands
+(runs/spares.rst):
+
+- The spare plan in the specification (Release 1.3: spare cells), revised
+  once before any sign-off, the spare stage after global placement from
+  committed lists, `make spares-gds`, and `make check-spares`, which counts
+  the spares against the plan and rejects a missing or connected one.
+- Sign-off configurations `tga_port-spares` and `tga_top-spares` on the
+  locked 133 MHz limits. `tga_port-spares` gave SIGNOFF PASS (setup +0.835 ns,
+  hold +0.116 ns) on a clean build of the development branch; the top's whole
+  run had not ended.
+- The interface and specification of release 1.3.1 (interface description,
+  Verdict registers of release 1.3.1), read by a reviewer with no part in
+  it before the RTL patch (cases V1 to V5 in doc/design_review.rst), and the
+  patch `eco2/rtl.patch`.
+- The metal ECO stage `make eco2-gds`: no cell added, moved or removed, the
+  routed netlist proved equal to the patched RTL's synthesis, but setup at the
+  slow corner still misses by 0.088 ns on one read data bit in sign-off's
+  timing, so `tga_top-eco2` is not rehearsed.
+- The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`): every
+  run but one passes on release 1.3.1, and the new cases fail on release 1.1.
+  The run `release_probe` fails, a listed miss: a short core reset inside the
+  release probe's `VERDICT_ENABLE` read is not caught.
+
 ## Release 1.2
 
 Release 1.2 is the 150 MHz speed grade of release 1.1, at commit 38c92de.
@@ -330,6 +358,8 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and standalone constraints per mode and corner of both release 1.0 levels, the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool, and the same for the 150 MHz grade in `build/grade150/handoff/` (`make grade-handoff`) |
 | `make eco-handoff` | the same for release 1.1, the changed top beside the release partition, in `build/handoff-eco1/` |
 | `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, assertions after the first reset, the testbench at the grade's period, bridge handshake races, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
+| `make spares-gds`, `make spares-checks`, `make check-spares` | release 1.3 in progress: both levels of the release 1.1 function with spare clusters in `build/spares/`, the project's checks on it, and the spare count |
+| `make eco2-gds`, `make proposed-eco2-bench` | release 1.3.1 in progress: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, and the proposed testbench on the release 1.1 and 1.3.1 RTL (neither in CI or `make signoff`) |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
 | `make capture-hold-builds` | the hold between `pclk` and `clk` flops in a capture of both clocks on the release 1.0, ECO and grade tops (`make capture-hold` on one) |
 | `make check-irq-pulse` | the register block simulation of verdict bits cleared within a few cycles of being set (design review E5) |
