@@ -237,7 +237,9 @@ that the options, given on make's command line, reached the release levels'
 stages through the environment; they now reach grade builds only (commit
 f423eae).
 
-The CSR read path in this build has +0.354 ns at sign-off, through other
+The CSR read path in this build has +0.432 ns at sign-off (the build's worst
+setup path, +0.354 ns, is the enable of the trial controller's totals clock
+gate; this paragraph first gave the CSR path that figure), through other
 cells, and still carries small ones: an ``inv_2`` on 218 fF (0.454 ns), a
 ``buf_1`` on 61 fF (0.389 ns) and an ``inv_1`` (0.357 ns). The estimates still
 read its nets light, and a margin above the extracted slack is what makes the
@@ -403,7 +405,7 @@ The larger margin removes the ``inv_2`` on 229 fF, but the ``buf_1`` and the
 ``inv_1`` stay, and the path then meets the margin through them. It costs 14
 rerouted nets, one gcell edge over its adjusted capacity and a little power.
 Since the cells do not all go and other figures lose, the 0.40 ns margin is
-not taken, and the grade keeps 0.30 ns. The sign-off's +0.354 ns on this path
+not taken, and the grade keeps 0.30 ns. The sign-off's +0.432 ns on this path
 stands. Removing the ``buf_1`` and the ``inv_1`` needs a repair that sees the
 path's extracted loads and is asked for more than the margin, not a larger
 margin alone.

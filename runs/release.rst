@@ -529,3 +529,67 @@ and its GDS but for the dates. Release 1.2's grade stays buildable from main:
 ``make GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05 grade-gds``
 on commit 9d9219f, beside release levels equal to these, gave its netlists,
 DEFs and views byte for byte, and its GDS but for the dates.
+
+Excerpts of the five reports of that run (worst setup at slow and hold at fast in
+each mode, coverage, mutants, power and IR drop)::
+
+    tga_port: PASS
+      setup/func/slow_1p08V_125C: 0.80695 ns, u_rx_counters.u_ram.u_macro/A_DOUT[1] to u_rx_counters.s2_base[1]$_DFFE_PP_/D
+      hold/func/fast_1p32V_m40C: 0.099088 ns, u_rx_counters.w1_data[2]$_DFF_P_/Q to u_rx_counters.u_ram.u_macro/B_DIN[2]
+      setup/shift/slow_1p08V_125C: 28.355 ns, scan_in[0] to u_rx_counters.w2_data[2]$_DFF_P_/SCD
+      hold/shift/fast_1p32V_m40C: 0.099055 ns, u_rx_counters.w1_data[2]$_DFF_P_/Q to u_rx_counters.u_ram.u_macro/B_DIN[2]
+      coverage: lines 100.00%, branches 97.66%; mutants: all 86.7%, control 85.0%
+      power on the workload 15.16 mW; static IR drop 0.039%
+    tga_top: PASS
+      setup/func/slow_1p08V_125C: 0.67522 ns, u_csr.sel_index[0]$_DFFE_PP0P_/Q to u_bridge.rdata_hold[20]$_DFFE_PP_/D
+      hold/func/fast_1p32V_m40C: 0.069848 ns, u_trial_ctrl.g_slice[2].u_slice.last_sent[29]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[1].u_slice.fill_phase[1]$_DFF_PP0_/SCD
+      setup/shift/slow_1p08V_125C: 19.086 ns, u_bridge.request_addr[2]$_DFFE_PP_/Q to scan_lockup_1/D
+      hold/shift/fast_1p32V_m40C: 0.069851 ns, u_trial_ctrl.g_slice[2].u_slice.last_sent[29]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[1].u_slice.fill_phase[1]$_DFF_PP0_/SCD
+      coverage: lines 99.75%, branches 98.20%; mutants: all 96.7%, control 95.0%
+      power on the workload 70.77 mW; static IR drop 0.423%
+    tga_top-eco1: PASS
+      setup/func/slow_1p08V_125C: 0.4264 ns, u_csr.state[0]$_DFFE_PP0P_/Q to u_bridge.rdata_hold[25]$_DFFE_PP_/D
+      hold/func/fast_1p32V_m40C: 0.055316 ns, u_trial_ctrl.g_slice[2].u_slice.last_good[22]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[2].u_slice.run_remaining[30]$_DFF_PP0_/SCD
+      setup/shift/slow_1p08V_125C: 19.093 ns, u_bridge.request_addr[2]$_DFFE_PP_/Q to scan_lockup_1/D
+      hold/shift/fast_1p32V_m40C: 0.055296 ns, u_trial_ctrl.g_slice[2].u_slice.last_good[22]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[2].u_slice.run_remaining[30]$_DFF_PP0_/SCD
+      coverage: lines 99.75%, branches 98.20%; mutants: all 96.7%, control 95.0%
+      power on the workload 70.90 mW; static IR drop 0.428%
+    tga_port-grade150: PASS
+      setup/func/slow_1p08V_125C: 1.0063 ns, u_tx_counters.u_ram.u_macro/A_DOUT[24] to u_tx_counters.rd_data[24]$_DFFE_PP0P_/D
+      hold/func/fast_1p32V_m40C: 0.12313 ns, u_tx_counters.w1_data[21]$_DFF_P_/Q to u_tx_counters.u_ram.u_macro/B_DIN[21]
+      setup/shift/slow_1p08V_125C: 28.11 ns, scan_in[0] to u_rx_counters.rd_data[0]$_DFFE_PP0P_/SCD
+      hold/shift/fast_1p32V_m40C: 0.12316 ns, u_tx_counters.w1_data[21]$_DFF_P_/Q to u_tx_counters.u_ram.u_macro/B_DIN[21]
+      coverage: lines 100.00%, branches 97.66%; mutants: all 86.7%, control 85.0%
+      power on the workload 16.53 mW; static IR drop 0.047%
+    tga_top-grade150: PASS
+      setup/func/slow_1p08V_125C: 0.35436 ns, u_trial_ctrl.g_slice[0].u_slice.drain_remaining[0]$_DFF_PP0_/Q to u_trial_ctrl.u_totals_gate.u_cell/GATE
+      hold/func/fast_1p32V_m40C: 0.12405 ns, u_trial_ctrl.g_slice[0].u_slice.cal_wr_data[2]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[0].u_slice.fill_slot[0]$_DFF_PP0_/SCD
+      setup/shift/slow_1p08V_125C: 19.105 ns, u_bridge.request_wdata[0]$_DFFE_PP_/Q to scan_lockup_1/D
+      hold/shift/fast_1p32V_m40C: 0.12404 ns, u_trial_ctrl.g_slice[0].u_slice.cal_wr_data[2]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[0].u_slice.fill_slot[0]$_DFF_PP0_/SCD
+      coverage: lines 99.75%, branches 98.20%; mutants: all 96.7%, control 95.0%
+      power on the workload 77.56 mW; static IR drop 0.489%
+
+Every project check of ``make signoff`` passed on the release, ECO and grade
+builds, among them the testbench-period check on the release and grade
+sources, flat timing on the grade (setup +0.306 ns, hold +0.113 ns), the
+zero-delay trace of the grade against its sky130 reference (53,704 cycles),
+and the grade's trace with extracted delays, identical at both corners::
+
+    trace-sdf: slow trace: PASS: 53702 cycles identical at every port
+    trace-sdf: fast trace: PASS: 53702 cycles identical at every port
+
+The capture hold between ``pclk`` and ``clk`` flops of the grade top is
+-1.647 ns at slow and -0.730 ns at fast at the request synchronizer, as stated
+in the integration notes for release 1.1 (-1.377 / -0.630 ns there). The
+whole target took 118 minutes.
+
+``signoff run --release`` then ran on both grade configurations of the same
+build (``--out build/signoff-release/NAME``), the partition first, with the
+record check comparing against the committed runs/signoff.csv::
+
+    SIGNOFF PASS tga_port-grade150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tga_top-grade150: 32 passed; not applicable: rebuilt, faults
+
+Not run for this release: ``make checks-fails`` (each bad case was seen to
+fail when its check was written, and the testbench-period check's twin on
+this tree), and the release and ECO hand-offs, whose builds are unchanged.

@@ -94,7 +94,8 @@ Closed:
 
 Open:
 
-- The CSR read path of the grade top (+0.354 ns) still runs through a `buf_1`
+- The CSR read path of the grade top (+0.432 ns; the top's worst path, +0.354
+  ns, is a clock gate's enable) still runs through a `buf_1`
   on 62 fF and an `inv_1`, which no margin of the repair on extracted wires
   removed.
 - The testbench's own limits: the release 1.1 verdict sweep needs the number
