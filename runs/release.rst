@@ -590,6 +590,5 @@ record check comparing against the committed runs/signoff.csv::
     SIGNOFF PASS tga_port-grade150: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS tga_top-grade150: 32 passed; not applicable: rebuilt, faults
 
-Not run for this release: ``make checks-fails`` (each bad case was seen to
-fail when its check was written, and the testbench-period check's twin on
-this tree), and the release and ECO hand-offs, whose builds are unchanged.
+Not run for this release: the release and ECO hand-offs, whose builds are
+unchanged.
