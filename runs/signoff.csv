@@ -27,6 +27,20 @@ tga_port-grade150,setup_slack_ns,1.00629
 tga_port-grade150,synth_cells,12625
 tga_port-grade150,timed_endpoints,17096
 tga_port-grade150,wire_length_um,1.01748e+06
+tga_port-spares,bench_rate_update_cycles,9
+tga_port-spares,bench_throughput_pct,100
+tga_port-spares,cell_area_um2,388169
+tga_port-spares,core_area_um2,1.06874e+06
+tga_port-spares,die_area_um2,1.11534e+06
+tga_port-spares,excepted_endpoints,0
+tga_port-spares,exceptions,4
+tga_port-spares,hold_slack_ns,0.115757
+tga_port-spares,period_ns,7.5
+tga_port-spares,power_mw,15.231
+tga_port-spares,setup_slack_ns,0.835202
+tga_port-spares,synth_cells,12604
+tga_port-spares,timed_endpoints,17096
+tga_port-spares,wire_length_um,989046
 tga_top,bench_rate_update_cycles,9
 tga_top,bench_throughput_pct,100
 tga_top,cell_area_um2,405317
@@ -72,3 +86,18 @@ tga_top-grade150,setup_slack_ns,0.354358
 tga_top-grade150,synth_cells,14926
 tga_top-grade150,timed_endpoints,22218
 tga_top-grade150,wire_length_um,2.23335e+06
+tga_top-spares,bench_rate_update_cycles,9
+tga_top-spares,bench_throughput_pct,100
+tga_top-spares,cell_area_um2,418185
+tga_top-spares,core_area_um2,6.55542e+06
+tga_top-spares,die_area_um2,6.70348e+06
+tga_top-spares,excepted_endpoints,185
+tga_top-spares,exceptions,11
+tga_top-spares,hold_slack_ns,0.110344
+tga_top-spares,max_delays_ns,7.5
+tga_top-spares,period_ns,7.5
+tga_top-spares,power_mw,71.57
+tga_top-spares,setup_slack_ns,0.589188
+tga_top-spares,synth_cells,14834
+tga_top-spares,timed_endpoints,22216
+tga_top-spares,wire_length_um,2.15589e+06

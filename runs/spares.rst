@@ -51,7 +51,8 @@ Sign-off of the spares build
 ----------------------------
 
 ``signoff run --record`` on a clean clone of the development branch (commit
-1d2b673, whose spares build equals that of main), the partition first:
+1d2b673, whose spares build equals that of main), the partition first, then
+the top:
 
 .. list-table::
    :header-rows: 1
@@ -59,27 +60,72 @@ Sign-off of the spares build
    * - Figure
      - ``tga_port-spares``
      - release 1.1 partition
+     - ``tga_top-spares``
+     - release 1.1 top (ECO)
    * - Verdict
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS
-   * - Setup, func, slow / hold, func, fast
-     - +0.835 / +0.116 ns
-     - +0.807 / +0.099 ns
-   * - Placed cells, cell area
-     - 18,140, 388,170 um2
-     - 17,595, 380,755 um2
-   * - Power on the workload / static IR drop
-     - 15.23 mW / 0.040%
-     - 15.16 mW / 0.039%
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS
+   * - Setup, func, slow
+     - +0.835 ns
+     - +0.807 ns
+     - +0.589 ns
+     - +0.426 ns
+   * - Hold, func, fast
+     - +0.116 ns
+     - +0.099 ns
+     - +0.110 ns
+     - +0.055 ns
+   * - Placed cells
+     - 18,140
+     - 17,595
+     - 23,440
+     - 22,987
+   * - Cell area
+     - 388,170 um2 (+1.9%)
+     - 380,755 um2
+     - 418,200 um2 (+1.7%)
+     - 411,005 um2
+   * - Power on the workload
+     - 15.23 mW
+     - 15.16 mW
+     - 71.57 mW
+     - 70.90 mW
+   * - Static IR drop
+     - 0.040%
+     - 0.039%
+     - 0.451%
+     - 0.428%
    * - Coverage, lines / branches; mutants, all / control
      - 100% / 97.66%; 86.7% / 85%
      - the same
+     - 99.75% / 98.20%; 96.7% / 95%
+     - the same
 
-The top's run had not ended when this record was written (see Not run). On
-the development build of the same plan, a partial run (``--only size, equiv,
-structure, crossings, placement, electrical, slack, clocks, constrained,
-frozen``) of the top passed every check it ran, with the spares in the
-netlist.
+The rebuild wins back 0.163 ns of the 0.249 ns of setup that the release 1.1
+ECO lost against release 1.0 (+0.675 ns), and its worst path is no longer the
+CSR read but the template loader's write data to the slices
+(``u_trial_ctrl.u_loader.step[0]`` to ``tpl_wr_data[10]``). The spares cost
+0.6 mW and 0.023 points of IR drop at the top. Excerpts of both reports::
+
+    tga_top-spares: PASS
+      setup/func/slow_1p08V_125C: 0.58919 ns, u_trial_ctrl.u_loader.step[0]$_DFFE_PP0P_/Q to u_trial_ctrl.g_slice[0].u_slice.tpl_wr_data[10]$_DFF_P_/D
+      hold/func/fast_1p32V_m40C: 0.11034 ns, u_trial_ctrl.g_slice[3].u_slice.threshold[16]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[0].u_slice.last_good[9]$_DFF_PP0_/SCD
+      setup/shift/slow_1p08V_125C: 19.218 ns, u_bridge.prdata[26]$_DFFE_PP0P_/Q to scan_lockup_1/D
+      hold/shift/fast_1p32V_m40C: 0.11035 ns, u_trial_ctrl.g_slice[3].u_slice.threshold[16]$_DFF_PP0_/Q to u_trial_ctrl.g_slice[0].u_slice.last_good[9]$_DFF_PP0_/SCD
+      coverage: lines 99.75%, branches 98.20%; mutants: all 96.7%, control 95.0%
+      power on the workload 71.57 mW; static IR drop 0.451%
+    tga_port-spares: PASS
+      setup/func/slow_1p08V_125C: 0.8352 ns, u_rx_counters.u_ram.u_macro/A_DOUT[6] to u_rx_counters.rd_data[6]$_DFFE_PP0P_/D
+      hold/func/fast_1p32V_m40C: 0.11576 ns, u_tx_counters.queue_addr[0][4]$_DFFE_PP_/Q to u_tx_counters.u_ram.u_macro/A_ADDR[4]
+      setup/shift/slow_1p08V_125C: 28.506 ns, scan_in[0] to u_rx_counters.w2_data[2]$_DFF_P_/SCD
+      hold/shift/fast_1p32V_m40C: 0.11578 ns, u_tx_counters.queue_addr[0][4]$_DFFE_PP_/Q to u_tx_counters.u_ram.u_macro/A_ADDR[4]
+      coverage: lines 100.00%, branches 97.66%; mutants: all 86.7%, control 85.0%
+      power on the workload 15.23 mW; static IR drop 0.040%
+
+``signoff run --release`` on both configurations of the same build is in the
+last section.
 
 The metal ECO
 -------------
@@ -169,8 +215,10 @@ description, Verdict registers of release 1.3.1).
 Not run
 -------
 
-- The whole sign-off of ``tga_top-spares`` had not ended, and neither level
-  has run with ``--release``. The hand-off views of 1.3 were not made.
+- The hand-off views of 1.3 and the project's checks on the spares build
+  (``make spares-checks``) were not run. The spares build's sign-off is of a
+  development commit, and stands for release 1.3 only if the ECO needs no
+  change to the spare plan.
 - The ECO has not met timing, so ``tga_top-eco2`` was not rehearsed with the
   proposal in a copy of the lock. The masks that change were not listed.
 - The review of the testbench proposal by a reviewer with no part in it, and
