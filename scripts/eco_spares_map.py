@@ -6,7 +6,7 @@ Usage: eco_spares_map.py PATCH_NETLIST PORTS ROUTED_DEF OUT_TCL OUT_REPORT
 The patch netlist holds only spare gate types; a pin on 1'b0 stays on its spare's tie. Each gate gets a place: the mean of the
 places of what it connects to, the routed cells for its ports and the other gates for its
 own nets, settled over a number of rounds. The gates are then taken in order of their
-ports' pull, and each takes the nearest free spare of its type, or an inverter or buffer
+nets' weight and their ports' pull, and each takes the nearest free spare of its type, or an inverter or buffer
 of higher drive. The Tcl file lists every spare with its new connections; the report
 gives every gate, its spare and the distance.
 """
@@ -113,13 +113,20 @@ def main():
         anchors[port] = places[instance]
 
     # Gates behind a released next-state net lengthen a path that was timed without them,
-    # so their nets count five times.
+    # so the nets from such a net forward to the patch's outputs count five times.
     weight = collections.defaultdict(lambda: 1.0)
-    for name, (master, connections) in gates.items():
-        if any(net in ports and ports[net][0] == "pin" for net in connections.values()):
-            for net in connections.values():
-                if net != CONSTANT:
-                    weight[net] = 5.0
+    critical = {net for net, (kind, _, _) in ports.items() if kind == "pin"}
+    grown = True
+    while grown:
+        grown = False
+        for name, (master, connections) in gates.items():
+            inputs = [net for pin, net in connections.items() if pin not in OUTPUT_PINS]
+            outputs = [net for pin, net in connections.items() if pin in OUTPUT_PINS]
+            if any(net in critical for net in inputs) and not all(net in critical for net in outputs):
+                critical.update(outputs)
+                grown = True
+    for net in critical:
+        weight[net] = 5.0
 
     # PLACES OF THE GATES
     loads = collections.defaultdict(list)
@@ -149,7 +156,10 @@ def main():
     for name, master in masters.items():
         if name.startswith("spare_") and not re.search(r"_(lo\d+|hi)$", name):
             free[master].append(name)
-    order = sorted(gates, key=lambda name: (-sum(net in anchors for net in gates[name][1].values()), name))
+    # Gates on weighted nets choose first, so that the spares nearest a tight path go to
+    # its gates rather than to gates with more fixed pins and time to spare.
+    order = sorted(gates, key=lambda name: (-max(weight[net] for net in gates[name][1].values()),
+                                            -sum(net in anchors for net in gates[name][1].values()), name))
     chosen = {}
     rows = []
     for name in order:
