@@ -77,18 +77,27 @@ inv("write_n", "write")
 nor("global_write", "access_n", "write_n")
 nor("global_read", "access_n", "write")
 
+# OFFSET BITS
+# The released offset registers drive 7, 8 and 6 inputs, against the library's 8, so the
+# patch reads bits 0 and 2 through a buffer of its own, and bit 1 from the inverter that
+# it already drives.
+wire("offset0", "offset1", "offset2")
+gate("sg13g2_buf_2", A="offset[0]", X="offset0")
+gate("sg13g2_buf_2", A="offset[2]", X="offset2")
+inv("offset1", "offset1_n")
+
 # WRITES OF THE PAIR
 # 0x10 clears and 0x14 loads, each with its full offset.
 wire("upper_zero", "middle_zero", "rest_n", "offset2_n", "pair_offset", "pair_write_n", "offset0_n",
      "clear_verdicts", "load_enables", "clear_verdicts_buffered", "load_enables_buffered")
 nor("upper_zero", "offset[5]", "offset[4]")
-nor("middle_zero", "offset[3]", "offset[1]")
+nor("middle_zero", "offset[3]", "offset1")
 nand("rest_n", "upper_zero", "middle_zero")
-inv("offset2_n", "offset[2]")
+inv("offset2_n", "offset2")
 nor("pair_offset", "rest_n", "offset2_n")
 nand("pair_write_n", "global_write", "pair_offset")
-inv("offset0_n", "offset[0]")
-nor("clear_verdicts", "pair_write_n", "offset[0]")
+inv("offset0_n", "offset0")
+nor("clear_verdicts", "pair_write_n", "offset0")
 nor("load_enables", "pair_write_n", "offset0_n")
 gate("sg13g2_buf_4", A="clear_verdicts", X="clear_verdicts_buffered")
 gate("sg13g2_buf_4", A="load_enables", X="load_enables_buffered")
@@ -116,13 +125,17 @@ for bit in range(8, 16):
 # bits 15:8 read 0. Elsewhere the released next state stands.
 wire("pair_read_n", "pair_read", "pair_enable", "pair_status", "global_read_n", "read_low", "irq_offset",
      "irq_read_n", "select_new")
-nand("pair_read_n", "global_read", "offset[2]")
+nand("pair_read_n", "global_read", "offset2")
 inv("pair_read", "pair_read_n")
+# Fifteen masked bits read it, so two buffers share them out.
+wire("pair_read_n_low", "pair_read_n_high")
+gate("sg13g2_buf_4", A="pair_read_n", X="pair_read_n_low")
+gate("sg13g2_buf_4", A="pair_read_n", X="pair_read_n_high")
 nor("pair_enable", "pair_read_n", "offset0_n")
-nor("pair_status", "pair_read_n", "offset[0]")
+nor("pair_status", "pair_read_n", "offset0")
 inv("global_read_n", "global_read")
-nor("read_low", "offset[2]", "global_read_n")
-gate("sg13g2_xor2_1", A="offset[1]", B="offset[0]", X="irq_offset")
+nor("read_low", "offset2", "global_read_n")
+gate("sg13g2_xor2_1", A="offset1", B="offset0", X="irq_offset")
 nand("irq_read_n", "read_low", "irq_offset")
 nand("select_new", "pair_read_n", "irq_read_n")
 for bit in range(8, 16):
@@ -136,11 +149,11 @@ for index, old in enumerate(masked):
     new = old.replace("_d[", "_next[")
     name = "kept" + old.replace("rdata_", "").replace("_d[", "").replace("[", "").replace("]", "")
     wire(name)
-    nand(name, old, "pair_read_n", style=1 + index % 2)
+    nand(name, old, "pair_read_n_low" if index < 8 else "pair_read_n_high", style=1 + index % 2)
     inv(new, name)
 
 ports = [("input", "[15:3]", "addr"), ("input", "", "start"), ("input", "", "write"), ("input", "[15:8]", "wdata"),
-         ("input", "[5:0]", "offset"), ("input", "[1:0]", "state"), ("input", "", "sel_global"),
+         ("input", "[5:0]", "offset"), ("input", "", "offset1_n"), ("input", "[1:0]", "state"), ("input", "", "sel_global"),
          ("input", "", "decode_error"), ("input", "[15:8]", "status"), ("input", "[15:8]", "enable"),
          ("input", "[3:0]", "verdict_ready"), ("input", "", "verdict_pass"), ("input", "", "sel_global_d"),
          ("input", "", "decode_error_d"), ("input", "[18:0]", "rdata_d"), ("input", "[3:0]", "rdata_id_d"),

@@ -39,6 +39,17 @@ proc target_net {spec} {
         q - pin {
             set net [[find_iterm $target $pin] getNet]
         }
+        qn {
+            # The complement of a register's output, taken from an inverter that it drives.
+            set net NULL
+            foreach iterm [[[find_iterm $target Q] getNet] getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[string match sg13g2_inv_* [$master getName]] && [$iterm isInputSignal]} {
+                    set net [[[$iterm getInst] findITerm Y] getNet]
+                    break
+                }
+            }
+        }
         net {
             set net [$block findNet $target]
         }
@@ -111,6 +122,27 @@ foreach entry $plan {
     }
 }
 puts "eco2: [llength $plan] spares used, $cut tie connections cut, [llength $new_nets] new nets"
+
+# FANOUT
+# The library allows 8 inputs on a net; released nets that the patch also reads must keep
+# to it.
+set over 0
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    set inputs 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    if {$inputs > 8 && ![string match spare_*_lo*_net $name] && ![string match spare_*_hi_net $name]} {
+        puts "eco2: net $name drives $inputs inputs, above the library's 8"
+        incr over
+    }
+}
+if {$over} {
+    error "eco2: $over nets above the library's fanout"
+}
 
 # ROUTING
 # Only the touched nets are routed again.

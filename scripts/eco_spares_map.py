@@ -59,8 +59,8 @@ def read_ports(path):
         if not words or words[0].startswith("#"):
             continue
         port, kind, target = words[0], words[1], words[2]
-        pin = words[3] if len(words) > 3 else "Q" if kind == "q" else ""
-        if kind not in ("q", "net", "pin", "drive"):
+        pin = words[3] if len(words) > 3 else "Q" if kind in ("q", "qn") else ""
+        if kind not in ("q", "qn", "net", "pin", "drive"):
             fail(f"unknown kind {kind} in {path}: {line.strip()}")
         match = re.match(r"(\w+)\[(\d+):(\d+)\]$", port)
         if match:
