@@ -590,5 +590,6 @@ record check comparing against the committed runs/signoff.csv::
     SIGNOFF PASS tga_port-grade150: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS tga_top-grade150: 32 passed; not applicable: rebuilt, faults
 
-Not run for this release: the release and ECO hand-offs, whose builds are
-unchanged.
+``make checks-fails`` on the same build rejected every one of its twelve bad
+cases, the testbench-period check's twin among them. Not run for this release:
+the release and ECO hand-offs, whose builds are unchanged.
