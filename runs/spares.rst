@@ -174,9 +174,19 @@ extracted wires at the slow corner:
      - 156
      - 112 / 435 um
      - -0.155 ns, 2 endpoints
+   * - The same, the weight carried forward to the patch's outputs, and the
+       weighted gates choosing first
+     - 156
+     - 98 / 515 um
+     - +0.174 ns
+   * - The same, offset bits read through the patch's own buffers or an
+       existing inverter, the pair read select buffered
+     - 161
+     - 84 / 515 um
+     - +0.367 ns
 
 Every trial routed with no violation, cut 297 to 303 tie connections and
-changed no cell. On the last one, sign-off checks in a development
+changed no cell. On the fourth, sign-off checks in a development
 configuration (``tga_top-eco2``, ``--only equiv, frozen, structure, slack``)
 gave:
 
@@ -192,7 +202,28 @@ gave:
 
 Two variants of the map were tried and not kept: weighting those nets ten
 times gave -0.306 ns, and placing a gate by the driver of a released net
-rather than by its register gave -0.215 ns.
+rather than by its register gave -0.215 ns. The cause was in the order of the
+map. A gate took its spare by its count of fixed pins, so the enable
+multiplexers (three fixed pins, with time to spare) took the multiplexers
+nearest the bridge before the read data multiplexers (two fixed pins, on the
+tightest paths), and the second gate of each masked read data bit was not
+weighted at all. With the weight carried from each released next-state net
+forward to the patch's outputs, and the weighted gates choosing first, the
+flow's setup rose to +0.174 ns.
+
+Sign-off's ``electrical`` check then failed on fanout: the pair read select
+drove 19 inputs, and the patch raised the offset registers' outputs to 11, 10
+and 9 inputs, against the library's 8 (they drove 7, 8 and 6 before). The ECO
+stage now fails when a touched net drives more than 8 inputs, and it failed so
+on that patch. The patch reads offset bits 0 and 2 through buffers of its own
+and bit 1 from an inverter that the register already drives (port kind
+``qn``), and two buffers share out the pair read select. On that build the
+development configuration ran ``--only equiv, rtl, frozen, structure, slack,
+electrical, clocks, constrained, crossings, routing, antenna, placement,
+corners, parasitics, sdc, exceptions``, and all sixteen checks passed: 161
+spares used, 0 cells added, moved or removed, equivalence and the RTL check
+proved against release 1.3.1's RTL, and setup and hold met in both modes at
+every corner.
 
 Testbench proposal
 ------------------
@@ -219,7 +250,9 @@ Not run
   (``make spares-checks``) were not run. The spares build's sign-off is of a
   development commit, and stands for release 1.3 only if the ECO needs no
   change to the spare plan.
-- The ECO has not met timing, so ``tga_top-eco2`` was not rehearsed with the
-  proposal in a copy of the lock. The masks that change were not listed.
+- ``tga_top-eco2`` was not rehearsed in full with the proposal in a copy of
+  the lock (the testbench, coverage, mutants, gate-level runs, power, IR drop,
+  DRC and LVS were not run on the ECO), and the masks that change were not
+  listed. Its sign-off timing figures were not recorded.
 - The review of the testbench proposal by a reviewer with no part in it, and
   the new cases on the 1.3 netlist and the ECO's netlist, were not run.

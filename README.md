@@ -142,10 +142,11 @@ in metal alone on the routed 1.3 top. Neither is signed off. What stands
   Verdict registers of release 1.3.1), read by a reviewer with no part in
   it before the RTL patch (cases V1 to V5 in doc/design_review.rst), and the
   patch `eco2/rtl.patch`.
-- The metal ECO stage `make eco2-gds`: no cell added, moved or removed, the
-  routed netlist proved equal to the patched RTL's synthesis, but setup at the
-  slow corner still misses by 0.088 ns on one read data bit in sign-off's
-  timing, so `tga_top-eco2` is not rehearsed.
+- The metal ECO stage `make eco2-gds`: 161 spares used, no cell added,
+  moved or removed. On the development build, sixteen of sign-off's checks
+  passed (equivalence and RTL against the patched source, base layers kept,
+  electrical, timing in both modes at every corner, routing); the full
+  rehearsal of `tga_top-eco2` with the proposed testbench was not run.
 - The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`): every
   run but one passes on release 1.3.1, and the new cases fail on release 1.1.
   The run `release_probe` fails, a listed miss: a short core reset inside the
