@@ -124,8 +124,12 @@ CSR read but the template loader's write data to the slices
       coverage: lines 100.00%, branches 97.66%; mutants: all 86.7%, control 85.0%
       power on the workload 15.23 mW; static IR drop 0.040%
 
-``signoff run --release`` on both configurations of the same build is in the
-last section.
+``signoff run --release`` then ran on both configurations of the same build,
+side by side once the partition's whole run had passed, with the record check
+comparing against the figures just recorded::
+
+    SIGNOFF PASS tga_port-spares: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tga_top-spares: 32 passed; not applicable: rebuilt, faults
 
 The metal ECO
 -------------

@@ -132,8 +132,8 @@ in metal alone on the routed 1.3 top. Neither is signed off. What stands
   committed lists, `make spares-gds`, and `make check-spares`, which counts
   the spares against the plan and rejects a missing or connected one.
 - Sign-off configurations `tga_port-spares` and `tga_top-spares` on the
-  locked 133 MHz limits, both SIGNOFF PASS on a clean build of development
-  commit 1d2b673, whose spares build main's commits give too: setup +0.835 /
+  locked 133 MHz limits, both SIGNOFF PASS, `--release` included, on a clean
+  build of development commit 1d2b673, whose spares build main's commits give too: setup +0.835 /
   +0.589 ns, hold +0.116 / +0.110 ns, cell area +1.9% / +1.7% on release 1.1,
   power 15.23 / 71.57 mW, IR drop 0.040% / 0.451%. The rebuild wins back
   0.163 ns of the 0.249 ns of setup that the release 1.1 ECO lost. It is not
