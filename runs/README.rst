@@ -450,3 +450,25 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 380,755, 405,317, 411,005, 378,273, 410,463
      - 17,595, 22,561, 22,987, 17,383, 22,710
+   * - spares.rst
+     - ``tga_port-spares``, ``tga_top-spares``, revised spare plan
+     - 1d2b673 (development), clean build
+     - whole sign-off and ``--release``, PASS at both
+     - +0.835, +0.589
+     - 0
+     - +0.116, +0.110
+     - 0
+     - 0
+     - 388,170, 418,200
+     - 18,140, 23,440
+   * - spares.rst
+     - ``tga_top-eco2``, metal ECO with 161 spares, development build
+     - bfa0ed6
+     - ECO stage and final timing; sixteen sign-off checks, PASS
+     - +0.367 (flow)
+     - 0
+     - +0.368 (slow, flow)
+     - 0
+     - 0 (router)
+     - no cell changed
+     - 0 added, 0 moved
