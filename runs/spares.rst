@@ -229,6 +229,46 @@ spares used, 0 cells added, moved or removed, equivalence and the RTL check
 proved against release 1.3.1's RTL, and setup and hold met in both modes at
 every corner.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3 top
+     - ECO of release 1.3.1, development build
+   * - Setup, func, slow
+     - +0.589 ns
+     - +0.409 ns, ``u_csr.offset[0]`` to ``u_bridge.rdata_hold[22]``
+   * - Hold, func, fast
+     - +0.110 ns
+     - +0.110 ns
+   * - Setup, shift, slow / hold, shift, fast
+     - +19.22 / +0.110 ns
+     - +19.22 / +0.110 ns
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - Nets routed again (sign-off's count)
+     -
+     - 427
+
+runs/eco2_map.txt lists each of the 161 gates with its spare and the distance
+between them (median 84 um, largest 515 um), and
+doc/tga_top_eco2_change.png shows the changed wires and the used spares
+(``make eco2-picture``).
+
+The change is made in these masks, from a comparison of every net's routing in
+the two DEFs (428 nets differ): Metal1 to Metal5, Via1 to Via4, TopMetal1 and
+TopVia1. TopMetal2 and TopVia2 are unchanged, which sign-off's ``frozen``
+check confirms. Metal1 and Via1 are needed at every spare's pins and cut
+ties, and Metal2 and Metal3 carry the new nets. Metal4 and Metal5 change
+because the stage routes each touched net again in full, and the released
+nets that the patch reads or that lose a register pin were routed there.
+TopMetal1 and TopVia1 change on 5 such nets only (10 segments). Keeping the
+released wires of those nets and adding only the new branches would leave
+those masks, and probably Metal5, as they were; the stage does not do that
+yet. Barring TopMetal1 from the incremental routes by capacity was tried and
+made the router reroute 890 nets, TopMetal1 among them, so it was not kept.
+
 Testbench proposal
 ------------------
 
@@ -257,6 +297,6 @@ Not run
 - ``tga_top-eco2`` was not rehearsed in full with the proposal in a copy of
   the lock (the testbench, coverage, mutants, gate-level runs, power, IR drop,
   DRC and LVS were not run on the ECO), and the masks that change were not
-  listed. Its sign-off timing figures were not recorded.
+  reduced below the eleven above.
 - The review of the testbench proposal by a reviewer with no part in it, and
   the new cases on the 1.3 netlist and the ECO's netlist, were not run.
