@@ -5,7 +5,7 @@ ECO2 := $(BUILD)/tga_top-eco2
 ECO2_SOURCE := $(ECO2)/src
 ECO2_PATCHES := $(ECO_PATCHES) $(wildcard eco2/*.patch)
 
-.PHONY: eco2-source eco2-synth eco2-gds
+.PHONY: eco2-source eco2-synth eco2-gds eco2-picture
 
 eco2-source: $(ECO2_SOURCE)/applied
 
@@ -98,3 +98,10 @@ $(ECO2)/final.gds: $(ECO2)/final.def flow/merge_gds.py $(ECO2_SPARE_PORT)/final.
 	@grep -h '^gds:' $(ECO2)/final_gds.log
 
 eco2-gds: $(ECO2)/final.gds $(ECO2)/final.def $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO2)/final_$(mode)_$(corner).rpt))
+
+# PICTURE
+# The wires that the ECO changed and the spares that it used, on the top.
+eco2-picture: doc/tga_top_eco2_change.png
+doc/tga_top_eco2_change.png: $(ECO2)/final.def $(ECO2_BASE)/final.def $(ECO2)/spares.tcl scripts/eco2_picture.py
+	python3 scripts/eco2_picture.py $(ECO2_BASE)/final.def $(ECO2)/final.def $(ECO2)/spares.rpt $(ECO2)/change.svg
+	convert $(ECO2)/change.svg -colors 16 PNG8:$@
