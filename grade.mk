@@ -93,7 +93,8 @@ capture-hold-builds: top-gds top-route eco-gds grade-gds
 .PHONY: grade-handoff
 grade-handoff: grade-gds grade-sky130
 	$(GRADE_MAKE) CHECKS=$(GRADE_BUILD)/checks-handoff handoff
-ifeq ($(GRADE),133)
+# A spares build's own hand-off leaves the grade out.
+ifeq ($(GRADE)$(SPARES),133)
 handoff: grade-handoff
 endif
 
