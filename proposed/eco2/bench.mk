@@ -4,7 +4,7 @@
 # release 1.3.1. Every run must pass on release 1.3.1. On release 1.1 the runs that hold a
 # case of release 1.3.1 must fail, each with the messages listed below, and the others must
 # pass as they do with the locked bench.
-PROPOSED_ECO2 := $(BUILD)/proposed-eco2
+PROPOSED_ECO2 := $(BUILD)/proposed-eco2$(if $(filter 1,$(PROPOSED_ECO2_NETLISTS)),-netlists)
 PROPOSED_ECO2_PATCHES := proposed/eco2/model.patch proposed/eco2/tb.patch
 PROPOSED_ECO2_RUNS := proposed/eco2/plusargs.txt
 PROPOSED_ECO2_PERIOD_NS ?= 7.5
@@ -34,13 +34,23 @@ cp -r rtl tb constraints $(1)/
 @for patch in $(2); do \
     patch -p1 -s -N -d $(1) < $$patch || { echo "proposed-eco2: $$patch does not apply to $(1)"; exit 1; }; done
 @! find $(1) -name '*.rej' -o -name '*.orig' | grep .
-@printf '%s\n' $(IHP_MODELS) $(addprefix $(1)/,$(shell cat rtl/files.f rtl/kit/ihp/files.f)) \
+@printf '%s\n' $(IHP_MODELS) $(or $(3),$(addprefix $(1)/,$(shell cat rtl/files.f rtl/kit/ihp/files.f))) \
     $(addprefix $(1)/,$(PROPOSED_ECO2_BENCH)) > $(1).f
 endef
 
+# NETLISTS
+# With PROPOSED_ECO2_NETLISTS=1 the same runs take the routed netlists in place of the
+# RTL: the release 1.3 top, whose function is release 1.1's, and its metal ECO, each with
+# the release 1.3 partition. The 40 s that sign-off gives a run on the RTL do not apply.
+ifeq ($(PROPOSED_ECO2_NETLISTS),1)
+PROPOSED_ECO2_SECONDS := 600
+PROPOSED_ECO2_RELEASE11_DESIGN := $(SPARES_BUILD)/tga_port/final.v $(SPARES_BUILD)/tga_top/final.v
+PROPOSED_ECO2_RELEASE131_DESIGN := $(SPARES_BUILD)/tga_port/final.v $(ECO2)/final.v
+endif
+
 proposed-eco2-source:
-	$(call proposed_eco2_source,$(PROPOSED_ECO2)/release11,$(ECO_PATCHES) $(PROPOSED_ECO2_PATCHES))
-	$(call proposed_eco2_source,$(PROPOSED_ECO2)/release131,$(ECO2_PATCHES) $(PROPOSED_ECO2_PATCHES))
+	$(call proposed_eco2_source,$(PROPOSED_ECO2)/release11,$(ECO_PATCHES) $(PROPOSED_ECO2_PATCHES),$(PROPOSED_ECO2_RELEASE11_DESIGN))
+	$(call proposed_eco2_source,$(PROPOSED_ECO2)/release131,$(ECO2_PATCHES) $(PROPOSED_ECO2_PATCHES),$(PROPOSED_ECO2_RELEASE131_DESIGN))
 
 # RUNS
 # Each run is one simulator thread, PROPOSED_ECO2_JOBS runs at a time. A run's wall time is
