@@ -24,6 +24,19 @@ define PROPOSED_ECO2_RELEASE11_FAILS
 +test=release_probe release probe \(after reset\): older release
 endef
 
+# Release 1.3.1 misses the release probe against a core reset within the VERDICT_ENABLE read,
+# which stays in as a listed miss. That run must fail with exactly these error lines.
+define PROPOSED_ECO2_RELEASE131_MISSES
++test=release_probe release probe with a core reset 4 pclk cycles into it: VERDICT_ENABLE refused
++test=release_probe release probe with a core reset 5 pclk cycles into it: VERDICT_ENABLE refused
++test=release_probe release probe with a core reset 6 pclk cycles into it: VERDICT_ENABLE refused
+endef
+
+# BAD CASES
+# Each line of the list is a run and a sed expression that plants a fault in rtl/csr.sv of a copy
+# of release 1.3.1. The run must fail on that copy. An expression that changes nothing fails.
+PROPOSED_ECO2_BAD_CASES := proposed/eco2/bad_cases.txt
+
 .PHONY: proposed-eco2-source proposed-eco2-bench
 
 # $(call proposed_eco2_source,FOLDER,PATCHES) copies the tree to FOLDER and applies the
@@ -70,16 +83,43 @@ proposed-eco2-bench: proposed-eco2-source
 	        echo $$log.sh >> $(PROPOSED_ECO2)/jobs; \
 	    done; \
 	done
+	@rm -rf $(PROPOSED_ECO2)/bad; mkdir -p $(PROPOSED_ECO2)/bad; number=0; \
+	grep -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES) | while read -r run expression; do \
+	    number=$$((number + 1)); copy=$(PROPOSED_ECO2)/bad/$$number; \
+	    cp -r $(PROPOSED_ECO2)/release131 $$copy; \
+	    sed -i -e "$$expression" $$copy/rtl/csr.sv; \
+	    if cmp -s $(PROPOSED_ECO2)/release131/rtl/csr.sv $$copy/rtl/csr.sv; then \
+	        echo "proposed-eco2: bad case $$number changes nothing in csr.sv"; exit 1; fi; \
+	    sed 's#^$(PROPOSED_ECO2)/release131/#'$$copy'/#' $(PROPOSED_ECO2)/release131.f > $$copy.f; \
+	    grep -q "^$$copy/rtl/csr.sv$$" $$copy.f || { echo "proposed-eco2: $$copy.f misses the copy"; exit 1; }; \
+	    log=$$copy.log; \
+	    echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$$copy.f,tga_tb,1,$$run +period_ns=$(PROPOSED_ECO2_PERIOD_NS)) > $$log 2>&1" > $$log.sh; \
+	    echo "$$run" > $$log.run; \
+	    echo $$log.sh >> $(PROPOSED_ECO2)/jobs; \
+	done
 	@xargs -P $(PROPOSED_ECO2_JOBS) -n 1 sh < $(PROPOSED_ECO2)/jobs
 	$(file >$(PROPOSED_ECO2)/release11_fails,$(PROPOSED_ECO2_RELEASE11_FAILS))
+	$(file >$(PROPOSED_ECO2)/release131_misses,$(PROPOSED_ECO2_RELEASE131_MISSES))
 	@failed=0; \
 	grep -v '^ *$$' $(PROPOSED_ECO2_RUNS) > $(PROPOSED_ECO2)/runs; \
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	    log=$(PROPOSED_ECO2)/release131-logs/$$name.log; \
 	    seconds=$$(awk 'NR == 1 { start = $$1 } NR == 2 { printf "%.1f", $$1 - start }' $$log.time 2>/dev/null); \
-	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && \
-	        awk -v s="$$seconds" -v limit=$(PROPOSED_ECO2_SECONDS) 'BEGIN { exit !(s != "" && s + 0 <= limit) }'; then \
+	    missed=$$(awk -v run="$$run" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(PROPOSED_ECO2)/release131_misses); \
+	    in_time=$$(awk -v s="$$seconds" -v limit=$(PROPOSED_ECO2_SECONDS) 'BEGIN { print (s != "" && s + 0 <= limit) }'); \
+	    if [ -n "$$missed" ]; then \
+	        listed=$$(printf '%s\n' "$$missed" | wc -l); \
+	        found=$$(printf '%s\n' "$$missed" | while read -r pattern; do grep -q -E -- "$$pattern" $$log && echo "$$pattern"; done | wc -l); \
+	        errors=$$(grep -c '^ERROR' $$log); \
+	        if [ "$$in_time" = 1 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && \
+	            [ "$$found" -eq "$$listed" ] && [ "$$errors" -eq "$$listed" ]; then \
+	            echo "release 1.3.1 $$run: listed miss in $$seconds s, the $$listed listed error lines and no other"; \
+	        else \
+	            echo "release 1.3.1 $$run: FAIL in $$seconds s: $$found of $$listed listed misses found, $$errors error lines ($$log)"; \
+	            grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
+	        fi; \
+	    elif grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && [ "$$in_time" = 1 ]; then \
 	        echo "release 1.3.1 $$run: pass in $$seconds s ($$(grep -h -m 1 '^test ' $$log))"; \
 	    else \
 	        echo "release 1.3.1 $$run: FAIL in $$seconds s (exit $$(cat $$log.status 2>/dev/null), $$log)"; \
@@ -112,5 +152,15 @@ proposed-eco2-bench: proposed-eco2-source
 	        fi; \
 	    fi; \
 	done < $(PROPOSED_ECO2)/runs; \
+	bad=0; for log in $(PROPOSED_ECO2)/bad/*.log; do \
+	    bad=$$((bad + 1)); \
+	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	        echo "bad case $$log ($$(cat $$log.run)): rejected, $$(grep -h -m 1 '^ERROR' $$log | cut -c1-200)"; \
+	    else \
+	        echo "bad case $$log ($$(cat $$log.run)): FAIL: the bench passed a planted fault"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$bad -ne $$(grep -c -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES)) ]; then \
+	    echo "proposed-eco2: $$bad bad case logs, not one for each line of $(PROPOSED_ECO2_BAD_CASES)"; failed=1; fi; \
 	if [ $$failed -eq 0 ]; then echo "proposed-eco2-bench: PASS"; else echo "proposed-eco2-bench: FAIL"; fi; \
 	exit $$failed
