@@ -57,6 +57,8 @@ endef
 # the release 1.3 partition. The 40 s that sign-off gives a run on the RTL do not apply.
 ifeq ($(PROPOSED_ECO2_NETLISTS),1)
 PROPOSED_ECO2_SECONDS := 600
+# The planted faults are in the RTL, which these runs do not read.
+PROPOSED_ECO2_BAD_CASES := /dev/null
 PROPOSED_ECO2_RELEASE11_DESIGN := $(SPARES_BUILD)/tga_port/final.v $(SPARES_BUILD)/tga_top/final.v
 PROPOSED_ECO2_RELEASE131_DESIGN := $(SPARES_BUILD)/tga_port/final.v $(ECO2)/final.v
 endif
@@ -153,6 +155,7 @@ proposed-eco2-bench: proposed-eco2-source
 	    fi; \
 	done < $(PROPOSED_ECO2)/runs; \
 	bad=0; for log in $(PROPOSED_ECO2)/bad/*.log; do \
+	    [ -e $$log ] || continue; \
 	    bad=$$((bad + 1)); \
 	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
 	        echo "bad case $$log ($$(cat $$log.run)): rejected, $$(grep -h -m 1 '^ERROR' $$log | cut -c1-200)"; \
