@@ -66,6 +66,7 @@ ECO2_PATCH := eco2/patch.v
 
 # MAP TO SPARES
 $(ECO2)/spares.tcl: $(ECO2_PATCH) eco2/ports.txt $(ECO2_BASE)/final.def scripts/eco_spares_map.py
+	@mkdir -p $(@D)
 	python3 scripts/eco_spares_map.py $(ECO2_PATCH) eco2/ports.txt $(ECO2_BASE)/final.def $@ $(ECO2)/spares.rpt \
 	    > $(ECO2)/spares.log || { cat $(ECO2)/spares.log; exit 1; }
 	@cat $(ECO2)/spares.log
