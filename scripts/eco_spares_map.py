@@ -198,7 +198,9 @@ def main():
         return (max(xs) - min(xs) + max(ys) - min(ys)) * weight[net]
 
     def cost(names, moved=None):
-        return sum(net_length(net, moved) for net in {net for name in names for net in gates[name][1].values() if net != CONSTANT})
+        # A sorted list, since the order of a set of names changes from run to run and the
+        # sum's rounding with it.
+        return sum(net_length(net, moved) for net in sorted({net for name in names for net in gates[name][1].values() if net != CONSTANT}))
 
     kind_of = {name: row[3] for name, row in zip([row[0] for row in rows], rows)}
     for _ in range(8):
