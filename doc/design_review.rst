@@ -550,3 +550,56 @@ answered in the interface text before the RTL patch.
      - The verdict bits keep positions 15:8 in the new pair, so the change is
        in the decode alone and software changes only the offsets.
      - the metal ECO's gate count (runs)
+
+Release 1.3.1: proposed testbench
+---------------------------------
+
+The testbench proposal of release 1.3.1 (``proposed/eco2``) was reviewed
+against the interface by a reviewer with no part in it, who planted faults in
+copies of the release 1.3.1 RTL and ran the proposed runs on them. Three faults
+passed every run of the first proposal, and its make target could not pass on
+the true RTL because of the listed miss. All four are mended in
+``proposed/eco2``, and ``make proposed-eco2-bench`` now rejects each planted
+fault (``proposed/eco2/bad_cases.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - No run masked a set verdict bit. An ``irq`` that followed
+       ``VERDICT_STATUS`` whatever ``VERDICT_ENABLE`` held passed all
+       twelve runs.
+     - serious
+     - ``verdict_pair`` masks both pairs with bits set, then enables one
+       verdict bit, checking ``irq`` and all four registers at each step.
+     - bad case 1 (``both pairs masked: irq 1, expected 0``)
+   * - T2
+     - Only 0x18, 0x1C and 0xFC of the unmapped offsets were checked. A
+       decode that compared address bits 15:6 answered 0x20 to 0x37 and
+       passed.
+     - serious
+     - ``verdict_pair`` reads and writes every offset from 0x18 to 0xFC and
+       checks ``pslverr``, the read data and all four registers.
+     - bad case 2 (``read of unmapped 0020``)
+   * - T3
+     - The verdict-cycle sweep wrote only the verdict pair, so a verdict lost
+       to an ``IRQ_STATUS`` or ``IRQ_ENABLE`` write in its cycle passed.
+     - serious
+     - Two more trials of the sweep write ``IRQ_STATUS`` and ``IRQ_ENABLE``
+       in the verdict cycle, and the verdict bit must still be set.
+     - bad case 3 (``IRQ_STATUS written ffffff0f in the verdict cycle``)
+   * - T4
+     - The listed miss ``release_probe`` made the make target fail on the
+       true RTL, so it could tell no faulty design from a good one, and a
+       further error in that run would go unseen.
+     - serious
+     - The run must show exactly its three listed error lines and no other;
+       the target fails on any other outcome.
+     - ``make proposed-eco2-bench`` (PASS on release 1.3.1 with the miss
+       listed; FAIL with one of the three lines left out of the list)
