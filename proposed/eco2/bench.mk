@@ -21,15 +21,15 @@ define PROPOSED_ECO2_RELEASE11_FAILS
 +test=resets IRQ_ENABLE \(0008\) reads 0000ffff, expected 000000ff
 +test=resets VERDICT_ENABLE \(0014\) reads 00000000, expected 0000ff00
 +test=hold,verdicts APB write of 0000af00 to 0014: pslverr 1
-+test=release_probe release probe \(after reset\): older release
++test=runts,release_probe release probe \(after reset\): older release
 endef
 
 # Release 1.3.1 misses the release probe against a core reset within the VERDICT_ENABLE read,
 # which stays in as a listed miss. That run must fail with exactly these error lines.
 define PROPOSED_ECO2_RELEASE131_MISSES
-+test=release_probe release probe with a core reset 4 pclk cycles into it: VERDICT_ENABLE refused
-+test=release_probe release probe with a core reset 5 pclk cycles into it: VERDICT_ENABLE refused
-+test=release_probe release probe with a core reset 6 pclk cycles into it: VERDICT_ENABLE refused
++test=runts,release_probe release probe with a core reset 4 pclk cycles into it: VERDICT_ENABLE refused
++test=runts,release_probe release probe with a core reset 5 pclk cycles into it: VERDICT_ENABLE refused
++test=runts,release_probe release probe with a core reset 6 pclk cycles into it: VERDICT_ENABLE refused
 endef
 
 # BAD CASES
