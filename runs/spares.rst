@@ -275,28 +275,64 @@ Testbench proposal
 ``proposed/eco2/`` holds the testbench and model patches of release 1.3.1,
 applied after the locked release 1.1 patches, with their run list and the
 list of changed expectations (``CHANGES.rst``). ``make proposed-eco2-bench``
-runs the list on the release 1.1 RTL and on the release 1.3.1 RTL at 7.5 ns.
-On release 1.3.1 twelve of the thirteen runs pass. On release 1.1 the four
-runs that hold 1.3.1 cases fail with their expected messages and the other
-nine pass, as with the locked testbench. The thirteenth run,
-``release_probe``, fails on release 1.3.1 and stays in as a listed miss: a
-core reset of 4 to 6 ``pclk`` cycles that starts and ends inside the
-``VERDICT_ENABLE`` read of the release probe makes release 1.3.1 look like an
-older release, while both reads of ``ID`` complete normally. The interface
-text had claimed that the two reads catch any core reset, and it now states
-that the probe holds only while no core reset is requested (interface
-description, Verdict registers of release 1.3.1).
+runs the list on the release 1.1 RTL and on the release 1.3.1 RTL at 7.5 ns,
+and three faults planted in copies of the 1.3.1 RTL. A reviewer with no part
+in it found four serious cases (T1 to T4 in doc/design_review.rst), all
+mended, three of them faults that every run of the first proposal passed.
+
+The list has twelve runs, the most that sign-off takes, and the probe
+against core resets runs after ``runts`` in ``runts,release_probe``. On
+release 1.3.1 eleven runs pass, and that one is a listed miss: a core reset of 4 to 6 ``pclk`` cycles
+that starts and ends inside the ``VERDICT_ENABLE`` read of the release probe
+makes release 1.3.1 look like an older release, while both reads of ``ID``
+complete normally. The interface text had claimed that the two reads catch
+any core reset, and it now states that the probe holds only while no core
+reset is requested (interface description, Verdict registers of release
+1.3.1). The target requires exactly that run's three error lines, so an error
+of ``runts`` there still shows. A first list of thirteen runs, with the probe
+alone, failed sign-off's ``design`` check (``bench/runs: 13 runs (at most
+12)``). On release 1.1 the four runs that hold 1.3.1 cases fail with their
+listed messages and the other eight pass, as with the locked testbench::
+
+    release 1.3.1 +test=runts,release_probe: listed miss in 1.1 s, the 3 listed error lines and no other
+    bad case build/proposed-eco2/bad/1.log (+test=loss,all_ones,verdict_pair): rejected, ERROR 390330.6 ns cycle 52044: verdict pair, both pairs masked: irq 1, expected 0
+    bad case build/proposed-eco2/bad/2.log (+test=loss,all_ones,verdict_pair): rejected, ERROR 370090.6 ns cycle 49345: verdict pair: read of unmapped 0020: pslverr 0 dropped 0 data 5447410a
+    bad case build/proposed-eco2/bad/3.log (+test=hold,verdicts): rejected, ERROR 547150.6 ns cycle 72953: verdicts case: IRQ_STATUS written ffffff0f in the verdict cycle of trial 16 (pass): VERDICT_STATU
+    proposed-eco2-bench: PASS
+
+With ``PROPOSED_ECO2_NETLISTS=1`` the same runs take the routed netlists,
+zero delay, in place of the RTL: the release 1.3 top (with its partition),
+where E2 still stands, and the ECO's routed top. The new cases fail on the
+release 1.3 netlist with the same messages as on the release 1.1 RTL, and
+pass on the ECO's netlist, ``runts,release_probe`` again a listed miss, the
+longest run 60 s::
+
+    release 1.3.1 +test=loss,all_ones,verdict_pair: pass in 7.9 s (test loss,all_ones,verdict_pair: 71100 cycles, 0 error(s))
+    release 1.3.1 +test=hold,verdicts: pass in 9.7 s (test hold,verdicts: 82167 cycles, 0 error(s))
+    release 1.1 +test=loss,all_ones,verdict_pair: fails as expected (30 error lines)
+    release 1.1 +test=resets: fails as expected (5 error lines)
+    release 1.1 +test=hold,verdicts: fails as expected (30 error lines)
+    release 1.1 +test=runts,release_probe: fails as expected (5 error lines)
+    proposed-eco2-bench: PASS
+
+Hand-off of the spares build
+----------------------------
+
+``make spares-handoff`` on the clean build of 1d2b673, after its sign-off:
+all 25 read-backs passed and the trace comparison held for 52,982 cycles. The
+first attempt showed that the release hand-off, which pulls in the grade's,
+would have built the grade again inside the spares folder; a spares build's
+hand-off now leaves the grade out (commit bc6e77b), and the run above had that
+change in its working tree.
 
 Not run
 -------
 
-- The hand-off views of 1.3 and the project's checks on the spares build
-  (``make spares-checks``) were not run. The spares build's sign-off is of a
+- The project's checks on the spares build (``make spares-checks``) were not
+  run. The spares build's sign-off is of a
   development commit, and stands for release 1.3 only if the ECO needs no
   change to the spare plan.
 - ``tga_top-eco2`` was not rehearsed in full with the proposal in a copy of
   the lock (the testbench, coverage, mutants, gate-level runs, power, IR drop,
   DRC and LVS were not run on the ECO), and the masks that change were not
   reduced below the eleven above.
-- The review of the testbench proposal by a reviewer with no part in it, and
-  the new cases on the 1.3 netlist and the ECO's netlist, were not run.
