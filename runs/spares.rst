@@ -315,6 +315,17 @@ longest run 60 s::
     release 1.1 +test=runts,release_probe: fails as expected (5 error lines)
     proposed-eco2-bench: PASS
 
+Project checks on the spares build
+----------------------------------
+
+``make spares-checks`` on the same build (3 minutes) passed every check, the
+spare count among them: kit cells, four-state reset, assertions after the
+first reset, the testbench at the grade's period, scan flush (chains of
+4,870, 4,870, 4,870 and 4,863 flops at the top, the spare flops on none),
+flat timing (setup +0.528 ns, hold +0.114 ns), the zero-delay trace against
+the sky130 reference (52,982 cycles), TopMetal2 spacing, IR feed points and
+the bridge races. The trace with extracted delays was not run.
+
 Hand-off of the spares build
 ----------------------------
 
@@ -328,10 +339,9 @@ change in its working tree.
 Not run
 -------
 
-- The project's checks on the spares build (``make spares-checks``) were not
-  run. The spares build's sign-off is of a
-  development commit, and stands for release 1.3 only if the ECO needs no
-  change to the spare plan.
+- The spares build's sign-off is of a development commit, whose spares build
+  main's commits give too. It is not yet named release 1.3, and the trace with
+  extracted delays was not run on it.
 - ``tga_top-eco2`` was not rehearsed in full with the proposal in a copy of
   the lock (the testbench, coverage, mutants, gate-level runs, power, IR drop,
   DRC and LVS were not run on the ECO), and the masks that change were not
