@@ -188,6 +188,10 @@ extracted wires at the slow corner:
      - 161
      - 84 / 515 um
      - +0.367 ns
+   * - The same, the map's sums over sorted names (as committed)
+     - 161
+     - 85 / 515 um
+     - +0.324 ns
 
 Every trial routed with no violation, cut 297 to 303 tie connections and
 changed no cell. On the fourth, sign-off checks in a development
@@ -215,6 +219,11 @@ weighted at all. With the weight carried from each released next-state net
 forward to the patch's outputs, and the weighted gates choosing first, the
 flow's setup rose to +0.174 ns.
 
+The map's wirelength sums ran over a set of names, whose order changes from
+run to run, so two runs of the same inputs could choose different spares (the
+trials above but the last). It now sums over sorted names and repeats
+exactly, three runs with different hash seeds giving the same map.
+
 Sign-off's ``electrical`` check then failed on fanout: the pair read select
 drove 19 inputs, and the patch raised the offset registers' outputs to 11, 10
 and 9 inputs, against the library's 8 (they drove 7, 8 and 6 before). The ECO
@@ -234,7 +243,7 @@ every corner.
 
    * - Figure (sign-off)
      - Release 1.3 top
-     - ECO of release 1.3.1, development build
+     - ECO of release 1.3.1, development build, a map of the unsorted sums
    * - Setup, func, slow
      - +0.589 ns
      - +0.409 ns, ``u_csr.offset[0]`` to ``u_bridge.rdata_hold[22]``
@@ -251,19 +260,74 @@ every corner.
      -
      - 427
 
+Rehearsal of tga_top-eco2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is a rehearsal, not a sign-off. A scratch copy of commit 595d9f3, on the
+clean spares build above, held the proposed testbench as ``eco2/tb.patch`` and
+``eco2/model.patch`` (applied after ``eco2/rtl.patch``), and a copy of the
+lock beside it held the same two files with the locked limits unchanged
+(``signoff lock``: LOCK PASS). Its ``designs/tga_top-eco2.json`` took the
+proposal's twelve runs, and its signoff/pending listed the proposal's miss:
+``bench`` and ``gatesim`` of ``runts,release_probe``, and ``coverage`` and
+``mutants``, which need every run to pass. The ECO was built there with the
+committed map, and ``signoff run --record`` gave::
+
+    SIGNOFF OPEN tga_top-eco2 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, faults, record
+
+Every open item is the listed miss: ``bench`` 15 of 16 items, ``gatesim`` 22
+of 24 (the one run on both netlists from every start), and coverage and
+mutants could not run for it. Everything else passed, DRC and LVS included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 top
+     - ECO of release 1.3.1, rehearsal
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - Spares used
+     -
+     - 161 of 476
+   * - Nets routed again (sign-off's count)
+     -
+     - 431
+   * - Setup, func, slow
+     - +0.589 ns
+     - +0.391 ns, ``u_csr.offset[0]`` to ``u_bridge.rdata_hold[10]``
+   * - Hold, func, fast
+     - +0.110 ns
+     - +0.110 ns
+   * - Setup, shift, slow / hold, shift, fast
+     - +19.22 / +0.110 ns
+     - +19.22 / +0.110 ns
+   * - Power on the workload / static IR drop
+     - 71.57 mW / 0.451%
+     - 71.58 mW / 0.452%
+   * - DRC, LVS
+     - clean
+     - clean
+
+With ``runts,release_probe`` run as ``runts`` alone, in a second design file
+of the scratch copy, ``--only coverage,mutants`` gave lines 99.75%, branches
+98.22%, mutants 96.7% of all and 95% of control. That list leaves out the
+probe's case, so these figures are not the proposal's.
+
 runs/eco2_map.txt lists each of the 161 gates with its spare and the distance
-between them (median 84 um, largest 515 um), and
+between them (median 85 um, largest 515 um), and
 doc/tga_top_eco2_change.png shows the changed wires and the used spares
-(``make eco2-picture``).
+(``make eco2-picture``), both from the rehearsal's build.
 
 The change is made in these masks, from a comparison of every net's routing in
-the two DEFs (428 nets differ): Metal1 to Metal5, Via1 to Via4, TopMetal1 and
+the two DEFs (432 nets differ on the rehearsal's build): Metal1 to Metal5, Via1 to Via4, TopMetal1 and
 TopVia1. TopMetal2 and TopVia2 are unchanged, which sign-off's ``frozen``
 check confirms. Metal1 and Via1 are needed at every spare's pins and cut
 ties, and Metal2 and Metal3 carry the new nets. Metal4 and Metal5 change
 because the stage routes each touched net again in full, and the released
 nets that the patch reads or that lose a register pin were routed there.
-TopMetal1 and TopVia1 change on 5 such nets only (10 segments). Keeping the
+TopMetal1 and TopVia1 change on 5 such nets only (10 and 8 segments). Keeping the
 released wires of those nets and adding only the new branches would leave
 those masks, and probably Metal5, as they were; the stage does not do that
 yet. Barring TopMetal1 from the incremental routes by capacity was tried and
@@ -342,7 +406,7 @@ Not run
 - The spares build's sign-off is of a development commit, whose spares build
   main's commits give too. It is not yet named release 1.3, and the trace with
   extracted delays was not run on it.
-- ``tga_top-eco2`` was not rehearsed in full with the proposal in a copy of
-  the lock (the testbench, coverage, mutants, gate-level runs, power, IR drop,
-  DRC and LVS were not run on the ECO), and the masks that change were not
-  reduced below the eleven above.
+- ``tga_top-eco2`` is rehearsed, not signed off: the lock does not hold the
+  proposal, and its run ``runts,release_probe`` is a listed miss. The masks
+  that change were not reduced below the eleven above, and the trace with
+  extracted delays was not run on the ECO.

@@ -143,14 +143,20 @@ in metal alone on the routed 1.3 top. Neither is signed off. What stands
   it before the RTL patch (cases V1 to V5 in doc/design_review.rst), and the
   patch `eco2/rtl.patch`.
 - The metal ECO stage `make eco2-gds`: 161 spares used, no cell added,
-  moved or removed. On the development build, sixteen of sign-off's checks
-  passed (equivalence and RTL against the patched source, base layers kept,
-  electrical, timing in both modes at every corner, routing); the full
-  rehearsal of `tga_top-eco2` with the proposed testbench was not run.
-- The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`): every
-  run but one passes on release 1.3.1, and the new cases fail on release 1.1.
-  The run `release_probe` fails, a listed miss: a short core reset inside the
-  release probe's `VERDICT_ENABLE` read is not caught.
+  moved or removed. Rehearsed, not signed off, on a scratch copy of 595d9f3
+  with the proposed testbench in the project and in a copy of the lock:
+  SIGNOFF OPEN, 27 passed, the open items all the proposal's listed miss;
+  setup +0.391 ns, hold +0.110 ns, 431 nets routed again, 71.58 mW, DRC and
+  LVS clean. Eleven masks change (Metal1 to Metal5, Via1 to Via4, TopMetal1
+  and TopVia1), TopMetal1 only on five released nets that are routed again in
+  full (runs/spares.rst).
+- The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`, with
+  `PROPOSED_ECO2_NETLISTS=1` on the netlists), reviewed (cases T1 to T4 in
+  doc/design_review.rst): the new cases fail on release 1.1 and on the release
+  1.3 netlist and pass on release 1.3.1 and the ECO's netlist, and three
+  planted faults are rejected. The run `runts,release_probe` fails, a listed
+  miss: a short core reset inside the release probe's `VERDICT_ENABLE` read is
+  not caught.
 
 ## Release 1.2
 
