@@ -472,3 +472,14 @@ the ``func`` mode unless the record says otherwise.
      - 0 (router)
      - no cell changed
      - 0 added, 0 moved
+   * - spares.rst
+     - ``tga_top-eco2``, metal ECO with 161 spares, proposed testbench (rehearsal, not a sign-off)
+     - 595d9f3 copy
+     - whole sign-off, OPEN on the listed miss only
+     - +0.391
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 418,185
+     - 0 added, 0 moved
