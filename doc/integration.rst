@@ -106,6 +106,37 @@ its memories' clock pins, which the grade clocks from the trunk.
 The figures in the rest of these notes are those of release 1.0 unless a
 table names the grade.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 signs the grade off. Its partition is release 1.2's byte for
+byte; its top is built again with the memories' PDK Liberty and a 0.30 ns
+margin on the repair on extracted wires, with the same outline, pins, pin
+order and partitions. Its hand-off is ``build/grade150/handoff`` from the
+build of commit 9d9219f. The clock arrivals in the table above are those of
+release 1.2's build and were not measured again for release 1.2.1; the top's
+views in its hand-off give its own. The top's scan chains hold 4,870, 4,870,
+4,870 and 4,863 flops with the partitions'. Nothing else changes for the chip.
+
+Releases 1.3 and 1.3.1, in progress
+-----------------------------------
+
+Release 1.3 is to be the release 1.1 function built again with spare cells
+(specification, Release 1.3: spare cells), a drop-in for release 1.1 with the
+same outlines, pins and pin order. For the chip, its spare flops are sinks of
+the core clock (and of ``pclk`` in the bridge's clusters), 26 in each
+partition and 28 in the top, and are on no scan chain. Its scan chains hold
+4,870, 4,870, 4,870 and 4,863 flops at the top with the partitions'.
+
+Release 1.3.1 is to change the top of release 1.3 in metal alone. Software for
+release 1.0 runs unchanged on it, while software that uses the verdict
+interrupts of releases 1.1 to 1.3 must move to ``VERDICT_STATUS`` and
+``VERDICT_ENABLE`` at ``0x10`` and ``0x14`` (interface description, Verdict
+registers of release 1.3.1). Its release probe reads ``VERDICT_ENABLE``, which
+ends in an error response on the older releases, and the processor's bus must
+take that. The masks that change are listed in runs/spares.rst. Neither
+release is signed off, and neither has a hand-off in these notes.
+
 South edge pin order
 --------------------
 
