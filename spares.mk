@@ -9,7 +9,7 @@ SPARES_SETTINGS = SPARES=1 BUILD=$(SPARES_BUILD) SOURCE=$(SPARES_BUILD)/src/ REL
 SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_SETTINGS)
 
 .PHONY: spares-source spares-synth spares-place spares-views spares-gds spares-sky130 spares-checks \
-    spares-trace-sdf spares-early spares-handoff check-spares check-spares-fails
+    spares-trace-sdf spares-early spares-signoff spares-handoff check-spares check-spares-fails
 
 # SOURCE COPY
 # Made inside the spares build's own make, where SOURCE names it.
@@ -64,6 +64,21 @@ spares-early: $(RELEASE_LEVELS)
 	$(SPARES_MAKE) $(SPARES_BUILD)/tga_port/7_detail_place.odb $(SPARES_BUILD)/tga_top/1_synth.v views
 	signoff run signoff/tga_port-spares.toml --early $(SPARES_BUILD)/tga_port/7_detail_place.def
 	signoff run signoff/tga_top-spares.toml --early $(SPARES_BUILD)/tga_top/1_synth.v
+
+# SIGN-OFF
+# The partition's run ahead of the top's, since the top reads the partition's signed-off
+# views, then the project's checks and the trace with extracted delays on the same build.
+# SIGNOFF_FLAGS takes --record, --release or both.
+SPARES_SIGNOFF_CONFIGS := tga_port-spares tga_top-spares
+spares-signoff: spares-gds spares-sky130
+	@failed=0; mkdir -p $(SPARES_BUILD)/signoff; \
+	for config in $(SPARES_SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SPARES_BUILD)/signoff/$$config.log 2>&1 || failed=1; \
+	    grep -E '^(FAIL|SIGNOFF)' $(SPARES_BUILD)/signoff/$$config.log || { echo "spares-signoff: no verdict from $$config"; failed=1; }; \
+	    [ $$failed = 0 ] || break; done; \
+	for target in spares-checks spares-trace-sdf; do \
+	    $(MAKE) --no-print-directory $$target || { echo "spares-signoff: make $$target failed"; failed=1; }; done; \
+	exit $$failed
 
 # HAND-OFF
 spares-handoff: spares-gds spares-sky130
