@@ -9,7 +9,7 @@ SPARES_SETTINGS = SPARES=1 BUILD=$(SPARES_BUILD) SOURCE=$(SPARES_BUILD)/src/ REL
 SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_SETTINGS)
 
 .PHONY: spares-source spares-synth spares-place spares-views spares-gds spares-sky130 spares-checks \
-    spares-trace-sdf spares-early spares-signoff spares-handoff check-spares check-spares-fails
+    spares-trace-sdf spares-early spares-signoff spares-signoff-release spares-handoff check-spares check-spares-fails
 
 # SOURCE COPY
 # Made inside the spares build's own make, where SOURCE names it.
@@ -68,7 +68,7 @@ spares-early: $(RELEASE_LEVELS)
 # SIGN-OFF
 # The partition's run ahead of the top's, since the top reads the partition's signed-off
 # views, then the project's checks and the trace with extracted delays on the same build.
-# SIGNOFF_FLAGS takes --record, --release or both.
+# SIGNOFF_FLAGS takes --record after a change that moves the recorded figures.
 SPARES_SIGNOFF_CONFIGS := tga_port-spares tga_top-spares
 spares-signoff: spares-gds spares-sky130
 	@failed=0; mkdir -p $(SPARES_BUILD)/signoff; \
@@ -78,6 +78,17 @@ spares-signoff: spares-gds spares-sky130
 	    [ $$failed = 0 ] || break; done; \
 	for target in spares-checks spares-trace-sdf; do \
 	    $(MAKE) --no-print-directory $$target || { echo "spares-signoff: make $$target failed"; failed=1; }; done; \
+	exit $$failed
+
+# The release bars, in runs of their own, since a run with --release compares its figures
+# with the record and cannot write it.
+spares-signoff-release: spares-gds spares-sky130
+	@failed=0; mkdir -p $(SPARES_BUILD)/signoff-release; \
+	for config in $(SPARES_SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --release --out $(SPARES_BUILD)/signoff-release/$$config \
+	        > $(SPARES_BUILD)/signoff-release/$$config.log 2>&1 || failed=1; \
+	    grep -E '^(FAIL|SIGNOFF)' $(SPARES_BUILD)/signoff-release/$$config.log || { echo "spares-signoff-release: no verdict from $$config"; failed=1; }; \
+	    [ $$failed = 0 ] || break; done; \
 	exit $$failed
 
 # HAND-OFF
