@@ -72,15 +72,34 @@ $(ECO2)/spares.tcl: $(ECO2_PATCH) eco2/ports.txt $(ECO2_BASE)/final.def scripts/
 	@cat $(ECO2)/spares.log
 
 # ECO STAGE
-# The routed release 1.3 top is changed in wiring alone, with its spares.
+# The routed release 1.3 top is changed in wiring alone, with its spares, and on the
+# layers up to ECO2_TOP_LAYER alone, in four steps: the connections of the patch on the
+# database (flow/eco2.tcl); a scratch layout from its DEF in which the wiring above those
+# layers is special wiring, which the router can neither move nor route again
+# (scripts/eco2_scratch_def.py); the routing there (flow/eco2_route.tcl); and the wiring
+# that changed written into the database (scripts/eco2_wires.py, flow/eco2_wires.tcl).
+ECO2_TOP_LAYER ?= Metal3
 $(ECO2)/env = LEVEL=tga_top MEMORIES="$(TOP_MEMORIES)" BLOCKS="tga_port" SDC=$(ECO2_SOURCE)/constraints/tga_top.func.sdc \
     BUILD=$(SPARES_BUILD)
 $(ECO2)/routed_env = $($(ECO2)/env) CLOCK_TREE_BUILT=1 CORNERS="slow fast"
-$(ECO2)/12_eco2.inputs: flow/eco2.tcl flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO2_SOURCE)/applied FORCE
-	$(call stamp,)
-$(ECO2)/12_eco2.odb: $(ECO2_BASE)/11_detail_route.odb $(ECO2)/spares.tcl $(ECO2)/12_eco2.inputs
-	$(call layout,flow/eco2.tcl,$($(ECO2)/routed_env) ECO_MAP=$(ECO2)/spares.tcl IN_DB=$< OUT_DB=$@)
-	@grep -h '^eco2:' $(ECO2)/12_eco2.log
+$(ECO2)/12_eco2.inputs: flow/eco2.tcl flow/eco2_route.tcl flow/eco2_wires.tcl scripts/eco2_scratch_def.py scripts/eco2_wires.py \
+    flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO2_SOURCE)/applied FORCE
+	$(call stamp,$(ECO2_TOP_LAYER))
+$(ECO2)/12_eco2_connect.odb: $(ECO2_BASE)/11_detail_route.odb $(ECO2)/spares.tcl $(ECO2)/12_eco2.inputs
+	$(call layout,flow/eco2.tcl,$($(ECO2)/routed_env) ECO_MAP=$(ECO2)/spares.tcl IN_DB=$< OUT_DB=$@ \
+	    OUT_DEF=$(ECO2)/12_eco2_connect.def OUT_NETS=$(ECO2)/12_eco2.nets)
+	@grep -h '^eco2:' $(ECO2)/12_eco2_connect.log
+$(ECO2)/12_eco2_scratch.def: $(ECO2)/12_eco2_connect.odb scripts/eco2_scratch_def.py
+	python3 scripts/eco2_scratch_def.py $(ECO2)/12_eco2_connect.def $(ECO2)/12_eco2.nets $(ECO2_TOP_LAYER) $@ $(ECO2)/12_eco2.kept \
+	    $(call kit_lefs,$(TOP_MEMORIES)) $(ECO2_SPARE_PORT)/tga_port.lef
+$(ECO2)/12_eco2_routed.def: $(ECO2)/12_eco2_scratch.def flow/eco2_route.tcl
+	$(call layout,flow/eco2_route.tcl,$($(ECO2)/env) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_NETS=$(ECO2)/12_eco2.nets IN_DEF=$< OUT_DEF=$@)
+	@grep -h '^eco2-route:\|$(PNR_GLOBAL_ROUTE_LINES)\|$(PNR_DETAIL_ROUTE_LINES)' $(ECO2)/12_eco2_routed.log
+$(ECO2)/12_eco2_wires.tcl: $(ECO2)/12_eco2_routed.def scripts/eco2_wires.py
+	python3 scripts/eco2_wires.py $(ECO2)/12_eco2_routed.def $(ECO2)/12_eco2_connect.def $(ECO2)/12_eco2.kept $(ECO2_TOP_LAYER) $(TECH_LEF) $@
+$(ECO2)/12_eco2.odb: $(ECO2)/12_eco2_connect.odb $(ECO2)/12_eco2_wires.tcl flow/eco2_wires.tcl
+	$(call layout,flow/eco2_wires.tcl,$($(ECO2)/routed_env) ECO_WIRES=$(ECO2)/12_eco2_wires.tcl IN_DB=$< OUT_DB=$@)
+	@grep -h '^eco2-wires:' $(ECO2)/12_eco2.log
 
 # FINAL VIEWS
 $(ECO2)/final.def: $(ECO2)/12_eco2.odb flow/final.tcl
@@ -106,3 +125,36 @@ eco2-picture: doc/tga_top_eco2_change.png
 doc/tga_top_eco2_change.png: $(ECO2)/final.def $(ECO2_BASE)/final.def $(ECO2)/spares.tcl scripts/eco2_picture.py
 	python3 scripts/eco2_picture.py $(ECO2_BASE)/final.def $(ECO2)/final.def $(ECO2)/spares.rpt $(ECO2)/change.svg
 	convert $(ECO2)/change.svg -colors 16 PNG8:$@
+
+# MASKS
+# The masks that the ECO changes: each routing and via layer of the kit's layer map
+# (flow/mask_layers.txt), the top cell's own wiring and vias, compared between the routed
+# release 1.3 top and the ECO (scripts/mask_diff.py). The layers that sign-off keeps
+# frozen must be unchanged; a check with Metal1 held as well must fail.
+ECO2_FROZEN_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+.PHONY: eco2-masks eco2-masks-fails
+eco2-masks: $(ECO2)/final.gds
+	@$(PYTHON_EXE) scripts/mask_diff.py $(ECO2_BASE)/final.gds $< tga_top flow/mask_layers.txt \
+	    --keep $(ECO2_FROZEN_LAYERS) > $(ECO2)/masks.log 2>&1; status=$$?; cat $(ECO2)/masks.log; exit $$status
+eco2-masks-fails: $(ECO2)/final.gds
+	@mkdir -p $(CHECKS)
+	@$(PYTHON_EXE) scripts/mask_diff.py $(ECO2_BASE)/final.gds $< tga_top flow/mask_layers.txt \
+	    --keep $(ECO2_FROZEN_LAYERS) Metal1 > $(CHECKS)/eco2_masks_bad.log 2>&1; \
+	$(call reject,masks of the ECO with Metal1 held,$(CHECKS)/eco2_masks_bad.log,layers that must not change did: Metal1)
+
+# TRACE WITH DELAYS
+# The workload on the routed ECO top and the spares partition, with the delays and timing
+# checks of each corner, against the sky130 reference synthesized from the same patched
+# RTL (the project's trace check, read from the ECO's build). Only the top's synthesis
+# stamp is compared with the reference's, since the patch touches no module of the
+# partition.
+ECO2_REFERENCE := $(BUILD)/sky130-eco2/tga_top
+ECO2_CHECK_SETTINGS = CHECK_BUILD=0 PORT=$(SPARES_BUILD)/tga_port TOP=$(ECO2) CHECKS=$(BUILD)/checks-eco2 \
+    CHECK_SOURCE=$(ECO2_SOURCE)/ REFERENCE=$(ECO2_REFERENCE) \
+    TRACE_RTL_STAMPS=$(ECO2)/1_synth.inputs
+.PHONY: eco2-sky130 eco2-trace-sdf
+eco2-sky130: $(ECO2_SOURCE)/applied
+	$(MAKE) --no-print-directory KIT=sky130 REFERENCE=$(ECO2_REFERENCE) \
+	    RTL_FILES="$(addprefix $(ECO2_SOURCE)/,$(ECO_SKY130_LIST))" $(ECO2_REFERENCE)/1_synth.v
+eco2-trace-sdf: eco2-gds eco2-sky130 $(ECO2)/1_synth.v
+	$(MAKE) --no-print-directory $(ECO2_CHECK_SETTINGS) check-trace-sdf

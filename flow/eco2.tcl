@@ -88,13 +88,17 @@ foreach entry $eco_spares {
 # Register pins move to the patch's outputs, and each spare leaves its ties for the nets
 # of its gate. A tie keeps the inputs that no gate uses.
 set touched {}
+set lost {}
+set gained {}
 foreach entry $eco_drives {
     lassign $entry name pin net_name
     set iterm [find_iterm $name $pin]
     dict set touched [[$iterm getNet] getName] 1
+    dict lappend lost [[$iterm getNet] getName] [list $name $pin]
     $iterm disconnect
     $iterm connect [target_net [list new $net_name]]
     dict set touched $net_name 1
+    dict lappend gained $net_name [list $name $pin]
 }
 set cut 0
 foreach entry $plan {
@@ -115,10 +119,12 @@ foreach entry $plan {
             $iterm disconnect
             $old setDoNotTouch 1
             dict set touched [$old getName] 1
+            dict lappend lost [$old getName] [list $spare $pin]
             incr cut
         }
         $iterm connect $net
         dict set touched [$net getName] 1
+        dict lappend gained [$net getName] [list $spare $pin]
     }
 }
 puts "eco2: [llength $plan] spares used, $cut tie connections cut, [llength $new_nets] new nets"
@@ -144,21 +150,46 @@ if {$over} {
     error "eco2: $over nets above the library's fanout"
 }
 
-# ROUTING
-# Only the touched nets are routed again.
-global_route -start_incremental
-dict for {name _} $touched {
+# NETS THAT CHANGE
+# The list of the nets that the patch makes, of the released nets that lose pins (a tie
+# that a spare leaves, a register input that moves to the patch) and of those that gain
+# pins, for the scratch layout in which they are routed (scripts/eco2_scratch_def.py).
+set nets_file [open $::env(OUT_NETS) w]
+puts $nets_file "# Written by flow/eco2.tcl: the nets that the ECO changes."
+puts $nets_file "# route NET: new, routed in full; prune NET INST PIN ...: released, loses these pins; branch NET INST PIN ...: released, gains these pins"
+set counts {route 0 prune 0 branch 0}
+foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[lsearch -exact $new_nets $net] >= 0} {
+        if {[$net getWire] ne "NULL"} {
+            error "eco2: new net $name has wiring"
+        }
+        puts $nets_file "route $name"
+        dict incr counts route
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        error "eco2: released net $name has no wiring"
+    }
+    if {[dict exists $lost $name]} {
+        set words [list prune $name]
+        foreach pin [dict get $lost $name] {
+            lappend words {*}$pin
+        }
+        puts $nets_file [join $words " "]
+        dict incr counts prune
+    }
+    if {[dict exists $gained $name]} {
+        set words [list branch $name]
+        foreach pin [dict get $gained $name] {
+            lappend words {*}$pin
+        }
+        puts $nets_file [join $words " "]
+        dict incr counts branch
     }
 }
-global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(OUT_DB)].drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $top_signal_layer -verbose 1
-mend_routing
-check_antennas
+close $nets_file
+puts "eco2: [dict get $counts route] new nets, [dict get $counts prune] released nets that lose pins, [dict get $counts branch] that gain pins"
 
 # BASE LAYERS UNCHANGED
 set changed 0
@@ -172,6 +203,7 @@ foreach inst [$block getInsts] {
 if {$changed || [dict size $before] != [llength [$block getInsts]]} {
     error "eco2: $changed cells added, moved or changed and [dict size $before] before against [llength [$block getInsts]] after"
 }
-puts "eco2: 0 cells added, moved or removed, [dict size $touched] nets routed again"
+puts "eco2: 0 cells added, moved or removed"
 
 write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

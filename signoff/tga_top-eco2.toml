@@ -121,10 +121,10 @@ sdc = ["build/tga_top-eco2/src/constraints/tga_top.shift.sdc"]
 
 # METAL-ONLY ECO
 # Release 1.3.1 changes the routed release 1.3 top with its spare cells and new wiring
-# only: every cell and fill stays where it is, and the wiring above the ECO's layers is
-# that of release 1.3.
+# only: every cell and fill stays where it is, and the wiring above Metal3, the ECO's top
+# layer, is that of release 1.3.
 [frozen]
 start = "build/spares/tga_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal2", "TopVia2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3.1 is made in metal on the routed release 1.3 top, with the base layers, ports, pins and outline of release 1.3"
