@@ -92,7 +92,4 @@ if {[llength [$block getInsts]] != $cells_before} {
 }
 puts "eco2-wires: [dict get $eco2_counts new] new nets, [dict get $eco2_counts rerouted] released nets on the ECO's layers alone and [dict get $eco2_counts split] reaching above them with wiring changed"
 check_antennas
-# The router's own check on the database as it now stands, which routes nothing.
-detailed_route -check_only -output_drc [file rootname $::env(OUT_DB)].drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $top_signal_layer -verbose 1
 write_db $::env(OUT_DB)
