@@ -9,10 +9,12 @@ import sys
 
 lines = []
 count = {"n": 0}
+read = set()
 
 
 def gate(master, **pins):
     count["n"] += 1
+    read.update(net for pin, net in pins.items() if pin not in ("X", "Y"))
     body = ", ".join(f".{pin}({net})" for pin, net in pins.items())
     lines.append(f"  {master} g{count['n']:03d} ({body});")
 
@@ -123,10 +125,9 @@ for bit in range(8, 16):
 # READ DATA
 # At the pair, bits 15:8 carry the pair and every other bit reads 0. At 0x04 and 0x08
 # bits 15:8 read 0. Elsewhere the released next state stands.
-wire("pair_read_n", "pair_read", "pair_enable", "pair_status", "global_read_n", "read_low", "irq_offset",
+wire("pair_read_n", "pair_enable", "pair_status", "global_read_n", "read_low", "irq_offset",
      "irq_read_n", "select_new")
 nand("pair_read_n", "global_read", "offset2")
-inv("pair_read", "pair_read_n")
 # Fifteen masked bits read it, so two buffers share them out.
 wire("pair_read_n_low", "pair_read_n_high")
 gate("sg13g2_buf_4", A="pair_read_n", X="pair_read_n_low")
@@ -163,6 +164,12 @@ header = "// Written by eco2/patch.py: the release 1.3.1 change as gates of the 
 header += "module eco2_patch (" + ", ".join(name for _, _, name in ports) + ");\n"
 for direction, width, name in ports:
     header += f"  {direction} {width + ' ' if width else ''}{name};\n"
+
+# Every inner net must have a reader: a gate whose output nothing reads would take a spare
+# for nothing.
+unread = [name for name in wires if name not in read]
+if unread:
+    sys.exit(f"eco2/patch.py: nets that no gate reads: {' '.join(unread)}")
 
 with open(sys.argv[1] if len(sys.argv) > 1 else "eco2/patch.v", "w") as out:
     out.write(header)
