@@ -118,24 +118,33 @@ release 1.2's build and were not measured again for release 1.2.1; the top's
 views in its hand-off give its own. The top's scan chains hold 4,870, 4,870,
 4,870 and 4,863 flops with the partitions'. Nothing else changes for the chip.
 
-Releases 1.3 and 1.3.1, in progress
------------------------------------
+Release 1.3
+-----------
 
-Release 1.3 is to be the release 1.1 function built again with spare cells
-(specification, Release 1.3: spare cells), a drop-in for release 1.1 with the
-same outlines, pins and pin order. For the chip, its spare flops are sinks of
-the core clock (and of ``pclk`` in the bridge's clusters), 26 in each
-partition and 28 in the top, and are on no scan chain. Its scan chains hold
-4,870, 4,870, 4,870 and 4,863 flops at the top with the partitions'.
+Release 1.3 (commit f716190) is the release 1.1 function built again with
+spare cells (specification, Release 1.3: spare cells), a drop-in for release
+1.1 with the same outlines, pins and pin order. Its hand-off is
+``build/spares/handoff`` from ``make spares-handoff`` on the build of that
+commit (runs/release13.rst). For the chip, its spare flops are sinks of the
+core clock (and of ``pclk`` in the bridge's clusters), 26 in each partition
+and 28 in the top, and are on no scan chain. Its scan chains hold 4,870,
+4,870, 4,870 and 4,863 flops at the top with the partitions'. Its verdict
+interrupts and their registers are those of release 1.1, review case E2
+included.
 
-Release 1.3.1 is to change the top of release 1.3 in metal alone. Software for
-release 1.0 runs unchanged on it, while software that uses the verdict
-interrupts of releases 1.1 to 1.3 must move to ``VERDICT_STATUS`` and
+Release 1.3.1, rehearsed
+------------------------
+
+Release 1.3.1 is to change the top of release 1.3 in metal alone, on Metal1
+to Metal3 and their two via layers: Via3 and every mask above it, and every
+base layer, stay those of release 1.3. The partition does not change.
+Software for release 1.0 runs unchanged on it, while software that uses the
+verdict interrupts of releases 1.1 to 1.3 must move to ``VERDICT_STATUS`` and
 ``VERDICT_ENABLE`` at ``0x10`` and ``0x14`` (interface description, Verdict
 registers of release 1.3.1). Its release probe reads ``VERDICT_ENABLE``, which
 ends in an error response on the older releases, and the processor's bus must
-take that. The masks that change are listed in runs/spares.rst. Neither
-release is signed off, and neither has a hand-off in these notes.
+take that. It is rehearsed, not signed off, and has no hand-off in these
+notes.
 
 South edge pin order
 --------------------

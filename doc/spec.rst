@@ -1138,9 +1138,10 @@ spread evenly over the logic. The rest sit where a change is likeliest:
 
 Register changes are the most common fix after first silicon, and most of
 them pass through the register block's decode and read data, so the CSR
-decode gets the most. The change that release 1.3.1 makes there maps to 157
-of these gates, 53 of them inverters and 30 ``o21ai``, about half of the top's
-inverters and ``o21ai`` cells.
+decode gets the most. The change that release 1.3.1 makes there mapped, in
+its first form, to 157 of these gates, 53 of them inverters and 30
+``o21ai``, about half of the top's inverters and ``o21ai`` cells; the patch
+as built uses 160 (runs/spares.rst).
 
 Evenly means by the placed logic rather than by the outline, since macros and
 partitions hold most of both cores. The cells of the level after global
@@ -1211,5 +1212,10 @@ selects on three offset bits in place of two. The partition does not change.
 The change is made on the routed release 1.3 top with its spare cells and new
 wiring only. No cell is added, moved or removed, and fill stays where it is.
 Each new gate of the patch's synthesis maps to the nearest free spare of its
-type, the tie connections of the inputs it uses are cut, and only the nets it
-touches are routed again.
+type, and the tie connections of the inputs it uses are cut. The wiring
+changes on Metal1 to Metal3 alone, so that Via3 and every mask above it stay
+those of release 1.3: a metal change then costs five masks. The nets that the
+change touches are routed on those layers; the router may also move released
+wiring on those layers near the change to make way, and nothing above them.
+Routing only the touched nets, with every other wire held, did not close
+(runs/spares.rst).

@@ -483,3 +483,36 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 418,185
      - 0 added, 0 moved
+   * - release13.rst
+     - ``tga_port-spares``, ``tga_top-spares``, release 1.3
+     - f716190 (tag v1.3), clean build
+     - whole sign-off and ``--release``, PASS at both; hand-off read back
+     - +0.835, +0.589
+     - 0
+     - +0.116, +0.110
+     - 0
+     - 0
+     - 388,170, 418,180
+     - 18,140, 23,440
+   * - spares.rst
+     - ``tga_top-eco2``, scratch layouts with every other wire held, routed up to Metal3, Metal4 or Metal5 (not kept)
+     - development working tree
+     - scratch routing only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 10 to 137 violations of the ECO's nets left
+     - no cell changed
+     - 0 added, 0 moved
+   * - spares.rst
+     - ``tga_top-eco2`` on Metal1 to Metal3, 160 spares, proposed testbench (rehearsal, not a sign-off)
+     - b062269 copy
+     - whole sign-off, OPEN on the listed miss only; 5 masks changed
+     - +0.202
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 418,185
+     - 0 added, 0 moved

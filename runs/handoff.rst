@@ -825,6 +825,16 @@ sign-off's ``--record`` had just written with the figures that are committed.
 The release and ECO hand-offs, whose builds are unchanged, were not made
 again, and the bad inputs were not run again.
 
+Release 1.3
+~~~~~~~~~~~
+
+``make spares-handoff`` ran on the build that release 1.3 signed off (the
+clean checkout of f716190, after its whole sign-off and ``--release`` runs),
+in 5 minutes at 8 threads. All 25 read-backs passed and the trace comparison
+held for 52,982 cycles. The MANIFEST names commit f716190 and no changed file
+in the working tree. The views are in ``build/spares/handoff``; the bad
+inputs were not run again.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -4,10 +4,12 @@ Spare cells and the metal ECO, development
 Release 1.3 rebuilds the release 1.1 function with spare clusters in the base
 layers (specification, Release 1.3: spare cells), and release 1.3.1 is to
 remove review case E2 with those spares and new wiring alone (specification,
-Release 1.3.1: verdict registers in metal). Neither is signed off yet. This
-record covers the plan as built, the first sign-off runs of the spares build
-and the first versions of the ECO stage. Layout runs used 8 threads, the ECO
-trials 8 as well.
+Release 1.3.1: verdict registers in metal). This record covers the plan as
+built, the first sign-off runs of the spares build, the ECO stage in both its
+forms and the rehearsals of release 1.3.1. Release 1.3 itself was signed off
+on a clean checkout of f716190 (runs/release13.rst); release 1.3.1 is
+rehearsed, not signed off. Layout runs used 8 threads, the ECO trials 8 as
+well.
 
 Spare plan as built
 -------------------
@@ -260,8 +262,8 @@ every corner.
      -
      - 427
 
-Rehearsal of tga_top-eco2
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Rehearsal of tga_top-eco2, first form of the stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This is a rehearsal, not a sign-off. A scratch copy of commit 595d9f3, on the
 clean spares build above, held the proposed testbench as ``eco2/tb.patch`` and
@@ -315,23 +317,179 @@ of the scratch copy, ``--only coverage,mutants`` gave lines 99.75%, branches
 98.22%, mutants 96.7% of all and 95% of control. That list leaves out the
 probe's case, so these figures are not the proposal's.
 
-runs/eco2_map.txt lists each of the 161 gates with its spare and the distance
-between them (median 85 um, largest 515 um), and
-doc/tga_top_eco2_change.png shows the changed wires and the used spares
-(``make eco2-picture``), both from the rehearsal's build.
+runs/eco2_map.txt lists each gate with its spare and the distance between
+them (median 85 um, largest 515 um), and doc/tga_top_eco2_change.png shows
+the changed wires and the used spares (``make eco2-picture``); both now come
+from the build of the second form of the stage, below, with 160 gates.
 
-The change is made in these masks, from a comparison of every net's routing in
-the two DEFs (432 nets differ on the rehearsal's build): Metal1 to Metal5, Via1 to Via4, TopMetal1 and
-TopVia1. TopMetal2 and TopVia2 are unchanged, which sign-off's ``frozen``
-check confirms. Metal1 and Via1 are needed at every spare's pins and cut
-ties, and Metal2 and Metal3 carry the new nets. Metal4 and Metal5 change
-because the stage routes each touched net again in full, and the released
-nets that the patch reads or that lose a register pin were routed there.
-TopMetal1 and TopVia1 change on 5 such nets only (10 and 8 segments). Keeping the
-released wires of those nets and adding only the new branches would leave
-those masks, and probably Metal5, as they were; the stage does not do that
-yet. Barring TopMetal1 from the incremental routes by capacity was tried and
-made the router reroute 890 nets, TopMetal1 among them, so it was not kept.
+This first stage changed eleven masks: Metal1 to Metal5, Via1 to Via4,
+TopMetal1 and TopVia1, as ``make eco2-masks`` (below) reads them from that
+build again. TopMetal1 and TopVia1 changed only because five released nets
+that the stage routed again in full had wiring there, and the router may move
+any wire of the database and routes new nets on every layer up to TopMetal1.
+
+The ECO on Metal1 to Metal3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage now changes the wiring on Metal1 to Metal3 alone (commit 0c2c454,
+``ECO2_TOP_LAYER`` in ``eco2.mk``), and the patch has 160 gates: the inverter
+of the pair read select, which no gate read since the fanout fix, is gone, and
+``eco2/patch.py`` now fails on an inner net that no gate reads (it failed so
+on that one: ``nets that no gate reads: pair_read``). After the connections of the patch are
+made on the database (``flow/eco2.tcl``, unchanged but for the list of
+changed nets that it writes), ``scripts/eco2_scratch_def.py`` writes a scratch
+layout from its DEF, in which the router may change nothing above Metal3:
+
+- the patch's 160 new nets are routed in full;
+- a released net with all its wiring on Metal1 to Metal3, near the change
+  (within 20 um of a cell of a changed net) or changed itself, stays a regular
+  net with its wiring, which the router keeps unless it moves it to make way;
+  one that lost pins is routed again in full, since its wiring still runs to
+  them;
+- a released net with wiring above Metal3 keeps that wiring as special
+  wiring, which the router can neither move nor route again; near the change,
+  and wherever the net itself changes, each group of its wiring on Metal1 to
+  Metal3 becomes a net of its own, of the pins that it touches and an anchor
+  pin on each Via3 that joins it to the wiring above. New pins join the group
+  nearest to them;
+- every other net is held whole as special wiring.
+
+``flow/eco2_route.tcl`` routes that layout with Metal3 as the top layer, and
+``scripts/eco2_wires.py`` with ``flow/eco2_wires.tcl`` write each net whose
+wiring changed back into the database, a split net as its kept wiring above
+Metal3 with its routed groups. On the build of release 1.3, commit b062269::
+
+    eco-spares: 160 gates on spares, 27952 um of net half-perimeter, distance median 85 um, largest 515 um
+    eco2: 160 spares used, 301 tie connections cut, 160 new nets
+    eco2: 160 new nets, 107 released nets that lose pins, 79 that gain pins
+    eco2-scratch: 160 new nets to route; 3390 released nets near the ECO on Metal1, Metal2, Metal3 alone that the router may move; 2383 nets that reach above them split near the ECO, with 8480 anchor pins; 19355 held whole as special wiring
+    eco2-route: 10632 regular nets, 7082 of them parts of released nets that reach above Metal3
+    eco2-wires: 160 new nets; wiring on Metal1, Metal2, Metal3 changed on 407 released nets that lie there alone and on 281 that reach above them; 4503 patches inside kept vias left out
+
+The router's violation count fell to 0 in its third round (515, 352, 293,
+209, 209, 16, 72, 0). Its closing count, 658, is of the scratch layout, not of
+the design: the held wiring's shapes as special wiring (a rectangle grows to
+the grid where its sides are odd, a Metal4 landing stands alone once its Via3
+is left out) and the anchor pins, which sign-off does not see. The patches are
+metal that the router draws under an anchor pin; each lies inside the Via3
+that stands there in the database, so the stage leaves them out.
+
+``make eco2-masks`` compares each mask's shapes of the top cell, its own
+wiring and vias layer by layer, between the routed release 1.3 top and the
+ECO, after checking that both place the same cells at the same places
+(``scripts/mask_diff.py``, with the kit's routing and via layers in
+``flow/mask_layers.txt``). It fails if a layer that sign-off keeps frozen
+changed, and ``make eco2-masks-fails`` sees it fail with Metal1 held as well
+(``layers that must not change did: Metal1``). On the build of commit
+b062269::
+
+    mask-diff: Metal1: changed, 981 polygons of difference, 218.579 um2
+    mask-diff: Via1: changed, 1230 polygons of difference, 37.912 um2
+    mask-diff: Metal2: changed, 3162 polygons of difference, 3010.199 um2
+    mask-diff: Via2: changed, 4350 polygons of difference, 154.979 um2
+    mask-diff: Metal3: changed, 2167 polygons of difference, 4621.708 um2
+    mask-diff: Via3: unchanged
+    mask-diff: Metal4: unchanged
+    mask-diff: Via4: unchanged
+    mask-diff: Metal5: unchanged
+    mask-diff: TopVia1: unchanged
+    mask-diff: TopMetal1: unchanged
+    mask-diff: TopVia2: unchanged
+    mask-diff: TopMetal2: unchanged
+    mask-diff: 5 of 13 masks changed: Metal1 Via1 Metal2 Via2 Metal3
+
+Five masks change, against eleven before, and the ``[frozen]`` layers of
+``tga_top-eco2`` are now Via3 and every layer above it. Each of the five is
+needed: Metal1 and Via1 at every used spare's pins and cut tie, and Metal2,
+Via2 and Metal3 for a new net of up to 515 um between a gate's spare and its
+neighbours, which needs a layer of each direction. The price is in nets and
+slack: 688 released nets get new wiring on those layers, 161 of them touched
+by the change, against 270 in the first stage, most of them moved to make
+room in the crowded register block; sign-off counts 846 nets routed again,
+against 431. Setup at sign-off falls to +0.202 ns on the CSR read path through
+the patch, against +0.391 ns on the same path in the first form (the flow's
+own timing, +0.136 ns, reads the core reset's buffer tree as its worst path).
+
+Rehearsal of tga_top-eco2, second form of the stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As before, a scratch copy, now of commit b062269, with the proposal as
+``eco2/tb.patch`` and ``eco2/model.patch``, its twelve runs in the design
+file, the listed miss in signoff/pending, and a copy of the lock beside it
+that holds the same two files (``signoff lock``: LOCK PASS). Its build
+folder was a copy of the release 1.3 build of f716190, its partition's
+sign-off included. ``make eco2-gds build/tga_top-eco2/1_synth.v`` (1 minute)
+gave the same DEF byte for byte as the development build, and ``signoff run
+--record`` (47 minutes, DRC 46 of them) gave::
+
+    SIGNOFF OPEN tga_top-eco2 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, faults, record
+
+Every open item is the listed miss: ``bench`` 15 of 16 items, ``gatesim`` 22
+of 24, and ``coverage`` and ``mutants`` need every run to pass. Everything
+else passed, DRC (0 violations), LVS, ``frozen`` (13 of 13 items, with Via3
+and every layer above it kept against release 1.3) and ``equiv`` among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3 top
+     - First form (rehearsal of 595d9f3)
+     - Second form (rehearsal of b062269)
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Spares used
+     -
+     - 161 of 476
+     - 160 of 476
+   * - Nets routed again (sign-off's count)
+     -
+     - 431
+     - 846
+   * - Masks changed (``make eco2-masks``)
+     -
+     - 11 of 13
+     - 5 of 13
+   * - Wire on Metal4 / Metal5 / TopMetal1
+     - 246,653 / 724,705 / 19,038 um
+     - 252,128 / 735,866 / 18,970 um
+     - 246,653 / 724,705 / 19,038 um
+   * - Setup, func, slow
+     - +0.589 ns
+     - +0.391 ns, ``u_csr.offset[0]`` to ``u_bridge.rdata_hold[10]``
+     - +0.202 ns, the same path
+   * - Hold, func, fast
+     - +0.110 ns
+     - +0.110 ns
+     - +0.110 ns
+   * - Setup, shift, slow / hold, shift, fast
+     - +19.22 / +0.110 ns
+     - +19.22 / +0.110 ns
+     - +19.22 / +0.110 ns
+   * - Power on the workload / static IR drop
+     - 71.57 mW / 0.451%
+     - 71.58 mW / 0.452%
+     - 71.59 mW / 0.453%
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+Ways that were tried before this one and not kept:
+
+- The first stage with the wiring of the 54 released nets that only gain pins
+  kept: the router closed and added the branches, but still changed TopMetal1
+  (2 polygons) and TopVia1 (4). The router's top layer cannot be lowered on
+  the database itself: every net with wiring above it would be routed again.
+- A scratch layout in which every released net outside the change was held
+  whole: the router did not close, at Metal3, Metal4 or Metal5 (10 to 137
+  violations of the ECO's nets left, spacing to fixed shapes at the used
+  spares' pins), since it could move nothing to make way. Held tie nets that
+  kept their wiring to cut pins, and clock nets held whole, stopped it too.
+  Two routes of the same such layout ended with 130 and 526 violations, with
+  other runs beside them: the router's last rounds are bounded by time.
 
 Testbench proposal
 ------------------
@@ -400,13 +558,33 @@ would have built the grade again inside the spares folder; a spares build's
 hand-off now leaves the grade out (commit bc6e77b), and the run above had that
 change in its working tree.
 
+Trace with extracted delays on the ECO
+--------------------------------------
+
+``make eco2-trace-sdf`` (the project's trace check read from the ECO's build,
+against a sky130 reference synthesized from the same patched RTL) on the
+build of b062269, with the SDF written from that build::
+
+    trace-sdf: slow annotation: PASS: 89042 cells, 348334 cell delays, 248235 of 248247 wires, 349394 timing checks
+    trace-sdf: slow timing checks: PASS: no violation from 15000 ps on (896 before)
+    trace-sdf: slow bench: PASS
+    trace-sdf: slow trace: PASS: 52980 cycles identical at every port
+    trace-sdf: fast annotation: PASS: 89042 cells, 348334 cell delays, 248235 of 248247 wires, 349409 timing checks
+    trace-sdf: fast timing checks: PASS: no violation from 15000 ps on (92 before)
+    trace-sdf: fast bench: PASS
+    trace-sdf: fast trace: PASS: 52980 cycles identical at every port
+
+The first form of the ECO (the build of f716190) passed the same way. A
+second run after the ECO changed first reused that build's SDF and passed
+with the old delays: the check reads the build with ``CHECK_BUILD=0``, as
+``make eco-trace-sdf`` does, so its SDF is not made again when the ECO
+changes. The run above followed the removal of ``build/checks-eco2``; the
+target still has that weakness.
+
 Not run
 -------
 
-- The spares build's sign-off is of a development commit, whose spares build
-  main's commits give too. It is not yet named release 1.3, and the trace with
-  extracted delays was not run on it.
 - ``tga_top-eco2`` is rehearsed, not signed off: the lock does not hold the
-  proposal, and its run ``runts,release_probe`` is a listed miss. The masks
-  that change were not reduced below the eleven above, and the trace with
-  extracted delays was not run on the ECO.
+  proposal, and its run ``runts,release_probe`` is a listed miss.
+- The capture hold and ``make checks-fails`` were not run on the spares or
+  ECO builds.

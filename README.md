@@ -13,8 +13,10 @@ trial verdict, made as an ECO on the routed release 1.0 top. Release 1.2 is a
 150 MHz speed grade of release 1.1, built in full and a drop-in with the same
 outlines and pins. Release 1.2.1 signs that grade off, with a testbench whose
 stimulus follows the clock period, RTL assertions that wait for the first
-reset, and the grade's own build settings. Work towards release 1.3 (spare
-cells) and 1.3.1 (a metal-only ECO) is in progress and not signed off.
+reset, and the grade's own build settings. Release 1.3 rebuilds the release
+1.1 function with spare cells in the base layers of both levels. Release 1.3.1
+(review case E2 removed in metal alone, on five masks) is rehearsed, not
+signed off: the lock does not hold its testbench.
 
 ![tga_top, routed](doc/tga_top_routed.png)
 
@@ -62,6 +64,100 @@ build.
 | Cells placed after repair (plan's estimates) | about 16,000 / 14,000, chip 78,000 | 15,556 (17,595 routed) | 19,015 (22,561 routed); chip 81,239 (+4.2%) | 22,987 routed | 17,383 routed | 22,710 routed |
 | Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% | 99.75% / 98.18% | 100% / 97.66% | 99.75% / 98.20% |
 | Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% | 96.7% / 95% | 86.7% / 85% | 96.7% / 95% |
+
+## Release 1.3.1, rehearsed
+
+Release 1.3.1 is to remove review case E2 from the routed release 1.3 top in
+metal alone: software for release 1.0 runs unchanged, and the verdict
+interrupts move to `VERDICT_STATUS` and `VERDICT_ENABLE` at `0x10` and `0x14`
+(interface description, Verdict registers of release 1.3.1; specification,
+Release 1.3.1: verdict registers in metal). It is **not signed off**: its
+testbench is a proposal that the lock does not hold. Figures below come from
+commit b062269 (runs/spares.rst).
+
+Closed:
+
+- The interface and specification first, read by a reviewer with no part in
+  it before the RTL patch (cases V1 to V5 in doc/design_review.rst), and the
+  patch `eco2/rtl.patch`, applied after the release 1.1 patches.
+- The metal ECO stage `make eco2-gds`: the patch as 160 gates of the spares'
+  types (`eco2/patch.v`), each on the nearest free spare of its type
+  (runs/eco2_map.txt), no cell added, moved or removed, and the wiring changed
+  on Metal1 to Metal3 alone, in a scratch layout that holds every wire above
+  them. `make eco2-masks` compares each mask with release 1.3: 5 of 13 change
+  (Metal1, Via1, Metal2, Via2, Metal3), against 11 in the first form of the
+  stage. Picture of the changed wires: doc/tga_top_eco2_change.png.
+- Rehearsal of `tga_top-eco2` in a scratch copy of b062269 with the proposed
+  testbench in the project and in a copy of the lock: SIGNOFF OPEN, 27
+  passed, open only on the listed miss (`bench`, `gatesim`, `coverage`,
+  `mutants`); DRC, LVS, `frozen` (base layers, ports, pins, outline and
+  every layer from Via3 up against release 1.3), equivalence and the RTL
+  check pass. 0 cells added, removed, resized or moved; setup +0.202 ns, hold
+  +0.110 ns; 71.59 mW, IR drop 0.453%; 846 nets routed again by sign-off's
+  count.
+- The trace with extracted delays on the ECO (`make eco2-trace-sdf`): 52,980
+  cycles identical at both corners, no timing check violated after the
+  power-on reset.
+- The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`),
+  reviewed (cases T1 to T4 in doc/design_review.rst): its new cases fail on
+  release 1.1 and on the release 1.3 netlist and pass on release 1.3.1 and
+  the ECO's netlist, and three planted faults are rejected.
+
+Open:
+
+- The lock does not hold the testbench proposal, so `tga_top-eco2` is
+  rehearsed, not signed off.
+- The proposal's run `runts,release_probe` fails, a listed miss: a short
+  core reset inside the release probe's `VERDICT_ENABLE` read is not caught.
+- The router moves released wiring on Metal1 to Metal3 near the change to
+  make way: 688 released nets get new wiring there, 161 of them touched by
+  the change (846 nets routed again in all by sign-off's count, against 431
+  in the first form of the stage). Routing the touched nets alone, with
+  every other wire held, did not close (runs/spares.rst).
+- Setup falls from +0.589 ns on release 1.3 to +0.202 ns, on the CSR read
+  path through the patch (+0.391 ns in the first form).
+
+## Release 1.3
+
+Release 1.3 is commit f716190 (tag v1.3): the release 1.1 function built
+again at 133 MHz from synthesis with spare clusters in the base layers of
+both levels, a drop-in for release 1.1 with the same outlines, pins and pin
+order. Releases 1.0 and 1.1 rebuild byte for byte at f716190, and no flow
+script of the grade changed (runs/release13.rst). Figures come
+from `make spares-signoff SIGNOFF_FLAGS=--record` and `make
+spares-signoff-release` on a clean checkout of f716190 with an empty build
+folder (runs/release13.rst).
+
+| Figure (sign-off) | Limit | `tga_port-spares` | release 1.1 partition | `tga_top-spares` | release 1.1 top (ECO) |
+| --- | --- | --- | --- | --- | --- |
+| Verdict, whole run and `--release` | PASS | SIGNOFF PASS, both | SIGNOFF PASS | SIGNOFF PASS, both | SIGNOFF PASS |
+| Setup slack, func, slow, 7.5 ns | >= 0 | +0.835 ns | +0.807 ns | +0.589 ns | +0.426 ns |
+| Hold slack, func, fast | >= 0 | +0.116 ns | +0.099 ns | +0.110 ns | +0.055 ns |
+| Placed cells | | 18,140 | 17,595 | 23,440 | 22,987 |
+| Cell area | | 388,170 um2 (+1.9%) | 380,755 um2 | 418,180 um2 (+1.7%) | 411,005 um2 |
+| Power on the workload | | 15.23 mW | 15.16 mW | 71.57 mW | 70.90 mW |
+| Static IR drop | 2.0% / 1.0% | 0.040% | 0.039% | 0.451% | 0.428% |
+| Spares | about 2% of cell area | 26 clusters, 442 spares, 156 ties | | 28 clusters, 476 spares, 168 ties | |
+| Trace with extracted delays, both levels together, slow and fast (own check) | identical | 52,980 cycles identical at both corners | | the same run | |
+
+Closed:
+
+- The spare plan in the specification (Release 1.3: spare cells), revised
+  once before any sign-off, the spare stage after global placement from
+  committed lists, and `make check-spares`, which counts the spares against
+  the plan and rejects a missing or connected one (runs/spares.rst).
+- SIGNOFF PASS at both levels, `--release` included, and every project check
+  passing on the same build, the trace with extracted delays among them. The
+  rebuild wins back 0.163 ns of the 0.249 ns of setup that the release 1.1
+  ECO lost.
+- The hand-off views of release 1.3 in `build/spares/handoff/`, read back
+  (`make spares-handoff`; runs/release13.rst).
+
+Open:
+
+- Review case E2 stands, as in release 1.1; release 1.3.1 removes it.
+- `make checks-fails` was not run on the release 1.3 build, and the capture
+  hold of a scan capture that pulses both clocks was not measured on it.
 
 ## Release 1.2.1
 
@@ -111,52 +207,13 @@ Open:
   top, as on release 1.1; the test program must mask it.
 - Review case E2 (release 1.0 software that writes ones to bits 15:8 of
   `IRQ_ENABLE` turns the verdict interrupts on) stands in every release up to
-  1.2.1; release 1.3.1 is to remove it.
-- Neither level has spare cells, so every change so far has been a
-  base-layer change; release 1.3 is to add them.
+  1.3; release 1.3.1 is to remove it.
+- Releases up to 1.2.1 have no spare cells; release 1.3 adds them.
 - The kit's SRAM cell `RM_IHPSG13_1P_BLDRV` has Metal1 pin shapes off the
   5 nm grid. Sign-off takes the kit's macros, and a partition whose own run
   has passed, as black boxes, so only a top run started before its
   partition's sees them. Run the partition's sign-off first, as `make
   signoff` does.
-
-## Releases 1.3 and 1.3.1, in progress
-
-Release 1.3 is to be the release 1.1 function rebuilt with spare cells in the
-base layers of both levels, and release 1.3.1 the removal of review case E2
-in metal alone on the routed 1.3 top. Neither is signed off. What stands
-(runs/spares.rst):
-
-- The spare plan in the specification (Release 1.3: spare cells), revised
-  once before any sign-off, the spare stage after global placement from
-  committed lists, `make spares-gds`, and `make check-spares`, which counts
-  the spares against the plan and rejects a missing or connected one.
-- Sign-off configurations `tga_port-spares` and `tga_top-spares` on the
-  locked 133 MHz limits, both SIGNOFF PASS, `--release` included, on a clean
-  build of development commit 1d2b673, whose spares build main's commits give too: setup +0.835 /
-  +0.589 ns, hold +0.116 / +0.110 ns, cell area +1.9% / +1.7% on release 1.1,
-  power 15.23 / 71.57 mW, IR drop 0.040% / 0.451%. The rebuild wins back
-  0.163 ns of the 0.249 ns of setup that the release 1.1 ECO lost. It is not
-  yet release 1.3, since the ECO may still change the spare plan.
-- The interface and specification of release 1.3.1 (interface description,
-  Verdict registers of release 1.3.1), read by a reviewer with no part in
-  it before the RTL patch (cases V1 to V5 in doc/design_review.rst), and the
-  patch `eco2/rtl.patch`.
-- The metal ECO stage `make eco2-gds`: 161 spares used, no cell added,
-  moved or removed. Rehearsed, not signed off, on a scratch copy of 595d9f3
-  with the proposed testbench in the project and in a copy of the lock:
-  SIGNOFF OPEN, 27 passed, the open items all the proposal's listed miss;
-  setup +0.391 ns, hold +0.110 ns, 431 nets routed again, 71.58 mW, DRC and
-  LVS clean. Eleven masks change (Metal1 to Metal5, Via1 to Via4, TopMetal1
-  and TopVia1), TopMetal1 only on five released nets that are routed again in
-  full (runs/spares.rst).
-- The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`, with
-  `PROPOSED_ECO2_NETLISTS=1` on the netlists), reviewed (cases T1 to T4 in
-  doc/design_review.rst): the new cases fail on release 1.1 and on the release
-  1.3 netlist and pass on release 1.3.1 and the ECO's netlist, and three
-  planted faults are rejected. The run `runts,release_probe` fails, a listed
-  miss: a short core reset inside the release probe's `VERDICT_ENABLE` read is
-  not caught.
 
 ## Release 1.2
 
@@ -369,8 +426,9 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and standalone constraints per mode and corner of both release 1.0 levels, the sky130 reference and the trace comparison in `build/handoff/`, each view read back by another tool, and the same for the 150 MHz grade in `build/grade150/handoff/` (`make grade-handoff`) |
 | `make eco-handoff` | the same for release 1.1, the changed top beside the release partition, in `build/handoff-eco1/` |
 | `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, assertions after the first reset, the testbench at the grade's period, bridge handshake races, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
-| `make spares-gds`, `make spares-checks`, `make check-spares` | release 1.3 in progress: both levels of the release 1.1 function with spare clusters in `build/spares/`, the project's checks on it, and the spare count |
-| `make eco2-gds`, `make proposed-eco2-bench` | release 1.3.1 in progress: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, and the proposed testbench on the release 1.1 and 1.3.1 RTL (neither in CI or `make signoff`) |
+| `make spares-gds`, `make spares-checks`, `make check-spares` | release 1.3: both levels of the release 1.1 function with spare clusters in `build/spares/`, the project's checks on it, and the spare count |
+| `make spares-signoff`, `make spares-signoff-release`, `make spares-handoff` | release 1.3's sign-off: both spares configurations, partition first, then its project checks and the trace with extracted delays (`SIGNOFF_FLAGS=--record` when figures move); the `--release` runs; the hand-off in `build/spares/handoff/` |
+| `make eco2-gds`, `make eco2-masks`, `make eco2-trace-sdf`, `make proposed-eco2-bench` | release 1.3.1, rehearsed: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, the masks it changes (fails if one above Metal3 does), the trace with extracted delays, and the proposed testbench on the release 1.1 and 1.3.1 RTL (none in CI or `make signoff`) |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
 | `make capture-hold-builds` | the hold between `pclk` and `clk` flops in a capture of both clocks on the release 1.0, ECO and grade tops (`make capture-hold` on one) |
 | `make check-irq-pulse` | the register block simulation of verdict bits cleared within a few cycles of being set (design review E5) |
