@@ -108,7 +108,10 @@ ECO_CHECK_INPUTS = eco-gds eco-sky130 $(call FINAL_REPORTS,tga_top-eco1) port-gd
 eco-checks: $(ECO_CHECK_INPUTS)
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) checks
 
+# The checks read the build as it stands (CHECK_BUILD=0), which would keep an SDF written
+# from an earlier ECO build: it is written anew each run.
 eco-trace-sdf: $(ECO_CHECK_INPUTS)
+	rm -f $(ECO_CHECKS)/trace_sdf/tga_top_*.sdf
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-trace-sdf
 
 # VIEWS AND HAND-OFF OF THE CHANGED TOP

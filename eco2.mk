@@ -156,5 +156,7 @@ ECO2_CHECK_SETTINGS = CHECK_BUILD=0 PORT=$(SPARES_BUILD)/tga_port TOP=$(ECO2) CH
 eco2-sky130: $(ECO2_SOURCE)/applied
 	$(MAKE) --no-print-directory KIT=sky130 REFERENCE=$(ECO2_REFERENCE) \
 	    RTL_FILES="$(addprefix $(ECO2_SOURCE)/,$(ECO_SKY130_LIST))" $(ECO2_REFERENCE)/1_synth.v
+# The SDF is written anew each run, as for the release 1.1 ECO.
 eco2-trace-sdf: eco2-gds eco2-sky130 $(ECO2)/1_synth.v
+	rm -f $(BUILD)/checks-eco2/trace_sdf/tga_top_*.sdf
 	$(MAKE) --no-print-directory $(ECO2_CHECK_SETTINGS) check-trace-sdf
