@@ -578,8 +578,10 @@ The first form of the ECO (the build of f716190) passed the same way. A
 second run after the ECO changed first reused that build's SDF and passed
 with the old delays: the check reads the build with ``CHECK_BUILD=0``, as
 ``make eco-trace-sdf`` does, so its SDF is not made again when the ECO
-changes. The run above followed the removal of ``build/checks-eco2``; the
-target still has that weakness.
+changes. The run above followed the removal of ``build/checks-eco2``. Both
+ECO targets now write the SDF anew each run (commit 1d645ff), and ``make
+eco2-trace-sdf`` on the same build at that commit gave the lines above again,
+with both SDF files written in that run.
 
 Not run
 -------
