@@ -9,7 +9,8 @@ SPARES_SETTINGS = SPARES=1 BUILD=$(SPARES_BUILD) SOURCE=$(SPARES_BUILD)/src/ REL
 SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_SETTINGS)
 
 .PHONY: spares-source spares-synth spares-place spares-views spares-gds spares-sky130 spares-checks \
-    spares-trace-sdf spares-early spares-signoff spares-signoff-release spares-handoff check-spares check-spares-fails
+    spares-trace-sdf spares-checks-fails spares-capture-hold \
+    spares-early spares-signoff spares-signoff-release spares-handoff check-spares check-spares-fails
 
 # SOURCE COPY
 # Made inside the spares build's own make, where SOURCE names it.
@@ -58,6 +59,13 @@ spares-checks: spares-gds spares-sky130
 
 spares-trace-sdf: spares-gds spares-sky130
 	$(SPARES_MAKE) check-trace-sdf
+
+spares-checks-fails: spares-gds spares-sky130
+	$(SPARES_MAKE) -k checks-fails check-spares-fails
+
+# Hold in a capture that pulses both clocks, on the spares top with its own constraints
+spares-capture-hold: spares-gds
+	$(SPARES_MAKE) capture-hold capture-hold-fails
 
 # EARLY CHECK
 spares-early: $(RELEASE_LEVELS)
