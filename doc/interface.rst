@@ -111,7 +111,8 @@ The APB slave follows APB3 with wait states. ``paddr[1:0]`` are ignored and
 every register is 32 bits wide. An access to an unmapped address, a write to a
 read-only location, and any access while the bridge sees the core in reset,
 complete with ``pslverr`` high (read data 0). Every other access completes with
-``pslverr`` low.
+``pslverr`` low. Release 1.3.1 returns read data ``0x0000_0001`` with an
+access refused for a core reset (Verdict registers of release 1.3.1).
 
 Partition pins
 --------------
@@ -370,7 +371,14 @@ polls for verdicts without the interrupt must set ``VERDICT_ENABLE`` and mask
 ``VERDICT_ENABLE``, so a boot stage that used the verdict pair must clear both
 verdict registers before it hands the chip to software for release 1.0.
 
-Software tells release 1.3.1 from the others with three reads, none of which
+Release 1.3.1 also marks the refusals that a core reset causes. An access
+that the bridge completes with ``pslverr`` because it sees the core in reset
+returns read data ``0x0000_0001``, where releases 1.0 to 1.3 return 0. An
+unmapped offset and a write to a read-only location still return read data 0.
+Software that tests only ``pslverr`` sees no change, and software for release
+1.0 that expects read data 0 with every error sees 1 after a refusal for reset.
+
+Software tells release 1.3.1 from the others with two reads, neither of which
 changes anything:
 
 .. list-table::
@@ -380,24 +388,23 @@ changes anything:
      - Releases 1.0 to 1.3
      - Release 1.3.1
    * - Read ``ID``
-     - normal completion, ``0x544741`` in bits 31:8
-     - the same
+     - normal completion, ``0x544741`` in bits 31:8. In core reset ``pslverr``,
+       read data 0
+     - normal completion, the same. In core reset ``pslverr``, read data
+       ``0x0000_0001``
    * - Read ``VERDICT_ENABLE``
      - ``pslverr``, read data 0
-     - normal completion
-   * - Read ``ID`` again
-     - normal completion
-     - normal completion
+     - normal completion. In core reset ``pslverr``, read data ``0x0000_0001``
 
-A normal completion of the second read means release 1.3.1. Every access
-that the bridge passes to the core while it sees the core in reset completes
-with ``pslverr``, so a core reset during the probe can make release 1.3.1 look
-like an older one. The reads of ``ID`` catch a reset that spans one of them,
-and software then waits and repeats the three reads, but a core reset that
-starts and ends within the ``VERDICT_ENABLE`` read is not caught. Software
-must therefore probe while no core reset is requested, as after boot. On the
-older releases the second read ends in an error response, which the
-processor's bus must be able to take.
+Software reads ``ID`` until it completes normally, waiting between the reads,
+and then reads ``VERDICT_ENABLE`` once. A normal completion, or ``pslverr``
+with read data other than 0, means release 1.3.1. ``pslverr`` with read data 0
+means one of releases 1.0 to 1.3. The second read decides whatever core reset
+meets it: the older releases answer it with ``pslverr`` and read data 0
+whether or not the core is in reset, and release 1.3.1 never does, because
+``0x14`` is mapped and a refusal for reset carries read data 1. A refusal of
+the first read only delays the probe. On the older releases the second read
+ends in an error response, which the processor's bus must be able to take.
 
 Software that must also tell release 1.0 from releases 1.1 to 1.3 goes on as
 follows, with ``irq`` masked at its interrupt controller:
@@ -583,5 +590,7 @@ Requests that meet
      - the write goes first, the read is repeated
    * - APB access meeting a core reset
      - normal completion only where the acknowledge reaches ``pclk`` before the reset flag, else ``pslverr`` (a write may have taken effect)
+   * - Release 1.3.1: APB access meeting a core reset
+     - as above, and the ``pslverr`` carries read data ``0x0000_0001``
    * - APB access in flight at an APB reset
      - dropped on the APB side, finished in the core
