@@ -9,6 +9,8 @@ EQCHECK := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
 LAYOUT_HOOKS := tools/layout.tcl
+# The metal ECO's wiring check, kept apart so that the release stages keep their stamps
+ECO_LAYOUT_HOOKS := tools/eco_layout.tcl
 
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,MACRO_LIBS,BLACKBOXES) writes $@ and its stages beside it.
