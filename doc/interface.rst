@@ -110,9 +110,10 @@ cycle after the partition leaves reset.
 The APB slave follows APB3 with wait states. ``paddr[1:0]`` are ignored and
 every register is 32 bits wide. An access to an unmapped address, a write to a
 read-only location, and any access while the bridge sees the core in reset,
-complete with ``pslverr`` high (read data 0). Every other access completes with
-``pslverr`` low. Release 1.3.1 returns read data ``0x0000_0001`` with an
-access refused for a core reset (Verdict registers of release 1.3.1).
+complete with ``pslverr`` high, with read data 0 in releases 1.0 to 1.3. In
+release 1.3.1 a read refused while the bridge sees the core in reset returns
+``0x0000_0001`` (Verdict registers of release 1.3.1). Every other access
+completes with ``pslverr`` low.
 
 Partition pins
 --------------
@@ -342,7 +343,8 @@ written for the verdict interrupts changes only the two offsets.
 
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` are those of release 1.0: bits 3:0 search
 done of port N, 7:4 port N holding, the rest 0. Software for release 1.0 runs
-unchanged, whatever it writes to bits 31:8. ``VERDICT_STATUS`` and
+unchanged, whatever it writes to bits 31:8, as long as it does not take the
+read data of an access that ends in ``pslverr`` for 0 (below). ``VERDICT_STATUS`` and
 ``VERDICT_ENABLE`` hold what bits 15:8 of the release 1.1 registers held: bit
 8+N is set at every trial verdict of port N while its enable is set, and bit
 12+N as well where that trial failed and its own enable is set. The verdict
@@ -371,40 +373,52 @@ polls for verdicts without the interrupt must set ``VERDICT_ENABLE`` and mask
 ``VERDICT_ENABLE``, so a boot stage that used the verdict pair must clear both
 verdict registers before it hands the chip to software for release 1.0.
 
-Release 1.3.1 also marks the refusals that a core reset causes. An access
+Release 1.3.1 also marks the reads that it refuses for a core reset. A read
 that the bridge completes with ``pslverr`` because it sees the core in reset
-returns read data ``0x0000_0001``, where releases 1.0 to 1.3 return 0. An
-unmapped offset and a write to a read-only location still return read data 0.
-Software that tests only ``pslverr`` sees no change, and software for release
-1.0 that expects read data 0 with every error sees 1 after a refusal for reset.
+returns ``0x0000_0001``, which is not the register's value, where releases 1.0
+to 1.3 return 0. A read of an unmapped offset still returns 0. Software that
+tests ``pslverr`` sees no change. Software for release 1.0 that ignores
+``pslverr`` reads 1 in place of 0 from a register read during a core reset,
+for example one record in ``LOG_COUNT`` or a search done in ``IRQ_STATUS``.
 
-Software tells release 1.3.1 from the others with two reads, neither of which
-changes anything:
+Software tells release 1.3.1 from the others by two reads, neither of which
+changes anything. The second read's answer holds whatever core reset meets it:
 
 .. list-table::
    :header-rows: 1
 
-   * - Access
+   * - Read
      - Releases 1.0 to 1.3
      - Release 1.3.1
-   * - Read ``ID``
-     - normal completion, ``0x544741`` in bits 31:8. In core reset ``pslverr``,
-       read data 0
-     - normal completion, the same. In core reset ``pslverr``, read data
-       ``0x0000_0001``
-   * - Read ``VERDICT_ENABLE``
-     - ``pslverr``, read data 0
-     - normal completion. In core reset ``pslverr``, read data ``0x0000_0001``
+   * - ``ID``
+     - normal completion, ``0x544741`` in bits 31:8. While the bridge sees
+       the core in reset ``pslverr``, read data 0
+     - normal completion, the same. While the bridge sees the core in reset
+       ``pslverr``, read data ``0x0000_0001``
+   * - ``VERDICT_ENABLE``
+     - ``pslverr``, read data 0, whether or not the core is in reset
+     - normal completion. While the bridge sees the core in reset
+       ``pslverr``, read data ``0x0000_0001``
 
-Software reads ``ID`` until it completes normally, waiting between the reads,
-and then reads ``VERDICT_ENABLE`` once. A normal completion, or ``pslverr``
-with read data other than 0, means release 1.3.1. ``pslverr`` with read data 0
-means one of releases 1.0 to 1.3. The second read decides whatever core reset
-meets it: the older releases answer it with ``pslverr`` and read data 0
-whether or not the core is in reset, and release 1.3.1 never does, because
-``0x14`` is mapped and a refusal for reset carries read data 1. A refusal of
-the first read only delays the probe. On the older releases the second read
-ends in an error response, which the processor's bus must be able to take.
+The probe goes as follows:
+
+1. Read ``ID`` until it completes normally with ``0x544741`` in bits 31:8.
+   Reads may follow each other at once. A read that ends in ``pslverr`` was
+   refused for a core reset, and the driver gives up after a time of its own
+   choosing if the core stays in reset.
+2. Read ``VERDICT_ENABLE`` once.
+3. A normal completion means release 1.3.1, with the register's value as read
+   data. ``pslverr`` with read data ``0x0000_0001`` means release 1.3.1 in
+   core reset. ``pslverr`` with read data 0 means one of releases 1.0 to 1.3.
+   Any other answer means that the read data did not reach software as the
+   port gave it, and the probe has failed.
+4. A transfer that an APB reset cuts off starts the probe again from step 1.
+
+APB3 leaves the read data of an error response free, so the probe holds only
+where the processor's path to this port returns that read data to software
+unchanged, with the error. A path that turns an error into an abort, or that
+replaces the read data, cannot run it. On the older releases the second read
+always ends in an error response.
 
 Software that must also tell release 1.0 from releases 1.1 to 1.3 goes on as
 follows, with ``irq`` masked at its interrupt controller:
@@ -590,7 +604,7 @@ Requests that meet
      - the write goes first, the read is repeated
    * - APB access meeting a core reset
      - normal completion only where the acknowledge reaches ``pclk`` before the reset flag, else ``pslverr`` (a write may have taken effect)
-   * - Release 1.3.1: APB access meeting a core reset
-     - as above, and the ``pslverr`` carries read data ``0x0000_0001``
+   * - Release 1.3.1: APB read meeting a core reset
+     - as above, and a ``pslverr`` carries read data ``0x0000_0001``
    * - APB access in flight at an APB reset
      - dropped on the APB side, finished in the core

@@ -98,9 +98,10 @@ A reset of one domain alone
 The outcome of an APB access that meets a core reset is decided in ``pclk``.
 The access completes normally, with its read data, only if the synchronized
 acknowledge reaches the bridge before the synchronized core-reset flag does.
-Otherwise it completes with ``pslverr`` and read data 0 (``0x0000_0001`` in
-release 1.3.1), and a write may or may not have taken effect. An acknowledge and a reset flag that arrive in the same
-``pclk`` cycle give ``pslverr``. Until the bridge has seen the core leave reset,
+Otherwise it completes with ``pslverr`` and read data 0 (a read gets
+``0x0000_0001`` in release 1.3.1), and a write may or may not have taken
+effect. An acknowledge and a reset flag that arrive in the same ``pclk`` cycle
+give ``pslverr``. Until the bridge has seen the core leave reset,
 two to three ``pclk`` cycles after the core's synchronizer releases, accesses
 still complete with ``pslverr``. After an APB reset the bridge waits two
 ``pclk`` cycles for its synchronizers before it decides an access. The access
@@ -1197,12 +1198,13 @@ Release 1.3.1 removes review case E2. Software for release 1.0 sees
 bits 31:8, and the verdict interrupts of release 1.1 move to ``VERDICT_STATUS``
 and ``VERDICT_ENABLE`` at ``0x10`` and ``0x14``, at the same bit positions
 (interface description, Verdict registers of release 1.3.1). Software tells
-the releases apart by reading ``VERDICT_ENABLE``, which older releases answer with
-``pslverr`` and read data 0. Release 1.3.1 answers an access that it refuses
+the releases apart by reading ``VERDICT_ENABLE``, which older releases answer
+with ``pslverr`` and read data 0. Release 1.3.1 answers a read that it refuses
 for a core reset with read data ``0x0000_0001``, so no core reset can make it
-answer that read as an older release does. Release 1.3.1 is a drop-in for software of release 1.0, but not
-for verdict-interrupt software of releases 1.1 to 1.3, which must move to the
-new offsets.
+answer that read as an older release does, where the processor's path returns
+the read data of an error response to software. Release 1.3.1 is a drop-in for
+software of release 1.0 that tests ``pslverr``, but not for verdict-interrupt
+software of releases 1.1 to 1.3, which must move to the new offsets.
 
 The change is a patch of the release 1.1 RTL in ``eco2/``, applied after the
 patches of ``eco/``. The sixteen flops of the verdict bits stay as they are.
@@ -1211,11 +1213,11 @@ The register block's decode changes: the global page answers ``0x00`` to
 offsets, the two enable registers load their own halves, and the read data
 selects on three offset bits in place of two. In the bridge, the two branches
 that refuse an access for a core reset load ``prdata`` with ``0x0000_0001`` in
-place of 0. That is bit 0 of ``prdata`` forced to 1 where the bridge sees the
-core in reset (``core_up_sync`` low) and it is in its wait state or in an
-access phase, in ``pclk`` from flops that are already there, so the
-synchronizers and the reset of the ``pclk`` domain do not change. The
-partition does not change.
+place of 0. Only the next-state logic of ``prdata[0]`` changes: it loads 1
+where the bridge sees the core in reset (``core_up_sync`` low) and it waits
+for the core or its ``access_phase`` is true, from flops of ``pclk`` that are
+already there, so the synchronizers and the reset of the ``pclk`` domain do
+not change. The partition does not change.
 
 The change is made on the routed release 1.3 top with its spare cells and new
 wiring only. No cell is added, moved or removed, and fill stays where it is.

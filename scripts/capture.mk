@@ -87,8 +87,8 @@ check-irq-pulse-fails: $$(call made,$$(ECO_SOURCE)/applied)
 
 # BRIDGE HANDSHAKE RACES
 # The bridge alone against a register model, with APB resets swept across its accesses and
-# transfers back to back, at each core period of BRIDGE_RACE_PERIODS. The ECO leaves the
-# bridge and its synchronizer as they are, so they are read from CHECK_SOURCE.
+# transfers back to back, at each core period of BRIDGE_RACE_PERIODS. The release 1.1 ECO
+# leaves the bridge and its synchronizer as they are, so they are read from CHECK_SOURCE.
 BRIDGE_RACE_SOURCE ?= $(CHECK_SOURCE)
 BRIDGE_RACE = $(CHECKS)/bridge_race
 BRIDGE_RACE_SEED ?= 1
