@@ -15,7 +15,7 @@ proc check_routed_wiring {report top_layer} {
     set counts [dict create]
     set handle [open $report]
     while {[gets $handle line] >= 0} {
-        if {[regexp {^violation type: (\S+)$} $line -> kind]} {
+        if {[regexp {^violation type: (\S.*)$} $line -> kind]} {
             dict incr counts $kind
         } elseif {[regexp {^violation type} $line]} {
             close $handle
