@@ -83,7 +83,7 @@ $(ECO2)/env = LEVEL=tga_top MEMORIES="$(TOP_MEMORIES)" BLOCKS="tga_port" SDC=$(E
     BUILD=$(SPARES_BUILD)
 $(ECO2)/routed_env = $($(ECO2)/env) CLOCK_TREE_BUILT=1 CORNERS="slow fast"
 $(ECO2)/12_eco2.inputs: flow/eco2.tcl flow/eco2_route.tcl flow/eco2_wires.tcl scripts/eco2_scratch_def.py scripts/eco2_wires.py \
-    flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO2_SOURCE)/applied FORCE
+    flow/tga_top/config.tcl $(FLOW_COMMON) $(ECO_LAYOUT_HOOKS) $(ECO2_SOURCE)/applied FORCE
 	$(call stamp,$(ECO2_TOP_LAYER))
 $(ECO2)/12_eco2_connect.odb: $(ECO2_BASE)/11_detail_route.odb $(ECO2)/spares.tcl $(ECO2)/12_eco2.inputs
 	$(call layout,flow/eco2.tcl,$($(ECO2)/routed_env) ECO_MAP=$(ECO2)/spares.tcl IN_DB=$< OUT_DB=$@ \
@@ -97,9 +97,22 @@ $(ECO2)/12_eco2_routed.def: $(ECO2)/12_eco2_scratch.def flow/eco2_route.tcl
 	@grep -h '^eco2-route:\|$(PNR_GLOBAL_ROUTE_LINES)\|$(PNR_DETAIL_ROUTE_LINES)' $(ECO2)/12_eco2_routed.log
 $(ECO2)/12_eco2_wires.tcl: $(ECO2)/12_eco2_routed.def scripts/eco2_wires.py
 	python3 scripts/eco2_wires.py $(ECO2)/12_eco2_routed.def $(ECO2)/12_eco2_connect.def $(ECO2)/12_eco2.kept $(ECO2_TOP_LAYER) $(TECH_LEF) $@
-$(ECO2)/12_eco2.odb: $(ECO2)/12_eco2_connect.odb $(ECO2)/12_eco2_wires.tcl flow/eco2_wires.tcl
-	$(call layout,flow/eco2_wires.tcl,$($(ECO2)/routed_env) ECO_WIRES=$(ECO2)/12_eco2_wires.tcl IN_DB=$< OUT_DB=$@)
+$(ECO2)/12_eco2.odb: $(ECO2)/12_eco2_connect.odb $(ECO2)/12_eco2_wires.tcl flow/eco2_wires.tcl $(ECO2)/12_eco2.inputs
+	$(call layout,flow/eco2_wires.tcl,$($(ECO2)/routed_env) ECO_LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS) \
+	    ECO_WIRES=$(ECO2)/12_eco2_wires.tcl IN_DB=$< OUT_DB=$@)
 	@grep -h '^eco2-wires:' $(ECO2)/12_eco2.log
+
+# The wiring stage on a copy of its script with one path of a changed net left out, which
+# the router's check must count as an open.
+.PHONY: eco2-wires-fails
+eco2-wires-fails: $(ECO2)/12_eco2_connect.odb $(ECO2)/12_eco2_wires.tcl
+	@mkdir -p $(ECO2)/bad
+	@python3 tests/cases/eco2_wires_cut.py $(ECO2)/12_eco2_wires.tcl $(ECO2)/bad/12_eco2_wires.tcl
+	@rm -f $(ECO2)/bad/12_eco2.odb; $(MAKE) --no-print-directory $(ECO2)/bad/12_eco2.odb > $(ECO2)/bad/make.log 2>&1; \
+	$(call reject,the ECO wiring stage with a path of a changed net left out,$(ECO2)/bad/12_eco2.log,^\[ERROR.*eco2-wires: [1-9][0-9]* opens|eco2-wires: [1-9][0-9]* opens)
+$(ECO2)/bad/12_eco2.odb: $(ECO2)/12_eco2_connect.odb $(ECO2)/bad/12_eco2_wires.tcl
+	$(call layout,flow/eco2_wires.tcl,$($(ECO2)/routed_env) ECO_LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS) \
+	    ECO_WIRES=$(ECO2)/bad/12_eco2_wires.tcl IN_DB=$< OUT_DB=$@)
 
 # FINAL VIEWS
 $(ECO2)/final.def: $(ECO2)/12_eco2.odb flow/final.tcl

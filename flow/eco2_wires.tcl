@@ -3,6 +3,12 @@
 # each net that changed gets its wire anew, from the script that scripts/eco2_wires.py
 # wrote. No cell and no other wire changes.
 source flow/open.tcl
+proc check_routed_wiring {report top_layer} {
+    error "eco2-wires: the wiring cannot be checked without the layout tool's ECO hooks"
+}
+if {[info exists ::env(ECO_LAYOUT_HOOKS)]} {
+    source $::env(ECO_LAYOUT_HOOKS)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -92,4 +98,12 @@ if {[llength [$block getInsts]] != $cells_before} {
 }
 puts "eco2-wires: [dict get $eco2_counts new] new nets, [dict get $eco2_counts rerouted] released nets on the ECO's layers alone and [dict get $eco2_counts split] reaching above them with wiring changed"
 check_antennas
+
+# ROUTER CHECK
+# A net that is open in the database would be extracted without some of its loads.
+set counts [check_routed_wiring [file rootname $::env(OUT_DB)].drc.rpt $top_signal_layer]
+puts "eco2-wires: router check: [join [lmap {kind count} $counts {list $kind $count}] {, }]"
+if {[dict exists $counts Open]} {
+    error "eco2-wires: [dict get $counts Open] opens in the wiring as written back"
+}
 write_db $::env(OUT_DB)

@@ -134,6 +134,114 @@ def patch_inside_vias(step, kept_steps, units):
     return False
 
 
+def joins_at_anchors(name, kept_steps, added_steps, top_layer, units):
+    """The new wiring with each wire end that lies in the metal of a kept via brought to
+    that via's point. The router ends its wire anywhere on the anchor pin that stood for
+    the via, short of the via's point or past it, which joins by overlap alone; the
+    router's check of the database then counts a tie or a dead end there and cannot
+    follow the net through it. A free end on the via's axis moves to the point, inside
+    the via's own metal; any other end that is not yet joined to it gets a short path.
+    Returns the steps and the count of ends joined."""
+    parent = {}
+
+    def find(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    def on(point, start, stop):
+        return (start[0] == stop[0] == point[0] or start[1] == stop[1] == point[1]) and \
+            min(start[0], stop[0]) <= point[0] <= max(start[0], stop[0]) and \
+            min(start[1], stop[1]) <= point[1] <= max(start[1], stop[1])
+
+    anchors, paths, touches = [], [], {}
+    for index, step in enumerate(kept_steps + added_steps):
+        added = index >= len(kept_steps)
+        words = step.replace("TAPER", " ").split()
+        layer = words[0]
+        points = POINT.findall(step)
+        tail = POINT.sub(" ", " ".join(words[1:])).split()
+        if len(points) == 2 and not tail:
+            (x1, y1), (x2, y2) = points[0][:2], points[1][:2]
+            ends = [(int(x1), int(y1)), (int(x1 if x2 == "*" else x2), int(y1 if y2 == "*" else y2))]
+            join((layer, *ends[0]), (layer, *ends[1]))
+            paths.append((index - len(kept_steps) if added else None, layer, ends))
+            for end in ends:
+                touches.setdefault((layer, end), []).append(index)
+        elif len(points) == 1 and len(tail) == 1 and tail[0] != "RECT":
+            point = (int(points[0][0]), int(points[0][1]))
+            top = VIA_TOP.get(tail[0])
+            if top is None:
+                fail(f"{name}: unknown via {tail[0]}")
+            join((layer, *point), (top, *point))
+            touches.setdefault((layer, point), []).append(index)
+            touches.setdefault((top, point), []).append(index)
+            if not added and layer == top_layer:
+                for cut_layer, (a, b, c, d) in VIA_BOXES[tail[0]]:
+                    if cut_layer == layer:
+                        anchors.append((point, (point[0] + round(a * units), point[1] + round(b * units),
+                                                point[0] + round(c * units), point[1] + round(d * units))))
+    # A point on the inside of a path of its layer is joined to it.
+    for _, layer, (start, stop) in paths:
+        for node in list(parent):
+            if node[0] == layer and on(node[1:], start, stop):
+                join(node, (layer, *start))
+
+    def anchor_of(point):
+        for centre, (x0, y0, x1, y1) in anchors:
+            if x0 <= point[0] <= x1 and y0 <= point[1] <= y1:
+                return centre
+        return None
+
+    # Free ends first, so that a path added for another end is not laid beside one moved
+    steps, extra, joined = list(added_steps), [], 0
+    for index, layer, ends in paths:
+        if index is None or layer != top_layer:
+            continue
+        moved = list(ends)
+        for side, end in enumerate(ends):
+            centre = anchor_of(end)
+            other = ends[1 - side]
+            if centre is None or end == centre or len(touches[(layer, end)]) != 1 or \
+                    not (end[0] == other[0] == centre[0] or end[1] == other[1] == centre[1]):
+                continue
+            # Short of the point or past it, on the path's own line
+            moved[side] = centre
+            join((layer, *end), (layer, *centre))
+            joined += 1
+        if moved != ends:
+            steps[index] = None if moved[0] == moved[1] else \
+                f"{layer} ( {moved[0][0]} {moved[0][1]} ) ( {moved[1][0]} {moved[1][1]} )"
+    for index, layer, ends in paths:
+        if index is None or layer != top_layer:
+            continue
+        for end in ends:
+            centre = anchor_of(end)
+            if centre is None or find((layer, *end)) == find((layer, *centre)):
+                continue
+            if end[0] != centre[0] and end[1] != centre[1]:
+                fail(f"{name}: wire end {end[0]} {end[1]} in the via at {centre[0]} {centre[1]} is off both its axes")
+            extra.append(f"{layer} ( {end[0]} {end[1]} ) ( {centre[0]} {centre[1]} )")
+            join((layer, *end), (layer, *centre))
+            joined += 1
+    # A via from below that lands in the kept via's metal with no wire there
+    for (layer, point), users in sorted(touches.items()):
+        centre = anchor_of(point) if layer == top_layer else None
+        if centre is None or point == centre or find((layer, *point)) == find((layer, *centre)):
+            continue
+        if point[0] != centre[0] and point[1] != centre[1]:
+            fail(f"{name}: via at {point[0]} {point[1]} in the via at {centre[0]} {centre[1]} is off both its axes")
+        extra.append(f"{layer} ( {point[0]} {point[1]} ) ( {centre[0]} {centre[1]} )")
+        join((layer, *point), (layer, *centre))
+        joined += 1
+    return [step for step in steps if step is not None] + extra, joined
+
+
 def via_allowed(via, allowed):
     return VIA_TOP.get(via, "?") in allowed
 
@@ -177,7 +285,7 @@ def main():
         header, _, route = line.partition("+ ROUTED")
         kept[header.split()[1]] = [s.strip() for s in re.split(r"\bNEW\b", route) if s.strip()] if route else []
 
-    calls, new_nets, moved, split, patches = [], 0, 0, 0, 0
+    calls, new_nets, moved, split, patches, anchor_joins = [], 0, 0, 0, 0, 0
     units = 1000
     for line in open(lef_path):
         words = line.split()
@@ -194,9 +302,11 @@ def main():
         # The router fills the anchor pins' area; the kept via already has that metal.
         added = [step for step in parts[base] if not patch_inside_vias(step, kept[base], units)]
         patches += len(parts[base]) - len(added)
-        final = kept[base] + added
-        if sorted(map(normal, connected[base][1])) == sorted(map(normal, final)):
+        if sorted(map(normal, connected[base][1])) == sorted(map(normal, kept[base] + added)):
             continue
+        added, joined = joins_at_anchors(base, kept[base], added, top_layer, units)
+        anchor_joins += joined
+        final = kept[base] + added
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", connected[base][0])
         calls.append(encode(base, final, allowed, len(kept[base]), rule.group(1) if rule else ""))
         split += 1
@@ -228,7 +338,8 @@ def main():
         handle.write("\n".join(calls) + "\n")
         handle.write(f"set eco2_counts {{new {new_nets} rerouted {moved} split {split}}}\n")
     print(f"eco2-wires: {new_nets} new nets; wiring on {', '.join(allowed)} changed on {moved} released nets "
-          f"that lie there alone and on {split} that reach above them; {patches} patches inside kept vias left out")
+          f"that lie there alone and on {split} that reach above them; {patches} patches inside kept vias left out, "
+          f"{anchor_joins} wire ends joined to their kept vias")
 
 
 if __name__ == "__main__":
