@@ -153,13 +153,24 @@ for index, old in enumerate(masked):
     nand(name, old, "pair_read_n_low" if index < 8 else "pair_read_n_high", style=1 + index % 2)
     inv(new, name)
 
+# REFUSAL FOR CORE RESET
+# Bit 0 of the APB read data loads 1 where the bridge refuses an access for a core reset:
+# the core is not seen up, and the bridge waits for it or meets an access phase. The
+# released net idle_not_refused is the bridge idle with no such refusal.
+wire("refused", "prdata0_next_n")
+nor("refused", "core_up", "idle_not_refused")
+nor("prdata0_next_n", "prdata0_d", "refused")
+inv("prdata0_next", "prdata0_next_n")
+
 ports = [("input", "[15:3]", "addr"), ("input", "", "start"), ("input", "", "write"), ("input", "[15:8]", "wdata"),
          ("input", "[5:0]", "offset"), ("input", "", "offset1_n"), ("input", "[1:0]", "state"), ("input", "", "sel_global"),
          ("input", "", "decode_error"), ("input", "[15:8]", "status"), ("input", "[15:8]", "enable"),
          ("input", "[3:0]", "verdict_ready"), ("input", "", "verdict_pass"), ("input", "", "sel_global_d"),
          ("input", "", "decode_error_d"), ("input", "[18:0]", "rdata_d"), ("input", "[3:0]", "rdata_id_d"),
+         ("input", "", "core_up"), ("input", "", "idle_not_refused"), ("input", "", "prdata0_d"),
          ("output", "", "sel_global_next"), ("output", "", "decode_error_next"), ("output", "[15:8]", "status_next"),
-         ("output", "[15:8]", "enable_next"), ("output", "[18:0]", "rdata_next"), ("output", "[3:0]", "rdata_id_next")]
+         ("output", "[15:8]", "enable_next"), ("output", "[18:0]", "rdata_next"), ("output", "[3:0]", "rdata_id_next"),
+         ("output", "", "prdata0_next")]
 header = "// Written by eco2/patch.py: the release 1.3.1 change as gates of the spares' types.\n"
 header += "module eco2_patch (" + ", ".join(name for _, _, name in ports) + ");\n"
 for direction, width, name in ports:

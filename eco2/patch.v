@@ -1,5 +1,5 @@
 // Written by eco2/patch.py: the release 1.3.1 change as gates of the spares' types.
-module eco2_patch (addr, start, write, wdata, offset, offset1_n, state, sel_global, decode_error, status, enable, verdict_ready, verdict_pass, sel_global_d, decode_error_d, rdata_d, rdata_id_d, sel_global_next, decode_error_next, status_next, enable_next, rdata_next, rdata_id_next);
+module eco2_patch (addr, start, write, wdata, offset, offset1_n, state, sel_global, decode_error, status, enable, verdict_ready, verdict_pass, sel_global_d, decode_error_d, rdata_d, rdata_id_d, core_up, idle_not_refused, prdata0_d, sel_global_next, decode_error_next, status_next, enable_next, rdata_next, rdata_id_next, prdata0_next);
   input [15:3] addr;
   input start;
   input write;
@@ -17,12 +17,16 @@ module eco2_patch (addr, start, write, wdata, offset, offset1_n, state, sel_glob
   input decode_error_d;
   input [18:0] rdata_d;
   input [3:0] rdata_id_d;
+  input core_up;
+  input idle_not_refused;
+  input prdata0_d;
   output sel_global_next;
   output decode_error_next;
   output [15:8] status_next;
   output [15:8] enable_next;
   output [18:0] rdata_next;
   output [3:0] rdata_id_next;
+  output prdata0_next;
   wire addr_15_14_zero;
   wire addr_13_12_zero;
   wire addr_11_10_zero;
@@ -142,6 +146,8 @@ module eco2_patch (addr, start, write, wdata, offset, offset1_n, state, sel_glob
   wire keptid1;
   wire keptid2;
   wire keptid3;
+  wire refused;
+  wire prdata0_next_n;
   sg13g2_nor2_2 g001 (.A(addr[15]), .B(addr[14]), .Y(addr_15_14_zero));
   sg13g2_nor2_2 g002 (.A(addr[13]), .B(addr[12]), .Y(addr_13_12_zero));
   sg13g2_nor2_2 g003 (.A(addr[11]), .B(addr[10]), .Y(addr_11_10_zero));
@@ -302,4 +308,7 @@ module eco2_patch (addr, start, write, wdata, offset, offset1_n, state, sel_glob
   sg13g2_inv_2 g158 (.A(keptid2), .Y(rdata_id_next[2]));
   sg13g2_o21ai_1 g159 (.A1(rdata_id_d[3]), .A2(1'b0), .B1(pair_read_n_high), .Y(keptid3));
   sg13g2_inv_2 g160 (.A(keptid3), .Y(rdata_id_next[3]));
+  sg13g2_nor2_2 g161 (.A(core_up), .B(idle_not_refused), .Y(refused));
+  sg13g2_nor2_2 g162 (.A(prdata0_d), .B(refused), .Y(prdata0_next_n));
+  sg13g2_inv_2 g163 (.A(prdata0_next_n), .Y(prdata0_next));
 endmodule
