@@ -545,4 +545,5 @@ include scripts/capture.mk
 include grade.mk
 include spares.mk
 include eco2.mk
+include scripts/connect.mk
 include proposed/eco2/bench.mk
