@@ -48,7 +48,7 @@ CHECK_STAGE ?= final
 CHECK_BUILD ?= 1
 CHECK_SOURCE ?=
 made = $(if $(filter 0,$(CHECK_BUILD)),,$(1))
-level_folder = $(if $(filter tga_top,$(1)),$(TOP),$(BUILD)/$(1))
+level_folder = $(if $(filter tga_top,$(1)),$(TOP),$(PORT))
 ifeq ($(CHECK_STAGE),placed)
 stage_netlist = $(call level_folder,$(1))/7_detail_place.v
 stage_made = $(call level_folder,$(1))/7_detail_place.odb
