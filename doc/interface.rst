@@ -111,9 +111,9 @@ The APB slave follows APB3 with wait states. ``paddr[1:0]`` are ignored and
 every register is 32 bits wide. An access to an unmapped address, a write to a
 read-only location, and any access while the bridge sees the core in reset,
 complete with ``pslverr`` high, with read data 0 in releases 1.0 to 1.3. In
-release 1.3.1 a read refused while the bridge sees the core in reset returns
-``0x0000_0001`` (Verdict registers of release 1.3.1). Every other access
-completes with ``pslverr`` low.
+release 1.3.1 an access refused while the bridge sees the core in reset returns
+read data ``0x0000_0001`` (Verdict registers of release 1.3.1). Every other
+access completes with ``pslverr`` low.
 
 Partition pins
 --------------
@@ -373,10 +373,12 @@ polls for verdicts without the interrupt must set ``VERDICT_ENABLE`` and mask
 ``VERDICT_ENABLE``, so a boot stage that used the verdict pair must clear both
 verdict registers before it hands the chip to software for release 1.0.
 
-Release 1.3.1 also marks the reads that it refuses for a core reset. A read
-that the bridge completes with ``pslverr`` because it sees the core in reset
-returns ``0x0000_0001``, which is not the register's value, where releases 1.0
-to 1.3 return 0. A read of an unmapped offset still returns 0. Software that
+Release 1.3.1 also marks the accesses that it refuses for a core reset. An
+access that the bridge completes with ``pslverr`` because it sees the core in
+reset returns read data ``0x0000_0001``, which is not a register's value,
+where releases 1.0 to 1.3 return 0. This holds for writes as well, whose read
+data carries no meaning in APB3. An access to an unmapped offset and a write
+to a read-only location still return read data 0. Software that
 tests ``pslverr`` sees no change. Software for release 1.0 that ignores
 ``pslverr`` reads 1 in place of 0 from a register read during a core reset,
 for example one record in ``LOG_COUNT`` or a search done in ``IRQ_STATUS``.
@@ -604,7 +606,7 @@ Requests that meet
      - the write goes first, the read is repeated
    * - APB access meeting a core reset
      - normal completion only where the acknowledge reaches ``pclk`` before the reset flag, else ``pslverr`` (a write may have taken effect)
-   * - Release 1.3.1: APB read meeting a core reset
+   * - Release 1.3.1: APB access meeting a core reset
      - as above, and a ``pslverr`` carries read data ``0x0000_0001``
    * - APB access in flight at an APB reset
      - dropped on the APB side, finished in the core

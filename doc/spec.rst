@@ -98,8 +98,8 @@ A reset of one domain alone
 The outcome of an APB access that meets a core reset is decided in ``pclk``.
 The access completes normally, with its read data, only if the synchronized
 acknowledge reaches the bridge before the synchronized core-reset flag does.
-Otherwise it completes with ``pslverr`` and read data 0 (a read gets
-``0x0000_0001`` in release 1.3.1), and a write may or may not have taken
+Otherwise it completes with ``pslverr`` and read data 0 (``0x0000_0001`` in
+release 1.3.1, reads and writes alike), and a write may or may not have taken
 effect. An acknowledge and a reset flag that arrive in the same ``pclk`` cycle
 give ``pslverr``. Until the bridge has seen the core leave reset,
 two to three ``pclk`` cycles after the core's synchronizer releases, accesses
@@ -1199,7 +1199,7 @@ bits 31:8, and the verdict interrupts of release 1.1 move to ``VERDICT_STATUS``
 and ``VERDICT_ENABLE`` at ``0x10`` and ``0x14``, at the same bit positions
 (interface description, Verdict registers of release 1.3.1). Software tells
 the releases apart by reading ``VERDICT_ENABLE``, which older releases answer
-with ``pslverr`` and read data 0. Release 1.3.1 answers a read that it refuses
+with ``pslverr`` and read data 0. Release 1.3.1 answers an access that it refuses
 for a core reset with read data ``0x0000_0001``, so no core reset can make it
 answer that read as an older release does, where the processor's path returns
 the read data of an error response to software. Release 1.3.1 is a drop-in for
