@@ -133,11 +133,13 @@ $(ECO2)/final.gds: $(ECO2)/final.def flow/merge_gds.py $(ECO2_SPARE_PORT)/final.
 eco2-gds: $(ECO2)/final.gds $(ECO2)/final.def $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO2)/final_$(mode)_$(corner).rpt))
 
 # PICTURE
-# The wires that the ECO changed and the spares that it used, on the top.
+# The die with its partitions and memories, and the wires that the ECO changed and the
+# spares that it used.
 eco2-picture: doc/tga_top_eco2_change.png
 doc/tga_top_eco2_change.png: $(ECO2)/final.def $(ECO2_BASE)/final.def $(ECO2)/spares.tcl scripts/eco2_picture.py
-	python3 scripts/eco2_picture.py $(ECO2_BASE)/final.def $(ECO2)/final.def $(ECO2)/spares.rpt $(ECO2)/change.svg
-	convert $(ECO2)/change.svg -colors 16 PNG8:$@
+	python3 scripts/eco2_picture.py $(ECO2_BASE)/final.def $(ECO2)/final.def $(ECO2)/spares.rpt $(ECO2)/change.mvg \
+	    $(ECO2_SPARE_PORT)/tga_port.lef $(foreach memory,$(TOP_MEMORIES),$(firstword $(wildcard $(IHP_PLATFORM)/lef/$(memory).lef) $(IHP_REFS)/sg13g2_sram/lef/$(memory).lef))
+	convert mvg:$(ECO2)/change.mvg +dither -colors 32 PNG8:$@
 
 # MASKS
 # The masks that the ECO changes: each routing and via layer of the kit's layer map
