@@ -453,11 +453,14 @@ slack. ``CAPTURE_TOP``, ``CAPTURE_PORT`` and ``CAPTURE_CONSTRAINTS`` name the
 build, and ``make capture-hold-builds`` runs it on all three tops. The figures
 of the release levels below come from the builds of commit 533f4e1, whose
 routed netlists, parasitics and constraints are the same files as those of the
-release 1.1 run at faa3b2a, and the grade's from its build at commit b83d518::
+release 1.1 run at faa3b2a, the grade's from its build at commit b83d518, and
+those of release 1.3 from the build of its sign-off (clean clone of f716190,
+``make spares-capture-hold``, runs/release13.rst)::
 
     make capture-hold
     make capture-hold CAPTURE_TOP=build/tga_top-eco1 CAPTURE_CONSTRAINTS=build/tga_top-eco1/src/constraints
     make capture-hold-builds
+    make spares-capture-hold
 
 .. list-table::
    :header-rows: 1
@@ -497,11 +500,21 @@ release 1.1 run at faa3b2a, and the grade's from its build at commit b83d518::
      - -0.847 ns
      - ``u_bridge.request`` to ``u_bridge.u_request_sync.meta``
      - +1.093 ns
+   * - Release 1.3 (spares)
+     - slow
+     - -1.314 ns
+     - ``u_bridge.request`` to ``u_bridge.u_request_sync.meta``
+     - +2.224 ns
+   * - Release 1.3 (spares)
+     - fast
+     - -0.635 ns
+     - ``u_bridge.request`` to ``u_bridge.u_request_sync.meta``
+     - +0.928 ns
 
 From ``clk`` into ``pclk`` the worst path runs from ``u_bridge.core_up`` to
-the first stage of its synchronizer in every row of the release levels, and in
-the grade from ``u_csr.irq`` (slow) or ``u_bridge.acknowledge`` (fast) to
-theirs. In the grade the next path from ``pclk`` has +0.783 ns (slow) and
+the first stage of its synchronizer in the rows of releases 1.0 and 1.1, in
+release 1.3 from ``u_csr.irq`` (``core_up`` next, 8 ps behind), and in the
+grade from ``u_csr.irq`` (slow) or ``u_bridge.acknowledge`` (fast) to theirs. In the grade the next path from ``pclk`` has +0.783 ns (slow) and
 +0.279 ns (fast), ``u_bridge.request_wdata[24]`` to ``access_wdata[24]``. The typical corner has no
 parasitics from the flow and was not measured. No mode of the constraints or
 of sign-off keeps the margin of the release 1.0 top, so a later layout may lose

@@ -144,11 +144,24 @@ the release 1.1 ECO with that script: its synthesis netlist, routed netlist
 and DEF equal those of 9d9219f's build byte for byte, and its GDS too but for
 the dates (``scripts/gds_digest.py``). The grade was not rebuilt.
 
-Not run
--------
+Bad cases and capture hold
+--------------------------
 
-- ``make checks-fails`` was not run on this build; ``make check-spares-fails``
-  was seen to fail as it must in runs/spares.rst.
-- The capture hold of a scan capture that pulses both clocks together was not
-  measured on this build (``make capture-hold-builds`` covers the release,
-  ECO and grade builds only).
+Both were run afterwards on the same build (the clean clone of f716190 and its
+build folder), with the make file of commit cb6eba5, whose two new targets read
+the build and rebuild nothing of it (``make`` printed "Nothing to be done" for
+both levels' routing). ``make spares-checks-fails`` (1.3 minutes): every one of
+the 13 bad cases was rejected, those of kit cells (netlist and RTL), reset,
+assertion guard, testbench period, scan shift, flat timing (uncertainty and
+missing parasitics), trace, TopMetal2 spacing, supply feeds, bridge race and
+spare count. ``make spares-capture-hold`` (13 seconds)::
+
+    capture-hold: tga_top slow pclk->clk worst -1.314 ns u_bridge.request -> u_bridge.u_request_sync.meta/D (48 endpoints, 1 below 0, next +0.604 ns u_bridge.request_wdata[7] -> u_bridge.access_wdata[7]/D)
+    capture-hold: tga_top slow clk->pclk worst +2.224 ns u_csr.irq -> u_bridge.u_irq_sync.meta/D (36 endpoints, 0 below 0, next +2.232 ns u_bridge.core_up -> u_bridge.u_core_up_sync.meta/D)
+    capture-hold: tga_top fast pclk->clk worst -0.635 ns u_bridge.request -> u_bridge.u_request_sync.meta/D (48 endpoints, 1 below 0, next +0.179 ns u_bridge.request_addr[3] -> u_bridge.access_addr[3]/D)
+    capture-hold: tga_top fast clk->pclk worst +0.928 ns u_csr.irq -> u_bridge.u_irq_sync.meta/D (36 endpoints, 0 below 0, next +0.935 ns u_bridge.core_up -> u_bridge.u_core_up_sync.meta/D)
+    capture-hold with the top's nets left without parasitics: rejected as expected
+
+The request synchronizer's first stage misses hold as in release 1.1 (-1.377
+and -0.630 ns there), and it is still the only path that does. The
+integration notes (Capture) carry the rows.
