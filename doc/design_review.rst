@@ -603,3 +603,80 @@ fault (``proposed/eco2/bad_cases.txt``).
        the target fails on any other outcome.
      - ``make proposed-eco2-bench`` (PASS on release 1.3.1 with the miss
        listed; FAIL with one of the three lines left out of the list)
+
+Release 1.3.1: release probe against core reset
+-----------------------------------------------
+
+The change that makes the release probe hold whatever core reset meets it (a
+refusal for reset returns read data 1, and the probe is two reads) was read
+in the interface description and the specification against the rest of the
+interface, the released bridge and register block and the draft RTL patch,
+by a reviewer with no part in it, before the gate patch was written. The
+reviewer also swept the probe in a bench of the bridge, the register block
+and both reset synchronizers: 12,621 probes per build, with core resets, APB
+resets and both, 80 to 400 ns long, starting anywhere in the probe in 0.7 ns
+steps, at core periods of 7.5, 6.666 and 25 ns. No probe of the release 1.0,
+1.1 or 1.3.1 RTL was misread, and a bridge with only one of its two refusal
+branches changed misread 2,445. The text had five serious faults, all
+answered in the interface and the specification before the gate patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The probe decides on the read data of an error response, which APB3
+       leaves free. A bus bridge may zero or replace it, and a processor that
+       turns the error into an abort never shows it, so either kind of path
+       misreads the release.
+     - serious
+     - The interface states that the probe holds only where the processor's
+       path returns the read data of an error response unchanged, and that
+       any answer other than the three it lists means the probe failed.
+     - reading; ``runts,release_probe`` fails on any other answer (proposed)
+   * - D2
+     - Release 1.0 promised read data 0 with every error, and software that
+       ignores ``pslverr`` now reads 1 (one record in ``LOG_COUNT``, a search
+       done in ``IRQ_STATUS``) during a core reset, while four places still
+       called 1.3.1 a drop-in for release 1.0 software.
+     - serious
+     - Every drop-in sentence is limited to software that tests ``pslverr``,
+       and the APB paragraph gives the 1.3.1 value in the same sentence.
+     - reading
+   * - D3
+     - The specification described a bridge change that the gate patch did
+       not contain, and the RTL draft in ``eco2/`` would have entered the
+       reference RTL of the equivalence check without it.
+     - serious
+     - The gate patch gained the three gates on ``prdata[0]``, committed with
+       the RTL patch, and the specification names the next-state change.
+     - sign-off's ``equiv`` on the ECO (rehearsal)
+   * - D4
+     - The probe was not a procedure: no rule for repeats, no check of the
+       ``ID`` value, no exact value for the refusal, and no rule for an APB
+       reset. The proposed bench's probe failed on an answer that the new text
+       called release 1.3.1.
+     - serious
+     - The probe is four numbered steps: ``ID`` until a normal completion
+       with ``0x544741``, one read of ``VERDICT_ENABLE``, the three answers
+       and what they mean, and a restart after an APB reset.
+     - ``runts,release_probe`` (proposed)
+   * - D5
+     - The locked bench expects read data 0 with a refusal for reset in three
+       places, which release 1.3.1 fails whenever a core reset meets an
+       access, and no bench checked the new value.
+     - serious
+     - The proposal expects ``0x0000_0001`` on release 1.3.1 at each refusal
+       for reset and 0 on the older releases, and lists the three lines as
+       changed expectations.
+     - ``resets`` and ``runts,release_probe`` (proposed)
+
+The review also noted that "in core reset" should read "while the bridge
+sees the core in reset", since refusals go on for two to three ``pclk``
+cycles after the release (changed), and that the comment of the bridge race
+check still said that the ECO leaves the bridge as it is (changed).
