@@ -1,9 +1,9 @@
 # PROPOSED TESTBENCH OF RELEASE 1.3.1
 # The proposed bench and model patches go on top of the release 1.1 ones in two copies: one
 # of release 1.1, which still has the verdict bits in IRQ_STATUS and IRQ_ENABLE, and one of
-# release 1.3.1. Every run must pass on release 1.3.1. On release 1.1 the runs that hold a
-# case of release 1.3.1 must fail, each with the messages listed below, and the others must
-# pass as they do with the locked bench.
+# release 1.3.1. Every run but a listed miss must pass on release 1.3.1. On release 1.1 the
+# runs that hold a case of release 1.3.1 must fail, each with the messages listed below, and
+# the others must pass as they do with the locked bench.
 PROPOSED_ECO2 := $(BUILD)/proposed-eco2$(if $(filter 1,$(PROPOSED_ECO2_NETLISTS)),-netlists)
 PROPOSED_ECO2_PATCHES := proposed/eco2/model.patch proposed/eco2/tb.patch
 PROPOSED_ECO2_RUNS := proposed/eco2/plusargs.txt
@@ -11,6 +11,10 @@ PROPOSED_ECO2_PERIOD_NS ?= 7.5
 PROPOSED_ECO2_SECONDS ?= 40
 PROPOSED_ECO2_JOBS ?= 4
 PROPOSED_ECO2_BENCH := $(addprefix tb/,tga_frame.sv tga_trial.sv tga_model.sv apb_driver.sv mac_device.sv tga_tb.sv)
+
+# Release 1.1 refuses an access for a core reset with read data 0, where release 1.3.1 returns
+# 0x0000_0001, so its runs tell the bench so.
+PROPOSED_ECO2_RELEASE11_PLUSARGS := +refusal_data=0
 
 # Release 1.1 answers the verdict pair with pslverr and keeps E2, so each line is a run and a
 # message that its log on release 1.1 must show.
@@ -24,17 +28,34 @@ define PROPOSED_ECO2_RELEASE11_FAILS
 +test=runts,release_probe release probe \(after reset\): older release
 endef
 
-# Release 1.3.1 misses the release probe against a core reset within the VERDICT_ENABLE read,
-# which stays in as a listed miss. That run must fail with exactly these error lines.
+# Runs that release 1.3.1 fails for a reason that the text or the RTL has still to settle, each
+# line a run and an error line that its log must show. Such a run must show exactly its listed
+# lines and no other. The list is empty, so every run must pass on release 1.3.1.
 define PROPOSED_ECO2_RELEASE131_MISSES
-+test=runts,release_probe release probe with a core reset 4 pclk cycles into it: VERDICT_ENABLE refused
-+test=runts,release_probe release probe with a core reset 5 pclk cycles into it: VERDICT_ENABLE refused
-+test=runts,release_probe release probe with a core reset 6 pclk cycles into it: VERDICT_ENABLE refused
+endef
+
+# The release probe case logs one outcome line for each point of its sweep and then the count of
+# points. Every point must give release 1.3.1 on release 1.3.1 and an older release on release 1.1.
+PROPOSED_ECO2_RELEASE131_PROBE := release 1.3.1
+PROPOSED_ECO2_RELEASE11_PROBE := older release
+
+# $(call proposed_eco2_sweep,LOG,OUTCOME) checks the sweep of the release probe case in LOG.
+define proposed_eco2_sweep
+points=$$(sed -n 's/^release probe sweep: \([0-9][0-9]*\) points.*/\1/p' $(1)); \
+lines=$$(grep -c '^release probe point: ' $(1)); \
+matching=$$(grep -c '^release probe point: [^:]*: $(2), ' $(1)); \
+if echo "$$points" | grep -q -x '[1-9][0-9]*' && [ "$$lines" -eq "$$points" ] && [ "$$matching" -eq "$$points" ]; then \
+    echo "    release probe sweep: $(2) at each of $$points points"; \
+else \
+    echo "    release probe sweep: FAIL: $${points:-no} points reported, $$lines outcome lines, $$matching of them $(2) ($(1))"; \
+    grep '^release probe point: ' $(1) | grep -v ': $(2), ' | head -5 | cut -c1-200; failed=1; \
+fi
 endef
 
 # BAD CASES
-# Each line of the list is a run and a sed expression that plants a fault in rtl/csr.sv of a copy
-# of release 1.3.1. The run must fail on that copy. An expression that changes nothing fails.
+# Each line of the list is a run, a file of the design and a sed expression that plants a fault
+# in that file of a copy of release 1.3.1. The run must fail on that copy with an error line
+# that is not a listed miss. An expression that changes nothing fails.
 PROPOSED_ECO2_BAD_CASES := proposed/eco2/bad_cases.txt
 
 .PHONY: proposed-eco2-source proposed-eco2-bench
@@ -74,26 +95,28 @@ proposed-eco2-bench: CHECK_THREADS := 1
 proposed-eco2-bench: proposed-eco2-source
 	@rm -f $(PROPOSED_ECO2)/jobs
 	@for release in release11 release131; do \
+	    case $$release in release11) plusargs="$(PROPOSED_ECO2_RELEASE11_PLUSARGS)";; *) plusargs=;; esac; \
 	    rm -rf $(PROPOSED_ECO2)/$$release-logs; mkdir -p $(PROPOSED_ECO2)/$$release-logs; \
 	    grep -v '^ *$$' $(PROPOSED_ECO2_RUNS) | while read -r run; do \
 	        name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	        log=$(PROPOSED_ECO2)/$$release-logs/$$name.log; \
 	        { echo "date +%s.%N > $$log.time"; \
-	          echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$(PROPOSED_ECO2)/$$release.f,tga_tb,1,$$run +period_ns=$(PROPOSED_ECO2_PERIOD_NS)) > $$log 2>&1"; \
+	          echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$(PROPOSED_ECO2)/$$release.f,tga_tb,1,$$run $$plusargs +period_ns=$(PROPOSED_ECO2_PERIOD_NS)) > $$log 2>&1"; \
 	          echo "echo \$$? > $$log.status"; \
 	          echo "date +%s.%N >> $$log.time"; } > $$log.sh; \
 	        echo $$log.sh >> $(PROPOSED_ECO2)/jobs; \
 	    done; \
 	done
 	@rm -rf $(PROPOSED_ECO2)/bad; mkdir -p $(PROPOSED_ECO2)/bad; number=0; \
-	grep -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES) | while read -r run expression; do \
+	grep -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES) | while read -r run file expression; do \
 	    number=$$((number + 1)); copy=$(PROPOSED_ECO2)/bad/$$number; \
 	    cp -r $(PROPOSED_ECO2)/release131 $$copy; \
-	    sed -i -e "$$expression" $$copy/rtl/csr.sv; \
-	    if cmp -s $(PROPOSED_ECO2)/release131/rtl/csr.sv $$copy/rtl/csr.sv; then \
-	        echo "proposed-eco2: bad case $$number changes nothing in csr.sv"; exit 1; fi; \
+	    [ -f $$copy/$$file ] || { echo "proposed-eco2: bad case $$number names no file of the design ($$file)"; exit 1; }; \
+	    sed -i -e "$$expression" $$copy/$$file; \
+	    if cmp -s $(PROPOSED_ECO2)/release131/$$file $$copy/$$file; then \
+	        echo "proposed-eco2: bad case $$number changes nothing in $$file"; exit 1; fi; \
 	    sed 's#^$(PROPOSED_ECO2)/release131/#'$$copy'/#' $(PROPOSED_ECO2)/release131.f > $$copy.f; \
-	    grep -q "^$$copy/rtl/csr.sv$$" $$copy.f || { echo "proposed-eco2: $$copy.f misses the copy"; exit 1; }; \
+	    grep -q "^$$copy/$$file$$" $$copy.f || { echo "proposed-eco2: $$copy.f misses $$file of the copy"; exit 1; }; \
 	    log=$$copy.log; \
 	    echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$$copy.f,tga_tb,1,$$run +period_ns=$(PROPOSED_ECO2_PERIOD_NS)) > $$log 2>&1" > $$log.sh; \
 	    echo "$$run" > $$log.run; \
@@ -115,14 +138,15 @@ proposed-eco2-bench: proposed-eco2-source
 	        found=$$(printf '%s\n' "$$missed" | while read -r pattern; do grep -q -E -- "$$pattern" $$log && echo "$$pattern"; done | wc -l); \
 	        errors=$$(grep -c '^ERROR' $$log); \
 	        if [ "$$in_time" = 1 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && \
-	            [ "$$found" -eq "$$listed" ] && [ "$$errors" -eq "$$listed" ]; then \
+	            grep -q "^test .* $$listed error(s)$$" $$log && [ "$$found" -eq "$$listed" ] && [ "$$errors" -eq "$$listed" ]; then \
 	            echo "release 1.3.1 $$run: listed miss in $$seconds s, the $$listed listed error lines and no other"; \
 	        else \
 	            echo "release 1.3.1 $$run: FAIL in $$seconds s: $$found of $$listed listed misses found, $$errors error lines ($$log)"; \
 	            grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
 	        fi; \
-	    elif grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && [ "$$in_time" = 1 ]; then \
+	    elif grep -q '^BENCH PASS' $$log && ! grep -q -E '^BENCH FAIL|^ERROR' $$log && [ "$$in_time" = 1 ]; then \
 	        echo "release 1.3.1 $$run: pass in $$seconds s ($$(grep -h -m 1 '^test ' $$log))"; \
+	        case "$$run" in *release_probe*) $(call proposed_eco2_sweep,$$log,$(PROPOSED_ECO2_RELEASE131_PROBE));; esac; \
 	    else \
 	        echo "release 1.3.1 $$run: FAIL in $$seconds s (exit $$(cat $$log.status 2>/dev/null), $$log)"; \
 	        grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
@@ -131,10 +155,13 @@ proposed-eco2-bench: proposed-eco2-source
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	    log=$(PROPOSED_ECO2)/release11-logs/$$name.log; \
+	    seconds=$$(awk 'NR == 1 { start = $$1 } NR == 2 { printf "%.1f", $$1 - start }' $$log.time 2>/dev/null); \
+	    if ! awk -v s="$$seconds" -v limit=$(PROPOSED_ECO2_SECONDS) 'BEGIN { exit !(s != "" && s + 0 <= limit) }'; then \
+	        echo "release 1.1 $$run: FAIL: ran $${seconds:-an unknown time} s, over $(PROPOSED_ECO2_SECONDS) s"; failed=1; fi; \
 	    expected=$$(awk -v run="$$run" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(PROPOSED_ECO2)/release11_fails); \
 	    if [ -z "$$expected" ]; then \
-	        if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
-	            echo "release 1.1 $$run: pass, as with the locked bench"; \
+	        if grep -q '^BENCH PASS' $$log && ! grep -q -E '^BENCH FAIL|^ERROR' $$log; then \
+	            echo "release 1.1 $$run: pass in $$seconds s, as with the locked bench"; \
 	        else \
 	            echo "release 1.1 $$run: FAIL: a run without a case of release 1.3.1 fails ($$log)"; \
 	            grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
@@ -148,19 +175,22 @@ proposed-eco2-bench: proposed-eco2-source
 	            echo "release 1.1 $$run: FAIL: no message matching: $$missing ($$log)"; \
 	            grep -h -m 5 '^ERROR' $$log | cut -c1-300; failed=1; \
 	        else \
-	            echo "release 1.1 $$run: fails as expected ($$(grep -h -c '^ERROR' $$log) error lines)"; \
+	            echo "release 1.1 $$run: fails as expected in $$seconds s ($$(grep -h -c '^ERROR' $$log) error lines)"; \
 	            printf '%s\n' "$$expected" | while read -r pattern; do \
 	                grep -h -m 1 -E -- "$$pattern" $$log | cut -c1-300 | sed 's/^/    /'; done; \
+	            case "$$run" in *release_probe*) $(call proposed_eco2_sweep,$$log,$(PROPOSED_ECO2_RELEASE11_PROBE));; esac; \
 	        fi; \
 	    fi; \
 	done < $(PROPOSED_ECO2)/runs; \
 	bad=0; for log in $(PROPOSED_ECO2)/bad/*.log; do \
 	    [ -e $$log ] || continue; \
 	    bad=$$((bad + 1)); \
-	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
-	        echo "bad case $$log ($$(cat $$log.run)): rejected, $$(grep -h -m 1 '^ERROR' $$log | cut -c1-200)"; \
+	    awk -v run="$$(cat $$log.run)" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(PROPOSED_ECO2)/release131_misses > $$log.listed; \
+	    other=$$(grep '^ERROR' $$log | grep -v -E -f $$log.listed | head -1 | cut -c1-200); \
+	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && [ -n "$$other" ]; then \
+	        echo "bad case $$log ($$(cat $$log.run)): rejected, $$other"; \
 	    else \
-	        echo "bad case $$log ($$(cat $$log.run)): FAIL: the bench passed a planted fault"; failed=1; \
+	        echo "bad case $$log ($$(cat $$log.run)): FAIL: the bench passed a planted fault, or failed on listed misses alone"; failed=1; \
 	    fi; \
 	done; \
 	if [ $$bad -ne $$(grep -c -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES)) ]; then \
