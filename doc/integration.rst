@@ -138,13 +138,16 @@ Release 1.3.1, rehearsed
 Release 1.3.1 is to change the top of release 1.3 in metal alone, on Metal1
 to Metal3 and their two via layers: Via3 and every mask above it, and every
 base layer, stay those of release 1.3. The partition does not change.
-Software for release 1.0 runs unchanged on it, while software that uses the
-verdict interrupts of releases 1.1 to 1.3 must move to ``VERDICT_STATUS`` and
-``VERDICT_ENABLE`` at ``0x10`` and ``0x14`` (interface description, Verdict
-registers of release 1.3.1). Its release probe reads ``VERDICT_ENABLE``, which
-ends in an error response on the older releases, and the processor's bus must
-take that. It is rehearsed, not signed off, and has no hand-off in these
-notes.
+Software for release 1.0 that tests ``pslverr`` runs unchanged on it, while
+software that uses the verdict interrupts of releases 1.1 to 1.3 must move to
+``VERDICT_STATUS`` and ``VERDICT_ENABLE`` at ``0x10`` and ``0x14`` (interface
+description, Verdict registers of release 1.3.1). An access refused for a core
+reset returns read data ``0x0000_0001`` in place of 0. The release probe reads
+``ID`` and then ``VERDICT_ENABLE``, which ends in an error response on the
+older releases, and it decides on the read data of that response: the
+processor's path to the APB port must return the read data of an error
+response to software unchanged, or the probe cannot be used. It is rehearsed,
+not signed off, and has no hand-off in these notes.
 
 South edge pin order
 --------------------

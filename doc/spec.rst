@@ -1142,7 +1142,7 @@ them pass through the register block's decode and read data, so the CSR
 decode gets the most. The change that release 1.3.1 makes there mapped, in
 its first form, to 157 of these gates, 53 of them inverters and 30
 ``o21ai``, about half of the top's inverters and ``o21ai`` cells; the patch
-as built uses 160 (runs/spares.rst).
+as built uses 163, three of them in the bridge (runs/spares.rst).
 
 Evenly means by the placed logic rather than by the outline, since macros and
 partitions hold most of both cores. The cells of the level after global
