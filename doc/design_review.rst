@@ -680,3 +680,103 @@ The review also noted that "in core reset" should read "while the bridge
 sees the core in reset", since refusals go on for two to three ``pclk``
 cycles after the release (changed), and that the comment of the bridge race
 check still said that the ECO leaves the bridge as it is (changed).
+
+Release 1.3.1: revised testbench proposal
+-----------------------------------------
+
+The revised testbench proposal of release 1.3.1 (``proposed/eco2`` at commit
+506fef6) was read against the interface description (the APB paragraph, the
+global registers, Verdict registers of release 1.3.1 with the release probe,
+and Requests that meet) and the specification (A reset of one domain alone,
+Release 1.3.1: verdict registers in metal). The make target passed on the RTL
+at 7.5 ns. Faults were then planted in copies of the release 1.3.1 RTL and the
+twelve runs of ``plusargs.txt`` were run on each. Two faults passed all twelve
+runs, a third passed the probe sweep at its ``VERDICT_ENABLE`` read, and the
+make target passed with the probe run left out of the run list. The netlist
+runs and other periods were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - No run has a write refused in the bridge's idle state, where the core
+       is already seen in reset when the access phase starts. Every refused
+       write of ``resets`` meets the reset in the wait state, and the writes
+       that ``access_after_reset`` repeats are never refused. A bridge that
+       returns read data 0 with a write refused in the idle state
+       (``pwrite ? 0 : RESET_REFUSAL``) passed all twelve runs.
+     - serious
+     - Hold ``rst_n`` low for 4 ``pclk`` cycles, then write ``VERDICT_ENABLE``,
+       ``TRIAL_CYCLES`` of port 0, unmapped 0x18 and ``ID`` and read 0x18, one
+       access in each reset. Each must end in ``pslverr`` with read data
+       ``0x0000_0001`` within 4 ``pclk`` cycles, setup included. A copy of
+       this check passes release 1.3.1 and rejects the fault at all four
+       writes.
+     - ``runts,release_probe`` (proposed)
+   * - W2
+     - The verdict-cycle sweep finds the verdict cycle from the verdict bit
+       itself, so nothing ties it to the slice's verdict pulse or to
+       ``IRQ_STATUS`` bit N, which must read 1 one ``clk`` cycle after
+       ``VERDICT_STATUS`` bit 8+N at the last verdict of a search. A register
+       block that sets the verdict bits one cycle late, with the enables
+       applied after the delay, passed all twelve runs. The sweep found the
+       verdict one drain cycle earlier (77 in place of 78), and a
+       ``VERDICT_ENABLE`` write in the true verdict cycle then decides the
+       verdict under the new enables.
+     - serious
+     - After the sweep, run two more searches of port 0, each held before its
+       last trial (the model knows when lo and hi meet) and released at the
+       sweep's edge with ``DRAIN_CYCLES`` at ``high[0] - 1`` and then
+       ``high[0] - 2``. A read of ``IRQ_STATUS`` at the probe edge must give
+       bit 0 as 0 in the first and 1 in the second.
+     - ``hold,verdicts`` (proposed)
+   * - W3
+     - The probe sweep accepts 0 from a normal completion of the
+       ``VERDICT_ENABLE`` read wherever the read ended after the reset fell.
+       A normal completion means that the acknowledge reached ``pclk`` before
+       the reset flag, and the read-data hold has no reset, so such a read
+       must return 0x8900. A bridge whose read-data hold is cleared by the
+       core reset gave 0 at cycles 12 and 13 of both lengths, and the sweep
+       took it. The run failed only on the ``ID`` reads at cycles 4 and 5.
+     - moderate
+     - A normal completion must read 0x8900 where the read was issued before
+       the reset fell and 0 where it was issued after the reset rose. One
+       issued in between fails. With this check the probe run passes release
+       1.3.1 and fails the fault at the ``VERDICT_ENABLE`` read in 4 points.
+     - ``runts,release_probe`` (proposed)
+   * - W4
+     - The make target checks the probe sweep only where a run named
+       ``*release_probe*`` is in the run list, and checks the expected
+       release 1.1 messages only for runs in that list. With the probe run
+       left out of the list, ``make proposed-eco2-bench`` passed without
+       running the sweep on either build. The sweep line is also accepted
+       with any positive number of points.
+     - moderate
+     - The target fails unless exactly one run of the list holds
+       ``release_probe``, every run named in
+       ``PROPOSED_ECO2_RELEASE11_FAILS`` is in the list, and the sweep reports
+       twice the span of its ``without a reset`` line, 30 points at 7.5 ns.
+     - ``make proposed-eco2-bench`` (proposed)
+
+Minor points:
+
+* The case of an acknowledge and a reset flag that reach the bridge in the
+  same ``pclk`` cycle cannot occur at zero delay, because the core reset
+  clears the acknowledge and ``core_up`` together. A bridge that returns read
+  data 0 there passed all twelve runs. Only the equivalence check of the ECO
+  against the RTL covers that branch, and the proposal's list of unchecked
+  cases should say so.
+* An unmapped access or a write to a read-only location refused for a core
+  reset returns ``0x0000_0001`` on release 1.3.1. The interface sentence that
+  keeps read data 0 for these accesses should be limited to the core up.
+* The 15-cycle resets give the probe the same outcomes as the 4-cycle ones
+  and add only repeated refusals of ``ID`` at cycles 0 to 3.
+* The four runs that fail on release 1.1 are judged there by their listed
+  messages alone, so any other error in them is not seen. A bad case is
+  rejected by any error line, not by the one in its Rejected by column.

@@ -377,8 +377,9 @@ Release 1.3.1 also marks the accesses that it refuses for a core reset. An
 access that the bridge completes with ``pslverr`` because it sees the core in
 reset returns read data ``0x0000_0001``, which is not a register's value,
 where releases 1.0 to 1.3 return 0. This holds for writes as well, whose read
-data carries no meaning in APB3. An access to an unmapped offset and a write
-to a read-only location still return read data 0. Software that
+data carries no meaning in APB3, and for every offset, mapped or not. With the
+core up, an access to an unmapped offset and a write to a read-only location
+still return read data 0. Software that
 tests ``pslverr`` sees no change. Software for release 1.0 that ignores
 ``pslverr`` reads 1 in place of 0 from a register read during a core reset,
 for example one record in ``LOG_COUNT`` or a search done in ``IRQ_STATUS``.
