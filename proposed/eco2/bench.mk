@@ -35,27 +35,33 @@ define PROPOSED_ECO2_RELEASE131_MISSES
 endef
 
 # The release probe case logs one outcome line for each point of its sweep and then the count of
-# points. Every point must give release 1.3.1 on release 1.3.1 and an older release on release 1.1.
+# points, which must be twice the pclk cycles of its probe without a reset (one point for each cycle
+# and each of the two reset lengths). Every point must give release 1.3.1 on release 1.3.1 and an
+# older release on release 1.1.
 PROPOSED_ECO2_RELEASE131_PROBE := release 1.3.1
 PROPOSED_ECO2_RELEASE11_PROBE := older release
 
 # $(call proposed_eco2_sweep,LOG,OUTCOME) checks the sweep of the release probe case in LOG.
 define proposed_eco2_sweep
+span=$$(sed -n 's/^release probe without a reset: \([0-9][0-9]*\) pclk cycles.*/\1/p' $(1)); \
 points=$$(sed -n 's/^release probe sweep: \([0-9][0-9]*\) points.*/\1/p' $(1)); \
 lines=$$(grep -c '^release probe point: ' $(1)); \
 matching=$$(grep -c '^release probe point: [^:]*: $(2), ' $(1)); \
-if echo "$$points" | grep -q -x '[1-9][0-9]*' && [ "$$lines" -eq "$$points" ] && [ "$$matching" -eq "$$points" ]; then \
-    echo "    release probe sweep: $(2) at each of $$points points"; \
+if echo "$$span" | grep -q -x '[1-9][0-9]*' && echo "$$points" | grep -q -x '[1-9][0-9]*' && \
+    [ "$$points" -eq $$((2 * $${span:-0})) ] && [ "$$lines" -eq "$$points" ] && [ "$$matching" -eq "$$points" ]; then \
+    echo "    release probe sweep: $(2) at each of $$points points, twice the $$span pclk cycles of the probe"; \
 else \
-    echo "    release probe sweep: FAIL: $${points:-no} points reported, $$lines outcome lines, $$matching of them $(2) ($(1))"; \
+    echo "    release probe sweep: FAIL: $${points:-no} points reported against a probe of $${span:-unknown} pclk cycles, $$lines outcome lines, $$matching of them $(2) ($(1))"; \
     grep '^release probe point: ' $(1) | grep -v ': $(2), ' | head -5 | cut -c1-200; failed=1; \
 fi
 endef
 
 # BAD CASES
-# Each line of the list is a run, a file of the design and a sed expression that plants a fault
-# in that file of a copy of release 1.3.1. The run must fail on that copy with an error line
-# that is not a listed miss. An expression that changes nothing fails.
+# Each line of the list is a run, a file of the design, a pattern and a sed expression that
+# plants a fault in that file of a copy of release 1.3.1. The run must fail on that copy with an
+# error line that is not a listed miss and matches the pattern, an extended regular expression
+# without spaces (a dot stands for each space of the message). An expression that changes
+# nothing fails.
 PROPOSED_ECO2_BAD_CASES := proposed/eco2/bad_cases.txt
 
 .PHONY: proposed-eco2-source proposed-eco2-bench
@@ -91,8 +97,21 @@ proposed-eco2-source:
 # RUNS
 # Each run is one simulator thread, PROPOSED_ECO2_JOBS runs at a time. A run's wall time is
 # kept beside its log, since sign-off gives every run PROPOSED_ECO2_SECONDS.
+# The run list must hold exactly one run with the release probe case, and every run that has
+# listed messages, or the target fails before it simulates.
 proposed-eco2-bench: CHECK_THREADS := 1
 proposed-eco2-bench: proposed-eco2-source
+	$(file >$(PROPOSED_ECO2)/release11_fails,$(PROPOSED_ECO2_RELEASE11_FAILS))
+	$(file >$(PROPOSED_ECO2)/release131_misses,$(PROPOSED_ECO2_RELEASE131_MISSES))
+	@grep -v '^ *$$' $(PROPOSED_ECO2_RUNS) > $(PROPOSED_ECO2)/runs; failed=0; \
+	probes=$$(grep -c -E '^\+test=([^ ]*,)?release_probe(,[^ ]*)?$$' $(PROPOSED_ECO2)/runs); \
+	if [ "$$probes" -ne 1 ]; then \
+	    echo "proposed-eco2: $$probes runs of $(PROPOSED_ECO2_RUNS) hold release_probe, not one"; failed=1; fi; \
+	for run in $$(cut -d ' ' -f 1 $(PROPOSED_ECO2)/release11_fails $(PROPOSED_ECO2)/release131_misses | sort -u); do \
+	    grep -q -x -F -- "$$run" $(PROPOSED_ECO2)/runs || { \
+	        echo "proposed-eco2: $$run has listed messages but is not in $(PROPOSED_ECO2_RUNS)"; failed=1; }; done; \
+	if [ $$failed -ne 0 ]; then echo "proposed-eco2-bench: FAIL"; fi; \
+	exit $$failed
 	@rm -f $(PROPOSED_ECO2)/jobs
 	@for release in release11 release131; do \
 	    case $$release in release11) plusargs="$(PROPOSED_ECO2_RELEASE11_PLUSARGS)";; *) plusargs=;; esac; \
@@ -108,8 +127,9 @@ proposed-eco2-bench: proposed-eco2-source
 	    done; \
 	done
 	@rm -rf $(PROPOSED_ECO2)/bad; mkdir -p $(PROPOSED_ECO2)/bad; number=0; \
-	grep -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES) | while read -r run file expression; do \
+	grep -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES) | while read -r run file pattern expression; do \
 	    number=$$((number + 1)); copy=$(PROPOSED_ECO2)/bad/$$number; \
+	    [ -n "$$expression" ] || { echo "proposed-eco2: bad case $$number has no pattern or no sed expression"; exit 1; }; \
 	    cp -r $(PROPOSED_ECO2)/release131 $$copy; \
 	    [ -f $$copy/$$file ] || { echo "proposed-eco2: bad case $$number names no file of the design ($$file)"; exit 1; }; \
 	    sed -i -e "$$expression" $$copy/$$file; \
@@ -120,13 +140,11 @@ proposed-eco2-bench: proposed-eco2-source
 	    log=$$copy.log; \
 	    echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$$copy.f,tga_tb,1,$$run +period_ns=$(PROPOSED_ECO2_PERIOD_NS)) > $$log 2>&1" > $$log.sh; \
 	    echo "$$run" > $$log.run; \
+	    printf '%s\n' "$$pattern" > $$log.pattern; \
 	    echo $$log.sh >> $(PROPOSED_ECO2)/jobs; \
 	done
 	@xargs -P $(PROPOSED_ECO2_JOBS) -n 1 sh < $(PROPOSED_ECO2)/jobs
-	$(file >$(PROPOSED_ECO2)/release11_fails,$(PROPOSED_ECO2_RELEASE11_FAILS))
-	$(file >$(PROPOSED_ECO2)/release131_misses,$(PROPOSED_ECO2_RELEASE131_MISSES))
 	@failed=0; \
-	grep -v '^ *$$' $(PROPOSED_ECO2_RUNS) > $(PROPOSED_ECO2)/runs; \
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	    log=$(PROPOSED_ECO2)/release131-logs/$$name.log; \
@@ -186,11 +204,12 @@ proposed-eco2-bench: proposed-eco2-source
 	    [ -e $$log ] || continue; \
 	    bad=$$((bad + 1)); \
 	    awk -v run="$$(cat $$log.run)" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(PROPOSED_ECO2)/release131_misses > $$log.listed; \
-	    other=$$(grep '^ERROR' $$log | grep -v -E -f $$log.listed | head -1 | cut -c1-200); \
-	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && [ -n "$$other" ]; then \
-	        echo "bad case $$log ($$(cat $$log.run)): rejected, $$other"; \
+	    matched=$$(grep '^ERROR' $$log | grep -v -E -f $$log.listed | grep -E -f $$log.pattern | head -1 | cut -c1-200); \
+	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && [ -n "$$matched" ]; then \
+	        echo "bad case $$log ($$(cat $$log.run)): rejected, $$matched"; \
 	    else \
-	        echo "bad case $$log ($$(cat $$log.run)): FAIL: the bench passed a planted fault, or failed on listed misses alone"; failed=1; \
+	        echo "bad case $$log ($$(cat $$log.run)): FAIL: no error line matches $$(cat $$log.pattern) outside the listed misses"; \
+	        grep -h -m 3 -E '^ERROR|^BENCH' $$log | cut -c1-200; failed=1; \
 	    fi; \
 	done; \
 	if [ $$bad -ne $$(grep -c -v '^ *$$' $(PROPOSED_ECO2_BAD_CASES)) ]; then \
