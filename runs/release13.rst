@@ -147,10 +147,14 @@ the dates (``scripts/gds_digest.py``). The grade was not rebuilt.
 Bad cases and capture hold
 --------------------------
 
-Both were run afterwards on the same build (the clean clone of f716190 and its
-build folder), with the make file of commit cb6eba5, whose two new targets read
-the build and rebuild nothing of it (``make`` printed "Nothing to be done" for
-both levels' routing). ``make spares-checks-fails`` (1.3 minutes): every one of
+Both were run afterwards on the same build folder, from a new clone at commit
+cb6eba5, which adds the two targets. The stages were not run again, but the
+final views of both spares levels were: their rules compare dates, and the
+new clone's scripts were newer. The DEFs, routed netlists and SPEFs came out
+byte for byte as before (compared with a copy taken before), and the GDS
+files equal but for their dates (``scripts/gds_digest.py``). The signed-off
+GDS files were put back afterwards, since sign-off finds a partition by the
+digest of its GDS. ``make spares-checks-fails`` (1.3 minutes): every one of
 the 13 bad cases was rejected, those of kit cells (netlist and RTL), reset,
 assertion guard, testbench period, scan shift, flat timing (uncertainty and
 missing parasitics), trace, TopMetal2 spacing, supply feeds, bridge race and

@@ -6,7 +6,8 @@ layers (specification, Release 1.3: spare cells), and release 1.3.1 is to
 remove review case E2 with those spares and new wiring alone (specification,
 Release 1.3.1: verdict registers in metal). This record covers the plan as
 built, the first sign-off runs of the spares build, the ECO stage in both its
-forms and the rehearsals of release 1.3.1. Release 1.3 itself was signed off
+forms, the rehearsals of release 1.3.1 and the work that made it ready for
+the lock. Release 1.3 itself was signed off
 on a clean checkout of f716190 (runs/release13.rst); release 1.3.1 is
 rehearsed, not signed off. Layout runs used 8 threads, the ECO trials 8 as
 well.
@@ -382,7 +383,8 @@ was looked at is joined in the geometry (a Via1 on the pin, inside the pin's
 Metal1), and sign-off's routing check and LVS pass on the build; what the
 check sees there was not traced. The check was taken out of the stage
 (commit e5cfd61), and these counts stand as a weakness of the copied wiring's
-form, not shown to matter.
+form, not shown to matter. Its cause was traced later, and the check is back
+in the stage (Release 1.3.1 made ready for the lock, below).
 
 ``make eco2-masks`` compares each mask's shapes of the top cell, its own
 wiring and vias layer by layer, between the routed release 1.3 top and the
@@ -504,6 +506,8 @@ Ways that were tried before this one and not kept:
 Testbench proposal
 ------------------
 
+This section describes the first proposal, whose release probe was a listed
+miss; the revised one follows in Release 1.3.1 made ready for the lock.
 ``proposed/eco2/`` holds the testbench and model patches of release 1.3.1,
 applied after the locked release 1.1 patches, with their run list and the
 list of changed expectations (``CHANGES.rst``). ``make proposed-eco2-bench``
@@ -600,3 +604,136 @@ Not run
   proposal, and its run ``runts,release_probe`` is a listed miss.
 - The capture hold and ``make checks-fails`` were not run on the spares or
   ECO builds.
+
+Release 1.3.1 made ready for the lock
+-------------------------------------
+
+The lock could not take the first proposal: its own sweep showed a core reset
+of 4 ``pclk`` cycles, starting 4 to 6 cycles into the release probe, making
+release 1.3.1 answer the ``VERDICT_ENABLE`` read with ``pslverr`` while both
+reads of ``ID`` completed, so that software took it for an older release. The
+core reset comes from the chip's reset controller, so software cannot keep to
+a rule of probing outside core resets. Three things changed: the design
+settles the probe, the ECO's written-back wiring is shown connected, and the
+proposal, the picture and the records follow. Builds below used 8 threads.
+
+The release probe in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+APB3 leaves the read data of an error response free. Release 1.3.1 now
+returns read data ``0x0000_0001`` with every access that the bridge refuses
+because it sees the core in reset, where an unmapped offset, a write to a
+read-only location and every older release give 0. The probe is two reads:
+``ID`` until it completes normally, then ``VERDICT_ENABLE`` once, which
+decides. The older releases answer it with ``pslverr`` and read data 0 in or
+out of core reset, and release 1.3.1 never does (interface description,
+Verdict registers of release 1.3.1). Software for release 1.0 that ignores
+``pslverr`` reads 1 in place of 0 during a core reset, which the interface
+states as a changed expectation. The probe needs a processor path that returns
+the read data of an error response to software unchanged, which the interface
+also states.
+
+The interface and specification changed first and were read by a reviewer
+with no part in it before the gate patch (D1 to D5 in doc/design_review.rst);
+the reviewer's own sweep of 12,621 probes a build, with core and APB resets of
+80 to 400 ns, misread none on releases 1.0, 1.1 and 1.3.1, and 2,445 with one
+of the bridge's two refusal branches left unchanged. ``eco2/bridge.patch``
+loads ``RESET_REFUSAL`` into ``prdata`` in both branches, and the gate patch
+gained three gates on the next state of ``prdata[0]`` from flops of ``pclk``
+that were there (``core_up_sync``, and the released net ``_11580_``, the bridge
+idle with no refusal)::
+
+    sg13g2_nor2_2 g161 (.A(core_up), .B(idle_not_refused), .Y(refused));
+    sg13g2_nor2_2 g162 (.A(prdata0_d), .B(refused), .Y(prdata0_next_n));
+    sg13g2_inv_2 g163 (.A(prdata0_next_n), .Y(prdata0_next));
+
+No synchronizer, flop or reset of the ``pclk`` domain changed. Sign-off's
+``equiv`` proves the ECO's routed netlist against the patched RTL, bridge
+included, and its ``crossings`` check passes (rehearsal below).
+
+The written-back wiring
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's check of the database as written back (``detailed_route
+-check_only``, now with ``check_wiring`` in the hook ``check_routed_wiring``
+of ``tools/eco_layout.tcl``) gave on the 160-gate build of b062269 2,665 dead
+ends, 388 ties and 149 opens on 157 nets, and the trace of ``check_wiring``
+3,205 faults. Every tie lay on Metal3 within 0.3 um of a Via3 that the stage
+kept, on the same net. In the scratch layout each such Via3 is an anchor pin
+the size of its Metal3 pad, and the router ends its wire anywhere on that pin:
+on net ``_00527_`` the Metal3 wire from the west stopped at x = 2947.765 um,
+45 nm short of the via's point. The metal overlaps, so the GDS is joined and
+LVS passed, but in the database's wiring the two meet only by overlap. The
+check then reads the part beyond as cut off from its driver: a tie where they
+overlap, dead ends along that part and an open at each load pin on it. A wire
+that ran past the via's point left a dead-end stub the same way.
+
+``scripts/eco2_wires.py`` now brings each new wire end that lies in a kept
+via's Metal3 pad to the via's point: a free end on the via's axis moves there
+(short of it or past it, within the pad's own metal), and an end that is not
+free and not yet joined through the net's other wiring gets a short Metal3
+path to it. Each end is moved before any path is added, so that no added path
+lies beside a moved one. An end off both of the via's axes fails the script;
+none occurred. On the same b062269 database, written back again with the
+changed script: 0 violations of any kind, and ``check_wiring`` 2 faults, the
+rings of ``_00084_`` and ``_00109_`` on Metal1, which the release 1.3
+database holds as well (2 faults there). The first form of the change, one
+path added at every such end, overlapped paths already there (174 overlaps),
+and moving only some ends left 17; both are gone in the form kept.
+
+The check is back in the stage: ``flow/eco2_wires.tcl`` calls
+``check_routed_wiring`` before it writes the database and fails on any open,
+and the stage cannot run without the hook. ``make eco2-wires-fails`` runs the
+stage on a copy of its script with one Metal2 path of a changed net left out,
+and the stage fails (``Open 1``, with a spacing and a minimum area violation
+and 3 dead ends). On the ECO of this release::
+
+    eco2-wires: 163 new nets; wiring on Metal1, Metal2, Metal3 changed on 389 released nets that lie there alone and on 301 that reach above them; 4489 patches inside kept vias left out, 216 wire ends joined to their kept vias
+    eco2-wires: router check: traced 2
+
+``make eco2-spef-connect`` (``scripts/spef_connect.py``) takes every net
+whose connections or wiring differ between the release 1.3 DEF and the ECO's,
+or that is new, and requires that each corner's SPEF lists every pin of it in
+``*CONN`` and joins the driver to every load through ``*RES``; a net of one
+pin is listed and left out, and a net of several pins with no resistor fails.
+``make eco2-spef-connect-fails`` cuts the resistors to one load of
+``eco2_select_new`` in a copy of the slow SPEF, and the check fails there
+(``open eco2_select_new: spare_csr6_1:Y does not reach spare_logic7_14:S``).
+On the b062269 build, whose database the router's check had read as open,
+all 823 changed nets of two pins or more were joined in the flow's two SPEFs
+and in sign-off's three: the extraction had joined the overlapping metal, so
+the +0.202 ns of that rehearsal did not rest on cut networks. On this
+release's ECO, with the changed write-back, see the rehearsal below.
+
+The zero-delay part of ``make eco2-trace-sdf`` read the partition's netlist
+from the build folder's release 1.0 level, not from the spares build, because
+the checks' level folders ignored ``PORT``; its function is the same, but it
+was not the netlist of the ECO's chip. The checks now read ``PORT``
+(commit 10304d8), and the trace below used the spares partition.
+
+Spares on the worst path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch's gates were timed at their spares' outputs on the ECO of commit
+8cc5501 (the same patch and map as the rehearsal below), at the slow corner in
+the ``func`` mode with the flow's extraction. The far spares are not on the
+CSR read path. The eight gates placed more than 320 um from where their nets
+pull them (largest 515 um, the inverters of ``verdict_ready[2]`` and
+``[3]``) drive the verdict bits and their enables, with 2.4 to 5.0 ns of
+slack. The 38 gates with less than 1 ns of slack are all on the read data,
+at 64 um from their places on average and 155 um at most. The worst path,
+``u_csr.state[0]`` to ``u_bridge.rdata_hold[9]`` (+0.133 ns in the flow),
+ends in the read data multiplexer ``g106`` on ``spare_csr4_14``, 141 um from
+its place, behind eight levels of released decode and read logic.
+
+The map already weights the nets from a released next-state net onwards five
+times, which is why the read path's gates chose first. A map weighted by the
+slack itself was tried once, not kept: a copy of
+``scripts/eco_spares_map.py`` gave each gate's output net a weight of 20 below
+0.5 ns of slack, 10 below 1 ns and 1 above, from the slacks above, and the
+ECO was built again from it in a scratch folder. The read multiplexer of bit 9
+then took a spare 41 um from its place, and the flow's setup became +0.188 ns
+(``u_csr.offset[0]`` to ``u_bridge.rdata_hold[8]`` through
+``spare_logic8_14``), 0.055 ns better, for 29,499 um of net half-perimeter
+against 28,909 and a median distance of 90 um against 104. No target was set
+for it, and the committed map is unchanged.
