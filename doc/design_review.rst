@@ -693,7 +693,10 @@ at 7.5 ns. Faults were then planted in copies of the release 1.3.1 RTL and the
 twelve runs of ``plusargs.txt`` were run on each. Two faults passed all twelve
 runs, a third passed the probe sweep at its ``VERDICT_ENABLE`` read, and the
 make target passed with the probe run left out of the run list. The netlist
-runs and other periods were not run.
+runs and other periods were not run. All four cases were mended in the
+proposal (commit 8265f2f), each planted fault is now a bad case that the named
+run rejects by its own error line, and the acknowledge-and-reset case below is
+listed as not checked.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +721,8 @@ runs and other periods were not run.
        ``0x0000_0001`` within 4 ``pclk`` cycles, setup included. A copy of
        this check passes release 1.3.1 and rejects the fault at all four
        writes.
-     - ``runts,release_probe`` (proposed)
+     - ``runts,release_probe``, bad case 11 (``release probe refusal: write
+       of 0014``)
    * - W2
      - The verdict-cycle sweep finds the verdict cycle from the verdict bit
        itself, so nothing ties it to the slice's verdict pulse or to
@@ -735,7 +739,8 @@ runs and other periods were not run.
        sweep's edge with ``DRAIN_CYCLES`` at ``high[0] - 1`` and then
        ``high[0] - 2``. A read of ``IRQ_STATUS`` at the probe edge must give
        bit 0 as 0 in the first and 1 in the second.
-     - ``hold,verdicts`` (proposed)
+     - ``hold,verdicts``, bad case 12 (``last verdict of a search at
+       DRAIN_CYCLES 76``)
    * - W3
      - The probe sweep accepts 0 from a normal completion of the
        ``VERDICT_ENABLE`` read wherever the read ended after the reset fell.
@@ -749,7 +754,8 @@ runs and other periods were not run.
        the reset fell and 0 where it was issued after the reset rose. One
        issued in between fails. With this check the probe run passes release
        1.3.1 and fails the fault at the ``VERDICT_ENABLE`` read in 4 points.
-     - ``runts,release_probe`` (proposed)
+     - ``runts,release_probe``, bad case 13 (``VERDICT_ENABLE reads
+       00000000, written 00008900``)
    * - W4
      - The make target checks the probe sweep only where a run named
        ``*release_probe*`` is in the run list, and checks the expected
@@ -762,7 +768,8 @@ runs and other periods were not run.
        ``release_probe``, every run named in
        ``PROPOSED_ECO2_RELEASE11_FAILS`` is in the list, and the sweep reports
        twice the span of its ``without a reset`` line, 30 points at 7.5 ns.
-     - ``make proposed-eco2-bench`` (proposed)
+     - ``make proposed-eco2-bench``, seen to stop before any run on a list
+       without the probe run, and on a sweep count edited to 16 cycles
 
 Minor points:
 
