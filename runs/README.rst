@@ -516,3 +516,25 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 418,185
      - 0 added, 0 moved
+   * - spares.rst
+     - ``tga_top-eco2``, 163 spares, spare map weighted by slack (experiment, not kept)
+     - 8cc5501 with a changed copy of the map script
+     - ECO stage and the flow's timing
+     - +0.188 (flow)
+     - 0
+     - +0.114 (flow)
+     - 0
+     - 0 (router check of the stage)
+     - 418,185
+     - 0 added, 0 moved
+   * - spares.rst
+     - ``tga_top-eco2`` on Metal1 to Metal3, 163 spares, revised proposed testbench (rehearsal, not a sign-off)
+     - 8265f2f copy
+     - whole sign-off, SIGNOFF PASS with no pending row; 5 masks changed
+     - +0.177
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 418,185
+     - 0 added, 0 moved

@@ -737,3 +737,144 @@ then took a spare 41 um from its place, and the flow's setup became +0.188 ns
 ``spare_logic8_14``), 0.055 ns better, for 29,499 um of net half-perimeter
 against 28,909 and a median distance of 90 um against 104. No target was set
 for it, and the committed map is unchanged.
+
+Rehearsal of tga_top-eco2 with the revised proposal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is a rehearsal, not a sign-off. A scratch clone of commit 8265f2f held
+the proposal as ``eco2/tb.patch`` and ``eco2/model.patch``, its twelve runs in
+``designs/tga_top-eco2.json``, and an empty signoff/pending; a copy of the lock
+beside it held the same two files with the locked limits unchanged (``signoff
+lock``: LOCK PASS, 0 of 14 locked files changed). Its build folder took the
+release 1.3 levels of f716190's clean build, with that build's partition and
+top sign-off reports. ``make eco2-gds build/tga_top-eco2/1_synth.v`` (1
+minute) gave the same DEF and routed netlist byte for byte as the development
+build of 8cc5501, and ``signoff run --record`` (51 minutes)
+gave::
+
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  frozen       13 of 13 items passed, 179 s
+    PASS  bench        16 of 16 items passed, 674 s
+    PASS  coverage     3 of 3 items passed, 722 s
+    PASS  lvs          12 of 12 items passed, 777 s
+    PASS  gatesim      24 of 24 items passed, 960 s
+    PASS  mutants      2 of 2 items passed, 1126 s
+    PASS  drc          3 of 3 items passed, 3035 s
+    SIGNOFF PASS tga_top-eco2: 31 passed; not applicable: rebuilt, faults, record
+
+The ``crossings`` check passed as well (8 of 8 items, the synchronizers and
+resets as before). Coverage is 99.755% of lines and 98.221% of branches, and
+96.7% of all mutants and 95% of control mutants are caught. A first run of
+the same rehearsal, on the proposal of 506fef6 in a build folder whose
+partition GDS had been written anew with new dates, stopped at LVS (``nothing
+shows that this macro is clean``), since sign-off finds the partition's run
+by its GDS; with the signed-off GDS put back the run above passed LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3 top
+     - Rehearsal of b062269
+     - Rehearsal of 8265f2f
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, the probe a listed miss
+     - SIGNOFF PASS, no pending row
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Spares used
+     -
+     - 160 of 476
+     - 163 of 476
+   * - Nets routed again (sign-off's count)
+     -
+     - 846
+     - 804
+   * - Masks changed (``make eco2-masks``)
+     -
+     - 5 of 13
+     - 5 of 13
+   * - Wire on Metal1 / Metal2 / Metal3
+     - 35,851 / 319,974 / 809,668 um
+     - 36,633 / 330,207 / 829,519 um
+     - 36,859 / 329,936 / 829,521 um
+   * - Wire on Metal4 / Metal5 / TopMetal1
+     - 246,653 / 724,705 / 19,038 um
+     - the same
+     - the same
+   * - Setup, func, slow / typ / fast
+     - +0.589 / +2.647 / +3.227 ns
+     - +0.202 / +2.646 / +3.227 ns
+     - +0.177 / +2.646 / +3.227 ns
+   * - Hold, func, slow / typ / fast
+     - +0.360 / +0.215 / +0.110 ns
+     - +0.357 / +0.215 / +0.110 ns
+     - +0.358 / +0.215 / +0.110 ns
+   * - Setup, shift, slow / typ / fast
+     - +19.218 / +19.434 / +19.554 ns
+     - +19.218 / +19.434 / +19.554 ns
+     - +19.217 / +19.434 / +19.554 ns
+   * - Hold, shift, slow / typ / fast
+     - +0.360 / +0.215 / +0.110 ns
+     - +0.358 / +0.215 / +0.110 ns
+     - +0.358 / +0.215 / +0.110 ns
+   * - Power on the workload / static IR drop
+     - 71.57 mW / 0.451%
+     - 71.59 mW / 0.453%
+     - 71.59 mW / 0.453%
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+The worst setup path is ``u_csr.state[0]`` to ``u_bridge.rdata_hold[9]``
+through the read multiplexer on ``spare_csr4_14`` (Spares on the worst path,
+above), 0.025 ns below the last rehearsal's. The three bridge gates sit on
+``pclk`` paths of 20 ns and are on no reported path.
+
+``make eco2-spef-connect`` on the same build, with sign-off's three SPEFs
+added (``ECO2_CONNECT_SPEFS``)::
+
+    spef-connect: 812 changed nets, 163 of them only in build/tga_top-eco2/final.def
+    spef-connect: build/tga_top-eco2/final_func_slow.spef: 812 changed nets, 785 checked, 785 joined, 0 open, 27 one pin, 0 one node, 0 absent
+    spef-connect: build/tga_top-eco2/final_func_fast.spef: 812 changed nets, 785 checked, 785 joined, 0 open, 27 one pin, 0 one node, 0 absent
+    spef-connect: build/signoff/tga_top-eco2/parasitics/slow_1p08V_125C.spef: 812 changed nets, 785 checked, 785 joined, 0 open, 27 one pin, 0 one node, 0 absent
+    spef-connect: build/signoff/tga_top-eco2/parasitics/typ_1p20V_25C.spef: 812 changed nets, 785 checked, 785 joined, 0 open, 27 one pin, 0 one node, 0 absent
+    spef-connect: build/signoff/tga_top-eco2/parasitics/fast_1p32V_m40C.spef: 812 changed nets, 785 checked, 785 joined, 0 open, 27 one pin, 0 one node, 0 absent
+
+The 27 nets of one pin are released drivers whose every load moved to the
+patch, and tie nets of spares whose every input the patch took.
+
+``make eco2-trace-sdf`` on the development build of commit 10304d8, whose ECO
+is the same DEF and netlist as the rehearsal's (9 minutes)::
+
+    trace: PASS: 52982 cycles identical at every port
+    trace-sdf: slow timing checks: PASS: no violation from 15000 ps on (906 before)
+    trace-sdf: slow trace: PASS: 52980 cycles identical at every port
+    trace-sdf: fast timing checks: PASS: no violation from 15000 ps on (89 before)
+    trace-sdf: fast trace: PASS: 52980 cycles identical at every port
+
+``make eco2-masks`` on the rehearsal's build: Metal1, Via1, Metal2, Via2 and
+Metal3 change, and Via3 and every layer above it are unchanged (5 of 13).
+
+Between f716190 and this commit, no input of the release levels changed: the
+stage scripts, constraints, RTL, synthesis script and layout hook are those
+of f716190, and the changes to the Makefile and the make includes add targets
+and the ECO's stage only. Releases 1.0 to 1.3 were not built again here.
+
+Not run, or left open:
+
+- The lock does not hold the proposal, so this is a rehearsal; the sign-off
+  of release 1.3.1 follows once it does.
+- The router still moves released wiring on Metal1 to Metal3 near the change
+  (804 nets routed again by sign-off's count), and setup falls from +0.589 ns
+  on release 1.3 to +0.177 ns on the CSR read path; a map weighted by slack
+  would give about 0.05 ns back (above).
+- The capture hold was not measured on the ECO.
+- The bench's probe sweep takes resets that start within the probe, of 4 and
+  15 ``pclk`` cycles, at the phases its points meet, from one seed; the
+  restart after an APB reset (step 4 of the probe) is written but no run
+  applies one (proposed/eco2/CHANGES.rst, Not checked).
