@@ -16,7 +16,7 @@ stimulus follows the clock period, RTL assertions that wait for the first
 reset, and the grade's own build settings. Release 1.3 rebuilds the release
 1.1 function with spare cells in the base layers of both levels. Release 1.3.1
 (review case E2 removed in metal alone, on five masks) is rehearsed, not
-signed off: the lock does not hold its testbench.
+signed off: the lock does not yet hold its testbench.
 
 ![tga_top, routed](doc/tga_top_routed.png)
 
@@ -68,54 +68,73 @@ build.
 ## Release 1.3.1, rehearsed
 
 Release 1.3.1 is to remove review case E2 from the routed release 1.3 top in
-metal alone: software for release 1.0 runs unchanged, and the verdict
-interrupts move to `VERDICT_STATUS` and `VERDICT_ENABLE` at `0x10` and `0x14`
-(interface description, Verdict registers of release 1.3.1; specification,
-Release 1.3.1: verdict registers in metal). It is **not signed off**: its
-testbench is a proposal that the lock does not hold. Figures below come from
-commit b062269 (runs/spares.rst).
+metal alone: software for release 1.0 that tests `pslverr` runs unchanged,
+and the verdict interrupts move to `VERDICT_STATUS` and `VERDICT_ENABLE` at
+`0x10` and `0x14` (interface description, Verdict registers of release 1.3.1;
+specification, Release 1.3.1: verdict registers in metal). An access refused
+for a core reset returns read data `0x0000_0001`, so that the release probe
+(`ID`, then `VERDICT_ENABLE`) holds whatever core reset meets it, on a
+processor path that returns the read data of an error response. It is **not
+signed off**: the lock does not yet hold its testbench, which is a proposal.
+Figures below come from the rehearsal of commit 8265f2f in a scratch copy
+that held the proposal, with the build of release 1.3 from f716190
+(runs/spares.rst).
+
+| Figure (sign-off) | Release 1.3 top | Rehearsal of b062269 | Rehearsal of 8265f2f |
+| --- | --- | --- | --- |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN, the probe a listed miss | SIGNOFF PASS, no pending row |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Spares used | | 160 of 476 | 163 of 476 |
+| Nets routed again (sign-off's count) | | 846 | 804 |
+| Masks changed (`make eco2-masks`) | | 5 of 13 | 5 of 13 (Metal1 to Metal3, Via1, Via2) |
+| Setup, func, slow / typ / fast | +0.589 / +2.647 / +3.227 ns | +0.202 / +2.646 / +3.227 ns | +0.177 / +2.646 / +3.227 ns |
+| Hold, func, slow / typ / fast | +0.360 / +0.215 / +0.110 ns | +0.357 / +0.215 / +0.110 ns | +0.358 / +0.215 / +0.110 ns |
+| Setup / hold, shift, slow | +19.218 / +0.360 ns | +19.218 / +0.358 ns | +19.217 / +0.358 ns |
+| Power on the workload / static IR drop | 71.57 mW / 0.451% | 71.59 mW / 0.453% | 71.59 mW / 0.453% |
+| Coverage, lines / branches; mutants, all / control | | not run (listed miss) | 99.755% / 98.221%; 96.7% / 95% |
 
 Closed:
 
-- The interface and specification first, read by a reviewer with no part in
-  it before the RTL patch (cases V1 to V5 in doc/design_review.rst), and the
-  patch `eco2/rtl.patch`, applied after the release 1.1 patches.
-- The metal ECO stage `make eco2-gds`: the patch as 160 gates of the spares'
-  types (`eco2/patch.v`), each on the nearest free spare of its type
-  (runs/eco2_map.txt), no cell added, moved or removed, and the wiring changed
-  on Metal1 to Metal3 alone, in a scratch layout that holds every wire above
-  them. `make eco2-masks` compares each mask with release 1.3: 5 of 13 change
-  (Metal1, Via1, Metal2, Via2, Metal3), against 11 in the first form of the
-  stage. Picture of the changed wires: doc/tga_top_eco2_change.png.
-- Rehearsal of `tga_top-eco2` in a scratch copy of b062269 with the proposed
-  testbench in the project and in a copy of the lock: SIGNOFF OPEN, 27
-  passed, open only on the listed miss (`bench`, `gatesim`, `coverage`,
-  `mutants`); DRC, LVS, `frozen` (base layers, ports, pins, outline and
-  every layer from Via3 up against release 1.3), equivalence and the RTL
-  check pass. 0 cells added, removed, resized or moved; setup +0.202 ns, hold
-  +0.110 ns; 71.59 mW, IR drop 0.453%; 846 nets routed again by sign-off's
-  count.
+- The release probe settled in the design: interface and specification
+  first, read by a reviewer with no part in it before the gate patch (D1 to
+  D5 in doc/design_review.rst), then `eco2/bridge.patch` and three spare
+  gates on the next state of `prdata[0]` (163 gates in all). Sign-off's
+  equivalence and crossing checks pass on the ECO.
+- The testbench proposal `proposed/eco2/`, revised and reviewed again (W1 to
+  W4): the probe is swept with core resets of 4 and 15 `pclk` cycles from
+  every cycle of the probe (30 points), and passes on the release 1.3.1 RTL
+  and the ECO's netlist and reports an older release at every point on
+  release 1.1 and the release 1.3 netlist; 13 planted faults are rejected,
+  each by its own error line (`make proposed-eco2-bench`, also with
+  `PROPOSED_ECO2_NETLISTS=1`). No listed miss is left.
+- The written-back wiring: the router ended wires anywhere on the anchor pins
+  that stood for kept Via3s, which joined by overlap alone, and its check of
+  the database counted 149 opens. The write-back now brings each such end to
+  the via's point; the check is back in the stage and fails on an open
+  (`make eco2-wires-fails`), and counts 0 violations. `make
+  eco2-spef-connect` shows every changed net joined, driver to every load, in
+  the flow's two SPEFs and sign-off's three (785 of 785), and fails on a net
+  cut by hand.
+- The far spares (up to 515 um) carry verdict-bit logic with 2.4 ns of slack
+  or more; the read path's gates lie within 155 um. A map weighted by slack
+  gave 0.055 ns more setup in the flow and was not kept.
 - The trace with extracted delays on the ECO (`make eco2-trace-sdf`): 52,980
-  cycles identical at both corners, no timing check violated after the
-  power-on reset.
-- The testbench proposal `proposed/eco2/` (`make proposed-eco2-bench`),
-  reviewed (cases T1 to T4 in doc/design_review.rst): its new cases fail on
-  release 1.1 and on the release 1.3 netlist and pass on release 1.3.1 and
-  the ECO's netlist, and three planted faults are rejected.
+  cycles identical at both corners. The picture of the change shows the die,
+  the partitions and the top's memories (doc/tga_top_eco2_change.png).
+
+![tga_top, release 1.3.1 metal ECO](doc/tga_top_eco2_change.png)
 
 Open:
 
-- The lock does not hold the testbench proposal, so `tga_top-eco2` is
-  rehearsed, not signed off.
-- The proposal's run `runts,release_probe` fails, a listed miss: a short
-  core reset inside the release probe's `VERDICT_ENABLE` read is not caught.
-- The router moves released wiring on Metal1 to Metal3 near the change to
-  make way: 688 released nets get new wiring there, 161 of them touched by
-  the change (846 nets routed again in all by sign-off's count, against 431
-  in the first form of the stage). Routing the touched nets alone, with
-  every other wire held, did not close (runs/spares.rst).
-- Setup falls from +0.589 ns on release 1.3 to +0.202 ns, on the CSR read
-  path through the patch (+0.391 ns in the first form).
+- The lock does not hold the proposal, so `tga_top-eco2` is rehearsed, not
+  signed off; its sign-off follows once it does.
+- The router moves released wiring on Metal1 to Metal3 near the change (804
+  nets routed again), and setup falls from +0.589 ns to +0.177 ns on the CSR
+  read path through the patch.
+- The probe asks the processor's path to return the read data of an error
+  response; a path that aborts or replaces it cannot tell the releases apart.
+- The restart of the probe after an APB reset and core resets that start
+  before the probe are not swept; capture hold was not measured on the ECO.
 
 ## Release 1.3
 
@@ -152,12 +171,15 @@ Closed:
   ECO lost.
 - The hand-off views of release 1.3 in `build/spares/handoff/`, read back
   (`make spares-handoff`; runs/release13.rst).
+- On the same build, later: `make spares-checks-fails` rejected all 13 bad
+  cases, and `make spares-capture-hold` gives -1.314 / -0.635 ns (slow /
+  fast) at the request synchronizer's first stage in a capture that pulses
+  both clocks, as in release 1.1, and +0.604 / +0.179 ns on the next path
+  (runs/release13.rst, doc/integration.rst).
 
 Open:
 
 - Review case E2 stands, as in release 1.1; release 1.3.1 removes it.
-- `make checks-fails` was not run on the release 1.3 build, and the capture
-  hold of a scan capture that pulses both clocks was not measured on it.
 
 ## Release 1.2.1
 
@@ -428,7 +450,8 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make checks`, `make eco-checks` | the project's own checks (kit cells, four-state reset, assertions after the first reset, the testbench at the grade's period, bridge handshake races, scan flush, flat timing, trace comparison, TopMetal2 spacing, IR feed points) on the release build or the ECO build |
 | `make spares-gds`, `make spares-checks`, `make check-spares` | release 1.3: both levels of the release 1.1 function with spare clusters in `build/spares/`, the project's checks on it, and the spare count |
 | `make spares-signoff`, `make spares-signoff-release`, `make spares-handoff` | release 1.3's sign-off: both spares configurations, partition first, then its project checks and the trace with extracted delays (`SIGNOFF_FLAGS=--record` when figures move); the `--release` runs; the hand-off in `build/spares/handoff/` |
-| `make eco2-gds`, `make eco2-masks`, `make eco2-trace-sdf`, `make proposed-eco2-bench` | release 1.3.1, rehearsed: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, the masks it changes (fails if one above Metal3 does), the trace with extracted delays, and the proposed testbench on the release 1.1 and 1.3.1 RTL (none in CI or `make signoff`) |
+| `make spares-checks-fails`, `make spares-capture-hold` | release 1.3: the bad cases of the project's checks, and the capture hold, on the spares build |
+| `make eco2-gds`, `make eco2-masks`, `make eco2-spef-connect`, `make eco2-trace-sdf`, `make eco2-picture`, `make proposed-eco2-bench` | release 1.3.1, rehearsed: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, its wiring stage failing on an open in the router's check (`make eco2-wires-fails`), the masks it changes (fails if one above Metal3 does), every changed net joined in each corner's parasitics (`make eco2-spef-connect-fails`), the trace with extracted delays, the picture of the change, and the proposed testbench on the release 1.1 and 1.3.1 RTL or, with `PROPOSED_ECO2_NETLISTS=1`, on the release 1.3 and ECO netlists (none in CI or `make signoff`) |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
 | `make capture-hold-builds` | the hold between `pclk` and `clk` flops in a capture of both clocks on the release 1.0, ECO and grade tops (`make capture-hold` on one) |
 | `make check-irq-pulse` | the register block simulation of verdict bits cleared within a few cycles of being set (design review E5) |
