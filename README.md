@@ -439,7 +439,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command that CI runs, ending with a pass/fail count (17 minutes on 15 cores on a clean clone of b062269: 11 passed, 0 failed) |
+| `.ci/run` | the test command that CI runs, ending with a pass/fail count (18 minutes on 15 cores on a clean clone of 11fb7fc: 11 passed, 0 failed) |
 | `make signoff` | both levels from RTL to GDS, the release 1.1 ECO on the routed top and both levels of the 150 MHz grade, then the whole sign-off of `tga_port`, `tga_top`, `tga_top-eco1`, `tga_port-grade150` and `tga_top-grade150`, two at a time, and the project's own checks on the release, ECO and grade builds; `SIGNOFF_FLAGS=--record` or `--release` are passed to the sign-off runs |
 | `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels), with the PDK's memory Liberty and a 0.30 ns margin on the repair on extracted wires (release 1.2.1); `GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05` give release 1.2's grade build |
 | `make grade-checks`, `make grade-trace-sdf` | the project's own checks and the trace with extracted delays on the grade build, at 6.666 ns |
