@@ -70,14 +70,14 @@
       "+test=paced,prbs",
       "+test=one_stream,old_software",
       "+test=reset_trial",
-      "+test=loss,all_ones",
+      "+test=loss,all_ones,verdict_pair",
       "+test=templates",
       "+test=resets",
       "+test=hold,verdicts",
       "+test=line_rate",
       "+test=short_trials",
       "+test=long_trial",
-      "+test=runts"
+      "+test=runts,release_probe"
     ],
     "timescale": "1ns/1ps"
   },
