@@ -546,4 +546,3 @@ include grade.mk
 include spares.mk
 include eco2.mk
 include scripts/connect.mk
-include proposed/eco2/bench.mk

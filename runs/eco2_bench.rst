@@ -1,5 +1,5 @@
-Testbench for release 1.3.1
-===========================
+Testbench of release 1.3.1
+==========================
 
 Release 1.3.1 moves the verdict interrupts of release 1.1 from bits 15:8 of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` to ``VERDICT_STATUS`` (0x10) and
@@ -10,10 +10,21 @@ access that the bridge refuses for a core reset, reads and writes alike and at
 every offset, where releases 1.0 to 1.3 return 0. With the core up, an
 unmapped offset and a write to a read-only location still return read data 0.
 The bench follows the interface text as of commit c7173bf, not the RTL.
-``model.patch`` and ``tb.patch`` apply after the locked release 1.1 patches.
-``bench.mk`` runs the list in ``plusargs.txt`` on release 1.1 and on release
-1.3.1, and each line of ``bad_cases.txt`` on a copy of release 1.3.1 with a
-fault planted in the register block or the bridge.
+
+``eco2/model.patch`` and ``eco2/tb.patch`` apply after the release 1.1
+patches and are the locked testbench of release 1.3.1. ``make eco2-bench``
+(eco2.mk) runs the twelve runs that sign-off gives ``tga_top-eco2``
+(``designs/tga_top-eco2.json``) on release 1.1 and on release 1.3.1, and each
+line of ``tests/cases/eco2_bench.txt`` on a copy of release 1.3.1 with a
+fault planted in the register block or the bridge. With
+``ECO2_BENCH_NETLISTS=1`` the same runs take the routed netlists.
+
+The bench was written and revised as a proposal beside the project until
+commit 8265f2f, under ``proposed/eco2`` with its own run list
+(``plusargs.txt``, the same twelve runs) and bad cases (``bad_cases.txt``),
+and its target was ``make proposed-eco2-bench`` with the variables
+``PROPOSED_ECO2_*``. The runs below that name them are those of the proposal.
+The patches are byte for byte those of the proposal.
 
 Model
 -----
