@@ -51,21 +51,25 @@ capture-hold-fails:
 # The register block and the bridge of the release 1.1 RTL, from the patched copy that
 # make eco-source writes, with verdict bits cleared one to five clk cycles after their
 # set and left set. IRQ_PULSE_PLUSARGS sets the core period.
-IRQ_PULSE_SOURCE ?= $(ECO_SOURCE)/
-IRQ_PULSE = $(CHECKS)/irq_pulse
+# IRQ_PULSE_RELEASE=1.3.1 gives the bench the register map of release 1.3.1 and reads
+# the copy of make eco2-source. That run also switches each verdict enable off and on
+# and writes each register pair with the other set, and keeps its logs apart.
+IRQ_PULSE_RELEASE ?= 1.1
+IRQ_PULSE_SOURCE ?= $(if $(filter 1.3.1,$(IRQ_PULSE_RELEASE)),$(ECO2_SOURCE),$(ECO_SOURCE))/
+IRQ_PULSE = $(CHECKS)/irq_pulse$(if $(filter-out 1.1,$(IRQ_PULSE_RELEASE)),_$(IRQ_PULSE_RELEASE))
 IRQ_PULSE_SEED ?= 1
 IRQ_PULSE_PLUSARGS ?= +core_period_ns=7.5
 IRQ_PULSE_MODELS = +define+FUNCTIONAL $(IHP_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(IHP_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 irq_pulse_rtl = $(addprefix $(IRQ_PULSE_SOURCE)rtl/,tga_pkg.sv tga_sync.sv apb_bridge.sv csr.sv kit/ihp/tga_clock_gate.sv)
-irq_pulse_run = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1),irq_pulse_tb,$(IRQ_PULSE_SEED),$(IRQ_PULSE_PLUSARGS))
+irq_pulse_run = timeout $(CHECK_TIMEOUT) $(call check_simulate,$(1),irq_pulse_tb,$(IRQ_PULSE_SEED),$(IRQ_PULSE_PLUSARGS) +release=$(IRQ_PULSE_RELEASE))
 
-check-irq-pulse: $$(call made,$$(ECO_SOURCE)/applied)
+check-irq-pulse: $$(call made,$$(IRQ_PULSE_SOURCE)applied)
 	@mkdir -p $(IRQ_PULSE)
 	@printf '%s\n' $(IRQ_PULSE_MODELS) $(irq_pulse_rtl) tests/irq_pulse_tb.sv > $(IRQ_PULSE)/rtl.f
 	@failed=0; \
 	$(call run_check,irq-pulse,$(IRQ_PULSE)/rtl.log,$(call irq_pulse_run,$(IRQ_PULSE)/rtl.f)); \
-	grep -h -E '^irq-pulse: (bit|clk)' $(IRQ_PULSE)/rtl.log; \
+	grep -h -E '^irq-pulse: (bit|clk|register map|enable|pair)' $(IRQ_PULSE)/rtl.log; \
 	exit $$failed
 
 # $(call irq_pulse_bad,FILE,SED,NAME,PATTERN) runs the bench on the RTL with one file changed
@@ -81,9 +85,19 @@ $(call reject,$(3),$(IRQ_PULSE)/bad/$(2).log,$(4))
 endef
 
 # The bridge with irq taken past its synchronizer, and the register block ignoring clears.
-check-irq-pulse-fails: $$(call made,$$(ECO_SOURCE)/applied)
+# Release 1.3.1 keeps the first case and has its own in the register block: verdict clears
+# decoded at the enable's offset, verdict bits kept from irq, verdicts recorded with their
+# enable at 0, and IRQ_STATUS writes still clearing verdict bits as in release 1.1.
+check-irq-pulse-fails: $$(call made,$$(IRQ_PULSE_SOURCE)applied)
 	$(call irq_pulse_bad,apb_bridge.sv,irq_pulse_no_sync,irq-pulse without the synchronizer of irq,irq changed to . away from a pclk edge)
+ifeq ($(IRQ_PULSE_RELEASE),1.3.1)
+	$(call irq_pulse_bad,csr.sv,irq_pulse_verdict_no_clear,irq-pulse with writes to VERDICT_STATUS ignored,cleared$(comma) but irq is 1 and VERDICT_STATUS)
+	$(call irq_pulse_bad,csr.sv,irq_pulse_verdict_no_irq,irq-pulse with the verdict bits kept from irq,irq in clk was high for 0 cycles where bit [0-9]+ read 1)
+	$(call irq_pulse_bad,csr.sv,irq_pulse_verdict_ungated,irq-pulse with verdicts recorded while disabled,VERDICT_STATUS reads [0-9a-f]+ after verdicts with every enable at 0)
+	$(call irq_pulse_bad,csr.sv,irq_pulse_verdict_shared_clear,irq-pulse with IRQ_STATUS writes clearing VERDICT_STATUS,VERDICT_STATUS reads 00000000 after ones written to IRQ_STATUS)
+else
 	$(call irq_pulse_bad,csr.sv,irq_pulse_no_clear,irq-pulse with writes to IRQ_STATUS ignored,cleared$(comma) but irq is 1)
+endif
 
 # BRIDGE HANDSHAKE RACES
 # The bridge alone against a register model, with APB resets swept across its accesses and
