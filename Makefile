@@ -239,30 +239,56 @@ route: port-route top-route
 gds: port-gds top-gds
 
 # SIGN-OFF
-# Every level is rebuilt to GDS first, the partitions ahead of the tops, with the ECO of
-# release 1.1 on the routed top and the 150 MHz grade built in full. Each configuration
-# gets one whole run, two at a time and each partition ahead of its tops, and the
-# project's checks then read the release build, the ECO build and the grade build.
-# SIGNOFF_FLAGS takes --record after a change that moves the recorded figures, or --release.
+# Every level of every release is rebuilt to GDS first: release 1.0, the ECO of release 1.1 on
+# its routed top, the 150 MHz grade, both spares levels of release 1.3 and the metal ECO of
+# release 1.3.1 on the routed spares top. Each configuration then gets one whole run, two at
+# a time and each partition ahead of its tops, and the newest release a run with --release
+# behind its own. The project's checks read every build beside the runs, and the checks that
+# read sign-off's parasitics follow them.
+# SIGNOFF_FLAGS takes --record after a change that moves the recorded figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := tga_port-grade150 tga_port tga_top-grade150 tga_top tga_top-eco1
+SIGNOFF_CONFIGS := tga_port-spares tga_port tga_port-grade150 tga_top-eco2 tga_top-spares tga_top tga_top-eco1 \
+    tga_top-grade150
+SIGNOFF_RELEASE_CONFIGS := tga_top-eco2
+SIGNOFF_CHECKS := checks eco-checks eco-trace-sdf grade-checks grade-trace-sdf capture-hold-builds \
+    spares-checks spares-trace-sdf spares-capture-hold \
+    eco2-checks eco2-trace-sdf eco2-masks eco2-masks-fails eco2-wires-fails eco2-bench eco2-bench-netlists \
+    eco2-capture-hold eco2-irq-pulse
+SIGNOFF_AFTER_CHECKS := eco2-spef-connect-signoff
+SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130
+
 # A failed run or check does not stop the others, and the target fails at the end.
-signoff: port-gds port-route views top-gds top-route eco-gds grade-gds
-	@failed=0; \
-	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || failed=1; \
-	for target in checks eco-checks eco-trace-sdf grade-checks grade-trace-sdf capture-hold-builds; do \
-	    $(MAKE) $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
+signoff: $(SIGNOFF_LEVELS)
+	@failed=0; mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/runs.status; \
+	{ $(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) \
+	    $(addprefix signoff-release-,$(SIGNOFF_RELEASE_CONFIGS)) > $(BUILD)/signoff/runs.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/runs.status; } & \
+	for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
+	wait; cat $(BUILD)/signoff/runs.log; \
+	[ "$$(cat $(BUILD)/signoff/runs.status 2> /dev/null)" = 0 ] || { echo "signoff: a sign-off run failed"; failed=1; }; \
+	for target in $(SIGNOFF_AFTER_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every run and check passed"; fi; \
 	exit $$failed
 
-# Each run's log stands beside its report folder.
-.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+# Each run's log stands beside its report folder. A run with --release compares its figures
+# with the record and cannot write it, so it has a folder of its own.
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-release-,$(SIGNOFF_RELEASE_CONFIGS))
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
-	    grep -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff/$*.log; exit $$status
+	    grep -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff/$*.log || echo "signoff: no verdict from $*"; exit $$status
+$(addprefix signoff-release-,$(SIGNOFF_RELEASE_CONFIGS)): signoff-release-%:
+	@mkdir -p $(BUILD)/signoff-release
+	@signoff run signoff/$*.toml --release --out $(BUILD)/signoff-release/$* > $(BUILD)/signoff-release/$*.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff-release/$*.log || echo "signoff: no verdict from $* --release"; exit $$status
 signoff-run-tga_top: signoff-run-tga_port
 signoff-run-tga_top-eco1: signoff-run-tga_port
 signoff-run-tga_top-grade150: signoff-run-tga_port-grade150
+signoff-run-tga_top-spares: signoff-run-tga_port-spares
+signoff-run-tga_top-eco2: signoff-run-tga_port-spares
+signoff-release-tga_top-eco2: signoff-run-tga_top-eco2
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, parasitics at each extraction corner and

@@ -176,6 +176,41 @@ eco2-trace-sdf: eco2-gds eco2-sky130 $(ECO2)/1_synth.v
 	rm -f $(BUILD)/checks-eco2/trace_sdf/tga_top_*.sdf
 	$(MAKE) --no-print-directory $(ECO2_CHECK_SETTINGS) check-trace-sdf
 
+# PROJECT CHECKS
+# The project's checks on the ECO's routed top and patched copy beside the release 1.3
+# partition, as for the release 1.1 ECO.
+.PHONY: eco2-checks eco2-capture-hold eco2-irq-pulse
+eco2-checks: eco2-gds eco2-sky130 $(ECO2)/1_synth.v
+	$(MAKE) --no-print-directory -k $(ECO2_CHECK_SETTINGS) checks
+
+# Hold in a capture that pulses both clocks, on the ECO top with its own constraints
+eco2-capture-hold: eco2-gds
+	$(MAKE) --no-print-directory CAPTURE_TOP=$(ECO2) CAPTURE_PORT=$(SPARES_BUILD)/tga_port \
+	    CAPTURE_CONSTRAINTS=$(ECO2_SOURCE)/constraints CHECKS=$(BUILD)/checks-eco2 capture-hold capture-hold-fails
+
+# Verdict interrupt pulses from the register pair of release 1.3.1
+eco2-irq-pulse: $(ECO2_SOURCE)/applied
+	$(MAKE) --no-print-directory IRQ_PULSE_RELEASE=1.3.1 IRQ_PULSE_SOURCE=$(ECO2_SOURCE)/ check-irq-pulse check-irq-pulse-fails
+
+# SIGN-OFF
+# The ECO top's whole run, once the release 1.3 partition has its own (make spares-signoff),
+# then the release bars in a run of their own, and the changed nets in sign-off's parasitics
+# of every corner. make signoff runs the same beside every other release.
+ECO2_SIGNOFF_SPEFS = $(wildcard $(BUILD)/signoff/tga_top-eco2/parasitics/*.spef)
+.PHONY: eco2-signoff eco2-spef-connect-signoff
+eco2-signoff: eco2-gds eco2-sky130
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-run-tga_top-eco2 || failed=1; \
+	[ $$failed = 1 ] || $(MAKE) --no-print-directory signoff-release-tga_top-eco2 || failed=1; \
+	[ $$failed = 1 ] || $(MAKE) --no-print-directory eco2-spef-connect-signoff || failed=1; \
+	exit $$failed
+
+# Sign-off writes one parasitics file for each of its three corners.
+eco2-spef-connect-signoff:
+	@test $(words $(ECO2_SIGNOFF_SPEFS)) -eq 3 || { echo "spef-connect: FAIL: $(words $(ECO2_SIGNOFF_SPEFS)) of 3 sign-off parasitics files in $(BUILD)/signoff/tga_top-eco2/parasitics"; exit 1; }
+	$(MAKE) --no-print-directory CHECKS=$(BUILD)/checks-eco2 ECO2_CONNECT_SPEFS="$(ECO2_SIGNOFF_SPEFS)" \
+	    eco2-spef-connect eco2-spef-connect-fails
+
 # TESTBENCH OF RELEASE 1.3.1
 # The bench and model patches of release 1.3.1 go on top of the release 1.1 ones in two
 # copies: one of release 1.1, which still has the verdict bits in IRQ_STATUS and IRQ_ENABLE,
@@ -398,3 +433,7 @@ eco2-bench: eco2-bench-source
 	    echo "eco2-bench: $$bad bad case logs, not one for each line of $(ECO2_BENCH_BAD_CASES)"; failed=1; fi; \
 	if [ $$failed -eq 0 ]; then echo "eco2-bench: PASS"; else echo "eco2-bench: FAIL"; fi; \
 	exit $$failed
+
+.PHONY: eco2-bench-netlists
+eco2-bench-netlists: eco2-gds
+	$(MAKE) --no-print-directory ECO2_BENCH_NETLISTS=1 eco2-bench
