@@ -253,7 +253,7 @@ SIGNOFF_RELEASE_CONFIGS := tga_top-eco2
 SIGNOFF_CHECKS := checks eco-checks eco-trace-sdf grade-checks grade-trace-sdf capture-hold-builds \
     spares-checks spares-trace-sdf spares-capture-hold \
     eco2-checks eco2-trace-sdf eco2-masks eco2-masks-fails eco2-wires-fails eco2-bench eco2-bench-netlists \
-    eco2-capture-hold eco2-irq-pulse
+    eco2-capture-hold eco2-irq-pulse check-probe-sweep check-probe-sweep-fails
 SIGNOFF_AFTER_CHECKS := eco2-spef-connect-signoff
 SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130
 
@@ -572,3 +572,4 @@ include grade.mk
 include spares.mk
 include eco2.mk
 include scripts/connect.mk
+include scripts/probe.mk
