@@ -437,3 +437,4 @@ eco2-bench: eco2-bench-source
 .PHONY: eco2-bench-netlists
 eco2-bench-netlists: eco2-gds
 	$(MAKE) --no-print-directory ECO2_BENCH_NETLISTS=1 eco2-bench
+include scripts/eco2_handoff.mk

@@ -93,8 +93,8 @@ capture-hold-builds: top-gds top-route eco-gds grade-gds
 .PHONY: grade-handoff
 grade-handoff: grade-gds grade-sky130
 	$(GRADE_MAKE) CHECKS=$(GRADE_BUILD)/checks-handoff handoff
-# A spares build's own hand-off leaves the grade out.
-ifeq ($(GRADE)$(SPARES),133)
+# A spares build's own hand-off and that of release 1.3.1 leave the grade out.
+ifeq ($(GRADE)$(SPARES)$(ECO2_HANDOFF_BUILD),133)
 handoff: grade-handoff
 endif
 

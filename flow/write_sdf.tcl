@@ -39,8 +39,8 @@ report_parasitic_annotation
 # The port constraints count from the mean clock arrival at the registers. A testbench
 # that drives and samples the ports at its own clock edges must feed the chip its clocks
 # that much earlier, so the mean is written beside the delays, for the side of the
-# triplet that the corner simulates (late at slow, early at fast).
-set side [dict get {slow max fast min} $corner]
+# triplet that the corner simulates (late at slow and typ, early at fast).
+set side [dict get {slow max typ max fast min} $corner]
 set handle [open [file rootname $::env(OUT_SDF)].clocks w]
 foreach clock {clk pclk} {
     set total 0.0
