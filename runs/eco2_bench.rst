@@ -462,14 +462,100 @@ Not checked
   equivalence check of the ECO against the RTL covers it.
 * The timing of ``IRQ_STATUS`` bit N against the verdict bit on ports 1 to 3,
   and at the last verdict of a search of more than one frame size.
-* Short pulses on ``irq`` from the verdict pair. ``make check-irq-pulse``
-  covers the release 1.1 register block only.
-* The probe after an APB reset (step 4 of the probe). No run applies one
-  during the probe.
-* Core resets that start before the probe's first access, and lengths other
-  than 4 and 15 ``pclk`` cycles. The sweep also runs at the phases of
-  ``pclk`` against ``clk`` that its points happen to meet, with seed 1 only.
-  The accesses into a core reset start 4 ``pclk`` cycles into it only.
+* Short pulses on ``irq`` from the verdict pair, in this bench. The project's
+  pulse check covers them on the release 1.3.1 register block (``make
+  eco2-irq-pulse``, below).
+* The probe after an APB reset (step 4 of the probe), core resets that start
+  before the probe's first access, and lengths other than 4 and 15 ``pclk``
+  cycles, in this bench. Its sweep runs at the phases of ``pclk`` against
+  ``clk`` that its points happen to meet, with seed 1 only, and its accesses
+  into a core reset start 4 ``pclk`` cycles into it only. The project's probe
+  sweep covers the rest on the RTL of the bridge and register block (``make
+  check-probe-sweep``, below).
 * Errors other than the listed messages in the four runs that fail on release
   1.1. Those runs are judged there by their listed messages alone.
 * Other periods. The RTL and the netlists were run at 7.5 ns only.
+
+Checks beside the bench
+-----------------------
+
+Two of the cases above are checked outside the bench, on the RTL of the
+bridge and the register block alone, since the bench of the whole top cannot
+sweep them in its run time. The figures below come from the runs that the
+commits adding them (2c0cf71 and 9b5ea1b) quote, on the main build. The probe
+sweep is among ``make signoff``'s checks from commit 9b5ea1b, and the pulse
+check from df91229.
+
+``make check-probe-sweep`` (scripts/probe.mk, tests/probe_sweep_tb.sv) runs the
+probe as software does, steps 1 to 4 of the interface, on the bridge, the
+register block and both reset synchronizers of releases 1.0, 1.1 and 1.3.1.
+Core resets, APB resets and both together are 80 to 800 ns long and end from
+160 ns before the probe's first access to one ``pclk`` cycle after its last
+one, in 0.7 ns steps, with 0, 1 and 3 idle ``pclk`` cycles between the reads,
+at core periods of 7.5, 6.666 and 25 ns. ``clk`` slips by 0.382 of its period
+between probes, so that the probes meet every phase of ``pclk``. An APB reset
+cuts the transfer off inside the master, which starts the probe again. The
+answer must be release 1.3.1 (a normal completion or ``pslverr`` with 1) on
+release 1.3.1 and an older release (``pslverr`` with 0) on the others, and
+every completion must carry the register's value or the release's refusal
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Probes at 7.5 / 6.666 / 25 ns, each reset kind
+     - Misreads
+     - ``VERDICT_ENABLE`` answers under core resets, 7.5 ns
+   * - 1.0
+     - 35,223 / 35,223 / 43,706
+     - 0
+     - ``pslverr`` with 0 at every probe
+   * - 1.1
+     - 35,223 / 35,223 / 43,706
+     - 0
+     - ``pslverr`` with 0 at every probe
+   * - 1.3.1
+     - 35,223 / 35,223 / 43,706
+     - 0
+     - 27,337 normal, 7,886 ``pslverr`` with 1
+
+1,027,368 probes in nine runs, 0 misreads and 0 wrong read data, 4 min 54 s
+at four jobs. ``make check-probe-sweep-fails`` leaves the ``APB_WAIT``
+refusal of the release 1.3.1 bridge at read data 0
+(tests/cases/probe_sweep_wait_refusal.sed): 3,779, 3,772 and 7,930 misreads
+under core resets at the three periods, and the target passes only on that
+rejection. The ``APB_IDLE`` branch left at 0 instead gave 4,107 misreads at
+7.5 ns in a trial outside the target, and the two counts add up to the 7,886
+refusals of the sound RTL.
+
+Weaknesses of the sweep:
+
+* It runs the RTL at zero delay, without the partitions, at one ``pclk``
+  period (20 ns), and reads ``ID`` and ``VERDICT_ENABLE`` alone.
+  ``VERDICT_ENABLE`` reads 0 throughout, so a stale completion that carried
+  another value of it could not be told from a sound one.
+* With both resets released together, the APB side's synchronizer outlasts the
+  core's, so no ``VERDICT_ENABLE`` read is refused in that kind (at 25 ns only
+  ``ID`` reads are, 34,436 of them). That kind checks the restart after a cut
+  transfer, not the refusal data.
+* The master always sits inside the APB reset.
+* At 25 ns the specification's 80 ns minimum is 3.2 ``clk`` cycles, fewer
+  than the four ``clk`` cycles that the reset section states alongside it
+  (those hold at 7.5 and 6.666 ns). The probe held there in this bench.
+
+``make eco2-irq-pulse`` runs the project's pulse check (tests/irq_pulse_tb.sv,
+``IRQ_PULSE_RELEASE=1.3.1``) on the register block and bridge of release
+1.3.1: verdict bits set and cleared one to five ``clk`` cycles apart and left
+set in ``VERDICT_STATUS``, each ``VERDICT_ENABLE`` bit switched off and on
+with its bit set, and each register pair written with ones while the other is
+set. It passes (``irq`` high for 0 to 1 ``pclk`` cycles after one or two
+``clk`` cycles of a bit, 1 to 2 after three to five, and rising 29.4 to
+46.9 ns after a bit left set, as on release 1.1), and its fails twin rejects
+four bad register blocks, each by its own message (clear decoded at the
+enable's offset, verdict bits kept from ``irq``, verdicts recorded while
+disabled, ``IRQ_STATUS`` writes clearing verdict bits) and the bridge without
+the ``irq`` synchronizer. Not covered there: resets during the pair, the
+unmapped offsets, the refusal data through the APB side, other periods and
+seeds.
+
