@@ -255,7 +255,7 @@ SIGNOFF_CHECKS := checks eco-checks eco-trace-sdf grade-checks grade-trace-sdf c
     eco2-checks eco2-trace-sdf eco2-masks eco2-masks-fails eco2-wires-fails eco2-bench eco2-bench-netlists \
     eco2-capture-hold eco2-irq-pulse check-probe-sweep check-probe-sweep-fails
 SIGNOFF_AFTER_CHECKS := eco2-spef-connect-signoff
-SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130
+SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130 $(ECO2)/1_synth.v
 
 # A failed run or check does not stop the others, and the target fails at the end.
 signoff: $(SIGNOFF_LEVELS)

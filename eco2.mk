@@ -198,7 +198,7 @@ eco2-irq-pulse: $(ECO2_SOURCE)/applied
 # of every corner. make signoff runs the same beside every other release.
 ECO2_SIGNOFF_SPEFS = $(wildcard $(BUILD)/signoff/tga_top-eco2/parasitics/*.spef)
 .PHONY: eco2-signoff eco2-spef-connect-signoff
-eco2-signoff: eco2-gds eco2-sky130
+eco2-signoff: eco2-gds eco2-sky130 $(ECO2)/1_synth.v
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-run-tga_top-eco2 || failed=1; \
 	[ $$failed = 1 ] || $(MAKE) --no-print-directory signoff-release-tga_top-eco2 || failed=1; \
