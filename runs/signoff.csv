@@ -71,6 +71,21 @@ tga_top-eco1,setup_slack_ns,0.426403
 tga_top-eco1,synth_cells,14834
 tga_top-eco1,timed_endpoints,22218
 tga_top-eco1,wire_length_um,2.16895e+06
+tga_top-eco2,bench_rate_update_cycles,9
+tga_top-eco2,bench_throughput_pct,100
+tga_top-eco2,cell_area_um2,418185
+tga_top-eco2,core_area_um2,6.55542e+06
+tga_top-eco2,die_area_um2,6.70348e+06
+tga_top-eco2,excepted_endpoints,185
+tga_top-eco2,exceptions,11
+tga_top-eco2,hold_slack_ns,0.110368
+tga_top-eco2,max_delays_ns,7.5
+tga_top-eco2,period_ns,7.5
+tga_top-eco2,power_mw,71.5851
+tga_top-eco2,setup_slack_ns,0.177387
+tga_top-eco2,synth_cells,14848
+tga_top-eco2,timed_endpoints,22216
+tga_top-eco2,wire_length_um,2.18671e+06
 tga_top-grade150,bench_rate_update_cycles,9
 tga_top-grade150,bench_throughput_pct,100
 tga_top-grade150,cell_area_um2,410463
