@@ -10,8 +10,10 @@ ECO2_HANDOFF_SETTINGS = ECO2_HANDOFF_BUILD=1 TOP_DB=$(ECO2)/12_eco2.odb HANDOFF=
     HANDOFF_REFERENCE=eco2-sky130 EQ_RTL_FILES="$(ECO2_RTL_FILES)" EQ_STAGES_tga_top=$(ECO2)/1_synth.stages \
     EQ_STAGES_tga_port=$(ECO2_SPARE_PORT)/1_synth.stages $(ECO2_CHECK_SETTINGS)
 
-# The partition is release 1.3's as built. Its views and standalone constraints are never
-# remade here, even where the ECO's copy of the constraints is newer than they are.
+# The partition is release 1.3's as built. Its standalone constraints are made in the
+# spares build where they are missing (make spares-handoff makes them too), and its views
+# and constraints are never remade here, even where the ECO's copy of the constraints is
+# newer than they are.
 ECO2_PORT_KEPT := $(ECO2_SPARE_PORT)/tga_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_SPARE_PORT)/tga_port_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO2_SPARE_PORT)/tga_port.$(mode).$(corner).sdc))
 
@@ -47,6 +49,7 @@ ECO2_HANDOFF_VIEWS = $(call eco2_level_views,tga_port,$(ECO2_SPARE_PORT)) $(call
 eco2-handoff: HANDOFF = $(ECO2_HANDOFF)
 eco2-handoff: eco2-gds eco2-sky130 $(ECO2)/1_synth.v $(ECO2)/spares.rpt
 	$(MAKE) --no-print-directory eco2-masks
+	$(SPARES_MAKE) $(filter %.sdc,$(ECO2_PORT_KEPT))
 	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO2_PORT_KEPT)) $(ECO2_HANDOFF_SETTINGS) $(ECO2_SDFS) handoff
 
 # The generic hand-off lists its files and drops its notes of origin. They are taken back
