@@ -132,22 +132,56 @@ and 28 in the top, and are on no scan chain. Its scan chains hold 4,870,
 interrupts and their registers are those of release 1.1, review case E2
 included.
 
-Release 1.3.1, rehearsed
-------------------------
+Release 1.3.1
+-------------
 
-Release 1.3.1 is to change the top of release 1.3 in metal alone, on Metal1
-to Metal3 and their two via layers: Via3 and every mask above it, and every
-base layer, stay those of release 1.3. The partition does not change.
-Software for release 1.0 that tests ``pslverr`` runs unchanged on it, while
-software that uses the verdict interrupts of releases 1.1 to 1.3 must move to
-``VERDICT_STATUS`` and ``VERDICT_ENABLE`` at ``0x10`` and ``0x14`` (interface
-description, Verdict registers of release 1.3.1). An access refused for a core
-reset returns read data ``0x0000_0001`` in place of 0. The release probe reads
-``ID`` and then ``VERDICT_ENABLE``, which ends in an error response on the
-older releases, and it decides on the read data of that response: the
-processor's path to the APB port must return the read data of an error
-response to software unchanged, or the probe cannot be used. It is rehearsed,
-not signed off, and has no hand-off in these notes.
+Release 1.3.1 (tag v1.3.1) changes the routed top of release 1.3 in metal
+alone, with 163 of its spare gates. ``make eco2-handoff`` hands off the result
+into ``build/handoff-eco2`` beside the release 1.3 partition, whose files are
+those of release 1.3. On the clean build of the release commit it held 40
+files, every view read back by a tool that did not write it and every copied
+file equal to its build file, with the MANIFEST naming commit 4275497 and no
+changed file (runs/release131.rst).
+
+For software:
+
+- The verdict interrupts of releases 1.1 to 1.3 move from bits 15:8 of
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` to the same bits of ``VERDICT_STATUS``
+  (``0x10``) and ``VERDICT_ENABLE`` (``0x14``). ``IRQ_STATUS`` and
+  ``IRQ_ENABLE`` are release 1.0's again, so software for release 1.0 runs
+  unchanged, and software that uses the verdict interrupts changes only the two
+  offsets (interface description, Verdict registers of release 1.3.1).
+- Every access that the bridge refuses for a core reset still ends in
+  ``pslverr``, but its read data is ``0x0000_0001`` in place of 0, for reads
+  and writes at every offset. With the core up, an unmapped offset and a write
+  to a read-only register still return read data 0. Software for release 1.0
+  that ignores ``pslverr`` reads 1 in place of 0 during a core reset.
+- The release probe reads ``ID`` until it completes normally with
+  ``0x544741``, then reads ``VERDICT_ENABLE`` once. A normal completion, or an
+  error response with read data 1, means release 1.3.1; an error response with
+  read data 0 means an older release; anything else means that the probe
+  failed. A transfer cut off by an APB reset starts the probe again. The probe
+  decides on the read data of an error response, which APB3 leaves free, so
+  the processor's path to the APB port must hand that read data to software
+  unchanged. A path that aborts the access or replaces its data cannot tell
+  the releases apart.
+
+For the chip:
+
+- The die, outline, pins and pin order, the partitions, memories and power
+  grid, every cell and its place, and every base layer are those of release
+  1.3. The abstract (LEF) is byte for byte that of release 1.3.
+- Five of the 13 routing and via masks change: Metal1, Via1, Metal2, Via2 and
+  Metal3. Via3 and every layer above it are those of release 1.3. The
+  comparison that gives the list is ``checks/masks.log`` in the hand-off
+  (``make eco2-masks``), and the spare that each gate of the patch took is
+  ``tga_top/tga_top_spares.rpt``.
+- The scan chains, clocks and timing modes are those of release 1.3. The
+  top's Liberty views and standalone constraints come from the ECO's routed
+  database, and setup on the CSR read path through the patch falls from
+  +0.589 ns to +0.177 ns at the slow corner.
+- The hand-off adds the routed DEF of both levels and an SDF of the chip at
+  each corner, which release 1.1's did not hold.
 
 South edge pin order
 --------------------
@@ -458,12 +492,16 @@ of the release levels below come from the builds of commit 533f4e1, whose
 routed netlists, parasitics and constraints are the same files as those of the
 release 1.1 run at faa3b2a, the grade's from its build at commit b83d518, and
 those of release 1.3 from the build of its sign-off (clean clone of f716190,
-``make spares-capture-hold``, runs/release13.rst)::
+``make spares-capture-hold``, runs/release13.rst), and those of release 1.3.1
+from the build of its record run (clean clone of b6149eb, ``make
+eco2-capture-hold`` in ``make signoff``, runs/release131.rst), where the other
+four tops gave their figures again::
 
     make capture-hold
     make capture-hold CAPTURE_TOP=build/tga_top-eco1 CAPTURE_CONSTRAINTS=build/tga_top-eco1/src/constraints
     make capture-hold-builds
     make spares-capture-hold
+    make eco2-capture-hold
 
 .. list-table::
    :header-rows: 1
@@ -513,10 +551,20 @@ those of release 1.3 from the build of its sign-off (clean clone of f716190,
      - -0.635 ns
      - ``u_bridge.request`` to ``u_bridge.u_request_sync.meta``
      - +0.928 ns
+   * - Release 1.3.1 (metal ECO)
+     - slow
+     - -1.311 ns
+     - ``u_bridge.request`` to ``u_bridge.u_request_sync.meta``
+     - +2.229 ns
+   * - Release 1.3.1 (metal ECO)
+     - fast
+     - -0.634 ns
+     - ``u_bridge.request`` to ``u_bridge.u_request_sync.meta``
+     - +0.929 ns
 
 From ``clk`` into ``pclk`` the worst path runs from ``u_bridge.core_up`` to
 the first stage of its synchronizer in the rows of releases 1.0 and 1.1, in
-release 1.3 from ``u_csr.irq`` (``core_up`` next, 8 ps behind), and in the
+releases 1.3 and 1.3.1 from ``u_csr.irq`` (``core_up`` next, 8 and 4 ps behind), and in the
 grade from ``u_csr.irq`` (slow) or ``u_bridge.acknowledge`` (fast) to theirs. In the grade the next path from ``pclk`` has +0.783 ns (slow) and
 +0.279 ns (fast), ``u_bridge.request_wdata[24]`` to ``access_wdata[24]``. The typical corner has no
 parasitics from the flow and was not measured. No mode of the constraints or

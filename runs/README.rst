@@ -538,3 +538,25 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 418,185
      - 0 added, 0 moved
+   * - release131.rst
+     - every release, ``make signoff``: eight configurations, ``tga_top-eco2`` also with ``--release`` (record run of release 1.3.1)
+     - b6149eb
+     - whole sign-off of all eight, SIGNOFF PASS, every project check passing
+     - +0.177 (``tga_top-eco2``)
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 418,185
+     - 0 added, 0 moved
+   * - release131.rst
+     - ``tga_port-spares``, ``tga_top-eco2`` and its ``--release`` run on a clean clone of the release commit
+     - 4caa7d5, moved to 4275497
+     - whole runs of both and ``--release`` of the top, SIGNOFF PASS, record compared; hand-off read back
+     - +0.177
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 418,185
+     - 0 added, 0 moved

@@ -878,3 +878,9 @@ Not run, or left open:
   15 ``pclk`` cycles, at the phases its points meet, from one seed; the
   restart after an APB reset (step 4 of the probe) is written but no run
   applies one (proposed/eco2/CHANGES.rst, Not checked).
+
+The lock then took the proposal unchanged, and release 1.3.1 was signed off
+from clean clones of b6149eb and of the release commit (runs/release131.rst).
+The capture hold of the ECO and the probe's restart after an APB reset were
+run there and in the project's probe sweep (runs/eco2_bench.rst). The bench's
+record of changed expectations is now runs/eco2_bench.rst.

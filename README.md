@@ -15,8 +15,9 @@ outlines and pins. Release 1.2.1 signs that grade off, with a testbench whose
 stimulus follows the clock period, RTL assertions that wait for the first
 reset, and the grade's own build settings. Release 1.3 rebuilds the release
 1.1 function with spare cells in the base layers of both levels. Release 1.3.1
-(review case E2 removed in metal alone, on five masks) is rehearsed, not
-signed off: the lock does not yet hold its testbench.
+changes the routed release 1.3 top in metal alone, on five masks: the verdict
+interrupts move to a register pair of their own (review case E2 removed), and
+software can tell release 1.3.1 from the older releases with two reads.
 
 ![tga_top, routed](doc/tga_top_routed.png)
 
@@ -27,14 +28,16 @@ logic at its centre, the template store and the trial log.
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 9d9219f (release 1.2.1) with an empty build folder (runs/release.rst):
-the whole sign-off of the partition, the release 1.0 top, the release 1.1 top
-(`tga_top-eco1`) and both levels of the 150 MHz grade, SIGNOFF PASS at all
-five, and the project's own checks on the release, ECO and grade builds, all
-passing. The release levels and the ECO repeat the figures of their own
-release runs at 0d593bd and faa3b2a exactly, byte for byte in their netlists,
-DEFs and GDS. `signoff run --release` passed at both grade levels on the same
-build.
+commit b6149eb with an empty build folder (runs/release131.rst), which signs
+off every release in one command: the whole sign-off of the partition, the
+release 1.0 top, the release 1.1 top (`tga_top-eco1`), both levels of the
+150 MHz grade, both spares levels of release 1.3 and the metal ECO of release
+1.3.1 (`tga_top-eco2`, also with `--release`), SIGNOFF PASS at every one, and
+the project's own checks on every build, all passing. No recorded figure of
+releases 1.0 to 1.3 moved. The routed netlists, DEFs and GDS of releases 1.0,
+1.1 and 1.3 are those of release 1.3's build. No build of release 1.2.1 was
+kept to compare the grade with. The table gives releases 1.0 to 1.2.1; releases 1.3
+and 1.3.1 follow in their sections.
 
 | Target | Limit | Partition | Top, release 1.0 | Top, release 1.1 (ECO) | Partition, 150 MHz (release 1.2.1) | Top, 150 MHz (release 1.2.1) |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -65,76 +68,80 @@ build.
 | Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% | 99.75% / 98.18% | 100% / 97.66% | 99.75% / 98.20% |
 | Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% | 96.7% / 95% | 86.7% / 85% | 96.7% / 95% |
 
-## Release 1.3.1, rehearsed
+## Release 1.3.1
 
-Release 1.3.1 is to remove review case E2 from the routed release 1.3 top in
-metal alone: software for release 1.0 that tests `pslverr` runs unchanged,
-and the verdict interrupts move to `VERDICT_STATUS` and `VERDICT_ENABLE` at
-`0x10` and `0x14` (interface description, Verdict registers of release 1.3.1;
-specification, Release 1.3.1: verdict registers in metal). An access refused
-for a core reset returns read data `0x0000_0001`, so that the release probe
-(`ID`, then `VERDICT_ENABLE`) holds whatever core reset meets it, on a
-processor path that returns the read data of an error response. It is **not
-signed off**: the lock does not yet hold its testbench, which is a proposal.
-Figures below come from the rehearsal of commit 8265f2f in a scratch copy
-that held the proposal, with the build of release 1.3 from f716190
-(runs/spares.rst).
+Release 1.3.1 removes review case E2 from the routed release 1.3 top in metal
+alone, with 163 of its spare gates: software for release 1.0 that tests
+`pslverr` runs unchanged, and the verdict interrupts move to `VERDICT_STATUS`
+and `VERDICT_ENABLE` at `0x10` and `0x14` (interface description, Verdict
+registers of release 1.3.1; specification, Release 1.3.1: verdict registers in
+metal). An access refused for a core reset returns read data `0x0000_0001`,
+so that the release probe (`ID`, then `VERDICT_ENABLE`) holds whatever reset
+meets it, on a processor path that returns the read data of an error response.
+The release is tag v1.3.1 (commit 4275497). Its figures come from the record
+run above (clean clone of b6149eb) and from the partition's and the ECO top's
+whole runs and the ECO top's `--release` run on a clean clone of the release
+commit, which gave the same build (runs/release131.rst).
 
-| Figure (sign-off) | Release 1.3 top | Rehearsal of b062269 | Rehearsal of 8265f2f |
+| Figure (sign-off) | Limit | Release 1.3 top | `tga_top-eco2` |
 | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS | SIGNOFF OPEN, the probe a listed miss | SIGNOFF PASS, no pending row |
-| Cells added, removed, resized, moved | | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Spares used | | 160 of 476 | 163 of 476 |
-| Nets routed again (sign-off's count) | | 846 | 804 |
-| Masks changed (`make eco2-masks`) | | 5 of 13 | 5 of 13 (Metal1 to Metal3, Via1, Via2) |
-| Setup, func, slow / typ / fast | +0.589 / +2.647 / +3.227 ns | +0.202 / +2.646 / +3.227 ns | +0.177 / +2.646 / +3.227 ns |
-| Hold, func, slow / typ / fast | +0.360 / +0.215 / +0.110 ns | +0.357 / +0.215 / +0.110 ns | +0.358 / +0.215 / +0.110 ns |
-| Setup / hold, shift, slow | +19.218 / +0.360 ns | +19.218 / +0.358 ns | +19.217 / +0.358 ns |
-| Power on the workload / static IR drop | 71.57 mW / 0.451% | 71.59 mW / 0.453% | 71.59 mW / 0.453% |
-| Coverage, lines / branches; mutants, all / control | | not run (listed miss) | 99.755% / 98.221%; 96.7% / 95% |
+| Verdict | PASS | SIGNOFF PASS | SIGNOFF PASS, whole run and `--release`, no pending row |
+| Cells added, removed, resized, moved | frozen | | 0, 0, 0, 0 |
+| Spares used, nets routed again | | | 163 of 476, 804 |
+| Masks changed (`make eco2-masks`) | Metal1 to Metal3 and their vias | | 5 of 13: Metal1, Via1, Metal2, Via2, Metal3 |
+| Setup, func, slow / typ / fast | >= 0 | +0.589 / +2.647 / +3.227 ns | +0.177 / +2.646 / +3.227 ns |
+| Hold, func, slow / typ / fast | >= 0 | +0.360 / +0.215 / +0.110 ns | +0.358 / +0.215 / +0.110 ns |
+| Setup / hold, shift, slow | >= 0 | +19.218 / +0.360 ns | +19.217 / +0.358 ns |
+| Power on the workload / static IR drop | 2.0% | 71.57 mW / 0.451% | 71.59 mW / 0.453% |
+| Coverage, lines / branches; mutants, all / control | >= 90%; 85% / 70% | | 99.755% / 98.221%; 96.7% / 95% |
+| Testbench, twelve runs with the verdict pair and release probe | all pass | | 12 of 12 (16 of 16 bench items) |
+| Trace with extracted delays, slow and fast (own check) | identical | 52,980 cycles | 52,980 cycles identical at both corners |
+| Hold in a capture of both clocks, slow / fast (own check, no limit) | | -1.314 / -0.635 ns | -1.311 / -0.634 ns, the same path |
+| Release probe swept against resets on releases 1.0, 1.1 and 1.3.1 (own check) | no misread | | 1,027,368 probes, 0 misreads |
 
 Closed:
 
-- The release probe settled in the design: interface and specification
-  first, read by a reviewer with no part in it before the gate patch (D1 to
-  D5 in doc/design_review.rst), then `eco2/bridge.patch` and three spare
-  gates on the next state of `prdata[0]` (163 gates in all). Sign-off's
-  equivalence and crossing checks pass on the ECO.
-- The testbench proposal `proposed/eco2/`, revised and reviewed again (W1 to
-  W4): the probe is swept with core resets of 4 and 15 `pclk` cycles from
-  every cycle of the probe (30 points), and passes on the release 1.3.1 RTL
-  and the ECO's netlist and reports an older release at every point on
-  release 1.1 and the release 1.3 netlist; 13 planted faults are rejected,
-  each by its own error line (`make proposed-eco2-bench`, also with
-  `PROPOSED_ECO2_NETLISTS=1`). No listed miss is left.
-- The written-back wiring: the router ended wires anywhere on the anchor pins
-  that stood for kept Via3s, which joined by overlap alone, and its check of
-  the database counted 149 opens. The write-back now brings each such end to
-  the via's point; the check is back in the stage and fails on an open
-  (`make eco2-wires-fails`), and counts 0 violations. `make
-  eco2-spef-connect` shows every changed net joined, driver to every load, in
-  the flow's two SPEFs and sign-off's three (785 of 785), and fails on a net
-  cut by hand.
-- The far spares (up to 515 um) carry verdict-bit logic with 2.4 ns of slack
-  or more; the read path's gates lie within 155 um. A map weighted by slack
-  gave 0.055 ns more setup in the flow and was not kept.
-- The trace with extracted delays on the ECO (`make eco2-trace-sdf`): 52,980
-  cycles identical at both corners. The picture of the change shows the die,
-  the partitions and the top's memories (doc/tga_top_eco2_change.png).
+- SIGNOFF PASS of `tga_top-eco2`, whole run and `--release`, with the locked
+  testbench (`eco2/tb.patch`, `eco2/model.patch`) and no pending row; the
+  ECO's DEF and routed netlist are byte for byte the rehearsal's of 8265f2f.
+- The bench of release 1.3.1 is the project's (`make eco2-bench`, in `make
+  signoff`): the twelve runs of the design file pass on the release 1.3.1 RTL
+  and on the ECO's netlist; release 1.1 and the release 1.3 netlist fail with
+  the listed messages and read as an older release at all 30 probe points;
+  each of the 13 bad cases is rejected by its own error line
+  (runs/eco2_bench.rst). The proposal folder is gone.
+- The probe swept as the design review did, with the restart after an APB
+  reset and resets that start before the probe, on three releases and three
+  core periods (`make check-probe-sweep`, fails on a bridge with one refusal
+  branch left at 0).
+- The verdict pulse check on the register pair of release 1.3.1 (`make
+  eco2-irq-pulse`, four bad register blocks rejected).
+- The ECO's checks on the release build: masks, the wiring stage's open check,
+  every changed net joined in the flow's and sign-off's parasitics, the trace
+  with extracted delays, the project's checks and capture hold.
+- The hand-off (`make eco2-handoff` in `build/handoff-eco2/`): the top's views
+  as for release 1.1 with DEF and SDF at each corner, the mask comparison and
+  the spare used by each patch gate, each view read back and compared with its
+  build file (`make eco2-handoff-fails`). What changes for software and for the
+  chip is in doc/integration.rst.
+- `make signoff` signs off every release in one command and ran once from a
+  clean checkout (3 h 2 min, all passing, runs/release131.rst).
 
 ![tga_top, release 1.3.1 metal ECO](doc/tga_top_eco2_change.png)
 
 Open:
 
-- The lock does not hold the proposal, so `tga_top-eco2` is rehearsed, not
-  signed off; its sign-off follows once it does.
-- The router moves released wiring on Metal1 to Metal3 near the change (804
+- The router moved released wiring on Metal1 to Metal3 near the change (804
   nets routed again), and setup falls from +0.589 ns to +0.177 ns on the CSR
   read path through the patch.
 - The probe asks the processor's path to return the read data of an error
   response; a path that aborts or replaces it cannot tell the releases apart.
-- The restart of the probe after an APB reset and core resets that start
-  before the probe are not swept; capture hold was not measured on the ECO.
+- The probe sweep runs the RTL at zero delay; with both resets released
+  together no `VERDICT_ENABLE` read is refused, so that kind checks only the
+  restart. At the 25 ns period that the checks also use, the specification's
+  80 ns reset minimum is fewer than four `clk` cycles.
+- The request synchronizer's first stage misses hold in a capture that pulses
+  both clocks, as since release 1.1 (no limit).
 
 ## Release 1.3
 
@@ -439,8 +446,8 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command that CI runs, ending with a pass/fail count (18 minutes on 15 cores on a clean clone of 11fb7fc: 11 passed, 0 failed) |
-| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO on the routed top and both levels of the 150 MHz grade, then the whole sign-off of `tga_port`, `tga_top`, `tga_top-eco1`, `tga_port-grade150` and `tga_top-grade150`, two at a time, and the project's own checks on the release, ECO and grade builds; `SIGNOFF_FLAGS=--record` or `--release` are passed to the sign-off runs |
+| `.ci/run` | the test command that CI runs, ending with a pass/fail count (23 minutes on a clean clone of 4275497 with a sign-off run beside it: 12 passed, 0 failed) |
+| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels and the release 1.3.1 ECO, then the whole sign-off of all eight configurations two at a time, `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them (3 h 2 min on a clean clone of b6149eb); `SIGNOFF_FLAGS=--record` is passed to the whole runs |
 | `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels), with the PDK's memory Liberty and a 0.30 ns margin on the repair on extracted wires (release 1.2.1); `GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05` give release 1.2's grade build |
 | `make grade-checks`, `make grade-trace-sdf` | the project's own checks and the trace with extracted delays on the grade build, at 6.666 ns |
 | `make grade-early` | the grade's early sign-off checks, as CI runs them |
@@ -451,7 +458,10 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make spares-gds`, `make spares-checks`, `make check-spares` | release 1.3: both levels of the release 1.1 function with spare clusters in `build/spares/`, the project's checks on it, and the spare count |
 | `make spares-signoff`, `make spares-signoff-release`, `make spares-handoff` | release 1.3's sign-off: both spares configurations, partition first, then its project checks and the trace with extracted delays (`SIGNOFF_FLAGS=--record` when figures move); the `--release` runs; the hand-off in `build/spares/handoff/` |
 | `make spares-checks-fails`, `make spares-capture-hold` | release 1.3: the bad cases of the project's checks, and the capture hold, on the spares build |
-| `make eco2-gds`, `make eco2-masks`, `make eco2-spef-connect`, `make eco2-trace-sdf`, `make eco2-picture`, `make proposed-eco2-bench` | release 1.3.1, rehearsed: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, its wiring stage failing on an open in the router's check (`make eco2-wires-fails`), the masks it changes (fails if one above Metal3 does), every changed net joined in each corner's parasitics (`make eco2-spef-connect-fails`), the trace with extracted delays, the picture of the change, and the proposed testbench on the release 1.1 and 1.3.1 RTL or, with `PROPOSED_ECO2_NETLISTS=1`, on the release 1.3 and ECO netlists (none in CI or `make signoff`) |
+| `make eco2-gds`, `make eco2-masks`, `make eco2-spef-connect`, `make eco2-trace-sdf`, `make eco2-checks`, `make eco2-capture-hold`, `make eco2-picture` | release 1.3.1: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, its wiring stage failing on an open in the router's check (`make eco2-wires-fails`), the masks it changes (fails if one above Metal3 does), every changed net joined in each corner's parasitics (`make eco2-spef-connect-fails`), the trace with extracted delays, the project's checks, capture hold and the picture of the change |
+| `make eco2-bench` | release 1.3.1's testbench on the release 1.1 and 1.3.1 RTL with its 13 bad cases, or with `ECO2_BENCH_NETLISTS=1` (`make eco2-bench-netlists`) on the release 1.3 and ECO netlists |
+| `make eco2-signoff`, `make eco2-handoff` | the ECO's whole sign-off, its `--release` run and the changed nets in sign-off's parasitics (after `make spares-signoff`); the hand-off in `build/handoff-eco2/`, compared with the build (`make eco2-handoff-fails`) |
+| `make check-probe-sweep`, `make eco2-irq-pulse` | the release probe swept against core, APB and both resets on the release 1.0, 1.1 and 1.3.1 RTL at three core periods (`make check-probe-sweep-fails`); the verdict pulse check on the register pair of release 1.3.1 |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
 | `make capture-hold-builds` | the hold between `pclk` and `clk` flops in a capture of both clocks on the release 1.0, ECO and grade tops (`make capture-hold` on one) |
 | `make check-irq-pulse` | the register block simulation of verdict bits cleared within a few cycles of being set (design review E5) |
@@ -461,7 +471,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 CI runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels and on the ECO, the lock, design and bench checks of both grade
-levels, the partition flow through global placement with its checks and the
+levels and of the release 1.3.1 top, the partition flow through global placement with its checks and the
 equivalence proof, `signoff --early` on both levels, the ECO and both grade
 levels, and the floorplan and scan target check, each check also on a bad input
 where the project wrote it. Tool-specific settings, the synthesis script and the tools' versions are in
