@@ -571,5 +571,6 @@ include scripts/capture.mk
 include grade.mk
 include spares.mk
 include eco2.mk
+include lowpower.mk
 include scripts/connect.mk
 include scripts/probe.mk

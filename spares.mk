@@ -14,17 +14,19 @@ SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_SETTINGS)
 
 # SOURCE COPY
 # Made inside the spares build's own make, where SOURCE names it.
+# A build of a later release on the spares flow names its own patches (SOURCE_PATCHES).
 ifeq ($(SPARES),1)
+SOURCE_PATCHES ?= $(ECO_PATCHES)
 $(BUILD)/source.inputs: $(wildcard rtl/*.sv rtl/*.f rtl/kit/*/*.sv rtl/kit/*/*.f tb/*.sv constraints/*.sdc) \
-    $(ECO_PATCHES) FORCE
-	$(call stamp,$(ECO_PATCHES))
+    $(SOURCE_PATCHES) FORCE
+	$(call stamp,$(SOURCE_PATCHES))
 $(SOURCE)applied: $(BUILD)/source.inputs
 	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
 	cp -r rtl tb constraints $(SOURCE)
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(SOURCE_PATCHES); do \
 	    patch -p1 -s -N -d $(SOURCE) < $$patch || { echo "spares: $$patch does not apply"; exit 1; }; done
 	@! find $(SOURCE) -name '*.rej' -o -name '*.orig' | grep .
-	@printf '%s\n' $(ECO_PATCHES) > $@
+	@printf '%s\n' $(SOURCE_PATCHES) > $@
 $(SOURCE)rtl/%: $(SOURCE)applied ;
 $(SOURCE)tb/%: $(SOURCE)applied ;
 $(SOURCE)constraints/%: $(SOURCE)applied ;
