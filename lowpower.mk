@@ -70,3 +70,36 @@ lowpower-signoff-release: lowpower-gds lowpower-sky130
 	    grep -E '^(FAIL|SIGNOFF)' $(LOWPOWER_BUILD)/signoff-release/$$config.log || { echo "lowpower-signoff-release: no verdict from $$config"; failed=1; }; \
 	    [ $$failed = 0 ] || break; done; \
 	exit $$failed
+
+# POWER BREAKDOWN
+# Sign-off's power of each instance summed by unit and cell class, with the clock gates and
+# the largest register groups, for the last two releases and release 1.4. Each table reads
+# a whole sign-off run of its configuration and the routed netlist that the run judged.
+POWER_BREAKDOWN_CONFIGS := tga_port-spares tga_top-eco2 tga_port-lowpower tga_top-lowpower
+power_netlist_tga_port-spares := $(SPARES_BUILD)/tga_port/final.v
+power_netlist_tga_top-eco2 := $(ECO2)/final.v
+power_netlist_tga_port-lowpower := $(LOWPOWER_BUILD)/tga_port/final.v
+power_netlist_tga_top-lowpower := $(LOWPOWER_BUILD)/tga_top/final.v
+power_title_tga_port-spares := tga_port of release 1.3
+power_title_tga_top-eco2 := tga_top of release 1.3.1
+power_title_tga_port-lowpower := tga_port of release 1.4
+power_title_tga_top-lowpower := tga_top of release 1.4
+
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown:
+	@mkdir -p runs/power
+	@failed=0; for config in $(POWER_BREAKDOWN_CONFIGS); do \
+	    $(MAKE) --no-print-directory runs/power/$$config.rst || failed=1; done; exit $$failed
+runs/power/%.rst: $(BUILD)/signoff/%/report.json scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --run $(BUILD)/signoff/$* --netlist $(power_netlist_$*) \
+	    --title "$(power_title_$*)" --top-units 25 > $@.next && mv $@.next $@ || { rm -f $@.next; exit 1; }
+
+# A copy of the partition's run whose instance table is cut short.
+power-breakdown-fails:
+	@rm -rf $(BUILD)/power-bad && mkdir -p $(BUILD)/power-bad/power $(BUILD)/power-bad/activity
+	@cp $(BUILD)/signoff/tga_port-lowpower/report.json $(BUILD)/power-bad/
+	@cp $(BUILD)/signoff/tga_port-lowpower/activity/activity.tcl $(BUILD)/power-bad/activity/
+	@head -c -200 $(BUILD)/signoff/tga_port-lowpower/power/instances.tsv > $(BUILD)/power-bad/power/instances.tsv
+	@python3 scripts/power_breakdown.py --run $(BUILD)/power-bad --netlist $(power_netlist_tga_port-lowpower) --title bad \
+	    > $(BUILD)/power-bad/table.rst 2> $(BUILD)/power-bad/table.log; \
+	$(call reject,power-breakdown on a cut instance table,$(BUILD)/power-bad/table.log,cut short)
