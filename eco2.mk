@@ -221,6 +221,8 @@ eco2-spef-connect-signoff:
 ECO2_BENCH := $(BUILD)/eco2-bench$(if $(filter 1,$(ECO2_BENCH_NETLISTS)),-netlists)
 ECO2_BENCH_PATCHES := eco2/model.patch eco2/tb.patch
 ECO2_BENCH_DESIGN := designs/tga_top-eco2.json
+# A later release of the same function runs in place of release 1.3.1 by its own patches.
+ECO2_BENCH_RELEASE131_PATCHES ?= $(ECO2_PATCHES)
 ECO2_BENCH_RUNS ?= $(ECO2_BENCH)/design_runs.txt
 ECO2_BENCH_PERIOD_NS ?= 7.5
 ECO2_BENCH_SECONDS ?= 40
@@ -307,7 +309,7 @@ endif
 
 eco2-bench-source:
 	$(call eco2_bench_source,$(ECO2_BENCH)/release11,$(ECO_PATCHES) $(ECO2_BENCH_PATCHES),$(ECO2_BENCH_RELEASE11_DESIGN))
-	$(call eco2_bench_source,$(ECO2_BENCH)/release131,$(ECO2_PATCHES),$(ECO2_BENCH_RELEASE131_DESIGN))
+	$(call eco2_bench_source,$(ECO2_BENCH)/release131,$(ECO2_BENCH_RELEASE131_PATCHES),$(ECO2_BENCH_RELEASE131_DESIGN))
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	    $(ECO2_BENCH_DESIGN) > $(ECO2_BENCH)/design_runs.txt
 

@@ -103,3 +103,93 @@ power-breakdown-fails:
 	@python3 scripts/power_breakdown.py --run $(BUILD)/power-bad --netlist $(power_netlist_tga_port-lowpower) --title bad \
 	    > $(BUILD)/power-bad/table.rst 2> $(BUILD)/power-bad/table.log; \
 	$(call reject,power-breakdown on a cut instance table,$(BUILD)/power-bad/table.log,cut short)
+
+# FUNCTION AGAINST RELEASE 1.3.1
+# The power patch must not change what any port or register shows, or when. These targets
+# run release 1.4 against release 1.3.1 by bench, trace, probe and equivalence.
+.PHONY: lowpower-function lowpower-bench lowpower-bench-netlists lowpower-trace-release lowpower-trace-release-fails \
+    lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-tga_port lowpower-equivalence-tga_top \
+    lowpower-equivalence-fails
+lowpower-function: lowpower-bench lowpower-bench-netlists lowpower-trace-release lowpower-trace-release-fails \
+    lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-fails
+
+# BENCH
+# The runs of the locked bench as make eco2-bench runs them, with the release 1.4 copy in
+# place of release 1.3.1's: each run must pass with release 1.3.1's answers, release 1.1
+# must still fail as listed, and every planted fault must be found. The netlist runs take
+# the routed netlists of both levels of release 1.4.
+LOWPOWER_BENCH_SETTINGS = ECO2_BENCH_RELEASE131_PATCHES="$(LOWPOWER_PATCHES)" ECO2_BENCH_DESIGN=designs/tga_top-lowpower.json
+lowpower-bench:
+	$(MAKE) --no-print-directory eco2-bench ECO2_BENCH=$(LOWPOWER_BUILD)/bench $(LOWPOWER_BENCH_SETTINGS)
+lowpower-bench-netlists: lowpower-gds
+	$(MAKE) --no-print-directory eco2-bench ECO2_BENCH_NETLISTS=1 ECO2_BENCH=$(LOWPOWER_BUILD)/bench-netlists \
+	    $(LOWPOWER_BENCH_SETTINGS) ECO2_BENCH_RELEASE131_DESIGN="$(LOWPOWER_BUILD)/tga_port/final.v $(LOWPOWER_BUILD)/tga_top/final.v"
+
+# TRACE
+# The workload's trace of every port of the routed release 1.4 chip, without delays, must
+# equal that of the routed release 1.3.1 chip line for line. Each build's check-trace
+# writes its own.
+LOWPOWER_TRACE := $(LOWPOWER_BUILD)/checks/trace/ihp.txt
+ECO2_TRACE := $(BUILD)/checks-eco2/trace/ihp.txt
+lowpower-trace-release: lowpower-gds lowpower-sky130 eco2-gds eco2-sky130
+	$(LOWPOWER_MAKE) check-trace
+	$(MAKE) --no-print-directory $(ECO2_CHECK_SETTINGS) check-trace
+	tclsh scripts/compare_traces.tcl $(ECO2_TRACE) $(LOWPOWER_TRACE)
+
+# The release 1.4 trace with one value of one port changed.
+lowpower-trace-release-fails:
+	@mkdir -p $(LOWPOWER_BUILD)/checks/trace-bad
+	@sed -f tests/cases/lowpower_trace_bad.sed $(LOWPOWER_TRACE) > $(LOWPOWER_BUILD)/checks/trace-bad/ihp.txt
+	@! cmp -s $(LOWPOWER_TRACE) $(LOWPOWER_BUILD)/checks/trace-bad/ihp.txt || { echo "trace: FAIL: the bad case no longer applies"; exit 1; }
+	@tclsh scripts/compare_traces.tcl $(ECO2_TRACE) $(LOWPOWER_BUILD)/checks/trace-bad/ihp.txt \
+	    > $(LOWPOWER_BUILD)/checks/trace-bad/compare.log 2>&1; \
+	$(call reject,trace of release 1.4 with one port value changed,$(LOWPOWER_BUILD)/checks/trace-bad/compare.log,FAIL|differ)
+
+# RELEASE PROBE
+# The probe sweep on the release 1.4 bridge, register block and reset synchronizers, which
+# must answer as release 1.3.1 does.
+LOWPOWER_PROBE_RUNS := $(addprefix 1.3.1_,$(PROBE_SWEEP_PERIODS))
+lowpower-probe-sweep: override CHECK_THREADS = 1
+lowpower-probe-sweep: $$(call made,$(LOWPOWER_BUILD)/src/applied)
+	@rm -rf $(PROBE_SWEEP)/lowpower && mkdir -p $(PROBE_SWEEP)/lowpower
+	@printf '%s\n' $(PROBE_SWEEP_MODELS) +define+PROBE_RELEASE_1_3_1 \
+	    $(addprefix $(LOWPOWER_BUILD)/src/rtl/,tga_pkg.sv tga_sync.sv tga_reset_sync.sv apb_bridge.sv csr.sv kit/ihp/tga_clock_gate.sv) \
+	    tests/probe_sweep_tb.sv > $(PROBE_SWEEP)/lowpower/1.3.1.f
+	@$(call probe_sweep_runs,$(PROBE_SWEEP)/lowpower,$(LOWPOWER_PROBE_RUNS))
+	@failed=0; \
+	$(call probe_sweep_judge,$(LOWPOWER_PROBE_RUNS),$(PROBE_SWEEP)/lowpower); \
+	if [ $$failed -eq 0 ]; then echo "probe-sweep: PASS on release 1.4"; else echo "probe-sweep: FAIL on release 1.4"; fi; \
+	exit $$failed
+
+# EQUIVALENCE
+# Each level's synthesis netlist of the release 1.4 RTL against the release 1.3.1 RTL, with
+# scan held off and the partition compared at its pins at the top. The top has two clocks,
+# so the guard against pulses is off there.
+LOWPOWER_EQ := $(LOWPOWER_BUILD)/equivalence
+lowpower-equivalence: lowpower-equivalence-tga_port lowpower-equivalence-tga_top
+$(LOWPOWER_EQ)/%/in/net.v: $(LOWPOWER_BUILD)/%/1_synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+lowpower-equivalence-tga_port lowpower-equivalence-tga_top lowpower-equivalence-fails: EQ_RTL_FILES = $(ECO2_RTL_FILES)
+lowpower-equivalence-tga_port lowpower-equivalence-fails: EQ_STAGES_tga_port = $(LOWPOWER_BUILD)/tga_port/1_synth.stages
+lowpower-equivalence-tga_top: EQ_STAGES_tga_top = $(LOWPOWER_BUILD)/tga_top/1_synth.stages
+lowpower-equivalence-tga_top: EQ_CONTROL_RULE = off
+lowpower-equivalence-tga_port: $(ECO2_SOURCE)/applied $(LOWPOWER_EQ)/tga_port/in/net.v
+	$(call equivalence,tga_port,$(LOWPOWER_EQ)/tga_port,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,,$(PORT_MEMORY_LIBS)) \
+	    || { echo "lowpower-equivalence: tga_port not proved, exit $$?"; exit 1; }
+	@echo "lowpower-equivalence: PASS: tga_port"
+lowpower-equivalence-tga_top: $(ECO2_SOURCE)/applied $(LOWPOWER_EQ)/tga_top/in/net.v
+	$(call equivalence,tga_top,$(LOWPOWER_EQ)/tga_top,clk pclk,scan_en: 0$(comma) test_mode: 0,rst_n: 0$(comma) presetn: 0,,$(TOP_MEMORY_LIBS),tga_port) \
+	    || { echo "lowpower-equivalence: tga_top not proved, exit $$?"; exit 1; }
+	@echo "lowpower-equivalence: PASS: tga_top"
+
+# The partition's netlist with two bits of the receive counters' read data crossed. The
+# equivalence job runs in its own folder, so the log path is absolute.
+$(LOWPOWER_EQ)/bad/in/net.v: $(LOWPOWER_EQ)/tga_port/in/net.v tests/cases/lowpower_equivalence_bad.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/lowpower_equivalence_bad.sed $< > $@
+	@! cmp -s $< $@ || { echo "lowpower-equivalence: FAIL: the bad case no longer applies"; rm -f $@; exit 1; }
+lowpower-equivalence-fails: $(ECO2_SOURCE)/applied $(LOWPOWER_EQ)/bad/in/net.v
+	@$(call equivalence,tga_port,$(LOWPOWER_EQ)/bad,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,,$(PORT_MEMORY_LIBS)) \
+	    > $(abspath $(LOWPOWER_EQ))/bad/run.log 2>&1; \
+	$(call reject,equivalence of release 1.4 with two bits crossed,$(abspath $(LOWPOWER_EQ))/bad/run.log,Verdict: [A-Z ]*(NOT|DIFFER|NON))
