@@ -193,3 +193,61 @@ lowpower-equivalence-fails: $(ECO2_SOURCE)/applied $(LOWPOWER_EQ)/bad/in/net.v
 	@$(call equivalence,tga_port,$(LOWPOWER_EQ)/bad,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,,$(PORT_MEMORY_LIBS)) \
 	    > $(abspath $(LOWPOWER_EQ))/bad/run.log 2>&1; \
 	$(call reject,equivalence of release 1.4 with two bits crossed,$(abspath $(LOWPOWER_EQ))/bad/run.log,Verdict: [A-Z ]*(NOT|DIFFER|NON))
+
+# HAND-OFF OF RELEASE 1.4
+# The generic hand-off of the release 1.4 build, with the routed DEF of both levels and the
+# SDF of the chip at each corner added, as for release 1.3.1. Every file is then compared
+# with the build file that it was copied from.
+LOWPOWER_HANDOFF := $(LOWPOWER_BUILD)/handoff
+LOWPOWER_PORT := $(LOWPOWER_BUILD)/tga_port
+LOWPOWER_TOP := $(LOWPOWER_BUILD)/tga_top
+LOWPOWER_SDFS := $(foreach corner,$(HANDOFF_CORNERS),$(LOWPOWER_TOP)/tga_top_$(corner).sdf)
+
+# The views and parasitics that the SDF reads are made by the hand-off of the build.
+$(LOWPOWER_TOP)/tga_top_%.sdf: $(LOWPOWER_TOP)/final.def $(LOWPOWER_TOP)/tga_top_%.lib $(LOWPOWER_PORT)/tga_port_%.lib flow/write_sdf.tcl
+	@$(call check_layout,flow/write_sdf.tcl,PORT_MEMORIES="$(PORT_MEMORIES)" TOP_MEMORIES="$(TOP_MEMORIES)" \
+	    PORT_NETLIST=$(LOWPOWER_PORT)/final.v TOP_NETLIST=$(LOWPOWER_TOP)/final.v PORT_SPEF=$(LOWPOWER_PORT)/tga_port_$*.spef \
+	    TOP_SPEF=$(LOWPOWER_TOP)/tga_top_$*.spef SDC=$(LOWPOWER_BUILD)/src/constraints/tga_top.func.sdc CORNER=$* OUT_SDF=$@,$(LOWPOWER_TOP)/sdf_$*.log) \
+	    || { rm -f $@; tail -20 $(LOWPOWER_TOP)/sdf_$*.log; exit 1; }
+	@grep -h '^sdf:' $(LOWPOWER_TOP)/sdf_$*.log
+
+lowpower_level_views = $(1)/$(1).gds $(2)/final.gds $(1)/$(1).def $(2)/final.def $(1)/$(1).lef $(2)/$(1).lef $(1)/$(1).v $(2)/final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib $(2)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef $(2)/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1).$(mode).$(corner).sdc $(2)/$(1).$(mode).$(corner).sdc))
+LOWPOWER_HANDOFF_VIEWS = $(call lowpower_level_views,tga_port,$(LOWPOWER_PORT)) $(call lowpower_level_views,tga_top,$(LOWPOWER_TOP)) \
+    $(foreach corner,$(HANDOFF_CORNERS),tga_top/tga_top_$(corner).sdf $(LOWPOWER_TOP)/tga_top_$(corner).sdf) \
+    sky130/tga_top.v $(LOWPOWER_BUILD)/sky130/tga_top/1_synth.v checks/trace.log - checks/readback.log -
+
+.PHONY: lowpower-handoff lowpower-handoff-fails
+lowpower-handoff: HANDOFF = $(LOWPOWER_HANDOFF)
+lowpower-handoff: lowpower-gds lowpower-sky130
+	$(LOWPOWER_MAKE) CHECKS=$(LOWPOWER_BUILD)/checks-handoff HANDOFF=$(LOWPOWER_HANDOFF) READBACK=$(LOWPOWER_BUILD)/readback handoff
+	$(MAKE) --no-print-directory $(LOWPOWER_SDFS)
+
+# The generic hand-off's MANIFEST is read back into its notes of origin, so that the files
+# added here are listed with them.
+	sed -n -E 's/^ *[0-9]+  [0-9a-f]{64}  ([^ ]+)  (.+)$$/\1\t\2/p' $(HANDOFF)/MANIFEST > $(HANDOFF)/origins
+	@[ $$(wc -l < $(HANDOFF)/origins) -eq $$(grep -vc '^#' $(HANDOFF)/MANIFEST) ] \
+	    || { echo "lowpower-handoff: FAIL: a MANIFEST line of the generic hand-off was not parsed"; exit 1; }
+	@$(call deliver,$(LOWPOWER_PORT)/final.def,tga_port/tga_port.def,routed DEF of release 1.4 by the router (flow/final.tcl))
+	@$(call deliver,$(LOWPOWER_TOP)/final.def,tga_top/tga_top.def,routed DEF of release 1.4 by the router (flow/final.tcl))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call deliver,$(LOWPOWER_TOP)/tga_top_$(corner).sdf,tga_top/tga_top_$(corner).sdf,delays and timing checks of the chip at the $(corner) corner from the routed netlists and the parasitics of the hand-off by the router (flow/write_sdf.tcl)) && ) true
+	python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST && rm $(HANDOFF)/origins
+	@printf '%s %s\n' $(LOWPOWER_HANDOFF_VIEWS) > $(LOWPOWER_BUILD)/handoff_views.txt
+	python3 scripts/handoff_check.py $(HANDOFF) $(LOWPOWER_BUILD)/handoff_views.txt
+
+# The same check on a copy without the typical SDF and with two bits of the netlist crossed.
+LOWPOWER_HANDOFF_FAILS := $(LOWPOWER_BUILD)/handoff-fails
+lowpower-handoff-fails:
+	@[ -f $(LOWPOWER_HANDOFF)/MANIFEST ] && [ -f $(LOWPOWER_BUILD)/handoff_views.txt ] \
+	    || { echo "handoff-check: FAIL: no hand-off to copy, run make lowpower-handoff first"; exit 1; }
+	@rm -rf $(LOWPOWER_HANDOFF_FAILS) && mkdir -p $(LOWPOWER_HANDOFF_FAILS)
+	@cp -a $(LOWPOWER_HANDOFF) $(LOWPOWER_HANDOFF_FAILS)/handoff
+	@rm $(LOWPOWER_HANDOFF_FAILS)/handoff/tga_top/tga_top_typ.sdf
+	@sed -f tests/cases/handoff_crossed_bits.sed $(LOWPOWER_HANDOFF)/tga_top/tga_top.v > $(LOWPOWER_HANDOFF_FAILS)/handoff/tga_top/tga_top.v
+	@! cmp -s $(LOWPOWER_HANDOFF)/tga_top/tga_top.v $(LOWPOWER_HANDOFF_FAILS)/handoff/tga_top/tga_top.v \
+	    || { echo "handoff-check: FAIL: the bad case no longer applies"; exit 1; }
+	@python3 scripts/handoff_check.py $(LOWPOWER_HANDOFF_FAILS)/handoff $(LOWPOWER_BUILD)/handoff_views.txt > $(LOWPOWER_HANDOFF_FAILS)/check.log 2>&1; \
+	$(call reject,the hand-off check with the typical SDF removed and the netlist altered,$(LOWPOWER_HANDOFF_FAILS)/check.log,^handoff-check: FAIL: tga_top/tga_top_typ.sdf is missing)
+	@grep -E '^handoff-check: FAIL: tga_top/tga_top.v differs from' $(LOWPOWER_HANDOFF_FAILS)/check.log \
+	    || { echo "handoff-check: FAIL: the altered netlist was not found"; exit 1; }
