@@ -6,9 +6,25 @@
 LOWPOWER_BUILD := $(BUILD)/lowpower
 LOWPOWER_PATCHES := $(ECO2_PATCHES) $(wildcard lowpower/*.patch)
 LOWPOWER_SETTINGS = SPARES=1 LOWPOWER=1 BUILD=$(LOWPOWER_BUILD) SOURCE=$(LOWPOWER_BUILD)/src/ RELEASE_BUILD=$(SPARES_BUILD) \
-    CHECK_SOURCE=$(LOWPOWER_BUILD)/src/ SOURCE_PATCHES="$(LOWPOWER_PATCHES)"
+    CHECK_SOURCE=$(LOWPOWER_BUILD)/src/ SOURCE_PATCHES="$(LOWPOWER_PATCHES)" ROUTED=12_route_hold
 LOWPOWER_MAKE = $(MAKE) --no-print-directory $(LOWPOWER_SETTINGS)
 LOWPOWER_RELEASE_DEFS := $(SPARES_BUILD)/tga_port/final.def $(SPARES_BUILD)/tga_top/final.def
+
+# HOLD ON EXTRACTED WIRES
+# Each level's routed database gets a hold repair at the fast corner on extracted wires and
+# a second detailed route of the nets it touched (flow/route_hold.tcl), whose database the
+# views, the final reports and sign-off read.
+ifeq ($(LOWPOWER),1)
+define route_hold_rule
+$(BUILD)/$(1)/12_route_hold.inputs: flow/route_hold.tcl flow/extract.tcl flow/$(1)/config.tcl $(FLOW_COMMON) $(SOURCE)constraints/$(1).func.sdc FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/12_route_hold.odb: $(BUILD)/$(1)/11_detail_route.odb $(BUILD)/$(1)/12_route_hold.inputs $$($(BUILD)/$(1)/views)
+	$$(call layout,flow/route_hold.tcl,$$($(BUILD)/$(1)/env) CLOCK_TREE_BUILT=1 CORNER=fast IN_DB=$$< OUT_DB=$$@)
+	@grep -h '^route hold:' $(BUILD)/$(1)/12_route_hold.log
+endef
+$(eval $(call route_hold_rule,tga_port))
+$(eval $(call route_hold_rule,tga_top))
+endif
 
 .PHONY: lowpower-source lowpower-synth lowpower-place lowpower-views lowpower-gds lowpower-sky130 lowpower-checks \
     lowpower-trace-sdf lowpower-checks-fails lowpower-capture-hold lowpower-early lowpower-signoff \
@@ -251,3 +267,39 @@ lowpower-handoff-fails:
 	$(call reject,the hand-off check with the typical SDF removed and the netlist altered,$(LOWPOWER_HANDOFF_FAILS)/check.log,^handoff-check: FAIL: tga_top/tga_top_typ.sdf is missing)
 	@grep -E '^handoff-check: FAIL: tga_top/tga_top.v differs from' $(LOWPOWER_HANDOFF_FAILS)/check.log \
 	    || { echo "handoff-check: FAIL: the altered netlist was not found"; exit 1; }
+
+# POWER ESTIMATE
+# The flow's own power at the typical corner, on the workload's activity from a dump of the
+# locked bench on the level's RTL, after placement (no clock tree yet) and after the tree.
+# It runs in a level build's own make (make lowpower-estimate), and each level is judged
+# alone: at the top the partitions count as blocks.
+ESTIMATE := $(BUILD)/estimate
+ESTIMATE_STAGES := 7_detail_place 8_clock_tree
+estimate_scope_tga_port := tga_tb.dut.u_port0
+estimate_scope_tga_top := tga_tb.dut
+ESTIMATE_REPORTS := $(foreach level,tga_port tga_top,$(foreach stage,$(ESTIMATE_STAGES),$(ESTIMATE)/$(level)_$(stage).rpt))
+
+.PHONY: power-estimate lowpower-estimate
+power-estimate: $(ESTIMATE_REPORTS)
+	@grep -H '^power_estimate: \(total\|signoff_basis\)' $(ESTIMATE_REPORTS)
+lowpower-estimate: lowpower-place
+	$(LOWPOWER_MAKE) $(LOWPOWER_BUILD)/tga_port/8_clock_tree.odb $(LOWPOWER_BUILD)/tga_top/8_clock_tree.odb power-estimate
+
+$(ESTIMATE)/%.vcd: $(RTL_FILES) tests/activity_dump.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(IHP_MODELS) +define+DUMP_SCOPE=$(estimate_scope_$*) $(RTL_FILES) $(BENCH_FILES) tests/activity_dump.sv > $(ESTIMATE)/$*.f
+	timeout $(CHECK_TIMEOUT) $(call check_simulate,$(ESTIMATE)/$*.f,tga_tb,1,$(SIM_DUMP_ARRAYS) +test=workload +period_ns=7.5 +dump_file=$@) \
+	    > $(ESTIMATE)/$*_sim.log 2>&1 || { rm -f $@; tail -20 $(ESTIMATE)/$*_sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(ESTIMATE)/$*_sim.log || { rm -f $@; echo "power-estimate: the workload run did not pass"; exit 1; }
+
+$(ESTIMATE)/%_activity.tcl: $(ESTIMATE)/%.vcd $(BUILD)/%/7_detail_place.v scripts/workload_activity.py
+	python3 scripts/workload_activity.py --vcd $< --netlist $(BUILD)/$*/7_detail_place.v --scope $(estimate_scope_$*) \
+	    --output $@ > $(ESTIMATE)/$*_activity.log 2>&1 || { cat $(ESTIMATE)/$*_activity.log; rm -f $@; exit 1; }
+	@grep '^workload_activity: flops' $(ESTIMATE)/$*_activity.log
+
+define estimate_rule
+$(ESTIMATE)/$(1)_$(2).rpt: $(BUILD)/$(1)/$(2).odb $(ESTIMATE)/$(1)_activity.tcl flow/power_estimate.tcl
+	$$(call layout,flow/power_estimate.tcl,$$($(BUILD)/$(1)/env) $(if $(filter 8_%,$(2)),CLOCK_TREE_BUILT=1) CORNER=typ \
+	    IN_DB=$$< ACTIVITY=$(ESTIMATE)/$(1)_activity.tcl OUT_REPORT=$$@,$(ESTIMATE)/$(1)_$(2))
+endef
+$(foreach level,tga_port tga_top,$(foreach stage,$(ESTIMATE_STAGES),$(eval $(call estimate_rule,$(level),$(stage)))))
