@@ -65,3 +65,6 @@ else \
     fi; \
 fi
 endef
+
+# The simulator leaves unpacked arrays out of a value-change dump unless told.
+SIM_DUMP_ARRAYS := +vcd_arrays
