@@ -68,7 +68,8 @@ for run in $(1); do \
         grep -m 5 -E 'FAIL|rror|misread:|simulator exit' $$log 2> /dev/null; failed=1; \
     fi; \
 done; \
-echo "probe-sweep: $$probes probes and $$misreads misreads in $(words $(1)) runs"
+echo "probe-sweep: $$probes probes and $$misreads misreads in $(words $(1)) runs"; \
+if [ $$probes -eq 0 ]; then echo "probe-sweep: FAIL: no probe was run"; failed=1; fi
 endef
 
 # THREE RELEASES
