@@ -164,7 +164,7 @@ lowpower-trace-release-fails:
 # RELEASE PROBE
 # The probe sweep on the release 1.4 bridge, register block and reset synchronizers, which
 # must answer as release 1.3.1 does.
-LOWPOWER_PROBE_RUNS := $(addprefix 1.3.1_,$(PROBE_SWEEP_PERIODS))
+LOWPOWER_PROBE_RUNS = $(addprefix 1.3.1_,$(PROBE_SWEEP_PERIODS))
 lowpower-probe-sweep: override CHECK_THREADS = 1
 lowpower-probe-sweep: $$(call made,$(LOWPOWER_BUILD)/src/applied)
 	@rm -rf $(PROBE_SWEEP)/lowpower && mkdir -p $(PROBE_SWEEP)/lowpower
@@ -303,3 +303,31 @@ $(ESTIMATE)/$(1)_$(2).rpt: $(BUILD)/$(1)/$(2).odb $(ESTIMATE)/$(1)_activity.tcl 
 	    IN_DB=$$< ACTIVITY=$(ESTIMATE)/$(1)_activity.tcl OUT_REPORT=$$@,$(ESTIMATE)/$(1)_$(2))
 endef
 $(foreach level,tga_port tga_top,$(foreach stage,$(ESTIMATE_STAGES),$(eval $(call estimate_rule,$(level),$(stage)))))
+
+# CLOCK GATE ENABLES
+# The setup slack at every gate's enable of both routed levels at the slow corner, on the
+# parasitics of the final timing report, with the gates that release 1.4 adds marked.
+LOWPOWER_GATE_ENABLES := $(LOWPOWER_BUILD)/checks/gate_enables
+.PHONY: lowpower-gate-enables
+lowpower-gate-enables: lowpower-gds
+	@mkdir -p $(LOWPOWER_GATE_ENABLES)
+	@failed=0; for level in tga_port tga_top; do \
+	    $(call check_layout,scripts/gate_enables.tcl,LEVEL=$$level MEMORIES="$$(if [ $$level = tga_port ]; then echo $(PORT_MEMORIES); else echo $(TOP_MEMORIES); fi)" \
+	        BLOCKS="$$(if [ $$level = tga_top ]; then echo tga_port; fi)" BUILD=$(LOWPOWER_BUILD) CORNER=slow \
+	        IN_DB=$(LOWPOWER_BUILD)/$$level/12_route_hold.odb SPEF=$(LOWPOWER_BUILD)/$$level/final_func_slow.spef \
+	        SDC=$(LOWPOWER_BUILD)/src/constraints/$$level.func.sdc OUT_REPORT=$(LOWPOWER_GATE_ENABLES)/$$level.tsv,$(LOWPOWER_GATE_ENABLES)/$$level.log) \
+	        || { tail -5 $(LOWPOWER_GATE_ENABLES)/$$level.log; failed=1; continue; }; \
+	    grep -h '^gate-enables:' $(LOWPOWER_GATE_ENABLES)/$$level.log; \
+	    python3 scripts/gate_enables.py $(LOWPOWER_GATE_ENABLES)/$$level.tsv $(SPARES_BUILD)/$$level/final.v $$level || failed=1; \
+	done; exit $$failed
+
+# The partition's table with one new gate's slack made negative.
+.PHONY: lowpower-gate-enables-fails
+lowpower-gate-enables-fails:
+	@[ -s $(LOWPOWER_GATE_ENABLES)/tga_port.tsv ] || { echo "gate-enables: FAIL: no table, run make lowpower-gate-enables first"; exit 1; }
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "u_rx_checker.u_input_gate.u_cell" { $$2 = "-0.010" } { print }' \
+	    $(LOWPOWER_GATE_ENABLES)/tga_port.tsv > $(LOWPOWER_GATE_ENABLES)/bad.tsv
+	@! cmp -s $(LOWPOWER_GATE_ENABLES)/tga_port.tsv $(LOWPOWER_GATE_ENABLES)/bad.tsv || { echo "gate-enables: FAIL: the bad case no longer applies"; exit 1; }
+	@python3 scripts/gate_enables.py $(LOWPOWER_GATE_ENABLES)/bad.tsv $(SPARES_BUILD)/tga_port/final.v tga_port \
+	    > $(LOWPOWER_GATE_ENABLES)/bad.log 2>&1; \
+	$(call reject,gate-enables with a new gate's enable late,$(LOWPOWER_GATE_ENABLES)/bad.log,enable that misses setup)
