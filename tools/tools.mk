@@ -48,6 +48,8 @@ PNR_DETAIL_ROUTE_LINES := DRT-9910\|DRT-9905
 # is proved against its patched RTL (EQ_RTL_FILES) with the hints of its own synthesis
 # (EQ_STAGES_tga_top).
 EQ_RTL_FILES ?=
+# What registers that no reset sets may power up as (the checker's own default when empty).
+EQ_UNSET_REGISTERS ?=
 define equivalence
 	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(7),--lib $(lib)) \
 	    $(foreach port,$(6),--remove-port $(port)) $(foreach block,$(8),--blackbox $(block)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(or $(EQ_RTL_FILES),$(RTL_FILES)) \
@@ -60,6 +62,7 @@ define equivalence
 	    "mode: replace" "golden_x: free" "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
 	    "constants: {$(4)}" "reset: {$(5)}" "reset_cycles: 4" "control_rule: $(EQ_CONTROL_RULE)" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
+	    $(if $(EQ_UNSET_REGISTERS),"unset_registers: $(EQ_UNSET_REGISTERS)") \
 	    "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
 	cd $(realpath $(2)) && $(EQCHECK) --config job.yaml
 endef
