@@ -190,6 +190,9 @@ lowpower-equivalence-tga_port lowpower-equivalence-tga_top lowpower-equivalence-
 lowpower-equivalence-tga_port lowpower-equivalence-fails: EQ_STAGES_tga_port = $(LOWPOWER_BUILD)/tga_port/1_synth.stages
 lowpower-equivalence-tga_top: EQ_STAGES_tga_top = $(LOWPOWER_BUILD)/tga_top/1_synth.stages
 lowpower-equivalence-tga_top: EQ_CONTROL_RULE = off
+# The top's registers without a reset power up as the checker chooses after the reset: with
+# the checker's default it found no relation in 930 s, and said that this may hold it.
+lowpower-equivalence-tga_top: EQ_UNSET_REGISTERS = chosen_after_reset
 lowpower-equivalence-tga_port: $(ECO2_SOURCE)/applied $(LOWPOWER_EQ)/tga_port/in/net.v
 	$(call equivalence,tga_port,$(LOWPOWER_EQ)/tga_port,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,,$(PORT_MEMORY_LIBS)) \
 	    || { echo "lowpower-equivalence: tga_port not proved, exit $$?"; exit 1; }

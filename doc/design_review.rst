@@ -787,3 +787,80 @@ Minor points:
 * The four runs that fail on release 1.1 are judged there by their listed
   messages alone, so any other error in them is not seen. A bad case is
   rejected by any error line, not by the one in its Rejected by column.
+
+Release 1.4: power plan
+-----------------------
+
+The power plan (specification, Release 1.4: power) was reviewed against the
+requirements with the RTL patch that implements it, by a reviewer who had no
+part in either. The reviewer checked every gate against the register that it
+clocks for a cycle in which the register's next value differs while the enable
+is low, and found none in two-valued logic. The cases worked through and found
+clean were: the counters' write stages around a sweep and a clear, a counter
+read in the cycle of an update to it, the update queue entries, back-to-back
+frames of one stream, a transmit stall, runt, flagged and foreign frames, a core
+reset in the middle of a trial, a trial restart in the shaper, an idle search
+slice, the register block (a status set in the cycle of its clear, a write of
+``VERDICT_ENABLE`` in the cycle of a verdict), the release probe, the verdict
+unit, the trial log, the template loader, scan shift and the plan's power
+arithmetic. The reviewer's own equivalence run on a unit was refused (the
+checker takes a netlist as candidate), so those cases rest on reading the code.
+The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A group gated on its own change has no reset. In a four-state netlist
+       its register powers up X, the compare is X and the gate never passes a
+       known edge, so the group stays X. After a reset the first trial's frames
+       drive ``tx_tlast`` and ``tx_tkeep`` X, and the totals, the verdict and the
+       trial log follow. Sign-off's netlist runs of the first build failed on it.
+     - serious
+     - Each such gate is also opened by a settling flag that is 1 during a
+       reset and in the cycle after it (partition inputs, receive input
+       register, the slices' counter input registers).
+     - sign-off ``gatesim``, ``make lowpower-bench-netlists``
+   * - P2
+     - The slices' counter input registers gate on a 64-bit compare of the
+       partition's output pins, which may arrive 4.8 ns into the cycle.
+     - minor
+     - Kept: the routed top meets the gate's setup with margin.
+     - ``make lowpower-gate-enables``
+   * - P3
+     - Each slice's template bus gate compares the loader's bus, which comes
+       through an adder, a compare and the loader's selection of a slice, and
+       runs about 2 mm to the far slices. That breaks the plan's own rule.
+     - minor
+     - The gate is taken out and the bus registers stay clocked in every
+       cycle. The first build with it missed setup at slice 0's gate by 8 ps.
+     - final timing of the top, sign-off ``slack``
+   * - P4
+     - The receive input register compares the stream pins, against release
+       1.3.1's rule that the pins see no logic before their flops. Its saving
+       assumes that the MAC holds its data between frames.
+     - note
+     - The plan says that the compare stands beside the data path, the flops
+       still take the pins directly, and states the assumption. The enable's
+       slack is measured.
+     - ``make lowpower-gate-enables``, bench ``test=paced,prbs``
+   * - P5
+     - The plan counted 29 gates where the patch adds 27 for the counters,
+       and left the new gates' own clock pins out of the estimates (about
+       1.4 mW for the chip).
+     - note
+     - Counts corrected to gate cells; the gates' clock pins are named as left
+       out of the estimates and are in the measured figures.
+     - sign-off ``power``, ``runs/power``
+   * - P6
+     - The top's estimate took 5.7 uW a flop, where the top's own breakdown
+       gives 5.25 uW.
+     - note
+     - The top's own figure is used.
+     - sign-off ``power`` of the top

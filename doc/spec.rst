@@ -1229,3 +1229,161 @@ change touches are routed on those layers; the router may also move released
 wiring on those layers near the change to make way, and nothing above them.
 Routing only the touched nets, with every other wire held, did not close
 (runs/spares.rst).
+
+Release 1.4: power
+------------------
+
+Release 1.4 is the function of release 1.3.1 with less power on the workload, a
+drop-in for release 1.3 and 1.3.1 at both levels. The goal is at most 13.70 mW for
+the partition and 64.40 mW for the top with its four partitions, 10% below
+release 1.3's partition (15.23 mW) and release 1.3.1's top (71.59 mW) on the
+same workload at the typical corner. Nothing that a port or a register of the
+map shows changes, nor the cycle in which it changes, nor the release probe's
+answers, so software sees release 1.3.1.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The workload runs trials for about 8% of its time, and the rest is idle. At
+that activity almost all the power is the clock pins of flip-flops that are
+clocked in every cycle, and the clock tree that drives them. The tables of
+``runs/power`` give the breakdown by unit, cell class, clock gate and
+register group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - partition (release 1.3)
+     - top's own cells (release 1.3.1)
+   * - flip-flops clocked from the tree (count)
+     - 10.03 (1,767)
+     - 5.38 (1,024)
+   * - flip-flops behind a clock gate (count)
+     - 0.08 (2,230)
+     - 0.52 (2,594)
+   * - clock tree and gates
+     - 4.48
+     - 4.21
+   * - memories
+     - 0.55
+     - 0.24
+   * - all other cells
+     - 0.09
+     - 0.31
+   * - total
+     - 15.23
+     - 10.66
+
+A flop clocked in every cycle costs about 5.7 uW, one behind a gate that is
+open in under 1% of the cycles under 0.1 uW. The 60 gates of the partition and
+101 of the top (template and state banks, register pages) are open in under
+1% of the cycles, apart from the run gates of the search slices. The counter
+arrays, the receive checker, the frame generator with its skid buffer and the
+shaper in the partition, and the search slices at the top, hold the flops that
+are still clocked in every cycle.
+
+Measures
+~~~~~~~~
+
+Each measure is weighed against the breakdown. The estimates count 5.7 uW for
+each flop of the partition that goes behind a gate (5.25 uW at the top, from
+its own breakdown), scaled by the share of cycles in which the gate is open on
+the workload, and the leaf clock buffers that follow them. The new gates' own
+clock pins (about 2 uW each) are left out of the estimates and are in the
+measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 34 30
+
+   * - Measure
+     - Estimate
+     - Cost
+     - Check
+   * - Clock gates on the counter arrays, template bank and partition input
+       registers (745 flops)
+     - 4.0 mW a partition
+     - 27 gate cells, two flags; the first pipeline stage of each array stays
+       clocked, since compare trees there crowd the memory's pins
+     - equivalence with release 1.3.1, bench, trace
+   * - Clock gates in the receive checker (449 flops)
+     - 2.4 mW a partition
+     - 12 gate cells, two flags that mark a load of the stage before and a
+       settling flag
+     - the same
+   * - Clock gates in the frame generator, skid buffer and shaper (439 flops)
+     - 2.35 mW a partition
+     - 14 gate cells and one flag
+     - the same
+   * - Clock tree behind the new gates
+     - about 2.5 mW a partition
+     - deeper gated trees, so more hold repair
+     - sign-off timing and power
+   * - Clock gates in the search slices, controller, loader, trial log and
+       register block (586 flops)
+     - 3.1 mW at the top
+     - 25 gate cells, one flag (``threshold_loaded``) and a settling flag in
+       each slice; the slices' template bus stays clocked, since the bus comes
+       through the loader's selection of a slice
+     - the same, and the release probe sweep
+   * - Memory clock and enables held while idle
+     - under 0.5 mW a partition
+     - a gate on each memory clock, which the memories' early clock and
+       0.9 ns of input hold make hard to time
+     - not taken
+   * - Copies of the template bank's enable register for its repair buffers
+     - under 0.05 mW
+     - none
+     - not taken, the buffers toggle only on writes
+   * - Wide multiplexers held still, smaller cells
+     - under 0.1 mW
+     - none
+     - not taken, all other logic is 0.09 mW
+   * - Sum of the measures taken
+     - 11.2 mW a partition, 4.3 mW of the top's own (with its tree), 49 mW in
+       all
+     -
+     - goal 1.53 mW a partition and 7.19 mW in all
+
+Gating rules
+~~~~~~~~~~~~
+
+Every gate stands behind the wrapper with ``scan_en`` as its test enable, so
+that every flop shifts in both test modes. Its enable is true in every cycle
+in which the group's next value can differ from its present one, so each
+register holds the value of release 1.3.1 at every edge from the reset on.
+The enable is one of three kinds:
+
+- the group's own load condition, where the code already has one;
+- a condition of its cause, such as a stage that loaded in the cycle before,
+  held in a flag that resets to 1 so that the group loads during reset as it
+  did;
+- the change itself (the group's input differs from what it holds), only
+  where the input comes from a register or a pin through at most a
+  multiplexer, never behind a memory, an adder or a wide compare.
+
+A group gated on its own change has no reset, and a gate whose enable compares
+with an unknown register never opens, so such a group would stay unknown in a
+four-state netlist. Each of them is also opened by a settling flag that is 1
+during a reset and in the cycle after it, so that the group loads there as a
+register clocked in every cycle does. The receive checker's input register
+compares the stream pins beside its data path, and the flops still take the
+pins with no logic before them. Its saving assumes that the MAC holds its data
+between frames, as the testbench's does.
+
+The crossings of the top (the bridge's request, access, read data and error
+registers), the synchronizers and the reset synchronizers keep their clocks.
+The gates' enables are timed by the gate's setup check, at least a clock tree
+depth ahead of the flops.
+
+Build
+~~~~~
+
+The power changes are a patch of their own (``lowpower/rtl.patch``), applied
+after those of ``eco/`` and ``eco2/``. Release 1.4 is built in full at both
+levels on the flow of release 1.3, with its spare clusters, four scan chains
+a level and release 1.3's routed DEFs for outline, pins and pin order. Behind
+detailed routing each level's hold is repaired once more at the fast corner on
+extracted wires, since the incremental route behind the repair on estimated
+wires moves wiring of the gated trees.
