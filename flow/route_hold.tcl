@@ -23,6 +23,15 @@ foreach inst [$block getInsts] {
 # Hold only, at the fast corner on extracted wires. The incremental route behind the
 # repair on estimated wires moves clock wiring under the gates' own trees, which leaves
 # a few register-to-register paths short by some tens of picoseconds.
+# At the top the chip's flat timing counts the reset pin's budget from the mean clock
+# arrival over the partitions' flops too, which in shift mode leaves the core reset
+# synchronizer's removal check about 0.2 ns short of what the top alone shows. Its clock
+# pins get that much more hold uncertainty here, so the repair delays the reset to it.
+if {$::env(LEVEL) eq "tga_top"} {
+    set synchronizer_clocks [get_pins -of_objects [get_cells {u_core_reset.*}] -filter "lib_pin_name == CLK"]
+    set_clock_uncertainty -hold 0.35 $synchronizer_clocks
+    puts "route hold: [llength $synchronizer_clocks] reset synchronizer clock pins with 0.35 ns of hold uncertainty"
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
