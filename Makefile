@@ -240,22 +240,24 @@ gds: port-gds top-gds
 
 # SIGN-OFF
 # Every level of every release is rebuilt to GDS first: release 1.0, the ECO of release 1.1 on
-# its routed top, the 150 MHz grade, both spares levels of release 1.3 and the metal ECO of
-# release 1.3.1 on the routed spares top. Each configuration then gets one whole run, two at
-# a time and each partition ahead of its tops, and the newest release a run with --release
-# behind its own. The project's checks read every build beside the runs, and the checks that
+# its routed top, the 150 MHz grade, both spares levels of release 1.3, the metal ECO of
+# release 1.3.1 on the routed spares top and both levels of release 1.4. Each configuration
+# then gets one whole run, two at a time and each partition ahead of its tops, and the last
+# two releases a run with --release behind their own. The project's checks read every build beside the runs, and the checks that
 # read sign-off's parasitics follow them.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := tga_port-spares tga_port tga_port-grade150 tga_top-eco2 tga_top-spares tga_top tga_top-eco1 \
-    tga_top-grade150
-SIGNOFF_RELEASE_CONFIGS := tga_top-eco2
+SIGNOFF_CONFIGS := tga_port-lowpower tga_port-spares tga_port tga_port-grade150 tga_top-lowpower tga_top-eco2 tga_top-spares \
+    tga_top tga_top-eco1 tga_top-grade150
+SIGNOFF_RELEASE_CONFIGS := tga_port-lowpower tga_top-lowpower tga_top-eco2
 SIGNOFF_CHECKS := checks eco-checks eco-trace-sdf grade-checks grade-trace-sdf capture-hold-builds \
     spares-checks spares-trace-sdf spares-capture-hold \
     eco2-checks eco2-trace-sdf eco2-masks eco2-masks-fails eco2-wires-fails eco2-bench eco2-bench-netlists \
-    eco2-capture-hold eco2-irq-pulse check-probe-sweep check-probe-sweep-fails
+    eco2-capture-hold eco2-irq-pulse check-probe-sweep check-probe-sweep-fails \
+    lowpower-checks lowpower-trace-sdf lowpower-capture-hold lowpower-function lowpower-gate-enables
 SIGNOFF_AFTER_CHECKS := eco2-spef-connect-signoff
-SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130 $(ECO2)/1_synth.v
+SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130 $(ECO2)/1_synth.v \
+    lowpower-gds lowpower-sky130
 
 # A failed run or check does not stop the others, and the target fails at the end.
 signoff: $(SIGNOFF_LEVELS)
@@ -289,6 +291,9 @@ signoff-run-tga_top-grade150: signoff-run-tga_port-grade150
 signoff-run-tga_top-spares: signoff-run-tga_port-spares
 signoff-run-tga_top-eco2: signoff-run-tga_port-spares
 signoff-release-tga_top-eco2: signoff-run-tga_top-eco2
+signoff-run-tga_top-lowpower: signoff-run-tga_port-lowpower
+signoff-release-tga_port-lowpower: signoff-run-tga_port-lowpower
+signoff-release-tga_top-lowpower: signoff-run-tga_top-lowpower
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, parasitics at each extraction corner and

@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each step writes its verdict to build/ci/results, and the last line counts them.
 # The three benches run side by side, five jobs each, with the design and bench checks of the
-# 150 MHz grade and of release 1.3.1 beside them, and the other steps follow.
-CI_FUNCTION_STEPS := port-function top-function eco-function grade-function eco2-function
+# 150 MHz grade and of releases 1.3.1 and 1.4 beside them, and the other steps follow.
+CI_FUNCTION_STEPS := port-function top-function eco-function grade-function eco2-function lowpower-function
 CI_STEPS := lock port-flow flow-checks-fail early grade-early floorplan floorplan-fail
 CI_RESULTS := $(BUILD)/ci/results
 
@@ -41,6 +41,9 @@ ci-step-grade-function:
 ci-step-eco2-function:
 	$(call ci_step,eco2-function,$(MAKE) --no-print-directory eco2-source && \
 	    signoff run signoff/tga_top-eco2.toml --only lock$(comma)design$(comma)bench -j 3 --out $(BUILD)/ci/signoff-tga_top-eco2)
+ci-step-lowpower-function:
+	$(call ci_step,lowpower-function,$(MAKE) --no-print-directory lowpower-source && \
+	    signoff run signoff/tga_top-lowpower.toml --only lock$(comma)design$(comma)bench -j 3 --out $(BUILD)/ci/signoff-tga_top-lowpower)
 ci-step-port-flow:
 	$(call ci_step,port-flow,$(MAKE) ci-flow)
 ci-step-flow-checks-fail:
