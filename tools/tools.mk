@@ -48,8 +48,6 @@ PNR_DETAIL_ROUTE_LINES := DRT-9910\|DRT-9905
 # is proved against its patched RTL (EQ_RTL_FILES) with the hints of its own synthesis
 # (EQ_STAGES_tga_top).
 EQ_RTL_FILES ?=
-# What registers that no reset sets may power up as (the checker's own default when empty).
-EQ_UNSET_REGISTERS ?=
 define equivalence
 	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(7),--lib $(lib)) \
 	    $(foreach port,$(6),--remove-port $(port)) $(foreach block,$(8),--blackbox $(block)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(or $(EQ_RTL_FILES),$(RTL_FILES)) \
@@ -62,9 +60,31 @@ define equivalence
 	    "mode: replace" "golden_x: free" "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
 	    "constants: {$(4)}" "reset: {$(5)}" "reset_cycles: 4" "control_rule: $(EQ_CONTROL_RULE)" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
-	    $(if $(EQ_UNSET_REGISTERS),"unset_registers: $(EQ_UNSET_REGISTERS)") \
 	    "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
 	cd $(realpath $(2)) && $(EQCHECK) --config job.yaml
+endef
+
+# UNIT EQUIVALENCE
+# $(call equivalence_unit,MODULE,FOLDER,GOLDEN_FILES,CANDIDATE_FILES,CLOCKS,CONSTANTS,RESET,MACRO_LIBS)
+# synthesizes MODULE of CANDIDATE_FILES into FOLDER/in/net.v and proves it against MODULE of
+# GOLDEN_FILES, for the units of a level whose whole netlist is out of the checker's reach.
+# The folder is made first, since the checker runs in its resolved path.
+define equivalence_unit
+	@rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(8),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) \
+	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	$(SYNTH) --top $(1) $(foreach lib,$(CELL_LIB_SLOW) $(8),--lib $(lib)) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --same-polarity --threads $(THREADS) --stages $(2)/in/stages \
+	    -o $(2)/in/net.v $(4) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(8),'$(lib)'))]" \
+	    "mode: replace" "golden_x: free" "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
+	    "constants: {$(6)}" "reset: {$(7)}" "reset_cycles: 4" "control_rule: $(EQ_CONTROL_RULE)" "hints: ['in/stages']" "budget_wall_s: $(EQ_BUDGET_S)" \
+	    "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml
 endef
 
 # SIMULATION
