@@ -336,3 +336,26 @@ lowpower-gate-enables-fails:
 	@python3 scripts/gate_enables.py $(LOWPOWER_GATE_ENABLES)/bad.tsv $(SPARES_BUILD)/tga_port/final.v tga_port \
 	    > $(LOWPOWER_GATE_ENABLES)/bad.log 2>&1; \
 	$(call reject,gate-enables with a new gate's enable late,$(LOWPOWER_GATE_ENABLES)/bad.log,enable that misses setup)
+
+# POWER BEFORE AND AFTER
+# Release 1.4 against the last releases of each level, by group and by unit, from the whole
+# runs of both. POWER_BEFORE names the sign-off folder that holds the earlier runs, since the
+# records of releases 1.3 and 1.3.1 come from another build.
+POWER_BEFORE ?= $(BUILD)/signoff
+.PHONY: power-compare power-compare-fails
+power-compare:
+	@mkdir -p runs/power
+	python3 scripts/power_compare.py --before $(POWER_BEFORE)/tga_port-spares --after $(BUILD)/signoff/tga_port-lowpower \
+	    --title "tga_port, release 1.3 and release 1.4" > runs/power/release14_tga_port.rst.next
+	python3 scripts/power_compare.py --before $(POWER_BEFORE)/tga_top-eco2 --after $(BUILD)/signoff/tga_top-lowpower \
+	    --title "tga_top's own cells, release 1.3.1 and release 1.4" > runs/power/release14_tga_top.rst.next
+	mv runs/power/release14_tga_port.rst.next runs/power/release14_tga_port.rst
+	mv runs/power/release14_tga_top.rst.next runs/power/release14_tga_top.rst
+
+# A run folder without its instance table.
+power-compare-fails:
+	@rm -rf $(BUILD)/power-compare-bad && mkdir -p $(BUILD)/power-compare-bad
+	@cp $(BUILD)/signoff/tga_port-lowpower/report.json $(BUILD)/power-compare-bad/
+	@python3 scripts/power_compare.py --before $(BUILD)/power-compare-bad --after $(BUILD)/signoff/tga_port-lowpower --title bad \
+	    > $(BUILD)/power-compare-bad/compare.log 2>&1; \
+	$(call reject,power-compare on a run without its instance table,$(BUILD)/power-compare-bad/compare.log,missing file)

@@ -1321,11 +1321,12 @@ measured figures.
      - deeper gated trees, so more hold repair
      - sign-off timing and power
    * - Clock gates in the search slices, controller, loader, trial log and
-       register block (586 flops)
-     - 3.1 mW at the top
-     - 25 gate cells, one flag (``threshold_loaded``) and a settling flag in
+       register block (572 flops)
+     - 3.0 mW at the top
+     - 24 gate cells, one flag (``threshold_loaded``) and a settling flag in
        each slice; the slices' template bus stays clocked, since the bus comes
-       through the loader's selection of a slice
+       through the loader's selection of a slice, and so do the register
+       block's decode registers, which launch the read data path
      - the same, and the release probe sweep
    * - Memory clock and enables held while idle
      - under 0.5 mW a partition
@@ -1341,7 +1342,7 @@ measured figures.
      - none
      - not taken, all other logic is 0.09 mW
    * - Sum of the measures taken
-     - 11.2 mW a partition, 4.3 mW of the top's own (with its tree), 49 mW in
+     - 11.2 mW a partition, 4.2 mW of the top's own (with its tree), 49 mW in
        all
      -
      - goal 1.53 mW a partition and 7.19 mW in all
@@ -1372,10 +1373,19 @@ compares the stream pins beside its data path, and the flops still take the
 pins with no logic before them. Its saving assumes that the MAC holds its data
 between frames, as the testbench's does.
 
+A gate over registers with an asynchronous reset is also open while that reset
+is asserted. A two-state simulation that starts with the reset already low
+sees no reset edge, so such a register takes its reset only at a clock edge
+that its gate passes. The gate is then open when the reset ends, so each such
+group keeps its own load condition in its register's code, and opening its gate
+changes no value.
+
 The crossings of the top (the bridge's request, access, read data and error
 registers), the synchronizers and the reset synchronizers keep their clocks.
 The gates' enables are timed by the gate's setup check, at least a clock tree
-depth ahead of the flops.
+depth ahead of the flops. The register block's decode registers and the
+template bus registers stay on the free clock: behind a gate they would start
+the top's longest paths a gate's tree later.
 
 Build
 ~~~~~
