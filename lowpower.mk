@@ -359,3 +359,9 @@ power-compare-fails:
 	@python3 scripts/power_compare.py --before $(BUILD)/power-compare-bad --after $(BUILD)/signoff/tga_port-lowpower --title bad \
 	    > $(BUILD)/power-compare-bad/compare.log 2>&1; \
 	$(call reject,power-compare on a run without its instance table,$(BUILD)/power-compare-bad/compare.log,missing file)
+
+# PICTURE
+# The routed release 1.4 top, drawn as the release's is.
+doc/tga_top_lowpower_routed.png: lowpower-gds
+	$(LOWPOWER_MAKE) $(LOWPOWER_BUILD)/tga_top/tga_top.png
+	convert $(LOWPOWER_BUILD)/tga_top/tga_top.png -colors 64 PNG8:$@
