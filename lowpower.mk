@@ -147,7 +147,7 @@ lowpower-bench-netlists: lowpower-gds
 # writes its own.
 LOWPOWER_TRACE := $(LOWPOWER_BUILD)/checks/trace/ihp.txt
 ECO2_TRACE := $(BUILD)/checks-eco2/trace/ihp.txt
-lowpower-trace-release: lowpower-gds lowpower-sky130 eco2-gds eco2-sky130
+lowpower-trace-release: lowpower-gds lowpower-sky130 eco2-gds eco2-sky130 $(ECO2)/1_synth.v
 	$(LOWPOWER_MAKE) check-trace
 	$(MAKE) --no-print-directory $(ECO2_CHECK_SETTINGS) check-trace
 	tclsh scripts/compare_traces.tcl $(ECO2_TRACE) $(LOWPOWER_TRACE)
