@@ -579,3 +579,4 @@ include eco2.mk
 include lowpower.mk
 include scripts/connect.mk
 include scripts/probe.mk
+include scripts/queue.mk

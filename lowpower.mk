@@ -127,7 +127,7 @@ power-breakdown-fails:
     lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-tga_port lowpower-equivalence-tga_top \
     lowpower-equivalence-fails
 lowpower-function: lowpower-bench lowpower-bench-netlists lowpower-trace-release lowpower-trace-release-fails \
-    lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-fails
+    lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-fails check-counter-queue check-counter-queue-fails
 
 # BENCH
 # The runs of the locked bench as make eco2-bench runs them, with the release 1.4 copy in
