@@ -348,7 +348,7 @@ power-compare:
 	python3 scripts/power_compare.py --before $(POWER_BEFORE)/tga_port-spares --after $(BUILD)/signoff/tga_port-lowpower \
 	    --title "tga_port, release 1.3 and release 1.4" > runs/power/release14_tga_port.rst.next
 	python3 scripts/power_compare.py --before $(POWER_BEFORE)/tga_top-eco2 --after $(BUILD)/signoff/tga_top-lowpower \
-	    --title "tga_top's own cells, release 1.3.1 and release 1.4" > runs/power/release14_tga_top.rst.next
+	    --title "tga_top, release 1.3.1 and release 1.4" > runs/power/release14_tga_top.rst.next
 	mv runs/power/release14_tga_port.rst.next runs/power/release14_tga_port.rst
 	mv runs/power/release14_tga_top.rst.next runs/power/release14_tga_top.rst
 

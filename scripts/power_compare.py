@@ -49,6 +49,10 @@ def main():
                f"Before: the whole run of ``{before.get('name')}`` (verdict ``{before.get('verdict')}``). "
                f"After: the whole run of ``{after.get('name')}`` (verdict ``{after.get('verdict')}``). "
                "Power on the workload at the typical corner, in mW.", ""]
+        for label, report in (("Before", before), ("After", after)):
+            for note in report["checks"]["power"].get("notes", []):
+                out.append(f"* {label}, sign-off note: {note}.")
+        out.append("")
         rows = []
         for label, key in GROUPS:
             old, new = before["figures"][key], after["figures"][key]
