@@ -27,6 +27,20 @@ tga_port-grade150,setup_slack_ns,1.00629
 tga_port-grade150,synth_cells,12625
 tga_port-grade150,timed_endpoints,17096
 tga_port-grade150,wire_length_um,1.01748e+06
+tga_port-lowpower,bench_rate_update_cycles,9
+tga_port-lowpower,bench_throughput_pct,100
+tga_port-lowpower,cell_area_um2,387737
+tga_port-lowpower,core_area_um2,1.06874e+06
+tga_port-lowpower,die_area_um2,1.11534e+06
+tga_port-lowpower,excepted_endpoints,0
+tga_port-lowpower,exceptions,4
+tga_port-lowpower,hold_slack_ns,0.130496
+tga_port-lowpower,period_ns,7.5
+tga_port-lowpower,power_mw,3.67319
+tga_port-lowpower,setup_slack_ns,0.950619
+tga_port-lowpower,synth_cells,11921
+tga_port-lowpower,timed_endpoints,17238
+tga_port-lowpower,wire_length_um,1.04618e+06
 tga_port-spares,bench_rate_update_cycles,9
 tga_port-spares,bench_throughput_pct,100
 tga_port-spares,cell_area_um2,388169
@@ -101,6 +115,21 @@ tga_top-grade150,setup_slack_ns,0.354358
 tga_top-grade150,synth_cells,14926
 tga_top-grade150,timed_endpoints,22218
 tga_top-grade150,wire_length_um,2.23335e+06
+tga_top-lowpower,bench_rate_update_cycles,9
+tga_top-lowpower,bench_throughput_pct,100
+tga_top-lowpower,cell_area_um2,429140
+tga_top-lowpower,core_area_um2,6.55542e+06
+tga_top-lowpower,die_area_um2,6.70348e+06
+tga_top-lowpower,excepted_endpoints,189
+tga_top-lowpower,exceptions,11
+tga_top-lowpower,hold_slack_ns,0.124014
+tga_top-lowpower,max_delays_ns,7.5
+tga_top-lowpower,period_ns,7.5
+tga_top-lowpower,power_mw,21.6269
+tga_top-lowpower,setup_slack_ns,0.359678
+tga_top-lowpower,synth_cells,15322
+tga_top-lowpower,timed_endpoints,22288
+tga_top-lowpower,wire_length_um,2.24747e+06
 tga_top-spares,bench_rate_update_cycles,9
 tga_top-spares,bench_throughput_pct,100
 tga_top-spares,cell_area_um2,418185
