@@ -183,6 +183,44 @@ For the chip:
 - The hand-off adds the routed DEF of both levels and an SDF of the chip at
   each corner, which release 1.1's did not hold.
 
+Release 1.4
+-----------
+
+Release 1.4 is the function of release 1.3.1 with more clock gates, rebuilt in
+full at both levels. ``make lowpower-handoff`` hands it off into
+``build/lowpower/handoff``: GDS, LEF, Liberty at three corners, netlist, SPEF at
+three corners, constraints by mode and corner and DEF of both levels, and the
+chip's SDF at each corner. On the clean clone's build of 6c50420, run at
+6d2e351, it held 38 views, 36 of them byte for byte their build files, and every
+view was read back by a tool that did not write it (runs/release14.rst).
+
+For software nothing changes. The register map, the value and cycle of every
+register and port, the verdict pair and the release probe's answers are those
+of release 1.3.1. Software that runs on release 1.3.1 runs unchanged.
+
+For the chip:
+
+- The die, outline, pins and pin order of both levels are those of release 1.3
+  and 1.3.1 (sign-off's frozen check against release 1.3's routed DEFs). The
+  spare clusters stand at release 1.3's density, so a later metal ECO stays
+  possible. Every cell, route and mask differs from release 1.3.1, so release
+  1.4 is a new tape-out of all layers.
+- Power on the workload at the typical corner: 21.63 mW for the top with
+  its four partitions, against 71.59 mW for release 1.3.1, and 3.67 mW for each
+  partition. Static IR drop at the top is 0.279%, at a partition 0.030%. The
+  workload runs trials for about 8% of its time; with trials running all the
+  time the gated registers load far more often, and the saving is smaller.
+- The timing views are new. Each partition's tree now runs through its clock
+  gates, and its insertion at the slow corner is 1.33 ns with 0.21 ns of skew
+  (release 1.3: 1.21 and 0.14). The top's standalone constraints and Liberty
+  come from the release 1.4 routed database, and the chip's SDF at each corner
+  is in the hand-off.
+- Scan is four chains a level as before, and every new gate takes ``scan_en``
+  as its test enable, so every flop shifts. The chip's chains hold 4,879, 4,879,
+  4,879 and 4,869 flops (release 1.3: 4,870, 4,870, 4,870 and 4,863), with the
+  flags that the gates added. The top's 93 ``pclk`` flops now stand on chains 1
+  (55) and 2 (38), each behind its lockup latch.
+
 South edge pin order
 --------------------
 

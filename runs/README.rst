@@ -560,3 +560,25 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 418,185
      - 0 added, 0 moved
+   * - release14.rst
+     - ``tga_port-lowpower``, first build with compare gates on the counters' first and second write stages
+     - 20f111f (development)
+     - routed; sign-off power only
+     - -0.974
+     - -4.774
+     - -0.009
+     - 429 edges, all with free tracks
+     - 0
+     - not read
+     - not read (power 3.309 mW)
+   * - release14.rst
+     - ``tga_port-lowpower`` and ``tga_top-lowpower`` whole runs on a clean clone, build of 6c50420
+     - 253fe81
+     - whole runs, SIGNOFF OPEN (partition: mutants; top: levels), record written; hand-off read back
+     - +0.951 / +0.360
+     - 0
+     - +0.130 / +0.126
+     - 0
+     - 0
+     - 387,737 / 429,140
+     - 17,820 / 24,242 placed

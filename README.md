@@ -18,6 +18,10 @@ reset, and the grade's own build settings. Release 1.3 rebuilds the release
 changes the routed release 1.3 top in metal alone, on five masks: the verdict
 interrupts move to a register pair of their own (review case E2 removed), and
 software can tell release 1.3.1 from the older releases with two reads.
+Release 1.4 rebuilds the release 1.3.1 function in full with 77 more clock
+gates, a drop-in at both levels with the same outlines, pins and spare
+clusters, and draws 30% of release 1.3.1's power on the workload (the
+partition 24% of release 1.3's).
 
 ![tga_top, routed](doc/tga_top_routed.png)
 
@@ -67,6 +71,71 @@ and 1.3.1 follow in their sections.
 | Cells placed after repair (plan's estimates) | about 16,000 / 14,000, chip 78,000 | 15,556 (17,595 routed) | 19,015 (22,561 routed); chip 81,239 (+4.2%) | 22,987 routed | 17,383 routed | 22,710 routed |
 | Coverage, lines / branches | >= 90% | 100% / 97.6% | 99.8% / 98.2% | 99.75% / 98.18% | 100% / 97.66% | 99.75% / 98.20% |
 | Mutants, all / control | >= 85% / 70% | 86.7% / 85% | 96.7% / 95% | 96.7% / 95% | 86.7% / 85% | 96.7% / 95% |
+
+## Release 1.4
+
+Release 1.4 is the release 1.3.1 function with clock gates on the register
+groups that load rarely: 53 in the partition (counter arrays, receive checker,
+frame generator, skid buffer, shaper, template bank, input registers) and 24 at
+the top (search slices, controller, loader, trial log, register block), each on
+its own load condition, a flag of its cause or the change of slowly moving data
+(specification, Release 1.4: power). It is built in full from synthesis, with
+release 1.3's outline, pins, pin order and spare clusters and four scan chains a
+level. Nothing that a port or a register shows changes, so software sees
+release 1.3.1. Figures come from the whole runs (`--record`) on a clean clone made at
+6c50420 with an empty build folder and pulled to 253fe81, which adds the
+pending list and changes no stage input (runs/release14.rst). The routed DEFs
+and netlists of the development build at 6c50420 are the same files.
+
+| Figure | Limit or goal | Partition | Top with its four partitions |
+| --- | --- | --- | --- |
+| Verdict | PASS | SIGNOFF OPEN (mutants, pending) | SIGNOFF OPEN (levels, pending) |
+| Power on the workload (sign-off) | 13.70 / 64.40 mW | 3.673 mW (release 1.3: 15.231, -75.9%) | 21.627 mW (release 1.3.1: 71.585, -69.8%) |
+| Setup / hold, func, slow / fast | >= 0 | +0.951 / +0.130 ns | +0.360 / +0.126 ns |
+| Static IR drop | 2.0% / 1.0% | 0.030% | 0.279% |
+| Outline, pins and pin order against release 1.3 | frozen | holds | holds |
+| Mutants, all / control | 85% / 70% | 80% / 90% | 90% / 90% |
+| Gate enables, worst setup slack at the slow corner (own check) | >= 0 | +1.307 ns (113 gates, 53 new) | +1.203 ns (125 gates, 24 new) |
+| Locked bench, twelve runs, release 1.4 RTL and routed netlists | all pass | 12 of 12 on each | 12 of 12 on each |
+| Trace of the routed chip against release 1.3.1's, zero delay (own check) | identical | | 52,982 cycles identical at every port |
+| Trace with extracted delays, slow and fast (own check) | identical | | 52,980 cycles identical at both corners |
+| Release probe swept against resets on the release 1.4 RTL (own check) | no misread | | 342,456 probes, 0 misreads |
+| Equivalence with the release 1.3.1 RTL | proved | the partition's netlist | each changed unit of the top |
+| Hold in a capture of both clocks, slow / fast (own check, no limit) | | | -1.621 / -0.762 ns at the request synchronizer (release 1.3: -1.314 / -0.635) |
+
+Closed:
+
+- The power goal at both levels, by a wide margin: the partition falls from
+  15.23 to 3.67 mW and the chip from 71.59 to 21.63 mW. The breakdown
+  before and after, by group, unit, cell class and gate, is in `runs/power/`.
+- Function shown unchanged: the locked bench on the release 1.4 RTL and the
+  routed netlists, the routed chip's trace against release 1.3.1's with and
+  without delays, the probe sweep, and equivalence with the release 1.3.1 RTL
+  (the whole partition, and the top by units, since its whole netlist was out of
+  the checker's reach).
+- The project's checks on the build (`make lowpower-checks`), the gate enables'
+  timing (`make lowpower-gate-enables`), capture hold beside release 1.3's, and
+  the hand-off in `build/lowpower/handoff/`, 38 views compared with the build and
+  every view read back (`make lowpower-handoff`, `-fails`).
+- The design review of the plan (doc/design_review.rst, P1 to P6) and its one
+  serious case, groups gated on their own change that stayed unknown in a
+  four-state netlist, fixed before sign-off.
+
+![tga_top, release 1.4](doc/tga_top_lowpower_routed.png)
+
+Open:
+
+- The partition's mutation test: 24 of 30 caught (80%, limit 85%), listed in
+  signoff/pending. Three survivors lie in entries 3 and 4 of the counters' update
+  queue, which the locked bench never fills past two (`make queue-depth`), and a
+  fourth only opens a gate more often. The queue's unit bench finds the three
+  (`make check-counter-queue-fails`). The top's `levels` check is open because
+  the partition is, so neither level is SIGNOFF PASS, and the `--release` runs,
+  which allow nothing open, fail on these rows alone, with every recorded
+  figure met (record 16 of 16 and 17 of 17).
+- `make signoff` over every release, which now includes release 1.4, was not
+  run after the release 1.4 runs.
+- The top's equivalence with release 1.3.1 stands on its units.
 
 ## Release 1.3.1
 
@@ -447,7 +516,11 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | Command | What it does |
 | --- | --- |
 | `.ci/run` | the test command that CI runs, ending with a pass/fail count (23 minutes on a clean clone of 4275497 with a sign-off run beside it: 12 passed, 0 failed) |
-| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels and the release 1.3.1 ECO, then the whole sign-off of all eight configurations two at a time, `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them (3 h 2 min on a clean clone of b6149eb); `SIGNOFF_FLAGS=--record` is passed to the whole runs |
+| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 2 min on a clean clone of b6149eb, before release 1.4 was added, and has not run since |
+| `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks, the trace with extracted delays and the capture hold on it |
+| `make lowpower-signoff`, `make lowpower-signoff-release`, `make lowpower-handoff` | release 1.4's whole runs, partition first (`SIGNOFF_FLAGS=--record` when figures move), the `--release` runs, and the hand-off in `build/lowpower/handoff/` compared with the build (`make lowpower-handoff-fails`) |
+| `make lowpower-function` | release 1.4 against release 1.3.1: the locked bench on the RTL and routed netlists, the routed chip's trace, the probe sweep, equivalence (partition whole, top by units), the counter queue's unit bench, each with its bad case |
+| `make power-breakdown`, `make power-compare`, `make lowpower-estimate`, `make lowpower-gate-enables` | sign-off's power by unit, cell class, gate and register group (`runs/power/`), before and after, the flow's own estimate on the workload after placement and the tree, and the setup slack at every gate's enable |
 | `make grade-gds` | the 150 MHz grade alone: patched copy (`grade-source`), both levels from RTL to GDS with the setup repair on extracted wires, in `build/grade150/` (the grade's floorplans read the routed release levels), with the PDK's memory Liberty and a 0.30 ns margin on the repair on extracted wires (release 1.2.1); `GRADE_MEMORY_VIEWS=platform GRADE_ROUTE_REPAIR_MARGIN=0.05` give release 1.2's grade build |
 | `make grade-checks`, `make grade-trace-sdf` | the project's own checks and the trace with extracted delays on the grade build, at 6.666 ns |
 | `make grade-early` | the grade's early sign-off checks, as CI runs them |
@@ -471,7 +544,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 CI runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels and on the ECO, the lock, design and bench checks of both grade
-levels and of the release 1.3.1 top, the partition flow through global placement with its checks and the
+levels and of the release 1.3.1 and 1.4 tops, the partition flow through global placement with its checks and the
 equivalence proof, `signoff --early` on both levels, the ECO and both grade
 levels, and the floorplan and scan target check, each check also on a bad input
 where the project wrote it. Tool-specific settings, the synthesis script and the tools' versions are in
