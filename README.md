@@ -515,7 +515,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command that CI runs, ending with a pass/fail count (23 minutes on a clean clone of 4275497 with a sign-off run beside it: 12 passed, 0 failed) |
+| `.ci/run` | the test command that CI runs, ending with a pass/fail count (11 minutes on a clean clone of 5ca95f7 with an empty HOME: 13 passed, 0 failed) |
 | `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 2 min on a clean clone of b6149eb, before release 1.4 was added, and has not run since |
 | `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks, the trace with extracted delays and the capture hold on it |
 | `make lowpower-signoff`, `make lowpower-signoff-release`, `make lowpower-handoff` | release 1.4's whole runs, partition first (`SIGNOFF_FLAGS=--record` when figures move), the `--release` runs, and the hand-off in `build/lowpower/handoff/` compared with the build (`make lowpower-handoff-fails`) |
