@@ -82,7 +82,7 @@ its own load condition, a flag of its cause or the change of slowly moving data
 (specification, Release 1.4: power). It is built in full from synthesis, with
 release 1.3's outline, pins, pin order and spare clusters and four scan chains a
 level. Nothing that a port or a register shows changes, so software sees
-release 1.3.1. Figures come from the whole runs (`--record`) on a clean clone made at
+release 1.3.1. The release is tag v1.4 (commit 5ca95f7). Figures come from the whole runs (`--record`) on a clean clone made at
 6c50420 with an empty build folder and pulled to 253fe81, which adds the
 pending list and changes no stage input (runs/release14.rst). The routed DEFs
 and netlists of the development build at 6c50420 are the same files.
