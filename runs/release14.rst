@@ -238,6 +238,10 @@ netlists are the same files.
   assertions, the bench at 6.666 ns, scan shift through every chain, the chip's
   flat timing, the trace against the sky130 reference, TopMetal2 spacing, supply
   feeds, the bridge race and the spare lists all pass.
+- ``make lowpower-checks-fails`` on the development build of the same files:
+  every bad case of the project's checks is rejected (kit cells, reset from
+  unknown, assertions, bench period, scan shift, flat timing, trace, TopMetal2
+  spacing, supply feeds, bridge race, spares).
 - ``make lowpower-capture-hold``: the request synchronizer misses hold in a
   capture of both clocks by 1.621 / 0.762 ns (slow / fast), against release
   1.3's 1.314 / 0.635 ns on the same path. No limit applies.
