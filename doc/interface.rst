@@ -276,10 +276,11 @@ The table is that of releases 1.1 to 1.3. Release 1.0 has bits 7:0 only, and
 release 1.3.1 moves bits 15:8 to registers of their own (below).
 
 Bits 15:8 are the verdict interrupts of release 1.1. Bit 8+N is set at every
-trial verdict of port N while its enable is set, and bit 12+N is set as well
-where that trial failed and its own enable is set. A verdict with the enable
-at 0 leaves no trace in ``IRQ_STATUS``, so software written for release 1.0,
-which leaves these enables at 0, reads the status of release 1.0. The verdict
+trial verdict of port N while its enable is set, and bit 12+N is set where
+that trial failed and its own enable is set, whatever the enable of bit 8+N.
+A verdict with the enable at 0 leaves no trace in ``IRQ_STATUS``, so software
+written for release 1.0, which leaves these enables at 0, reads the status of
+release 1.0. The verdict
 cycle is the ``clk`` cycle of the slice's verdict pulse. The bits read 1 from
 the cycle after it, one cycle ahead of bit N at the last verdict of a search,
 and ``irq`` follows one ``clk`` cycle and one to two ``pclk`` cycles later. By then ``LAST_SENT`` and ``LAST_GOOD`` of port N hold that
@@ -301,6 +302,9 @@ at the same ``pclk`` edge reach the registers in the same ``clk`` cycle.
 
 Record i of the log is written at index i mod 256, so the newest record is at
 ``LOG_COUNT - 1`` mod 256 and older ones are overwritten after 256 records.
+``LOG_COUNT`` counts a verdict's record 20 ``clk`` cycles after ``STATUS`` shows
+done or holding for it, so software that has seen done, holding or a verdict
+bit reads the log at least that much later.
 
 Verdict registers of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,9 +351,9 @@ unchanged, whatever it writes to bits 31:8, as long as it does not take the
 read data of an access that ends in ``pslverr`` for 0 (below). ``VERDICT_STATUS`` and
 ``VERDICT_ENABLE`` hold what bits 15:8 of the release 1.1 registers held: bit
 8+N is set at every trial verdict of port N while its enable is set, and bit
-12+N as well where that trial failed and its own enable is set. The verdict
-cycle, the timing of the bits and of ``irq``, and the ``LAST_SENT`` and
-``LAST_GOOD`` rule are those of release 1.1 above. At the last verdict of a
+12+N where that trial failed and its own enable is set, whatever the enable of
+bit 8+N. The verdict cycle, the timing of the bits and of ``irq``, and the
+``LAST_SENT`` and ``LAST_GOOD`` rule are those of release 1.1 above. At the last verdict of a
 search, ``VERDICT_STATUS`` bit 8+N reads 1 one ``clk`` cycle before
 ``IRQ_STATUS`` bit N. A core reset clears all four registers.
 
@@ -525,10 +529,15 @@ Port registers
 Register fields that are not listed read 0 and ignore writes. ``STATUS``
 busy is high from ``START`` until the search ends, and done is set when it
 ends and cleared by the next ``START``. The rate field is the current trial's
-rate (1 to 256).
+rate (1 to 256). After a search ends, the size index and rate keep those of its
+last trial until the next ``START``.
 
 A search reads ``STREAMS_USED``, ``TRIAL_CYCLES``, ``DRAIN_CYCLES``,
-``LOSS_THRESHOLD``, the source address and ``SIZE_i`` at each trial start.
+``LOSS_THRESHOLD`` and the frame bytes of ``SIZE_i`` at each trial start, and
+the source address and the slot time of ``SIZE_i`` when the trial's template
+load runs, after ``RELEASE`` for a held trial. ``SIZE_COUNT`` is read at the
+verdict that ends each size, and the search ends there once the sizes done
+reach it.
 ``STREAMS_USED`` of 0 counts as 1 and values above ``STREAMS`` as ``STREAMS``.
 ``SIZE_COUNT`` of 0 counts as 1 and values above 8 as 8. A frame size outside
 60 to 1514 is clamped into that range. A slot time below 16 counts as 16 (one
@@ -583,10 +592,12 @@ Requests that meet
    * - ``START`` while the port is busy, ``RELEASE`` while it is not holding
      - ignored
    * - APB write to a port register during a search
-     - takes effect at the next trial start, ``CONTROL`` at once
+     - takes effect at the next trial start (the source address and slot time
+       at the next template load), ``CONTROL`` at once
    * - APB write to a port register while the port holds
      - takes effect at the trial after the held one, because the held trial
-       started at the verdict, before the hold
+       started at the verdict, before the hold, but the source address and slot
+       time take effect in the held trial
    * - APB read of a counter while updates run
      - the read goes ahead of the update queue. It returns the value after every update that had entered the read-modify-write pipeline, none of those still queued
    * - APB read of a counter during a sweep

@@ -85,7 +85,8 @@ A reset of one domain alone
   values, ``txN_tvalid`` and ``rxN_tready`` are 0, and no frame is counted. A
   frame cut off by the reset is abandoned in mid-frame. The
   APB side stays up. While the bridge sees the core in reset, an access to any
-  core address completes at once with ``pslverr``. After the release both
+  core address completes with ``pslverr`` after one wait state, without
+  waiting for the core. After the release both
   counter arrays of every partition are swept to zero (256 cycles), and only
   then does ``port_idle`` rise.
 * APB reset alone. An access in flight on the APB side is dropped. The core
@@ -273,8 +274,8 @@ frame.
 A frame is a test frame when it has at least one payload word (8 words), its
 signature is ``0x7E57``, its port field equals the partition's port number and
 its stream field is below ``STREAMS``.
-Any other frame is foreign. A foreign frame counts at receive counter 7 of
-stream 0, flagged or not, and changes no sequence state.
+Any other frame is foreign. A foreign frame counts only at receive counter 7
+of stream 0, flagged or not, and changes no sequence state.
 
 Sequence state
 ~~~~~~~~~~~~~~
@@ -307,9 +308,9 @@ d = q - E (32 bits, signed):
      - none
 
 The class is decided from the tag, but the state and every counter change only
-at ``tlast``. A frame with ``rx_tuser`` high at ``tlast`` is flagged: it counts
-only as flagged and changes no sequence state, so that a damaged tag cannot
-move E. Back-to-back frames of one stream see the previous frame's update
+at ``tlast``. A test frame with ``rx_tuser`` high at ``tlast`` is flagged: it
+counts only as flagged and changes no sequence state, so that a damaged tag
+cannot move E. Back-to-back frames of one stream see the previous frame's update
 without delay. The state of a stream is written two cycles after the frame's
 last word is registered, and the next frame of that stream reads it at its
 word 5, at least five cycles later.
@@ -495,8 +496,8 @@ Details of the trial sequence:
 
 * A trial starts in the cycle in which the slice starts its calendar writes.
   ``STREAMS_USED``, ``TRIAL_CYCLES``, ``DRAIN_CYCLES`` and ``LOSS_THRESHOLD``
-  are read then, and ``SIZE_i`` one cycle later. The source address and slot
-  time are read when the template load runs.
+  are read then, and the frame bytes of ``SIZE_i`` one cycle later. The
+  source address and slot time are read when the template load runs.
 * ``TRIAL_CYCLES`` of 0 raises no ``trial_run``. The trial reads zero counts
   and passes.
 * The slice ignores ``port_idle`` for the first 4 cycles after ``trial_run``
@@ -514,8 +515,10 @@ counters only once the unit is granted, one cycle after the request at the
 earliest. It keeps the unit through the reads, the verdict and the divide,
 until the trial log has taken its record. Slices that are waiting when the
 unit is released, or that ask in the same cycle, are served lowest port
-first. The wait falls before the counter reads, so it adds nothing to the
-loss-decision budget, and ``RATE_LATENCY`` stays 9.
+first. A slice that asks while the unit is free is granted in the next cycle,
+so of two drains that end a cycle apart the earlier takes the unit, whatever
+the port numbers. The wait falls before the counter reads, so it adds nothing
+to the loss-decision budget, and ``RATE_LATENCY`` stays 9.
 
 A hold lasts ``STREAMS_USED`` + 30 cycles from the grant to the next grant:
 ``STREAMS_USED`` + 8 cycles to the verdict, 19 for the divide and 3 until
@@ -524,7 +527,9 @@ the granted port is in flight, the reads start when it completes, at most 5
 cycles later. A port therefore waits at most three holds, 3 x
 (``STREAMS_USED`` + 35) cycles, between the end of its drain and its first
 counter read (138 cycles with every port at ``STREAMS_USED`` = 11, 201 at
-32). APB counter reads of a waiting port are served as during the drain.
+32). APB counter reads of a waiting port are served as during the drain. An
+APB counter read of a port whose verdict unit has been granted waits until the
+cycle after its verdict, at most ``STREAMS_USED`` + 9 cycles.
 
 Loss-decision budget
 ~~~~~~~~~~~~~~~~~~~~
