@@ -11,15 +11,17 @@ LOWPOWER_MAKE = $(MAKE) --no-print-directory $(LOWPOWER_SETTINGS)
 LOWPOWER_RELEASE_DEFS := $(SPARES_BUILD)/tga_port/final.def $(SPARES_BUILD)/tga_top/final.def
 
 # HOLD ON EXTRACTED WIRES
-# Each level's routed database gets a hold repair at the fast corner on extracted wires and
-# a second detailed route of the nets it touched (flow/route_hold.tcl), whose database the
-# views, the final reports and sign-off read.
+# Each level's routed database gets a hold repair at the fast corner on extracted wires,
+# the top also the reset synchronizers' removal check in shift mode, and a second detailed
+# route of the nets it touched (flow/route_hold.tcl), whose database the views, the final
+# reports and sign-off read.
 ifeq ($(LOWPOWER),1)
 define route_hold_rule
-$(BUILD)/$(1)/12_route_hold.inputs: flow/route_hold.tcl flow/extract.tcl flow/$(1)/config.tcl $(FLOW_COMMON) $(SOURCE)constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/12_route_hold.inputs: flow/route_hold.tcl flow/extract.tcl flow/$(1)/config.tcl $(FLOW_COMMON) $(SOURCE)constraints/$(1).func.sdc \
+    $(SOURCE)constraints/$(1).shift.sdc FORCE
 	$$(call stamp,)
 $(BUILD)/$(1)/12_route_hold.odb: $(BUILD)/$(1)/11_detail_route.odb $(BUILD)/$(1)/12_route_hold.inputs $$($(BUILD)/$(1)/views)
-	$$(call layout,flow/route_hold.tcl,$$($(BUILD)/$(1)/env) CLOCK_TREE_BUILT=1 CORNER=fast IN_DB=$$< OUT_DB=$$@)
+	$$(call layout,flow/route_hold.tcl,$$($(BUILD)/$(1)/env) SHIFT_SDC=$(SOURCE)constraints/$(1).shift.sdc CLOCK_TREE_BUILT=1 CORNER=fast IN_DB=$$< OUT_DB=$$@)
 	@grep -h '^route hold:' $(BUILD)/$(1)/12_route_hold.log
 endef
 $(eval $(call route_hold_rule,tga_port))
@@ -49,16 +51,41 @@ lowpower-sky130:
 
 # PROJECT CHECKS
 lowpower-checks: lowpower-gds lowpower-sky130
-	$(LOWPOWER_MAKE) -k checks check-spares
+	@status=0; $(LOWPOWER_MAKE) -k checks check-spares || status=1; \
+	$(MAKE) --no-print-directory lowpower-store-controls || status=1; exit $$status
 
 lowpower-trace-sdf: lowpower-gds lowpower-sky130
 	$(LOWPOWER_MAKE) check-trace-sdf
 
 lowpower-checks-fails: lowpower-gds lowpower-sky130
-	$(LOWPOWER_MAKE) -k checks-fails check-spares-fails
+	@status=0; $(LOWPOWER_MAKE) -k checks-fails check-spares-fails || status=1; \
+	$(MAKE) --no-print-directory lowpower-store-controls-fails || status=1; exit $$status
 
 lowpower-capture-hold: lowpower-gds
 	$(LOWPOWER_MAKE) capture-hold capture-hold-fails
+
+# TEMPLATE STORE CONTROLS
+# In the synthesized and the routed top, no register that a reset clears at once may drive
+# the template store's enable, write, byte-mask, address or data pins. The release 1.3 top,
+# whose loader clears them at once, is the bad case.
+STORE_CHECKS := $(LOWPOWER_BUILD)/checks/store
+.PHONY: lowpower-store-controls lowpower-store-controls-fails
+lowpower-store-controls: lowpower-gds
+	@mkdir -p $(STORE_CHECKS)
+	@failed=0; \
+	for netlist in 1_synth final; do \
+	    $(call check_layout,scripts/check_store_controls.tcl,TOP_MEMORIES="$(TOP_MEMORIES)" \
+	        NETLIST=$(LOWPOWER_BUILD)/tga_top/$$netlist.v,$(STORE_CHECKS)/$$netlist.log) || failed=1; \
+	    grep -h '^store-controls: \(PASS\|FAIL\)' $(STORE_CHECKS)/$$netlist.log \
+	        || { echo "store-controls: FAIL: $$netlist.v gave no result"; failed=1; }; \
+	done; \
+	exit $$failed
+
+lowpower-store-controls-fails: spares-gds
+	@mkdir -p $(STORE_CHECKS)
+	@$(call check_layout,scripts/check_store_controls.tcl,TOP_MEMORIES="$(TOP_MEMORIES)" \
+	    NETLIST=$(SPARES_BUILD)/tga_top/1_synth.v,$(STORE_CHECKS)/release13.log); \
+	$(call reject,store-controls on the release 1.3 top,$(STORE_CHECKS)/release13.log,^store-controls: FAIL: u_trial_ctrl.u_loader.ram_)
 
 # EARLY CHECK
 lowpower-early: spares-gds
@@ -183,8 +210,22 @@ lowpower-probe-sweep: $$(call made,$(LOWPOWER_BUILD)/src/applied)
 # found in 955 s), so each top unit that the patch changes is synthesized from the release
 # 1.4 RTL and proved against its release 1.3.1 module: the controller with its search
 # slices and template loader, the register block and the trial log.
+# The units' golden is release 1.3.1 with the template store's controls cleared at a clk
+# edge (lowpower/golden/store.patch), as release 1.4 clears them. With the reset free
+# after the first, a clear at the edge never equals one at once, so release 1.3.1 itself
+# differs there by design.
 LOWPOWER_EQ := $(LOWPOWER_BUILD)/equivalence
 LOWPOWER_RTL_FILES := $(addprefix $(LOWPOWER_BUILD)/src/,$(ECO_RTL_LIST))
+LOWPOWER_GOLDEN := $(LOWPOWER_BUILD)/golden
+LOWPOWER_GOLDEN_FILES := $(addprefix $(LOWPOWER_GOLDEN)/,$(ECO_RTL_LIST))
+$(LOWPOWER_BUILD)/golden.inputs: $(ECO2_SOURCE)/applied lowpower/golden/store.patch FORCE
+	$(call stamp,)
+$(LOWPOWER_GOLDEN)/applied: $(LOWPOWER_BUILD)/golden.inputs
+	rm -rf $(LOWPOWER_GOLDEN) && mkdir -p $(LOWPOWER_GOLDEN)
+	cp -r $(ECO2_SOURCE)/rtl $(LOWPOWER_GOLDEN)/
+	@patch -p1 -s -N -d $(LOWPOWER_GOLDEN) < lowpower/golden/store.patch || { echo "golden: lowpower/golden/store.patch does not apply"; exit 1; }
+	@! find $(LOWPOWER_GOLDEN) -name '*.rej' -o -name '*.orig' | grep .
+	@touch $@
 LOWPOWER_EQ_UNITS := trial_ctrl csr trial_log
 .PHONY: $(addprefix lowpower-equivalence-unit-,$(LOWPOWER_EQ_UNITS))
 lowpower-equivalence: lowpower-equivalence-tga_port lowpower-equivalence-tga_top
@@ -199,8 +240,8 @@ lowpower-equivalence-tga_port: $(ECO2_SOURCE)/applied $(LOWPOWER_EQ)/tga_port/in
 	$(call equivalence,tga_port,$(LOWPOWER_EQ)/tga_port,clk,scan_en: 0$(comma) test_mode: 0,rst_n: 0,,$(PORT_MEMORY_LIBS)) \
 	    || { echo "lowpower-equivalence: tga_port not proved, exit $$?"; exit 1; }
 	@echo "lowpower-equivalence: PASS: tga_port"
-$(addprefix lowpower-equivalence-unit-,$(LOWPOWER_EQ_UNITS)): lowpower-equivalence-unit-%: $(ECO2_SOURCE)/applied lowpower-source
-	$(call equivalence_unit,$*,$(LOWPOWER_EQ)/unit_$*,$(ECO2_RTL_FILES),$(LOWPOWER_RTL_FILES),clk,scan_en: 0,rst_n: 0,$(TOP_MEMORY_LIBS)) \
+$(addprefix lowpower-equivalence-unit-,$(LOWPOWER_EQ_UNITS)): lowpower-equivalence-unit-%: $(LOWPOWER_GOLDEN)/applied lowpower-source
+	$(call equivalence_unit,$*,$(LOWPOWER_EQ)/unit_$*,$(LOWPOWER_GOLDEN_FILES),$(LOWPOWER_RTL_FILES),clk,scan_en: 0,rst_n: 0,$(TOP_MEMORY_LIBS)) \
 	    || { echo "lowpower-equivalence: $* not proved, exit $$?"; exit 1; }
 	@echo "lowpower-equivalence: PASS: $*"
 
