@@ -23,18 +23,41 @@ foreach inst [$block getInsts] {
 # Hold only, at the fast corner on extracted wires. The incremental route behind the
 # repair on estimated wires moves clock wiring under the gates' own trees, which leaves
 # a few register-to-register paths short by some tens of picoseconds.
-# At the top the chip's flat timing counts the reset pin's budget from the mean clock
-# arrival over the partitions' flops too, which in shift mode leaves the core reset
-# synchronizer's removal check about 0.2 ns short of what the top alone shows. Its clock
-# pins get that much more hold uncertainty here, so the repair delays the reset to it.
-if {$::env(LEVEL) eq "tga_top"} {
-    set synchronizer_clocks [get_pins -of_objects [get_cells {u_core_reset.*}] -filter "lib_pin_name == CLK"]
-    set_clock_uncertainty -hold 0.35 $synchronizer_clocks
-    puts "route hold: [llength $synchronizer_clocks] reset synchronizer clock pins with 0.35 ns of hold uncertainty"
-}
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
+
+# RESET REMOVAL IN SHIFT
+# With test_mode at 1 the reset pins reach the synchronizers' clear pins, budgeted from the
+# mean clock arrival. The chip's flat timing takes that mean over the partitions' flops
+# too, which left the core synchronizer's removal check about 0.2 ns short of the top's own
+# figure on an earlier build. The check is read here in the shift constraints, where it
+# exists, and delay cells go on each synchronizer's reset net until it has the scan hold
+# margin of 0.15 ns on top of those 0.2 ns.
+if {$::env(LEVEL) eq "tga_top"} {
+    set removal_margin 0.35
+    unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+    unset_path_exceptions -setup -from [get_ports {rst_n presetn}]
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    foreach synchronizer {u_core_reset u_apb_reset} {
+        set clears [get_pins -of_objects [get_cells "$synchronizer.*"] -filter "lib_pin_name == RESET_B"]
+        set slack [tcl::mathfunc::min {*}[lmap pin $clears { get_property $pin slack_min }]]
+        puts [format "route hold: %s removal slack in shift before %.3f ns" $synchronizer $slack]
+        set added 0
+        while {$slack < $removal_margin && $added < 8} {
+            incr added
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -load_pins_on_diff_nets \
+                -buffer_name ${synchronizer}_removal -net_name ${synchronizer}_removal
+            set slack [tcl::mathfunc::min {*}[lmap pin $clears { get_property $pin slack_min }]]
+        }
+        puts [format "route hold: %s removal slack in shift after %.3f ns, %d delay cells" $synchronizer $slack $added]
+        if {$slack < $removal_margin} {
+            puts "route hold: FAIL: $synchronizer removal slack stays below $removal_margin ns"
+            exit 1
+        }
+    }
+}
 detailed_placement
 global_connect
 
