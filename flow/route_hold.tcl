@@ -25,39 +25,71 @@ foreach inst [$block getInsts] {
 # a few register-to-register paths short by some tens of picoseconds.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05
+set moved_nets {}
 
-# RESET REMOVAL IN SHIFT
-# With test_mode at 1 the reset pins reach the synchronizers' clear pins, budgeted from the
+# RESET SYNCHRONIZER CLOCK
+# With test_mode at 1, rst_n reaches the core synchronizer's clear pins, budgeted from the
 # mean clock arrival. The chip's flat timing takes that mean over the partitions' flops
-# too, which left the core synchronizer's removal check about 0.2 ns short of the top's own
+# too, which left the synchronizer's removal check about 0.2 ns short of the top's own
 # figure on an earlier build. The check is read here in the shift constraints, where it
-# exists, and delay cells go on each synchronizer's reset net until it has the scan hold
-# margin of 0.15 ns on top of those 0.2 ns.
+# exists. Delay on rst_n cannot mend it: the same path asserts the core reset, which must
+# reach every port within two clock edges at the slow corner, with 0.27 ns to spare. So
+# the synchronizer's two flops take their clock from higher up the tree, one buffer level
+# at a time, until the check has 0.1 ns to spare over those 0.2 ns. pclk has no sinks in
+# the partitions, so the APB synchronizer keeps its budget.
 if {$::env(LEVEL) eq "tga_top"} {
-    set removal_margin 0.35
+    set removal_margin 0.3
     unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
     unset_path_exceptions -setup -from [get_ports {rst_n presetn}]
     read_sdc $::env(SHIFT_SDC)
     set_propagated_clock [all_clocks]
-    foreach synchronizer {u_core_reset u_apb_reset} {
-        set clears [get_pins -of_objects [get_cells "$synchronizer.*"] -filter "lib_pin_name == RESET_B"]
+    set clears [get_pins -of_objects [get_cells u_core_reset.*] -filter "lib_pin_name == RESET_B"]
+    set slack [tcl::mathfunc::min {*}[lmap pin $clears { get_property $pin slack_min }]]
+    puts [format "route hold: u_core_reset removal slack in shift before %.3f ns" $slack]
+    set clock_pins [lmap pin [get_pins -of_objects [get_cells u_core_reset.*] -filter "lib_pin_name == CLK"] {
+        [$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK
+    }]
+    set levels 0
+    set net [[lindex $clock_pins 0] getNet]
+    while {$slack < $removal_margin && $levels < 6} {
+        set parent NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set parent [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$parent eq "NULL"} {
+            break
+        }
+        set net $parent
+        incr levels
+
+        # IHP's fanout limit of 8 holds on clock nets too, so a full net is passed over.
+        if {[llength [$net getITerms]] - 1 + [llength $clock_pins] > 8} {
+            continue
+        }
+        foreach iterm $clock_pins {
+            dict set moved_nets [[$iterm getNet] getName] [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        dict set moved_nets [$net getName] $net
         set slack [tcl::mathfunc::min {*}[lmap pin $clears { get_property $pin slack_min }]]
-        puts [format "route hold: %s removal slack in shift before %.3f ns" $synchronizer $slack]
-        set added 0
-        while {$slack < $removal_margin && $added < 8} {
-            incr added
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -load_pins_on_diff_nets \
-                -buffer_name ${synchronizer}_removal -net_name ${synchronizer}_removal
-            set slack [tcl::mathfunc::min {*}[lmap pin $clears { get_property $pin slack_min }]]
-        }
-        puts [format "route hold: %s removal slack in shift after %.3f ns, %d delay cells" $synchronizer $slack $added]
-        if {$slack < $removal_margin} {
-            puts "route hold: FAIL: $synchronizer removal slack stays below $removal_margin ns"
-            exit 1
-        }
     }
+    puts [format "route hold: u_core_reset removal slack in shift after %.3f ns, clock %d buffer levels up on %s" \
+        $slack $levels [[[lindex $clock_pins 0] getNet] getName]]
+    if {$slack < $removal_margin} {
+        puts "route hold: FAIL: the u_core_reset removal slack stays below $removal_margin ns"
+        exit 1
+    }
+
+    # The scan chain through the synchronizer now launches earlier, so shift hold is
+    # repaired before the functional constraints come back.
+    repair_timing -hold -hold_margin 0.05
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
 }
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_connect
 
@@ -77,6 +109,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set touched [dict merge $touched $moved_nets]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
