@@ -33,10 +33,10 @@ set moved_nets {}
 # too, which left the synchronizer's removal check about 0.2 ns short of the top's own
 # figure on an earlier build. The check is read here in the shift constraints, where it
 # exists. Delay on rst_n cannot mend it: the same path asserts the core reset, which must
-# reach every port within two clock edges at the slow corner, with 0.27 ns to spare. So
-# the synchronizer's two flops take their clock from higher up the tree, one buffer level
-# at a time, until the check has 0.1 ns to spare over those 0.2 ns. pclk has no sinks in
-# the partitions, so the APB synchronizer keeps its budget.
+# reach every port within two clock edges at the slow corner, with about 0.3 ns to spare.
+# So the synchronizer's two flops take their clock from higher up the tree, one buffer
+# level at a time, until the check has 0.1 ns to spare over those 0.2 ns. pclk has no sinks
+# in the partitions, so the APB synchronizer keeps its budget.
 if {$::env(LEVEL) eq "tga_top"} {
     set removal_margin 0.3
     unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
