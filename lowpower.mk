@@ -365,3 +365,10 @@ power-compare-fails:
 doc/tga_top_lowpower_routed.png: lowpower-gds
 	$(LOWPOWER_MAKE) $(LOWPOWER_BUILD)/tga_top/tga_top.png
 	convert $(LOWPOWER_BUILD)/tga_top/tga_top.png -colors 64 PNG8:$@
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement with the flow's checks, then proved equal to the
+# release 1.4 RTL, as ci-flow does for release 1.0.
+.PHONY: lowpower-ci-flow
+lowpower-ci-flow: spares-gds
+	$(LOWPOWER_MAKE) ci-flow
