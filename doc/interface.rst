@@ -234,7 +234,10 @@ Address map
 Template store entry e is port e[7:6], stream e[5:1] and word e[0]. Entries
 of streams at or above ``STREAMS`` exist and can be written and read, but are
 never loaded. Software must write both halves of every entry it uses. The
-store and the log have no reset.
+store and the log have no reset. A core reset that meets a store write lets the
+write complete or drops it, and every other entry and half keeps its content.
+In releases 1.0 to 1.3.1 such a reset can write the word into another entry or
+half.
 
 Global registers
 ~~~~~~~~~~~~~~~~

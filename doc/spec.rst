@@ -1392,6 +1392,21 @@ depth ahead of the flops. The register block's decode registers and the
 template bus registers stay on the free clock: behind a gate they would start
 the top's longest paths a gate's tree later.
 
+Template store controls
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The template store keeps its content through a core reset. Its enable, write
+and address registers clear at a ``clk`` edge, and so do the loader's state and
+done flag and the register block's template request, from which a write
+starts. A core reset that meets a write leaves the macro's controls steady
+through the edge at which it samples them, so the write completes or is
+dropped, and no other entry or half changes. The address is taken from the
+access ahead of the reset, and nothing that selects it moves at once, so a
+reset that arrives at the edge where a write is taken can also only keep or
+drop that write. Releases 1.0 to 1.3.1 clear these registers as the reset
+asserts, bit by bit, and a reset inside the macro's setup window can write the
+word into another entry or half.
+
 Build
 ~~~~~
 
@@ -1401,4 +1416,12 @@ levels on the flow of release 1.3, with its spare clusters, four scan chains
 a level and release 1.3's routed DEFs for outline, pins and pin order. Behind
 detailed routing each level's hold is repaired once more at the fast corner on
 extracted wires, since the incremental route behind the repair on estimated
-wires moves wiring of the gated trees.
+wires moves wiring of the gated trees. At the top the same stage reads the
+shift constraints, where ``rst_n`` reaches the core reset synchronizer's clear
+pins, and moves the synchronizer's clock pins up the clock tree, a buffer level
+at a time, until its removal check has 0.3 ns of slack. The chip's flat timing
+counts the reset pins' budget from the mean clock arrival over the partitions'
+flops too, which fell about 0.2 ns short of the top's own budget on an earlier
+build. Delay on ``rst_n`` would mend the check but also delay the reset's
+assertion, which reaches the last port about 0.3 ns ahead of the second clock
+edge at the slow corner.
