@@ -187,16 +187,21 @@ Release 1.4
 -----------
 
 Release 1.4 is the function of release 1.3.1 with more clock gates, rebuilt in
-full at both levels. ``make lowpower-handoff`` hands it off into
-``build/lowpower/handoff``: GDS, LEF, Liberty at three corners, netlist, SPEF at
-three corners, constraints by mode and corner and DEF of both levels, and the
-chip's SDF at each corner. On the clean clone's build of 6c50420, run at
-6d2e351, it held 38 views, 36 of them byte for byte their build files, and every
-view was read back by a tool that did not write it (runs/release14.rst).
+full at both levels. Its top is that of the second layout (tag v1.4.1), with
+the template store's controls cleared at a ``clk`` edge and the core reset
+synchronizer's removal check repaired in shift mode. The partition is that of
+the first layout (tag v1.4), byte for byte. ``make lowpower-handoff`` hands it
+off into ``build/lowpower/handoff``: GDS, LEF, Liberty at three corners,
+netlist, SPEF at three corners, constraints by mode and corner and DEF of both
+levels, and the chip's SDF at each corner. On the development build of 6ef0903
+it held 38 views, 36 of them byte for byte their build files, and every view
+was read back by a tool that did not write it (runs/release14_top.rst).
 
 For software nothing changes. The register map, the value and cycle of every
 register and port, the verdict pair and the release probe's answers are those
-of release 1.3.1. Software that runs on release 1.3.1 runs unchanged.
+of release 1.3.1. Software that runs on release 1.3.1 runs unchanged. A core
+reset that meets a template store write now keeps or drops that write alone;
+in releases 1.0 to 1.3.1 it can write the word into another entry or half.
 
 For the chip:
 
@@ -205,9 +210,9 @@ For the chip:
   spare clusters stand at release 1.3's density, so a later metal ECO stays
   possible. Every cell, route and mask differs from release 1.3.1, so release
   1.4 is a new tape-out of all layers.
-- Power on the workload at the typical corner: 21.63 mW for the top with
+- Power on the workload at the typical corner: 21.82 mW for the top with
   its four partitions, against 71.59 mW for release 1.3.1, and 3.67 mW for each
-  partition. Static IR drop at the top is 0.279%, at a partition 0.030%. The
+  partition. Static IR drop at the top is 0.280%, at a partition 0.030%. The
   workload runs trials for about 8% of its time; with trials running all the
   time the gated registers load far more often, and the saving is smaller.
 - The timing views are new. Each partition's tree now runs through its clock
@@ -220,6 +225,12 @@ For the chip:
   4,879 and 4,869 flops (release 1.3: 4,870, 4,870, 4,870 and 4,863), with the
   flags that the gates added. The top's 93 ``pclk`` flops now stand on chains 1
   (55) and 2 (38), each behind its lockup latch.
+- The core reset synchronizer's two flops take their clock four buffer levels
+  up the top's tree, so that its removal check from ``rst_n`` in shift mode
+  holds against the chip's own mean clock arrival (+0.232 ns at fast in the
+  chip's flat timing). The budgets of ``rst_n`` and ``presetn`` are unchanged.
+- Against tag v1.4 only the top changes. The partition's netlist, DEF, LEF and
+  Liberty are the same files, and its GDS is merged from the same DEF.
 
 South edge pin order
 --------------------

@@ -582,3 +582,14 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 387,737 / 429,140
      - 17,820 / 24,242 placed
+   * - release14_top.rst
+     - ``tga_top-lowpower`` second layout: store controls cleared at a clk edge, removal check repaired in shift mode
+     - 77fa9ce
+     - whole run SIGNOFF OPEN (levels), record written; ``--release`` fails on levels alone; hand-off read back
+     - +0.273
+     - 0
+     - +0.125
+     - 6,841 edges over adjusted capacity, all with free tracks
+     - 0
+     - 438,528
+     - 25,367 placed

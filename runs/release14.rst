@@ -62,7 +62,12 @@ one before showed:
 - The chip's flat timing (``make lowpower-checks``) missed the core reset
   synchronizer's removal check in shift mode by 0.114 ns, since the port budget
   counts from the mean arrival over the partitions' flops. The top's hold repair
-  now gives that synchronizer's clock pins 0.35 ns of hold uncertainty.
+  then gave that synchronizer's clock pins 0.35 ns of hold uncertainty, but it
+  reads the functional constraints, which hold no check from ``rst_n``, so the
+  setting acted only on the synchronizer's own meta-to-held path. The check
+  passed again at 6c50420, a build that also changed the RTL and the gated
+  trees, and nothing in the flow held that margin. The second layout of the top
+  repairs it in shift mode (runs/release14_top.rst).
 - Sign-off's netlist runs from random start states failed, and so did the RTL
   from the same states: groups gated on their own change had no reset, and gated
   groups with an asynchronous reset took no reset edge in a two-state run that

@@ -117,19 +117,19 @@ tga_top-grade150,timed_endpoints,22218
 tga_top-grade150,wire_length_um,2.23335e+06
 tga_top-lowpower,bench_rate_update_cycles,9
 tga_top-lowpower,bench_throughput_pct,100
-tga_top-lowpower,cell_area_um2,429140
+tga_top-lowpower,cell_area_um2,438528
 tga_top-lowpower,core_area_um2,6.55542e+06
 tga_top-lowpower,die_area_um2,6.70348e+06
 tga_top-lowpower,excepted_endpoints,189
 tga_top-lowpower,exceptions,11
-tga_top-lowpower,hold_slack_ns,0.124014
+tga_top-lowpower,hold_slack_ns,0.124994
 tga_top-lowpower,max_delays_ns,7.5
 tga_top-lowpower,period_ns,7.5
-tga_top-lowpower,power_mw,21.6269
-tga_top-lowpower,setup_slack_ns,0.359678
-tga_top-lowpower,synth_cells,15322
-tga_top-lowpower,timed_endpoints,22288
-tga_top-lowpower,wire_length_um,2.24747e+06
+tga_top-lowpower,power_mw,21.8245
+tga_top-lowpower,setup_slack_ns,0.273098
+tga_top-lowpower,synth_cells,15300
+tga_top-lowpower,timed_endpoints,22250
+tga_top-lowpower,wire_length_um,2.51746e+06
 tga_top-spares,bench_rate_update_cycles,9
 tga_top-spares,bench_throughput_pct,100
 tga_top-spares,cell_area_um2,418185

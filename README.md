@@ -82,41 +82,60 @@ its own load condition, a flag of its cause or the change of slowly moving data
 (specification, Release 1.4: power). It is built in full from synthesis, with
 release 1.3's outline, pins, pin order and spare clusters and four scan chains a
 level. Nothing that a port or a register shows changes, so software sees
-release 1.3.1. The release is tag v1.4 (commit 5ca95f7). Figures come from the whole runs (`--record`) on a clean clone made at
-6c50420 with an empty build folder and pulled to 253fe81, which adds the
-pending list and changes no stage input (runs/release14.rst). The routed DEFs
-and netlists of the development build at 6c50420 are the same files.
+release 1.3.1.
+
+The release is tag v1.4.1, the second layout of the top.
+It clears the template store's controls at a `clk` edge, so that a core reset
+that meets a store write keeps or drops that write alone (specification,
+Template store controls), and the top's hold repair on extracted wires now
+reads the shift constraints and mends the core reset synchronizer's removal
+check by taking its clock from higher up the tree (runs/release14_top.rst).
+The partition is that of the first layout, tag v1.4 (5ca95f7): its netlist,
+DEF, LEF and Liberty are the same files. The figures come from the whole runs
+with `--record` and the `--release` runs of both levels on the development
+build of 77fa9ce, whose stage inputs the tagged commit holds unchanged. The
+first layout's figures are in runs/release14.rst.
 
 | Figure | Limit or goal | Partition | Top with its four partitions |
 | --- | --- | --- | --- |
 | Verdict | PASS | SIGNOFF OPEN (mutants, pending) | SIGNOFF OPEN (levels, pending) |
-| Power on the workload (sign-off) | 13.70 / 64.40 mW | 3.673 mW (release 1.3: 15.231, -75.9%) | 21.627 mW (release 1.3.1: 71.585, -69.8%) |
-| Setup / hold, func, slow / fast | >= 0 | +0.951 / +0.130 ns | +0.360 / +0.126 ns |
-| Static IR drop | 2.0% / 1.0% | 0.030% | 0.279% |
+| Power on the workload (sign-off) | 13.70 / 64.40 mW | 3.673 mW (release 1.3: 15.231, -75.9%) | 21.825 mW (release 1.3.1: 71.585, -69.5%; first layout 21.627) |
+| Setup / hold, func, slow / fast | >= 0 | +0.951 / +0.130 ns | +0.273 / +0.125 ns (first layout +0.360 / +0.126) |
+| Static IR drop | 2.0% / 1.0% | 0.030% | 0.280% |
 | Outline, pins and pin order against release 1.3 | frozen | holds | holds |
 | Mutants, all / control | 85% / 70% | 80% / 90% | 90% / 90% |
-| Gate enables, worst setup slack at the slow corner (own check) | >= 0 | +1.307 ns (113 gates, 53 new) | +1.203 ns (125 gates, 24 new) |
+| Template store controls, none cleared as the reset asserts (own check) | holds | | holds, synthesized and routed (first layout: 11 registers) |
+| Core reset synchronizer removal in shift mode, chip's flat timing, fast / slow (own check) | >= 0 | | +0.232 / +0.630 ns (first layout +0.139 / +0.458) |
+| Gate enables, worst setup slack at the slow corner (own check) | >= 0 | +1.307 ns (113 gates, 53 new) | +0.673 ns (125 gates, 24 new) |
 | Locked bench, twelve runs, release 1.4 RTL and routed netlists | all pass | 12 of 12 on each | 12 of 12 on each |
 | Trace of the routed chip against release 1.3.1's, zero delay (own check) | identical | | 52,982 cycles identical at every port |
 | Trace with extracted delays, slow and fast (own check) | identical | | 52,980 cycles identical at both corners |
 | Release probe swept against resets on the release 1.4 RTL (own check) | no misread | | 342,456 probes, 0 misreads |
-| Equivalence with the release 1.3.1 RTL | proved | the partition's netlist | each changed unit of the top |
-| Hold in a capture of both clocks, slow / fast (own check, no limit) | | | -1.621 / -0.762 ns at the request synchronizer (release 1.3: -1.314 / -0.635) |
+| Equivalence with the release 1.3.1 RTL | proved | the partition's netlist | each changed unit of the top, against release 1.3.1 with the store's controls cleared at the edge |
+| Hold in a capture of both clocks, slow / fast (own check, no limit) | | | -1.735 / -0.769 ns at the request synchronizer (release 1.3: -1.314 / -0.635) |
 
 Closed:
 
 - The power goal at both levels, by a wide margin: the partition falls from
-  15.23 to 3.67 mW and the chip from 71.59 to 21.63 mW. The breakdown
+  15.23 to 3.67 mW and the chip from 71.59 to 21.82 mW. The breakdown
   before and after, by group, unit, cell class and gate, is in `runs/power/`.
+- A core reset that meets a template store write keeps or drops that write and
+  changes no other entry or half. `make lowpower-store-controls` checks the
+  synthesized and routed top and fails on release 1.3's top and on the first
+  layout's RTL.
+- The core reset synchronizer's removal check in shift mode is timed and
+  repaired where it exists, and the chip's flat timing passes in both modes at
+  both corners. The earlier 0.35 ns of hold uncertainty on its clock pins,
+  which acted on no check from `rst_n`, is gone.
 - Function shown unchanged: the locked bench on the release 1.4 RTL and the
   routed netlists, the routed chip's trace against release 1.3.1's with and
   without delays, the probe sweep, and equivalence with the release 1.3.1 RTL
   (the whole partition, and the top by units, since its whole netlist was out of
   the checker's reach).
-- The project's checks on the build (`make lowpower-checks`), the gate enables'
-  timing (`make lowpower-gate-enables`), capture hold beside release 1.3's, and
-  the hand-off in `build/lowpower/handoff/`, 38 views compared with the build and
-  every view read back (`make lowpower-handoff`, `-fails`).
+- The project's checks on the build (`make lowpower-checks`, `-fails`), the gate
+  enables' timing (`make lowpower-gate-enables`), capture hold beside release
+  1.3's, and the hand-off in `build/lowpower/handoff/`, 38 views compared with the
+  build and every view read back (`make lowpower-handoff`, `-fails`).
 - The design review of the plan (doc/design_review.rst, P1 to P6) and its one
   serious case, groups gated on their own change that stayed unknown in a
   four-state netlist, fixed before sign-off.
@@ -133,9 +152,19 @@ Open:
   the partition is, so neither level is SIGNOFF PASS, and the `--release` runs,
   which allow nothing open, fail on these rows alone, with every recorded
   figure met (record 16 of 16 and 17 of 17).
-- `make signoff` over every release, which now includes release 1.4, was not
-  run after the release 1.4 runs.
+- `make signoff` over every release, which includes release 1.4, was not run
+  after the release 1.4 runs.
 - The top's equivalence with release 1.3.1 stands on its units.
+- The second layout's top has 12% more wire and 2.2% more cell area than the
+  first (global routing detoured round congestion), and its setup slack fell
+  from +0.360 to +0.273 ns. The cause in placement was not looked for.
+- `runs/power/release14_tga_top.rst` still compares the first layout's top with
+  release 1.3.1, since the release 1.3.1 run that it reads was not repeated;
+  `runs/power/tga_top-lowpower.rst` is the second layout's.
+- The core reset's assertion reaches the last port 0.28 ns ahead of the second
+  clock edge after `rst_n` falls, at the slow corner with extracted delays,
+  where the locked bench checks it, and no constraint holds that margin
+  (runs/release14_top.rst).
 
 ## Release 1.3.1
 
@@ -200,6 +229,10 @@ Closed:
 
 Open:
 
+- A core reset that meets a template store write can write the word into
+  another entry or half, since the store's enable, write and address registers
+  clear bit by bit as the reset asserts. Release 1.4 mends it (specification,
+  Template store controls); this build stays as it is.
 - The router moved released wiring on Metal1 to Metal3 near the change (804
   nets routed again), and setup falls from +0.589 ns to +0.177 ns on the CSR
   read path through the patch.
@@ -255,6 +288,10 @@ Closed:
 
 Open:
 
+- A core reset that meets a template store write can write the word into
+  another entry or half, since the store's enable, write and address registers
+  clear bit by bit as the reset asserts. Release 1.4 mends it (specification,
+  Template store controls); this build stays as it is.
 - Review case E2 stands, as in release 1.1; release 1.3.1 removes it.
 
 ## Release 1.2.1
@@ -288,6 +325,10 @@ Closed:
 
 Open:
 
+- A core reset that meets a template store write can write the word into
+  another entry or half, since the store's enable, write and address registers
+  clear bit by bit as the reset asserts. Release 1.4 mends it (specification,
+  Template store controls); this build stays as it is.
 - The CSR read path of the grade top (+0.432 ns; the top's worst path, +0.354
   ns, is a clock gate's enable) still runs through a `buf_1`
   on 62 fF and an `inv_1`, which no margin of the repair on extracted wires
@@ -368,6 +409,10 @@ Closed:
 
 Open:
 
+- A core reset that meets a template store write can write the word into
+  another entry or half, since the store's enable, write and address registers
+  clear bit by bit as the reset asserts. Release 1.4 mends it (specification,
+  Template store controls); this build stays as it is.
 - The locked testbench's `test=line_rate` run fails at 6.666 ns on the RTL and
   both netlists. It programs the slot time of 60-byte frames for 7.5 ns
   cycles (574 sixteenths), which offers 112% of line rate at 6.666 ns, and
@@ -443,6 +488,10 @@ Closed:
 
 Open:
 
+- A core reset that meets a template store write can write the word into
+  another entry or half, since the store's enable, write and address registers
+  clear bit by bit as the reset asserts. Release 1.4 mends it (specification,
+  Template store controls); this build stays as it is.
 - In a scan capture that pulses both clocks together, the request
   synchronizer's first stage misses hold by 0.63 ns at the fast corner now that
   its delay cells are gone, so its captured value is unknown and the test
@@ -493,6 +542,10 @@ Closed:
 
 Open:
 
+- A core reset that meets a template store write can write the word into
+  another entry or half, since the store's enable, write and address registers
+  clear bit by bit as the reset asserts. Release 1.4 mends it (specification,
+  Template store controls); this build stays as it is.
 - The trace comparison with extracted delays (`make check-trace-sdf`) does not
   hold at either corner on the release 1.0 build. From cycle 2,868 on the trace
   differs from the sky130 trace, because the request synchronizer's delay cells
@@ -515,9 +568,10 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command that CI runs, ending with a pass/fail count (11 minutes on a clean clone of 5ca95f7 with an empty HOME: 13 passed, 0 failed) |
+| `.ci/run` | the test command that CI runs, ending with a pass/fail count (28 min 44 s on a clean clone of 83b8189 with an empty HOME: 17 passed, 0 failed; over the 20-minute aim, see below) |
 | `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 2 min on a clean clone of b6149eb, before release 1.4 was added, and has not run since |
-| `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks, the trace with extracted delays and the capture hold on it |
+| `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks (with `make lowpower-store-controls` on the top's netlists), the trace with extracted delays and the capture hold on it |
+| `make lowpower-ci-flow`, `make lowpower-early` | release 1.4's partition through global placement with the flow's checks and the equivalence proof, and the early sign-off of both release 1.4 levels, as CI runs them |
 | `make lowpower-signoff`, `make lowpower-signoff-release`, `make lowpower-handoff` | release 1.4's whole runs, partition first (`SIGNOFF_FLAGS=--record` when figures move), the `--release` runs, and the hand-off in `build/lowpower/handoff/` compared with the build (`make lowpower-handoff-fails`) |
 | `make lowpower-function` | release 1.4 against release 1.3.1: the locked bench on the RTL and routed netlists, the routed chip's trace, the probe sweep, equivalence (partition whole, top by units), the counter queue's unit bench, each with its bad case |
 | `make power-breakdown`, `make power-compare`, `make lowpower-estimate`, `make lowpower-gate-enables` | sign-off's power by unit, cell class, gate and register group (`runs/power/`), before and after, the flow's own estimate on the workload after placement and the tree, and the setup slack at every gate's enable |
@@ -543,9 +597,21 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make proof` | the proof of the receive checker with its counter queue, by k-induction and PDR (runs/proof.rst); `make proof-fails` refutes it on a checker without the runt wait |
 
 CI runs the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels and on the ECO, the lock, design and bench checks of both grade
-levels and of the release 1.3.1 and 1.4 tops, the partition flow through global placement with its checks and the
-equivalence proof, `signoff --early` on both levels, the ECO and both grade
-levels, and the floorplan and scan target check, each check also on a bad input
-where the project wrote it. Tool-specific settings, the synthesis script and the tools' versions are in
-`tools/`. The rest of the flow is plain OpenROAD Tcl in `flow/`.
+at both levels of releases 1.0 and 1.4 and on the ECO, the lock, design and
+bench checks of both grade levels and of the release 1.3.1 top, the partition
+flow of releases 1.0 and 1.4 through global placement with its checks and the
+equivalence proof, `signoff --early` on both levels of releases 1.0 and 1.4,
+the ECO and both grade levels, and the floorplan and scan target check, each
+check also on a bad input where the project wrote it. The release 1.4
+partition's run ends SIGNOFF PARTIAL with its mutants row open (signoff/pending),
+which exits 0. Each sign-off run takes three jobs, so CI never asks for more
+than the 15 cores.
+
+CI misses its 20-minute aim: it took 28 min 44 s at 83b8189. The two release
+1.4 runs bound it, each spending about 14 minutes before its mutants start
+(one core compiles the partition's bench model, the top's mutant model takes
+9 to 11 minutes) and 13 to 14 more on its mutants at three jobs. The other
+runs and the flow steps take about as long beside them. Nothing is left out
+to save time. Tool-specific settings, the synthesis script and the tools'
+versions are in `tools/`. The rest of the flow is plain OpenROAD Tcl in
+`flow/`.
