@@ -193,9 +193,10 @@ synchronizer's removal check repaired in shift mode. The partition is that of
 the first layout (tag v1.4), byte for byte. ``make lowpower-handoff`` hands it
 off into ``build/lowpower/handoff``: GDS, LEF, Liberty at three corners,
 netlist, SPEF at three corners, constraints by mode and corner and DEF of both
-levels, and the chip's SDF at each corner. On the development build of 6ef0903
-it held 38 views, 36 of them byte for byte their build files, and every view
-was read back by a tool that did not write it (runs/release14_top.rst).
+levels, and the chip's SDF at each corner. Made at 24dab48 (tag v1.4.1) from
+the build of 77fa9ce, it held 38 views, 36 of them byte for byte their build
+files, and every view was read back by a tool that did not write it
+(runs/release14_top.rst).
 
 For software nothing changes. The register map, the value and cycle of every
 register and port, the verdict pair and the release probe's answers are those

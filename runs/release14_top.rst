@@ -248,6 +248,14 @@ On the same build, every one passing:
 - Capture hold, no limit: the request synchronizer -1.735 / -0.769 ns at
   slow / fast (first layout: -1.621 / -0.762).
 
+Hand-off
+--------
+
+``make lowpower-handoff`` at 24dab48 (tag v1.4.1, clean tree) on the build of
+77fa9ce: 38 views, 36 byte for byte their build files and 2 written by the
+hand-off itself, all 25 read-backs passing; ``make lowpower-handoff-fails``
+rejects a copy without the typical SDF and with an altered netlist.
+
 Not done
 --------
 
