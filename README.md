@@ -84,7 +84,7 @@ release 1.3's outline, pins, pin order and spare clusters and four scan chains a
 level. Nothing that a port or a register shows changes, so software sees
 release 1.3.1.
 
-The release is tag v1.4.1, the second layout of the top.
+The release is tag v1.4.1 (commit 24dab48), the second layout of the top.
 It clears the template store's controls at a `clk` edge, so that a core reset
 that meets a store write keeps or drops that write alone (specification,
 Template store controls), and the top's hold repair on extracted wires now
@@ -568,7 +568,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command that CI runs, ending with a pass/fail count (28 min 44 s on a clean clone of 83b8189 with an empty HOME: 17 passed, 0 failed; over the 20-minute aim, see below) |
+| `.ci/run` | the test command that CI runs, ending with a pass/fail count (27 min 14 s on a clean clone of 9799f72 with an empty HOME: 17 passed, 0 failed; over the 20-minute aim, see below) |
 | `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 2 min on a clean clone of b6149eb, before release 1.4 was added, and has not run since |
 | `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks (with `make lowpower-store-controls` on the top's netlists), the trace with extracted delays and the capture hold on it |
 | `make lowpower-ci-flow`, `make lowpower-early` | release 1.4's partition through global placement with the flow's checks and the equivalence proof, and the early sign-off of both release 1.4 levels, as CI runs them |
@@ -607,7 +607,7 @@ partition's run ends SIGNOFF PARTIAL with its mutants row open (signoff/pending)
 which exits 0. Each sign-off run takes three jobs, so CI never asks for more
 than the 15 cores.
 
-CI misses its 20-minute aim: it took 28 min 44 s at 83b8189. The two release
+CI misses its 20-minute aim: it took 27 min 14 s at 9799f72. The two release
 1.4 runs bound it, each spending about 14 minutes before its mutants start
 (one core compiles the partition's bench model, the top's mutant model takes
 9 to 11 minutes) and 13 to 14 more on its mutants at three jobs. The other
