@@ -184,6 +184,8 @@ $(BUILD)/$(1)/12_route_repair.odb: $(BUILD)/$(1)/11_detail_route.odb $(BUILD)/$(
 # The sign-off checks read the DEF, and the netlist goes to the equivalence check.
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(ROUTED).odb flow/final.tcl
 	$$(call layout,flow/final.tcl,$$($(BUILD)/$(1)/routed_env) IN_DB=$$< OUT_DEF=$$@ OUT_NETLIST=$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/final)
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.def
+	@test -f $$@ || { echo "$$@ is missing beside $$<"; exit 1; }
 
 # Timing on extracted wires, one session for each corner and mode.
 $(BUILD)/$(1)/final_%.rpt: $(BUILD)/$(1)/$(ROUTED).odb flow/final_timing.tcl flow/extract.tcl
@@ -256,7 +258,7 @@ SIGNOFF_CHECKS := checks eco-checks eco-trace-sdf grade-checks grade-trace-sdf c
     eco2-capture-hold eco2-irq-pulse check-probe-sweep check-probe-sweep-fails \
     lowpower-checks lowpower-trace-sdf lowpower-capture-hold lowpower-function lowpower-gate-enables
 SIGNOFF_AFTER_CHECKS := eco2-spef-connect-signoff
-SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130 $(ECO2)/1_synth.v \
+SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130 eco2-synth \
     lowpower-gds lowpower-sky130
 
 # A failed run or check does not stop the others, and the target fails at the end.
