@@ -152,8 +152,14 @@ Open:
   the partition is, so neither level is SIGNOFF PASS, and the `--release` runs,
   which allow nothing open, fail on these rows alone, with every recorded
   figure met (record 16 of 16 and 17 of 17).
-- `make signoff` over every release, which includes release 1.4, was not run
-  after the release 1.4 runs.
+- `make signoff` over every release, release 1.4 included, ran on a clean
+  checkout of commit 088b839 with an empty build folder (3 h 40 min): the eight
+  configurations of releases 1.0 to 1.3.1 SIGNOFF PASS, each with every recorded
+  figure met (record 16 of 16 or 17 of 17), `tga_top-eco2 --release` PASS, and
+  every project check passes. Both release 1.4 levels are SIGNOFF OPEN (the
+  partition's mutants, 24 of 30 caught, 80%, limit 85%; the top's levels check
+  because of it), with record 16 of 16 and 17 of 17, and their `--release` runs
+  fail on these rows alone, so the command exits 2.
 - The top's equivalence with release 1.3.1 stands on its units.
 - The second layout's top has 12% more wire and 2.2% more cell area than the
   first (global routing detoured round congestion), and its setup slack fell
@@ -569,7 +575,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | Command | What it does |
 | --- | --- |
 | `.ci/run` | the test command that CI runs, ending with a pass/fail count (27 min 14 s on a clean clone of 9799f72 with an empty HOME: 17 passed, 0 failed; over the 20-minute aim, see below) |
-| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 2 min on a clean clone of b6149eb, before release 1.4 was added, and has not run since |
+| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 40 min on a clean clone of 088b839 and exits 2 while the release 1.4 levels are open (their `--release` runs fail on the partition's mutants row alone); every other run is SIGNOFF PASS and every check passes |
 | `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks (with `make lowpower-store-controls` on the top's netlists), the trace with extracted delays and the capture hold on it |
 | `make lowpower-ci-flow`, `make lowpower-early` | release 1.4's partition through global placement with the flow's checks and the equivalence proof, and the early sign-off of both release 1.4 levels, as CI runs them |
 | `make lowpower-signoff`, `make lowpower-signoff-release`, `make lowpower-handoff` | release 1.4's whole runs, partition first (`SIGNOFF_FLAGS=--record` when figures move), the `--release` runs, and the hand-off in `build/lowpower/handoff/` compared with the build (`make lowpower-handoff-fails`) |
