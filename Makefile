@@ -261,18 +261,19 @@ SIGNOFF_AFTER_CHECKS := eco2-spef-connect-signoff
 SIGNOFF_LEVELS := port-gds port-route views top-gds top-route eco-gds grade-gds spares-gds spares-sky130 eco2-gds eco2-sky130 eco2-synth \
     lowpower-gds lowpower-sky130
 
-# A failed run or check does not stop the others, and the target fails at the end.
+# A failed run or check does not stop the others, nor does a failed part of a check stop its
+# other parts (-k), and the target fails at the end.
 signoff: $(SIGNOFF_LEVELS)
 	@failed=0; mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/runs.status; \
 	{ $(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) \
 	    $(addprefix signoff-release-,$(SIGNOFF_RELEASE_CONFIGS)) > $(BUILD)/signoff/runs.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/runs.status; } & \
 	for target in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
+	    $(MAKE) --no-print-directory -k $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
 	wait; cat $(BUILD)/signoff/runs.log; \
 	[ "$$(cat $(BUILD)/signoff/runs.status 2> /dev/null)" = 0 ] || { echo "signoff: a sign-off run failed"; failed=1; }; \
 	for target in $(SIGNOFF_AFTER_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
+	    $(MAKE) --no-print-directory -k $$target || { echo "signoff: make $$target failed"; failed=1; }; done; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every run and check passed"; fi; \
 	exit $$failed
 

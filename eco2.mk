@@ -273,6 +273,16 @@ else \
 fi
 endef
 
+# $(eco2_bench_time) reads the time file of the run whose log is $$log: one line of elapsed,
+# user and system seconds. It sets seconds to the processor time (user and system) and leaves
+# it empty, which fails the budget, unless the file is that one line.
+define eco2_bench_time
+seconds=$$(awk '{ lines++ } lines == 1 && NF == 3 && $$1 ~ /^[0-9]+\.[0-9]+$$/ && $$2 ~ /^[0-9]+\.[0-9]+$$/ && $$3 ~ /^[0-9]+\.[0-9]+$$/ { cpu = sprintf("%.1f", $$2 + $$3) } \
+    END { if (lines == 1 && cpu != "") print cpu }' $$log.time 2>/dev/null); \
+elapsed=$$(awk 'NR == 1 && $$1 ~ /^[0-9]+\.[0-9]+$$/ { printf "%.1f", $$1 }' $$log.time 2>/dev/null); \
+took="$${seconds:-an unknown} s of processor time ($${elapsed:-unknown} s elapsed)"
+endef
+
 # BAD CASES
 # Each line of the list is a run, a file of the design, a pattern and a sed expression that
 # plants a fault in that file of a copy of release 1.3.1. The run must fail on that copy with an
@@ -314,8 +324,11 @@ eco2-bench-source:
 	    $(ECO2_BENCH_DESIGN) > $(ECO2_BENCH)/design_runs.txt
 
 # RUNS
-# Each run is one simulator thread, ECO2_BENCH_JOBS runs at a time. A run's wall time is
-# kept beside its log, since sign-off gives every run ECO2_BENCH_SECONDS.
+# Each run is one simulator thread, ECO2_BENCH_JOBS runs at a time. Sign-off gives every run
+# ECO2_BENCH_SECONDS, which this check holds to the run's processor time (user and system
+# time of the simulator and all that it starts), kept beside its log with the elapsed time.
+# The processor time does not grow with the load of the sign-off runs beside the check, as
+# the elapsed time does, and a run that grows past the budget still fails.
 # The run list must hold exactly one run with the release probe case, and every run that has
 # listed messages, or the target fails before it simulates.
 eco2-bench: CHECK_THREADS := 1
@@ -338,10 +351,9 @@ eco2-bench: eco2-bench-source
 	    grep -v '^ *$$' $(ECO2_BENCH_RUNS) | while read -r run; do \
 	        name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	        log=$(ECO2_BENCH)/$$release-logs/$$name.log; \
-	        { echo "date +%s.%N > $$log.time"; \
-	          echo "timeout $(CHECK_TIMEOUT) $(call check_simulate,$(ECO2_BENCH)/$$release.f,tga_tb,1,$$run $$plusargs +period_ns=$(ECO2_BENCH_PERIOD_NS)) > $$log 2>&1"; \
-	          echo "echo \$$? > $$log.status"; \
-	          echo "date +%s.%N >> $$log.time"; } > $$log.sh; \
+	        { echo "TIMEFORMAT='%3R %3U %3S'"; \
+	          echo "{ time timeout $(CHECK_TIMEOUT) $(call check_simulate,$(ECO2_BENCH)/$$release.f,tga_tb,1,$$run $$plusargs +period_ns=$(ECO2_BENCH_PERIOD_NS)) > $$log 2>&1; } 2> $$log.time"; \
+	          echo "echo \$$? > $$log.status"; } > $$log.sh; \
 	        echo $$log.sh >> $(ECO2_BENCH)/jobs; \
 	    done; \
 	done
@@ -362,12 +374,12 @@ eco2-bench: eco2-bench-source
 	    printf '%s\n' "$$pattern" > $$log.pattern; \
 	    echo $$log.sh >> $(ECO2_BENCH)/jobs; \
 	done
-	@xargs -P $(ECO2_BENCH_JOBS) -n 1 sh < $(ECO2_BENCH)/jobs
+	@xargs -P $(ECO2_BENCH_JOBS) -n 1 bash < $(ECO2_BENCH)/jobs
 	@failed=0; \
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	    log=$(ECO2_BENCH)/release131-logs/$$name.log; \
-	    seconds=$$(awk 'NR == 1 { start = $$1 } NR == 2 { printf "%.1f", $$1 - start }' $$log.time 2>/dev/null); \
+	    $(eco2_bench_time); \
 	    missed=$$(awk -v run="$$run" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(ECO2_BENCH)/release131_misses); \
 	    in_time=$$(awk -v s="$$seconds" -v limit=$(ECO2_BENCH_SECONDS) 'BEGIN { print (s != "" && s + 0 <= limit) }'); \
 	    if [ -n "$$missed" ]; then \
@@ -376,29 +388,29 @@ eco2-bench: eco2-bench-source
 	        errors=$$(grep -c '^ERROR' $$log); \
 	        if [ "$$in_time" = 1 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && \
 	            grep -q "^test .* $$listed error(s)$$" $$log && [ "$$found" -eq "$$listed" ] && [ "$$errors" -eq "$$listed" ]; then \
-	            echo "release 1.3.1 $$run: listed miss in $$seconds s, the $$listed listed error lines and no other"; \
+	            echo "release 1.3.1 $$run: listed miss in $$took, the $$listed listed error lines and no other"; \
 	        else \
-	            echo "release 1.3.1 $$run: FAIL in $$seconds s: $$found of $$listed listed misses found, $$errors error lines ($$log)"; \
+	            echo "release 1.3.1 $$run: FAIL in $$took: $$found of $$listed listed misses found, $$errors error lines ($$log)"; \
 	            grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
 	        fi; \
 	    elif grep -q '^BENCH PASS' $$log && ! grep -q -E '^BENCH FAIL|^ERROR' $$log && [ "$$in_time" = 1 ]; then \
-	        echo "release 1.3.1 $$run: pass in $$seconds s ($$(grep -h -m 1 '^test ' $$log))"; \
+	        echo "release 1.3.1 $$run: pass in $$took ($$(grep -h -m 1 '^test ' $$log))"; \
 	        case "$$run" in *release_probe*) $(call eco2_bench_sweep,$$log,$(ECO2_BENCH_RELEASE131_PROBE));; esac; \
 	    else \
-	        echo "release 1.3.1 $$run: FAIL in $$seconds s (exit $$(cat $$log.status 2>/dev/null), $$log)"; \
+	        echo "release 1.3.1 $$run: FAIL in $$took$$([ "$$in_time" = 1 ] || echo ", over $(ECO2_BENCH_SECONDS) s of processor time") (exit $$(cat $$log.status 2>/dev/null), $$log)"; \
 	        grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
 	    fi; \
 	done < $(ECO2_BENCH)/runs; \
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=//; s/,/-/g'); \
 	    log=$(ECO2_BENCH)/release11-logs/$$name.log; \
-	    seconds=$$(awk 'NR == 1 { start = $$1 } NR == 2 { printf "%.1f", $$1 - start }' $$log.time 2>/dev/null); \
+	    $(eco2_bench_time); \
 	    if ! awk -v s="$$seconds" -v limit=$(ECO2_BENCH_SECONDS) 'BEGIN { exit !(s != "" && s + 0 <= limit) }'; then \
-	        echo "release 1.1 $$run: FAIL: ran $${seconds:-an unknown time} s, over $(ECO2_BENCH_SECONDS) s"; failed=1; fi; \
+	        echo "release 1.1 $$run: FAIL: ran $$took, over $(ECO2_BENCH_SECONDS) s of processor time"; failed=1; fi; \
 	    expected=$$(awk -v run="$$run" '$$1 == run { sub(/^[^ ]+ +/, ""); print }' $(ECO2_BENCH)/release11_fails); \
 	    if [ -z "$$expected" ]; then \
 	        if grep -q '^BENCH PASS' $$log && ! grep -q -E '^BENCH FAIL|^ERROR' $$log; then \
-	            echo "release 1.1 $$run: pass in $$seconds s, as with the locked bench"; \
+	            echo "release 1.1 $$run: pass in $$took, as with the locked bench"; \
 	        else \
 	            echo "release 1.1 $$run: FAIL: a run without a case of release 1.3.1 fails ($$log)"; \
 	            grep -h -m 5 -E '^ERROR|^BENCH|[Ee]rror[: ]' $$log | cut -c1-300; failed=1; \
@@ -412,7 +424,7 @@ eco2-bench: eco2-bench-source
 	            echo "release 1.1 $$run: FAIL: no message matching: $$missing ($$log)"; \
 	            grep -h -m 5 '^ERROR' $$log | cut -c1-300; failed=1; \
 	        else \
-	            echo "release 1.1 $$run: fails as expected in $$seconds s ($$(grep -h -c '^ERROR' $$log) error lines)"; \
+	            echo "release 1.1 $$run: fails as expected in $$took ($$(grep -h -c '^ERROR' $$log) error lines)"; \
 	            printf '%s\n' "$$expected" | while read -r pattern; do \
 	                grep -h -m 1 -E -- "$$pattern" $$log | cut -c1-300 | sed 's/^/    /'; done; \
 	            case "$$run" in *release_probe*) $(call eco2_bench_sweep,$$log,$(ECO2_BENCH_RELEASE11_PROBE));; esac; \

@@ -80,10 +80,13 @@ grade-early: $(RELEASE_LEVELS)
 # The capture hold between pclk and clk flops on each top build: release 1.0, the ECO of
 # release 1.1 and the grade.
 .PHONY: capture-hold-builds
+# Each build is checked although another fails.
 capture-hold-builds: top-gds top-route eco-gds grade-gds
-	$(MAKE) --no-print-directory capture-hold
-	$(MAKE) --no-print-directory capture-hold CAPTURE_TOP=$(ECO) CAPTURE_CONSTRAINTS=$(ECO_SOURCE)/constraints
-	$(GRADE_MAKE) CAPTURE_NAME=tga_top-grade150 capture-hold
+	@status=0; \
+	$(MAKE) --no-print-directory capture-hold || status=1; \
+	$(MAKE) --no-print-directory capture-hold CAPTURE_TOP=$(ECO) CAPTURE_CONSTRAINTS=$(ECO_SOURCE)/constraints || status=1; \
+	$(GRADE_MAKE) CAPTURE_NAME=tga_top-grade150 capture-hold || status=1; \
+	exit $$status
 
 # HAND-OFF OF THE GRADE
 # The views of both grade levels with their sky130 reference, each read back, in the

@@ -153,8 +153,11 @@ power-breakdown-fails:
 .PHONY: lowpower-function lowpower-bench lowpower-bench-netlists lowpower-trace-release lowpower-trace-release-fails \
     lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-tga_port lowpower-equivalence-tga_top \
     lowpower-equivalence-fails
-lowpower-function: lowpower-bench lowpower-bench-netlists lowpower-trace-release lowpower-trace-release-fails \
+# Each part runs and reports although another fails, and the target fails if any part does.
+LOWPOWER_FUNCTION_PARTS := lowpower-bench lowpower-bench-netlists lowpower-trace-release lowpower-trace-release-fails \
     lowpower-probe-sweep lowpower-equivalence lowpower-equivalence-fails check-counter-queue check-counter-queue-fails
+lowpower-function:
+	$(MAKE) --no-print-directory -k $(LOWPOWER_FUNCTION_PARTS)
 
 # BENCH
 # The runs of the locked bench as make eco2-bench runs them, with the release 1.4 copy in
