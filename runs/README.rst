@@ -593,3 +593,14 @@ the ``func`` mode unless the record says otherwise.
      - 0
      - 438,528
      - 25,367 placed
+   * - signoff_clean.rst
+     - every release, ``make signoff`` on a clean clone on eight cores (``taskset -c 0-7``): ten configurations and three ``--release`` runs, bench budgets on processor time
+     - 862dcb1
+     - whole sign-off of all ten: SIGNOFF PASS but release 1.4 (OPEN, listed), every ``record`` row met, every project check passing; exit 2 on the release 1.4 ``--release`` runs
+     - not read (record met)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

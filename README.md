@@ -153,13 +153,13 @@ Open:
   which allow nothing open, fail on these rows alone, with every recorded
   figure met (record 16 of 16 and 17 of 17).
 - `make signoff` over every release, release 1.4 included, ran on a clean
-  checkout of commit 088b839 with an empty build folder (3 h 40 min): the eight
-  configurations of releases 1.0 to 1.3.1 SIGNOFF PASS, each with every recorded
-  figure met (record 16 of 16 or 17 of 17), `tga_top-eco2 --release` PASS, and
-  every project check passes. Both release 1.4 levels are SIGNOFF OPEN (the
-  partition's mutants, 24 of 30 caught, 80%, limit 85%; the top's levels check
-  because of it), with record 16 of 16 and 17 of 17, and their `--release` runs
-  fail on these rows alone, so the command exits 2.
+  checkout of commit 862dcb1 with an empty build folder, on eight cores
+  (4 h 28 min, runs/signoff_clean.rst): the eight configurations of releases 1.0
+  to 1.3.1 SIGNOFF PASS, each with every recorded figure met (record 16 of 16
+  or 17 of 17), `tga_top-eco2 --release` PASS, and every project check passes.
+  Both release 1.4 levels are SIGNOFF OPEN (the partition's mutants, 24 of 30 caught, 80%, limit 85%; the top's
+  levels check because of it), with record 16 of 16 and 17 of 17, and their
+  `--release` runs fail on these rows alone, so the command exits 2.
 - The top's equivalence with release 1.3.1 stands on its units.
 - The second layout's top has 12% more wire and 2.2% more cell area than the
   first (global routing detoured round congestion), and its setup slack fell
@@ -575,7 +575,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | Command | What it does |
 | --- | --- |
 | `.ci/run` | the test command that CI runs, ending with a pass/fail count (27 min 14 s on a clean clone of 9799f72 with an empty HOME: 17 passed, 0 failed; over the 20-minute aim, see below) |
-| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. It took 3 h 40 min on a clean clone of 088b839 and exits 2 while the release 1.4 levels are open (their `--release` runs fail on the partition's mutants row alone); every other run is SIGNOFF PASS and every check passes |
+| `make signoff` | every release: both levels from RTL to GDS, the release 1.1 ECO, both levels of the 150 MHz grade, both spares levels, the release 1.3.1 ECO and both release 1.4 levels, then the whole sign-off of all ten configurations two at a time, both release 1.4 levels and `tga_top-eco2` again with `--release`, and the project's own checks on every build beside them; `SIGNOFF_FLAGS=--record` is passed to the whole runs. Its last run, and why it exits 2, are under Release 1.4, Open |
 | `make lowpower-gds`, `make lowpower-checks`, `make lowpower-trace-sdf`, `make lowpower-capture-hold` | release 1.4: both levels of the release 1.3.1 function with `lowpower/rtl.patch`, from RTL to GDS in `build/lowpower/` (release 1.3's DEFs give outline and pins), the project's checks (with `make lowpower-store-controls` on the top's netlists), the trace with extracted delays and the capture hold on it |
 | `make lowpower-ci-flow`, `make lowpower-early` | release 1.4's partition through global placement with the flow's checks and the equivalence proof, and the early sign-off of both release 1.4 levels, as CI runs them |
 | `make lowpower-signoff`, `make lowpower-signoff-release`, `make lowpower-handoff` | release 1.4's whole runs, partition first (`SIGNOFF_FLAGS=--record` when figures move), the `--release` runs, and the hand-off in `build/lowpower/handoff/` compared with the build (`make lowpower-handoff-fails`) |
@@ -592,7 +592,7 @@ SG13G2 and sky130 kits under `$PDK_ROOT`, KLayout's Python module in
 | `make spares-signoff`, `make spares-signoff-release`, `make spares-handoff` | release 1.3's sign-off: both spares configurations, partition first, then its project checks and the trace with extracted delays (`SIGNOFF_FLAGS=--record` when figures move); the `--release` runs; the hand-off in `build/spares/handoff/` |
 | `make spares-checks-fails`, `make spares-capture-hold` | release 1.3: the bad cases of the project's checks, and the capture hold, on the spares build |
 | `make eco2-gds`, `make eco2-masks`, `make eco2-spef-connect`, `make eco2-trace-sdf`, `make eco2-checks`, `make eco2-capture-hold`, `make eco2-picture` | release 1.3.1: the metal-only ECO on the routed spares top in `build/tga_top-eco2/`, its wiring stage failing on an open in the router's check (`make eco2-wires-fails`), the masks it changes (fails if one above Metal3 does), every changed net joined in each corner's parasitics (`make eco2-spef-connect-fails`), the trace with extracted delays, the project's checks, capture hold and the picture of the change |
-| `make eco2-bench` | release 1.3.1's testbench on the release 1.1 and 1.3.1 RTL with its 13 bad cases, or with `ECO2_BENCH_NETLISTS=1` (`make eco2-bench-netlists`) on the release 1.3 and ECO netlists |
+| `make eco2-bench` | release 1.3.1's testbench on the release 1.1 and 1.3.1 RTL with its 13 bad cases, or with `ECO2_BENCH_NETLISTS=1` (`make eco2-bench-netlists`) on the release 1.3 and ECO netlists; each run is held to 40 s of processor time (600 s on netlists), which the load beside it does not raise |
 | `make eco2-signoff`, `make eco2-handoff` | the ECO's whole sign-off, its `--release` run and the changed nets in sign-off's parasitics (after `make spares-signoff`); the hand-off in `build/handoff-eco2/`, compared with the build (`make eco2-handoff-fails`) |
 | `make check-probe-sweep`, `make eco2-irq-pulse` | the release probe swept against core, APB and both resets on the release 1.0, 1.1 and 1.3.1 RTL at three core periods (`make check-probe-sweep-fails`); the verdict pulse check on the register pair of release 1.3.1 |
 | `make check-trace-sdf`, `make eco-trace-sdf` | the trace comparison with extracted delays and timing checks at slow and fast (runs/trace.rst, runs/eco.rst); it fails on the release build, a listed miss, and passes on the ECO build |
